@@ -1,0 +1,22 @@
+kind = "block"
+kit = "asap7"
+cells = 36000                      # twice the planned 18,000 cells of the hash partition
+
+[limits]
+ir_drop_pct = 1.0                  # the partition's share of 3% per rail; the top has 2.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.937                  # 1.067 GHz
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # 100 MHz scan shift
+uncertainty_ns = [0.010, 0.030]
