@@ -11,4 +11,4 @@ all: help
 help:
 	@grep -h -E '^[a-z][a-z0-9_-]*:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/' | sort
 
--include mk/*.mk
+-include mk/*.mk tools/*.mk
