@@ -1,0 +1,145 @@
+// Key word select, length mask and value extract of the hash partition.
+module gbe_hash_select (
+  input  logic         clk,
+  input  logic         rst_sync,
+  input  logic         scan_en,
+
+  input  logic [47:0]  cfg_key_map,
+  input  logic         cfg_len_mode,
+  input  logic [5:0]   cfg_len_fixed,
+  input  logic [5:0]   cfg_len_index,
+  input  logic [2:0]   cfg_value_lane,
+  input  logic         cfg_load,
+
+  input  logic         beat_valid,
+  output logic         beat_ready,
+  input  logic [511:0] beat_data,
+  input  logic         beat_last,
+
+  output logic         key_valid,
+  input  logic         key_ready,
+  output logic [383:0] key_data,
+  output logic [5:0]   key_len,
+  output logic [63:0]  key_value,
+  output logic         key_last
+);
+
+  localparam int KEY_WORDS = 12;
+  localparam int KEY_BYTES = 48;
+
+  // CONFIGURATION
+  logic        config_clk;
+  logic [47:0] key_map;
+  logic        len_mode;
+  logic [5:0]  len_fixed;       // already limited to 48
+  logic [5:0]  len_index;
+  logic [2:0]  value_lane;
+
+  gbe_icg u_config_icg (
+    .clk     (clk),
+    .enable  (cfg_load),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    key_map    <= cfg_key_map;
+    len_mode   <= cfg_len_mode;
+    len_fixed  <= (cfg_len_fixed > 6'(KEY_BYTES)) ? 6'(KEY_BYTES) : cfg_len_fixed;
+    len_index  <= cfg_len_index;
+    value_lane <= cfg_value_lane;
+  end
+
+  // STAGE CONTROL
+  logic select_valid;
+  logic select_ready;
+  logic select_load;
+  logic mask_ready;
+  logic mask_load;
+
+  assign mask_ready   = ~key_valid | key_ready;
+  assign select_ready = ~select_valid | mask_ready;
+  assign select_load  = beat_valid & select_ready;
+  assign mask_load    = select_valid & mask_ready;
+  assign beat_ready   = select_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      select_valid <= 1'b0;
+      key_valid    <= 1'b0;
+    end else begin
+      if (select_ready) begin
+        select_valid <= beat_valid;
+      end
+      if (mask_ready) begin
+        key_valid <= select_valid;
+      end
+    end
+  end
+
+  // FIRST SELECT LEVEL
+  // Candidate g of key word i is beat word 4g + KEY_MAP[i][1:0], so each
+  // group of four neighbouring beat words feeds its own candidates.
+  logic [31:0] candidate [KEY_WORDS][4];
+  logic [63:0] select_value;
+  logic [5:0]  select_len;
+  logic        select_last;
+  logic [7:0]  length_byte;
+  logic [5:0]  byte_len;
+  logic        select_clk;
+
+  assign length_byte = beat_data[8 * len_index +: 8];
+  assign byte_len    = (length_byte > 8'(KEY_BYTES)) ? 6'(KEY_BYTES) : length_byte[5:0];
+
+  gbe_icg u_select_icg (
+    .clk     (clk),
+    .enable  (select_load),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int word = 0; word < KEY_WORDS; word++) begin
+      for (int group = 0; group < 4; group++) begin
+        candidate[word][group] <= beat_data[32 * (4 * group + int'(key_map[4 * word +: 2])) +: 32];
+      end
+    end
+    select_value <= beat_data[64 * value_lane +: 64];
+    select_len   <= len_mode ? byte_len : len_fixed;
+    select_last  <= beat_last;
+  end
+
+  // SECOND SELECT LEVEL AND LENGTH MASK
+  logic [KEY_BYTES-1:0] byte_keep;
+  logic [383:0]         selected_key;
+  logic                 mask_clk;
+
+  always_comb begin
+    for (int key_byte = 0; key_byte < KEY_BYTES; key_byte++) begin
+      byte_keep[key_byte] = select_len > 6'(key_byte);
+    end
+  end
+
+  always_comb begin
+    for (int word = 0; word < KEY_WORDS; word++) begin
+      selected_key[32 * word +: 32] = candidate[word][key_map[4 * word + 2 +: 2]];
+    end
+  end
+
+  gbe_icg u_mask_icg (
+    .clk     (clk),
+    .enable  (mask_load),
+    .scan_en (scan_en),
+    .gclk    (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    for (int key_byte = 0; key_byte < KEY_BYTES; key_byte++) begin
+      key_data[8 * key_byte +: 8] <= selected_key[8 * key_byte +: 8] & {8{byte_keep[key_byte]}};
+    end
+    key_len   <= select_len;
+    key_value <= select_value;
+    key_last  <= select_last;
+  end
+
+endmodule
