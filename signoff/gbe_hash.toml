@@ -1,0 +1,49 @@
+include = "signoff/gbe_hash.limits.toml"
+design = "designs/gbe_hash.json"
+
+[files]
+synth = "build/gbe_hash/synth/gbe_hash.v"
+def = "build/gbe_hash/final/gbe_hash.def"
+gds = "build/gbe_hash/final/gbe_hash.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gbe_hash_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbe_hash_shift.sdc"]
+
+# Partition budgets, derived in the constraints note
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.640]            # the top's 610 ps ingress budget and 30 ps of its wire
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "rst_sync"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "hash_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"

@@ -1,0 +1,68 @@
+include = "signoff/gbe_slice.limits.toml"
+design = "designs/gbe_slice.json"
+
+[files]
+synth = "build/gbe_slice/synth/gbe_slice.v"
+def = "build/gbe_slice/final/gbe_slice.def"
+gds = "build/gbe_slice/final/gbe_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gbe_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbe_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# Partition budgets, derived in the constraints note
+[[timing.port]]
+name = "rst_sync"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "dispatch_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "resolve_*"
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "insert_*"
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "drain_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
