@@ -56,6 +56,13 @@ modes = ["func"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]
 
+# Shift budgets, 3 ns of the 10 ns shift cycle on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
