@@ -1,0 +1,65 @@
+export DESIGN_NAME     = chives_gbe
+export DESIGN_NICKNAME = chives_gbe
+export PLATFORM        = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+TOP_ROOT     := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= $(TOP_ROOT)/build/chives_gbe/synth/chives_gbe.v
+export SDC_FILE            ?= $(TOP_ROOT)/constraints/chives_gbe_func.sdc
+export ASAP7_USE_VT         = RVT LVT
+export CORNER               = WC
+
+# PARTITION AND SRAM VIEWS
+# The partitions' abstracts come from their own flow. The replay SRAM has a
+# typical view only, so the same file serves both corners and the
+# constraints derate it.
+PARTITION_VIEWS ?= $(TOP_ROOT)/build/views
+HASH_LEF        ?= $(PARTITION_VIEWS)/gbe_hash.lef
+SLICE_LEF       ?= $(PARTITION_VIEWS)/gbe_slice.lef
+HASH_SLOW_LIB   ?= $(PARTITION_VIEWS)/gbe_hash_slow.lib
+HASH_FAST_LIB   ?= $(PARTITION_VIEWS)/gbe_hash_fast.lib
+SLICE_SLOW_LIB  ?= $(PARTITION_VIEWS)/gbe_slice_slow.lib
+SLICE_FAST_LIB  ?= $(PARTITION_VIEWS)/gbe_slice_fast.lib
+REPLAY_LEF       = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+REPLAY_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+export ADDITIONAL_LEFS = $(REPLAY_LEF) $(HASH_LEF) $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(REPLAY_LIB) $(HASH_SLOW_LIB) $(SLICE_SLOW_LIB)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_SLOW_LIB) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_FAST_LIB) $(SLICE_FAST_LIB)
+
+# FLOORPLAN
+# Die of 5814 sites by 1008 rows, 313.956 x 272.16 um. The derivation is in the
+# top floorplan document.
+export DIE_AREA  = 0 0 313.956 272.16
+export CORE_AREA = 0 0 313.956 272.16
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export TOP_CHANNEL_MAX     = 12.0
+export TOP_TRACKER_GAP     = 24.0
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export MACRO_PLACE_HALO    = 1 1
+
+# POWER GRID
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS      = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/port_buffers.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export HOLD_SLACK_MARGIN = 0.010
