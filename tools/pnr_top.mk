@@ -1,0 +1,72 @@
+# TOP PLACE AND ROUTE
+# make floorplan-chives_gbe, place-chives_gbe and groute-chives_gbe run the
+# top's flow (flow/chives_gbe) on laypnr through OpenROAD-flow-scripts, from
+# the synthesized netlist. Every stage saves its database under
+# build/chives_gbe/flow. The partitions' views are taken from PARTITION_VIEWS
+# (see flow/chives_gbe/config.mk).
+
+LAYPNR ?= /usr/local/bin/laypnr
+TOP_PNR_THREADS ?= 8
+TOP_PNR_WORK := $(ROOT)/$(BUILD)/chives_gbe/flow
+TOP_PNR_RESULTS := $(TOP_PNR_WORK)/results/asap7/chives_gbe/base
+TOP_PNR_NETLIST ?= $(ROOT)/$(BUILD)/chives_gbe/synth/chives_gbe.v
+TOP_PNR_SDC ?= $(ROOT)/constraints/chives_gbe_func.sdc
+
+# The platform's list is replaced, not extended, on the command line, so it
+# is repeated here with the flops that have no scan twin.
+TOP_PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+TOP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/chives_gbe/config.mk \
+  WORK_HOME=$(TOP_PNR_WORK) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(TOP_PNR_THREADS) \
+  SDC_FILE=$(TOP_PNR_SDC) \
+  DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
+  -o $(TOP_PNR_RESULTS)/1_2_yosys.v -o $(TOP_PNR_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-pnr-netlist
+top-pnr-netlist:
+	@mkdir -p $(TOP_PNR_RESULTS)
+	@cmp -s $(TOP_PNR_NETLIST) $(TOP_PNR_RESULTS)/1_2_yosys.v || cp $(TOP_PNR_NETLIST) $(TOP_PNR_RESULTS)/1_2_yosys.v
+	@cmp -s $(TOP_PNR_SDC) $(TOP_PNR_RESULTS)/1_2_yosys.sdc || cp $(TOP_PNR_SDC) $(TOP_PNR_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan-chives_gbe place-chives_gbe cts-chives_gbe groute-chives_gbe
+floorplan-chives_gbe: top-pnr-netlist ## top: floorplan, partitions, pins and power grid
+	$(TOP_PNR_MAKE) floorplan
+
+place-chives_gbe: top-pnr-netlist ## top: placement
+	$(TOP_PNR_MAKE) place
+
+cts-chives_gbe: top-pnr-netlist ## top: clock tree
+	$(TOP_PNR_MAKE) cts
+
+groute-chives_gbe: top-pnr-netlist ## top: global route with the congestion report
+	$(TOP_PNR_MAKE) grt
+
+.PHONY: clean-chives_gbe-flow
+clean-chives_gbe-flow:
+	rm -rf $(TOP_PNR_WORK)
+
+# PICTURES
+# laypnr writes the stage's DEF and OpenROAD draws it, since the picture
+# needs its viewer. TOP_STAGE names the database, such as 2_floorplan or
+# 3_place.
+TOP_STAGE ?= 3_place
+TOP_IMAGE_DIR := $(ROOT)/$(BUILD)/chives_gbe/images
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+  $(or $(HASH_LEF),$(ROOT)/$(BUILD)/views/gbe_hash.lef) \
+  $(or $(SLICE_LEF),$(ROOT)/$(BUILD)/views/gbe_slice.lef)
+
+.PHONY: image-chives_gbe
+image-chives_gbe: ## top: DEF and picture of TOP_STAGE
+	@mkdir -p $(TOP_IMAGE_DIR)
+	TOP_DB=$(TOP_PNR_RESULTS)/$(TOP_STAGE).odb TOP_DEF=$(TOP_PNR_RESULTS)/$(TOP_STAGE).def \
+	  $(LAYPNR) -threads $(TOP_PNR_THREADS) -exit flow/chives_gbe/write_def.tcl > $(TOP_IMAGE_DIR)/$(TOP_STAGE).def.log 2>&1
+	TOP_DEF=$(TOP_PNR_RESULTS)/$(TOP_STAGE).def TOP_LEFS="$(TOP_LEFS)" \
+	  TOP_IMAGE=$(TOP_IMAGE_DIR)/$(TOP_STAGE).png TOP_IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(TOP_PNR_THREADS) -exit flow/chives_gbe/image.tcl > $(TOP_IMAGE_DIR)/$(TOP_STAGE).png.log 2>&1
+	@echo $(TOP_IMAGE_DIR)/$(TOP_STAGE).png
