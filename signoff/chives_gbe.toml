@@ -1,0 +1,71 @@
+include = "signoff/chives_gbe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/chives_gbe/synth/chives_gbe.v"
+def = "build/chives_gbe/final/chives_gbe.def"
+gds = "build/chives_gbe/final/chives_gbe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chives_gbe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chives_gbe_shift.sdc"]
+
+# Shift budgets, 3 ns of the 10 ns shift cycle on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "gbe_hash"
+lef = "build/gbe_hash/flow/results/asap7/gbe_hash/base/gbe_hash.lef"
+gds = "build/gbe_hash/flow/results/asap7/gbe_hash/base/6_final.gds"
+lib = { slow = "build/gbe_hash/flow/results/asap7/gbe_hash/base/gbe_hash_slow.lib", fast = "build/gbe_hash/flow/results/asap7/gbe_hash/base/gbe_hash_fast.lib" }
+
+[[macro]]
+name = "gbe_slice"
+lef = "build/gbe_slice/flow/results/asap7/gbe_slice/base/gbe_slice.lef"
+gds = "build/gbe_slice/flow/results/asap7/gbe_slice/base/6_final.gds"
+lib = { slow = "build/gbe_slice/flow/results/asap7/gbe_slice/base/gbe_slice_slow.lib", fast = "build/gbe_slice/flow/results/asap7/gbe_slice/base/gbe_slice_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops take scan data and the tester holds both resets high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_config.acknowledge", "u_status.request_toggle", "u_status.acknowledge_toggle"]
+reason = "configuration request and acknowledge, and the status snapshot toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.copy", "u_status.hold"]
+reason = "configuration copy and status snapshot, held while their toggle passes the synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
