@@ -1,0 +1,173 @@
+Constraints
+===========
+
+Chives-GBE is timed at three levels: the top ``chives_gbe``, the hash
+partition ``gbe_hash`` and the group slice ``gbe_slice``. Each level has one
+constraint file per mode in ``constraints/``, ``LEVEL_func.sdc`` and
+``LEVEL_shift.sdc``. Times are in ps and capacitances in fF, the units of the
+ASAP7 libraries.
+
+Clocks and margins
+------------------
+
+======== =========== =========== ==========================================
+clock    func        shift       source
+======== =========== =========== ==========================================
+clk      937 ps      10000 ps    ``clk`` at every level
+ring_clk 5000 ps     10000 ps    ``ring_clk``, top only
+======== =========== =========== ==========================================
+
+Every level uses the same margins in both modes:
+
+- clock uncertainty of 30 ps for setup and 10 ps for hold,
+- 5% early and late derates on cell and net delays,
+- 10% early and late derates on the SRAMs, since the kit gives them a
+  typical view only (``fakeram7_64x256`` at the top and in the slice,
+  ``fakeram_256x128`` in the slice),
+- a ``BUFx2_ASAP7_75t_R`` driving every input, clocks included, and 5 fF on
+  every output.
+
+Port delays are set after the clocks, the case analysis and the loads, with
+``at_mean_arrival``. Before the clock tree this is the ideal clock. After it
+the delay counts from the register nearest the mean clock arrival, so the
+budgets below count from the mean arrival at the port registers, as the
+block's timing model presents them to the chip.
+
+The driving cells stand on lines of their own. The abstract views are written
+from a copy without them, because the timing model would otherwise count the
+clock port's driver into every arc.
+
+Top ports
+---------
+
+The chip's budgets are taken as given.
+
+============================================== ======== ========== =========
+ports                                          clock    input      output
+============================================== ======== ========== =========
+``in_tdata``, ``in_tvalid``, ``in_tlast``      clk      610 ps
+``in_tready``                                  clk                 610 ps
+``out_tready``                                 clk      375 ps
+``out_tdata``, ``out_tuser``, ``out_tvalid``,  clk                 375 ps
+``out_tlast``
+``ring_in_data``, ``ring_in_first``,           ring_clk 2500 ps
+``ring_in_valid``, ``ring_out_ready``
+``ring_out_data``, ``ring_out_first``,         ring_clk            2500 ps
+``ring_out_valid``, ``ring_in_ready``
+``scan_in[22:0]``, ``scan_out[22:0]``          clk      550 ps     550 ps
+``scan_in[23]``, ``scan_out[23]``              ring_clk 2500 ps    2500 ps
+============================================== ======== ========== =========
+
+The two ready signals of the ring run against their interface:
+``ring_in_ready`` is an output and ``ring_out_ready`` an input, and both get
+the ring's 2.5 ns on ``ring_clk``. The scan ports carry no data in functional
+mode but are still timed there, because the last flop of each chain drives its
+``scan_out`` in either mode. Chain 23 belongs to the ring node and runs on
+``ring_clk``.
+
+Partition budgets
+-----------------
+
+Every partition port is registered on the partition's side, so each
+boundary path runs from a flip-flop on one side to a flip-flop on the other,
+with wire and buffers between. We give the partition side the short, fixed
+part of that path and the top the rest, since the top carries the long wires
+through the spine and the channels.
+
+At SS a ``DFFHQNx1`` has about 80 to 95 ps from clock to output at 2 to 6 fF
+and needs about 20 to 35 ps of setup. The partition side of a port then needs:
+
+- on an input, a port buffer, a few um of wire to the first rank and its
+  setup, about 100 ps with the 5% derate,
+- on an output, the flop's clock to output and a buffer to the pin, about
+  120 ps.
+
+With 30 ps of uncertainty, a delay of 550 ps at the partition's ports leaves
+937 - 550 - 30 = 357 ps inside the partition, three times what it needs. The
+top gets 550 ps from its launching flop to the partition pin, or from the
+partition pin to its capturing flop. Its longest such path is the dispatch
+bus from the tracker at the west end of the spine to the far slice column,
+about 250 um of buffered M4 and M6 with a fanout of four, which fits within
+550 ps after the 90 ps of its own flop.
+
+The hash partition's ingress ports are the exception. ``in_tdata``,
+``in_tvalid`` and ``in_tlast`` come straight from the top's pins, and
+``in_tready`` goes straight to its pin, with no register in the top. The
+top's budget of 610 ps outside the block therefore passes through. The hash
+strip stands against the west edge beside the ingress pins, so we allow 30 ps
+for the top's port buffer and wire, and set 640 ps at the partition's
+``in_*`` ports. That leaves 937 - 640 - 30 = 267 ps inside the partition,
+which is why the first register rank and the ``in_tready`` register sit
+against the partition's west edge.
+
+================================================ ========= ========= ======== ========
+ports                                            level     delay     inside   top side
+================================================ ========= ========= ======== ========
+``in_tdata``, ``in_tvalid``, ``in_tlast``,       gbe_hash  640 ps    267 ps   30 ps
+``in_tready``
+``cfg_*``, ``rst_sync``, ``hash_ready``          gbe_hash  550 ps    357 ps   550 ps
+``hash_*`` outputs                               gbe_hash  550 ps    357 ps   550 ps
+``dispatch_*`` inputs, ``result_ready``,         gbe_slice 550 ps    357 ps   550 ps
+``drain_start``, ``rst_sync``
+``dispatch_ready``, ``resolve_*``, ``insert_*``, gbe_slice 550 ps    357 ps   550 ps
+``result_*`` outputs, ``drain_done``
+``scan_in``, ``scan_out``                        both      550 ps    357 ps   550 ps
+================================================ ========= ========= ======== ========
+
+All minimum delays are 0, so hold at a partition port is checked with the
+whole of the outside path taken as zero. The same budgets stand as
+``[[timing.port]]`` entries in each partition's sign-off configuration.
+
+Shift mode
+----------
+
+In shift every port is timed at 3000 ps of input and output delay, 30% of the
+10 ns shift cycle, against the clock of its domain. The scan ports carry the
+chains. The functional ports keep a delay too, because paths through them
+stay live wherever a flop is not yet a scan flop (the synthesized netlist) or
+drives a port directly.
+
+Exceptions
+----------
+
+Each exception below is written with its reason beside it in the constraint
+file.
+
+=================================== ============ ========= =====================================
+exception                           modes        levels    reason
+=================================== ============ ========= =====================================
+``scan_en`` held at 0               func         all       scan paths and test pins untimed
+``scan_en`` held at 1               shift        all       every flop shifts, every gate open
+``rst_n``: max delay 937 ps,        func         top       asynchronous pin into its synchronizer
+no hold
+``ring_rst_n``: max delay 5000 ps,  func         top       asynchronous pin into its synchronizer
+no hold
+both resets: max delay 10000 ps,    shift        top       as in func, at the shift period
+no hold
+clk to ring_clk and back: max delay func         top       synchronized toggles and held data
+937 ps, no hold
+the same at 10000 ps                shift        top       as in func, at the shift period
+=================================== ============ ========= =====================================
+
+The resets are bounded, not cut. Each pin reaches only the first stage of its
+``gbe_sync`` synchronizer, so one period of its own clock bounds the wire from
+the north edge to that stage, and hold is not checked because the release has
+no phase relation to the clock.
+
+The clock crossings are bounded the same way, not by clock groups. Every path
+between ``clk`` and ``ring_clk`` is one of these:
+
+- a toggle or level into a synchronizer's first stage (configuration request
+  and acknowledge, status request and acknowledge toggles),
+- data held still while its toggle passes a synchronizer (the configuration
+  copy taken into the core's ``cfg_*`` registers, the status snapshot copied
+  into the ring node).
+
+The data are taken at least two cycles of the capturing clock after they
+settle. A bound of one core period, 937 ps, keeps the spread between the bits
+of a word and their toggle well inside that, in both directions. In shift the
+bound is the shift period.
+
+The partitions have no crossings and no asynchronous inputs. Their
+``rst_sync`` is a registered, synchronous reset from the top and is timed as
+an ordinary input.
