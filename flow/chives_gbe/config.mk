@@ -45,7 +45,8 @@ export MACRO_ROWS_HALO_Y   = 2
 export MACRO_PLACE_HALO    = 1 1
 
 # POWER GRID
-export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_check.tcl
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
