@@ -41,8 +41,8 @@ place-chives_gbe: top-pnr-netlist ## top: placement
 cts-chives_gbe: top-pnr-netlist ## top: clock tree
 	$(TOP_PNR_MAKE) cts
 
-groute-chives_gbe: top-pnr-netlist ## top: global route with the congestion report
-	$(TOP_PNR_MAKE) grt
+groute-chives_gbe: ## top: global route of the placed design, spine cut and congestion
+	$(TOP_PNR_MAKE) run RUN_SCRIPT=$(ROOT)/flow/chives_gbe/route_check.tcl RUN_LOG_NAME_STEM=3_grt
 
 .PHONY: clean-chives_gbe-flow
 clean-chives_gbe-flow:
