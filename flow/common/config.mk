@@ -1,0 +1,45 @@
+# SHARED SETTINGS OF THE HARDENED PARTITIONS
+COMMON_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(COMMON_DIR)/../..)
+
+export PLATFORM         = asap7
+export DESIGN_NICKNAME  = $(DESIGN_NAME)
+export WORK_HOME        = $(PROJECT_ROOT)/build/$(DESIGN_NAME)/flow
+
+# INPUTS
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
+export SDC_FILE           ?= $(PROJECT_ROOT)/constraints/$(DESIGN_NAME)_func.sdc
+
+# LIBRARIES AND CORNERS
+# The Vts that synthesis maps to, with RVT first for taps, ties and hold
+# buffers.
+export ASAP7_USE_VT = RVT LVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export ADDITIONAL_LIBS = $(MACRO_LIB_FILES)
+export ADDITIONAL_LEFS += $(MACRO_LEF_FILES)
+
+# FLOORPLAN
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/check_macros.tcl
+
+# Rows stop one row pitch clear of a macro so that its pins stay reachable.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# POWER GRID
+export PDN_TCL      = $(COMMON_DIR)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_DIR)/check_grid.tcl
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/placed.tcl
+export SKIP_REPORT_METRICS    = 0

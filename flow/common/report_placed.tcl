@@ -1,0 +1,28 @@
+# PLACED TIMING
+# Slow corner setup and fast corner hold on the detailed placement, with
+# wires estimated from the placement and ideal clocks.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/3_timing.rpt
+set paths $::env(REPORTS_DIR)/3_paths.rpt
+
+# SUMMARY
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_design_area >> $report
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $paths
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
+
+# ACCUMULATOR LOOP
+# Paths from the sum registers back to themselves, in the slice only.
+set sum_registers [get_cells -quiet -hierarchical *acc*sum*]
+if { [llength $sum_registers] > 0 } {
+  report_checks -path_delay max -from $sum_registers -to $sum_registers \
+    -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/3_accumulator_loop.rpt
+}

@@ -1,0 +1,13 @@
+export DESIGN_NAME = gbe_hash
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include $(LEVEL_DIR)/../common/config.mk
+
+# FLOORPLAN
+export DIE_AREA  = 0 0 24.678 272.16
+export CORE_AREA = 1.08 1.08 23.598 271.08
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export NUM_CORES    ?= 4
