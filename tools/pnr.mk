@@ -1,0 +1,81 @@
+# PLACE AND ROUTE OF THE PARTITIONS
+# laypnr runs the OpenROAD-flow-scripts stages on the synthesized netlist.
+PNR_EXE     ?= /usr/local/bin/laypnr
+FLOW_HOME   ?= /opt/orfs/flow
+PNR_LEVELS  := gbe_slice gbe_hash
+
+pnr_work    = $(ROOT)/build/$(1)/flow
+pnr_results = $(ROOT)/build/$(1)/flow/results/asap7/$(1)/base
+pnr_reports = $(ROOT)/build/$(1)/flow/reports/asap7/$(1)/base
+pnr_netlist = $(or $(PNR_NETLIST),$(ROOT)/build/$(1)/synth/$(1).v)
+pnr_sdc     = $(or $(PNR_SDC),$(ROOT)/constraints/$(1)_func.sdc)
+
+# The netlist and constraints stand in for the flow's own synthesis, which
+# make must then never rerun. The flow does not follow its settings, so a
+# change to them starts it again from the floorplan.
+pnr_make = cd $(call pnr_work,$(1)) && $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  SDC_FILE=$(call pnr_sdc,$(1)) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  -o $(call pnr_results,$(1))/1_2_yosys.v \
+  -o $(call pnr_results,$(1))/1_2_yosys.sdc
+
+define pnr_inputs
+	@test -f $(call pnr_netlist,$(1)) || $(MAKE) --no-print-directory synth-$(1)
+	@test -f $(call pnr_sdc,$(1)) || { echo "no constraints: $(call pnr_sdc,$(1))"; exit 1; }
+	mkdir -p $(call pnr_results,$(1))
+	cmp -s $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v \
+	  || cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v
+	cmp -s $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc \
+	  || cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc
+	sha256sum $(ROOT)/flow/common/* $(ROOT)/flow/$(1)/* > $(call pnr_results,$(1))/settings.sha.new
+	cmp -s $(call pnr_results,$(1))/settings.sha.new $(call pnr_results,$(1))/settings.sha \
+	  || rm -f $(call pnr_results,$(1))/2_* $(call pnr_results,$(1))/3_*
+	mv $(call pnr_results,$(1))/settings.sha.new $(call pnr_results,$(1))/settings.sha
+endef
+
+# STAGES
+.PHONY: $(addprefix floorplan-,$(PNR_LEVELS)) $(addprefix place-,$(PNR_LEVELS))
+.PHONY: $(addprefix global-place-,$(PNR_LEVELS))
+
+$(addprefix floorplan-,$(PNR_LEVELS)): floorplan-%: ## floorplan, pins, grid and scan flops of a partition
+	$(call pnr_inputs,$*)
+	$(call pnr_make,$*) floorplan
+
+$(addprefix global-place-,$(PNR_LEVELS)): global-place-%: ## a partition through global placement and scan stitching
+	$(call pnr_inputs,$*)
+	$(call pnr_make,$*) $(call pnr_results,$*)/3_3_place_gp.odb
+
+$(addprefix place-,$(PNR_LEVELS)): place-%: ## a partition through detailed placement
+	$(call pnr_inputs,$*)
+	$(call pnr_make,$*) place
+
+# Reruns one stage of the flow on the saved result of the stage before it,
+# for example make pnr-step-gbe_slice STEP=3_3_place_gp.
+$(addprefix pnr-step-,$(PNR_LEVELS)): pnr-step-%:
+	$(call pnr_make,$*) do-$(STEP)
+
+# CHECKS AND REPORTS
+# The floorplan check reads the latest placed stage as DEF.
+pnr_stage_db = $(lastword $(wildcard $(call pnr_results,$(1))/3_3_place_gp.odb $(call pnr_results,$(1))/3_5_place_dp.odb))
+
+$(addprefix check-floorplan-,$(PNR_LEVELS)): check-floorplan-%: ## hold a placed partition to its floorplan and scan targets
+	@test -n "$(call pnr_stage_db,$*)" || { echo "no placed stage of $*"; exit 1; }
+	STAGE_DB=$(call pnr_stage_db,$*) STAGE_DEF=$(call pnr_results,$*)/check.def \
+	  $(PNR_EXE) -exit -no_init -threads 8 $(ROOT)/flow/common/export_def.tcl
+	python3 $(ROOT)/scripts/check_floorplan.py \
+	  --def $(call pnr_results,$*)/check.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef \
+	  --config $(ROOT)/flow/$*/config.mk \
+	  --targets $(ROOT)/flow/$*/floorplan.toml
+
+$(addprefix timing-placed-,$(PNR_LEVELS)): timing-placed-%: ## placed timing report of a partition
+	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_timing
+
+# ABSTRACTS
+# Each corner's timing view is written in a session of its own, since a view
+# written with both corners loaded takes the slow clock-to-output.
+$(addprefix abstract-,$(PNR_LEVELS)): abstract-%: ## LEF and per-corner Liberty of a placed partition
+	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
+	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
