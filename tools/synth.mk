@@ -4,6 +4,7 @@
 # checksums and is rewritten only when these differ.
 
 GATESYN ?= gatesyn
+FLOW_HOME ?= /opt/orfs/flow
 SYNTH_THREADS ?= 8
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
