@@ -15,13 +15,14 @@ export CORNER               = WC
 # The partitions' abstracts come from their own flow. The replay SRAM has a
 # typical view only, so the same file serves both corners and the
 # constraints derate it.
-PARTITION_VIEWS ?= $(TOP_ROOT)/build/views
-HASH_LEF        ?= $(PARTITION_VIEWS)/gbe_hash.lef
-SLICE_LEF       ?= $(PARTITION_VIEWS)/gbe_slice.lef
-HASH_SLOW_LIB   ?= $(PARTITION_VIEWS)/gbe_hash_slow.lib
-HASH_FAST_LIB   ?= $(PARTITION_VIEWS)/gbe_hash_fast.lib
-SLICE_SLOW_LIB  ?= $(PARTITION_VIEWS)/gbe_slice_slow.lib
-SLICE_FAST_LIB  ?= $(PARTITION_VIEWS)/gbe_slice_fast.lib
+HASH_VIEWS     ?= $(TOP_ROOT)/build/gbe_hash/flow/results/asap7/gbe_hash/base
+SLICE_VIEWS    ?= $(TOP_ROOT)/build/gbe_slice/flow/results/asap7/gbe_slice/base
+HASH_LEF       ?= $(HASH_VIEWS)/gbe_hash.lef
+SLICE_LEF      ?= $(SLICE_VIEWS)/gbe_slice.lef
+HASH_SLOW_LIB  ?= $(HASH_VIEWS)/gbe_hash_slow.lib
+HASH_FAST_LIB  ?= $(HASH_VIEWS)/gbe_hash_fast.lib
+SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/gbe_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE_VIEWS)/gbe_slice_fast.lib
 REPLAY_LEF       = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 REPLAY_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
@@ -32,10 +33,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_SLOW_LIB) $(S
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_FAST_LIB) $(SLICE_FAST_LIB)
 
 # FLOORPLAN
-# Die of 5814 sites by 1008 rows, 313.956 x 272.16 um. The derivation is in the
-# top floorplan document.
-export DIE_AREA  = 0 0 313.956 272.16
-export CORE_AREA = 0 0 313.956 272.16
+# Die of 5923 sites by 1008 rows, 319.842 x 272.16 um, derived in the top
+# floorplan document from the partition outlines.
+export DIE_AREA  = 0 0 319.842 272.16
+export CORE_AREA = 0 0 319.842 272.16
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export TOP_CHANNEL_MAX     = 12.0

@@ -51,7 +51,7 @@ set channels [list [expr {$west_x - $hash_w}] [expr {$east_x - $west_x - $slice_
   [expr {$die_w - $east_x - $slice_w}]]
 puts "Top floorplan: die $die_w x $die_h, channels [join [lmap c $channels {format %.3f $c}] {, }], spine [format %.3f $spine]"
 foreach width $channels {
-  if {$width < 0 || $width > $channel_max} {
+  if {$width < 0 || $width > $channel_max + 1e-6} {
     utl::error FLW 702 "partitions of $hash_w x $hash_h and $slice_w x $slice_h leave a channel of $width um,\
       outside 0 to $channel_max um: the die in config.mk must follow their outlines"
   }

@@ -55,21 +55,57 @@ foreach port $ports {
   }
 }
 
-# INGRESS AGAINST THE HASH STRIP
-# Each ingress pin sits on the west edge at the height and on the layer of the
-# hash partition's pin of the same name, so that the two meet without a
-# detour.
-foreach port $ingress {
-  set iterm [$hash findITerm $port]
-  if {$iterm eq "NULL"} {
-    utl::error FLW 712 "hash partition has no pin $port"
+# PINS AGAINST PARTITION PINS ON THE DIE EDGE
+# A port wired to a single partition pin within 1 um of the die edge is placed
+# on that pin, at its position and on its layer, because the partition's
+# outline leaves no other way to it. The ingress ports meet the hash
+# partition so. A partition pin on the die edge with other loads on its net
+# cannot be reached at all and is reported.
+set abutted {}
+foreach port $ports {
+  set net [[$block findBTerm $port] getNet]
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {![$inst isBlock] || [[$inst getMaster] getName] ni {gbe_hash gbe_slice}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box xMin] > [$die xMin] + $dbu && [$box yMin] > [$die yMin] + $dbu &&
+        [$box xMax] < [$die xMax] - $dbu && [$box yMax] < [$die yMax] - $dbu} {
+      continue
+    }
+    if {[llength $iterms] > 1} {
+      utl::warn FLW 713 "[$inst getName]/[[$iterm getMTerm] getName] lies on the die edge\
+        but shares its net with [expr {[llength $iterms] - 1}] other pins"
+      continue
+    }
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+    lappend abutted $port
   }
-  set box [$iterm getBBox]
-  set mpin [lindex [[$iterm getMTerm] getMPins] 0]
-  set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
-  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
-  place_pin -pin_name $port -layer $layer -location [list 0 $y] -force_to_die_boundary
 }
+foreach port $ingress {
+  if {$port ni $abutted} {
+    utl::error FLW 712 "ingress port $port does not meet a hash partition pin on the west edge"
+  }
+}
+proc free_of {group placed} {
+  set free {}
+  foreach port $group {
+    if {$port ni $placed} {
+      lappend free $port
+    }
+  }
+  return $free
+}
+set egress [free_of $egress $abutted]
+set ring [free_of $ring $abutted]
+set clocks [free_of $clocks $abutted]
+set scan [free_of $scan $abutted]
 
 # EGRESS ON THE EAST EDGE BESIDE THE SPINE
 set low [expr {$spine_low - 20}]

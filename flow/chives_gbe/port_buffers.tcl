@@ -1,23 +1,23 @@
 # PORT BUFFERS
-# The ingress ports run straight to the hash partition's pins beside them,
-# whose own input registers sit at the edge, so they keep no buffer of the
-# top. Every other port gets one.
+# Ports placed on a partition pin at the die edge (the ingress ports and the
+# hash partition's scan ports) run straight to that pin, so they keep no
+# buffer of the top. Every other port gets one.
 buffer_ports -inputs -outputs
 set block [ord::get_db_block]
-set ingress_buffers {}
+set edge_buffers {}
 foreach bterm [$block getBTerms] {
-  if {![string match in_* [$bterm getName]]} {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ni {FIRM FIXED LOCKED}} {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
     if {![$inst isBlock] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend ingress_buffers [$inst getName]
+      lappend edge_buffers [$inst getName]
     }
   }
 }
-if {[llength $ingress_buffers] > 0} {
-  remove_buffers [get_cells $ingress_buffers]
+if {[llength $edge_buffers] > 0} {
+  remove_buffers [get_cells $edge_buffers]
 }
-puts "Port buffers: [llength $ingress_buffers] taken off the ingress ports"
+puts "Port buffers: [llength $edge_buffers] taken off the ports at partition pins"
 estimate_parasitics -placement
