@@ -1,0 +1,36 @@
+# TESTBENCH
+BENCH_DIR  := $(BUILD)/bench
+BENCH_RUNS := spread collide r10_clustered_48 spill_storm_backpressure r9_alias \
+              r1_stale_directory r2_bounce_after_done r4_stream_barrier core_reset \
+              ring_reset r5_ring_during_core_reset ring_registers
+BENCH_PERIOD := 0.937
+BENCH_JSON  = python3 -c 'import json,sys; d=json.load(open("design.json")); print(" ".join(eval(sys.argv[1])))'
+BENCH_RTL   = $(shell $(BENCH_JSON) 'd["files"]')
+BENCH_TB    = $(shell $(BENCH_JSON) 'd["bench"]["files"]')
+BENCH_BIN  := $(BENCH_DIR)/obj/chives_gbe_tb
+
+.PHONY: cases
+cases: ## check the reference model and regenerate tests/cases
+	python3 model/gbe_ref.py
+	python3 tests/gen_cases.py
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) design.json
+	@test -n "$(BENCH_RTL)" || { echo "design.json lists no RTL files"; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module chives_gbe_tb \
+	  -j $(THREADS) --Mdir $(BENCH_DIR)/obj -o chives_gbe_tb $(BENCH_RTL) $(BENCH_TB) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: bench
+bench: ## run every testbench run in the simulator, outside sign-off
+	@mkdir -p $(BENCH_DIR)
+	@$(MAKE) --no-print-directory $(BENCH_BIN)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  timeout 120 $(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
+	  printf '%-28s %-22s %6.1f s\n' $$run "$${verdict:-BENCH FAIL (no verdict)}" $$(echo "$$end - $$start" | bc); \
+	  grep -h '^FIGURE' $(BENCH_DIR)/$$run.log | grep -v 'FIGURE cycles\|spill_latency' | sed 's/^/    /'; \
+	  grep -m1 '^ERROR' $(BENCH_DIR)/$$run.log | sed 's/^/    first: /'; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status
