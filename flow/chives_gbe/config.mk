@@ -59,7 +59,7 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 1
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place_post.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
