@@ -1,5 +1,6 @@
 # LAYOUT PICTURE
-# Drawn from a DEF, since the picture is made by the open tool.
+# Drawn from a DEF, since the picture is made by the open tool. Instances
+# whose names match PICTURE_GROUPS are highlighted, one colour a pattern.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -10,12 +11,18 @@ foreach macro {fakeram_256x128 fakeram7_64x256} {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M4" visible true
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible true
+
+set group 0
+foreach pattern [expr { [info exists ::env(PICTURE_GROUPS)] ? $::env(PICTURE_GROUPS) : {} }] {
+  select -type Inst -name $pattern -highlight $group
+  incr group
+}
+gui::clear_selections
+gui::fit
+save_image -resolution [expr { [info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1 }] $::env(PICTURE_PNG)
