@@ -29,7 +29,7 @@ define pnr_inputs
 	  || cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v
 	cmp -s $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc \
 	  || cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc
-	sha256sum $(ROOT)/flow/common/* $(ROOT)/flow/$(1)/* > $(call pnr_results,$(1))/settings.sha.new
+	sha256sum $(ROOT)/flow/common/*.tcl $(ROOT)/flow/common/*.mk $(ROOT)/flow/$(1)/*.tcl $(ROOT)/flow/$(1)/*.mk > $(call pnr_results,$(1))/settings.sha.new
 	cmp -s $(call pnr_results,$(1))/settings.sha.new $(call pnr_results,$(1))/settings.sha \
 	  || rm -f $(call pnr_results,$(1))/2_* $(call pnr_results,$(1))/3_*
 	mv $(call pnr_results,$(1))/settings.sha.new $(call pnr_results,$(1))/settings.sha
