@@ -9,6 +9,10 @@ BENCH_RTL   = $(shell $(BENCH_JSON) 'd["files"]')
 BENCH_TB    = $(shell $(BENCH_JSON) 'd["bench"]["files"]')
 BENCH_BIN  := $(BENCH_DIR)/obj/chives_gbe_tb
 
+# The clock gate wrapper instantiates a kit cell, so its model is read from the kit.
+FLOW_HOME   ?= /opt/orfs/flow
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 .PHONY: cases
 cases: ## check the reference model and regenerate tests/cases
 	python3 model/gbe_ref.py
@@ -17,7 +21,7 @@ cases: ## check the reference model and regenerate tests/cases
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) design.json
 	@test -n "$(BENCH_RTL)" || { echo "design.json lists no RTL files"; exit 1; }
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module chives_gbe_tb \
-	  -j $(THREADS) --Mdir $(BENCH_DIR)/obj -o chives_gbe_tb $(BENCH_RTL) $(BENCH_TB) \
+	  -j $(THREADS) --Mdir $(BENCH_DIR)/obj -o chives_gbe_tb $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 .PHONY: bench

@@ -301,6 +301,8 @@ module chives_gbe_tb;
   bit ring_done [MAX_TAGS];
   logic [15:0] ring_result [MAX_TAGS];
   longint ring_sent [MAX_TAGS];
+  longint ring_sent_ring [MAX_TAGS];
+  longint ring_rx_cycle;
   int ring_age [MAX_TAGS];
   int ring_next_tag = 1;
   logic [15:0] reg_shadow [6];
@@ -465,6 +467,8 @@ module chives_gbe_tb;
     endcase
     if (header !== want)
       fail($sformatf("ring header 0x%04h back, expected 0x%04h", header, want));
+    if (ring_rx_cycle - ring_sent_ring[entry.tag] < 2)
+      fail($sformatf("ring frame passed the node in %0d ring cycles", ring_rx_cycle - ring_sent_ring[entry.tag]));
     if (entry.kind == RING_SERVE && !entry.header[11])
       check_read(entry, data);
     else if (data !== entry.data)
@@ -480,8 +484,10 @@ module chives_gbe_tb;
       if (!ring_rst_n && ring_cycle > 8)
         fail("ring word taken during the ring reset");
       if (ring_tx.size() > 0) begin
-        if (ring_tx[0].tracked)
+        if (ring_tx[0].tracked) begin
           ring_sent[ring_tx[0].tag] = cycle;
+          ring_sent_ring[ring_tx[0].tag] = ring_cycle;
+        end
         void'(ring_tx.pop_front());
       end
     end
@@ -504,6 +510,7 @@ module chives_gbe_tb;
           fail("ring header sent without its data word");
         ring_header_pending = 1'b1;
         ring_rx_header = ring_out_data;
+        ring_rx_cycle = ring_cycle;
       end else if (!ring_header_pending) begin
         fail($sformatf("ring data word 0x%04h sent without a header", ring_out_data));
       end else begin
