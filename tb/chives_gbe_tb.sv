@@ -11,6 +11,7 @@ module chives_gbe_tb;
   localparam longint SNAPSHOT_AGE = 500;     // core cycles a status read may lag
   localparam int CLEAR_CYCLES = 64;          // directory clear after a core reset
   localparam int MAX_ERRORS = 20;
+  localparam longint POWER_ON_CYCLES = 16;    // for the reset to reach every flop from power-on
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam longint STALL_CYCLES = 30000;
   localparam int RING_TIMEOUT = 400;         // ring cycles for a frame to return
@@ -481,7 +482,7 @@ module chives_gbe_tb;
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     if (ring_in_valid && ring_in_ready) begin
-      if (!ring_rst_n && ring_cycle > 8)
+      if (!ring_rst_n && ring_cycle > POWER_ON_CYCLES)
         fail("ring word taken during the ring reset");
       if (ring_tx.size() > 0) begin
         if (ring_tx[0].tracked) begin
@@ -503,7 +504,7 @@ module chives_gbe_tb;
   // Ring output: frames come back in order.
   always @(posedge ring_clk) begin
     if (ring_out_valid && ring_out_ready) begin
-      if (!ring_rst_n && ring_cycle > 8)
+      if (!ring_rst_n && ring_cycle > POWER_ON_CYCLES)
         fail("ring word sent during the ring reset");
       else if (ring_out_first) begin
         if (ring_header_pending)
@@ -602,7 +603,8 @@ module chives_gbe_tb;
 
   always @(posedge clk) begin
     if (in_tvalid && in_tready && !rst_n) begin
-      fail("row taken during the core reset");
+      if (cycle > POWER_ON_CYCLES)
+        fail("row taken during the core reset");
     end else if (in_tvalid && in_tready) begin
       accept_row(row_ptr);
       row_ptr++;
@@ -807,9 +809,9 @@ module chives_gbe_tb;
 
   always @(posedge clk) begin
     if (out_tvalid && out_tready) begin
-      if (!rst_n)
+      if (!rst_n && cycle > POWER_ON_CYCLES)
         fail("egress beat sent during the core reset");
-      else
+      else if (rst_n)
         take_beat(out_tdata, out_tuser, out_tlast);
     end
     if (abort_check >= 0 && !rst_n) begin
@@ -1062,6 +1064,15 @@ module chives_gbe_tb;
       last_read[i] = 0;
       last_read_sent[i] = 0;
     end
+    for (int k = 0; k < MAX_KEYS; k++) begin
+      exp_count[k] = 0;
+      exp_sum[k] = '0;
+      group_seen[k] = 0;
+      group_sum[k] = '0;
+      group_count[k] = '0;
+      spill_bucket[k] = 0;
+      spill_arena[k] = 0;
+    end
 
     if (!$value$plusargs("test=%s", test)) begin
       $display("no +test given");
@@ -1116,7 +1127,7 @@ module chives_gbe_tb;
     open_check(0);
 
     // Both resets from power-on. A read waits through the ring reset.
-    repeat (4) @(posedge ring_clk);
+    repeat (int'(POWER_ON_CYCLES)) @(posedge ring_clk);
     tag = ring_frame(header_of(1'b0, REG_ID), 16'h0000);
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
