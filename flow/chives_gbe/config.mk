@@ -33,13 +33,14 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_SLOW_LIB) $(S
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_FAST_LIB) $(SLICE_FAST_LIB)
 
 # FLOORPLAN
-# Die of 5923 sites by 1008 rows, 319.842 x 272.16 um, derived in the top
-# floorplan document from the partition outlines.
-export DIE_AREA  = 0 0 319.842 272.16
-export CORE_AREA = 0 0 319.842 272.16
+# The die follows the partitions' outlines by the rule of the top floorplan
+# document.
+export TOP_CHANNEL_MAX     = 12.0
+export DIE_AREA           := $(shell python3 $(TOP_FLOW_DIR)/die_area.py --hash-lef $(HASH_LEF) \
+                               --slice-lef $(SLICE_LEF) --channel $(TOP_CHANNEL_MAX))
+export CORE_AREA          := $(DIE_AREA)
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
-export TOP_CHANNEL_MAX     = 12.0
 export TOP_TRACKER_GAP     = 24.0
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2

@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Prints the top's die as "0 0 WIDTH HEIGHT" from the partitions' outlines."""
+import argparse
+import math
+
+SITE = 0.054      # placement site width
+ROW = 0.27        # row height
+STEP = 0.048      # M5 pitch, on which the partition corners lie
+SPINE = 56.16     # upright replay SRAM (46.8 um) and its halos, 208 rows
+
+
+def outline(lef, master):
+    inside = False
+    for line in open(lef):
+        words = line.split()
+        if words[:2] == ["MACRO", master]:
+            inside = True
+        elif inside and words[:1] == ["SIZE"]:
+            return float(words[1]), float(words[3])
+    raise SystemExit(f"{lef}: no outline of {master}")
+
+
+def floor_to(value, step):
+    return math.floor(value / step + 1e-6) * step
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--hash-lef", required=True)
+    parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--channel", type=float, default=12.0)
+    args = parser.parse_args()
+
+    hash_width, hash_height = outline(args.hash_lef, "gbe_hash")
+    slice_width, slice_height = outline(args.slice_lef, "gbe_slice")
+
+    # Hash strip, two slice columns and three channels, the last along the
+    # east edge. The columns are rounded west as the macro placement does.
+    west = floor_to(hash_width + args.channel, STEP)
+    east = floor_to(west + slice_width + args.channel, STEP)
+    width = floor_to(east + slice_width + args.channel, SITE)
+
+    # Two slices and the spine, or the hash strip where that is taller.
+    height = max(hash_height, 2 * slice_height + SPINE)
+    height = math.ceil(height / ROW - 1e-6) * ROW
+    print(f"0 0 {width:.3f} {height:.3f}")
+
+
+if __name__ == "__main__":
+    main()
