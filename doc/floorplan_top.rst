@@ -80,7 +80,7 @@ are), and the second level with the egress registers at the east end.
 
 The cut between the slice columns carries the dispatch bus and one merged
 result bus, about 1,030 signals. Over the spine height it offers 1,170 M4
-tracks and 877 M6 tracks, less about 60 M6 tracks taken by supply straps.
+tracks and 877 M6 tracks, less about 30 M6 tracks taken by supply straps.
 The routed demand across this cut is reported at every placement-stage global
 route (``3_spine_cut.rpt``).
 
@@ -127,14 +127,18 @@ Power grid
 The top's supply comes in on M9 and spreads on M8 over the whole die. M7
 straps take it down onto the partitions' M6 supply pins, and M5 and M6 straps
 feed the top's rows and the replay SRAMs' M4 supply bars. Each layer places
-its two nets half a pitch apart.
+its two nets half a pitch apart. M6 has half the straps of the other layers,
+because it carries the spine's east-west buses and the hash record over the
+west replay SRAM, while the top's own cells draw little current. With M6 at
+the common 10.8 um pitch, a global route of the spine overflowed by 90 tracks
+at the west SRAM's pin edge, and by 10 with the wider pitch.
 
 ====== ============ ============ =========================================
 layer  width (um)   pitch (um)   use
 ====== ============ ============ =========================================
 M1, M2 0.018        0.54         rails along the rows
 M5     0.12         10.8         rows and SRAMs, outside the partitions
-M6     0.288        10.8         rows, outside the partitions
+M6     0.288        21.6         rows, outside the partitions
 M7     0.288        10.8         everywhere, onto the partitions' M6 pins
 M8     1.6          10.8         everywhere
 M9     1.6          10.8         everywhere, the block's supply pins

@@ -7,12 +7,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # M8 and M9 carry the supply over the whole die and M9 forms the block's
 # supply pins. M5 to M7 bring it down to the top's own rows in the spine and
-# channels. Each layer spaces its two nets half a pitch apart.
+# channels. Each layer spaces its two nets half a pitch apart. M6 straps are
+# twice as far apart as the others, because M6 carries the spine's east-west
+# buses and the record over the west replay SRAM, and the top's own cells draw
+# little current.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 10.512 -pitch 21.6 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.35
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.35
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.05
