@@ -129,9 +129,7 @@ straps take it down onto the partitions' M6 supply pins, and M5 and M6 straps
 feed the top's rows and the replay SRAMs' M4 supply bars. Each layer places
 its two nets half a pitch apart. M6 has half the straps of the other layers,
 because it carries the spine's east-west buses and the hash record over the
-west replay SRAM, while the top's own cells draw little current. With M6 at
-the common 10.8 um pitch, a global route of the spine overflowed by 90 tracks
-at the west SRAM's pin edge, and by 10 with the wider pitch.
+west replay SRAM, while the top's own cells draw little current.
 
 ====== ============ ============ =========================================
 layer  width (um)   pitch (um)   use
