@@ -6,6 +6,8 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
+DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
+                    "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -56,7 +58,8 @@ def read_def(path):
         if not placed:
             components[words[1]] = (words[2], None, None, None)
             continue
-        components[words[1]] = (words[2], float(placed.group(2)) / scale, float(placed.group(3)) / scale, placed.group(4))
+        orientation = DEF_ORIENTATIONS.get(placed.group(4), placed.group(4))
+        components[words[1]] = (words[2], float(placed.group(2)) / scale, float(placed.group(3)) / scale, orientation)
     design["components"] = components
 
     pins = {}
@@ -126,7 +129,7 @@ def macro_boxes(design, sizes):
         if sizes.get(master + ":class") != "BLOCK":
             continue
         width, height = sizes[master]
-        if orientation in ("E", "W", "FE", "FW"):
+        if orientation in ("R90", "R270", "MXR90", "MYR90"):
             width, height = height, width
         boxes[name] = (master, orientation, x, y, x + width, y + height)
     return boxes

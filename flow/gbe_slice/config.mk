@@ -9,11 +9,15 @@ MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 include $(LEVEL_DIR)/../common/config.mk
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 129.6 108.0
-export CORE_AREA = 1.08 1.08 128.52 106.92
+export DIE_AREA  = 0 0 156.276 129.87
+export CORE_AREA = 1.08 1.08 155.196 128.79
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export IO_CONSTRAINTS      = $(LEVEL_DIR)/pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export NUM_CORES    ?= 8
+
+# The accumulator loop keeps room for the saturating sum.
+export LOOP_REGISTERS   = u_accumulate.acc_sum* u_accumulate.acc_count*
+export LOOP_SETUP_SLACK = 150

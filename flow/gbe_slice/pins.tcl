@@ -21,19 +21,12 @@ set results_out [ports_matching {
   result_len* result_payload* result_key*
 }]
 
-# The control pins take 0.48 um each, the rest share what is left in
-# proportion to their counts.
-set control_half [expr { 0.24 * [llength $control] }]
+# The control pins take 0.48 um each around the middle of the edge. Rows and
+# results spread over the halves on either side.
+set half [expr { 0.24 * [llength $control] }]
 set gap 1.0
-set rows_count [llength $rows_in]
-set results_count [llength $results_out]
-set free [expr { $east - $west - 2.0 * $control_half - 2.0 * $gap }]
-set rows_end [expr { $west + $free * $rows_count / double($rows_count + $results_count) }]
-set control_from [expr { $rows_end + $gap }]
-set control_to [expr { $control_from + 2.0 * $control_half }]
-
-spread_pins $rows_in south M5 $west $rows_end
-spread_pins $control south M5 $control_from $control_to
-spread_pins $results_out south M5 [expr { $control_to + $gap }] $east
+spread_pins $rows_in south M5 $west [expr { $middle - $half - $gap }]
+spread_pins $control south M5 [expr { $middle - $half }] [expr { $middle + $half }]
+spread_pins $results_out south M5 [expr { $middle + $half + $gap }] $east
 
 check_all_pins_placed
