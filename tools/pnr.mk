@@ -11,7 +11,8 @@ pnr_netlist = $(or $(PNR_NETLIST),$(ROOT)/build/$(1)/synth/$(1).v)
 pnr_sdc     = $(or $(PNR_SDC),$(ROOT)/constraints/$(1)_func.sdc)
 
 # The netlist and constraints stand in for the flow's own synthesis, which
-# make must then never rerun. The flow does not follow its settings, so a
+# make must then never rerun, so a new netlist or constraints file starts it
+# again from the start. The flow does not follow its own settings either, so a
 # change to them starts it again from the floorplan.
 pnr_make = cd $(call pnr_work,$(1)) && $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile \
@@ -26,9 +27,10 @@ define pnr_inputs
 	@test -f $(call pnr_sdc,$(1)) || { echo "no constraints: $(call pnr_sdc,$(1))"; exit 1; }
 	mkdir -p $(call pnr_results,$(1))
 	cmp -s $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v \
-	  || cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v
-	cmp -s $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc \
-	  || cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc
+	  && cmp -s $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc \
+	  || { rm -f $(call pnr_results,$(1))/[1-6]_*; \
+	       cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v; \
+	       cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; }
 	sha256sum $(ROOT)/flow/common/*.tcl $(ROOT)/flow/common/*.mk $(ROOT)/flow/$(1)/*.tcl $(ROOT)/flow/$(1)/*.mk > $(call pnr_results,$(1))/settings.sha.new
 	cmp -s $(call pnr_results,$(1))/settings.sha.new $(call pnr_results,$(1))/settings.sha \
 	  || rm -f $(call pnr_results,$(1))/2_* $(call pnr_results,$(1))/3_*
