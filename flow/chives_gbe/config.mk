@@ -61,6 +61,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/placed.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
