@@ -1149,7 +1149,7 @@ module chives_gbe_tb;
       join_none
 
     for (s = 0; s < n_streams; s++) begin
-      while (!(drive_stream > s || stream_accepted[s] > 0))
+      while (stream_rows(s) > 1 && !(drive_stream > s || stream_accepted[s] > 0))
         @(posedge clk);
       if (s + 1 < n_streams && !stream_keeps_config(s + 1))
         write_config(s + 1);

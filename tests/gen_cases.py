@@ -142,6 +142,11 @@ class Case:
                 rows_out.append(row_record(beat, row.value, index_of[row.ident], gap, last, flags))
             streams_out.append(stream_record(s, first_row, len(rows), first_key,
                                              len(keys_out) - first_key))
+        for before, after in zip(self.streams, self.streams[1:]):
+            # The bench writes a stream's configuration once the stream
+            # before it has opened, which a one-row stream does not allow.
+            if len(before.items) == 1 and before.config != after.config:
+                raise ValueError("%s: configuration changes after a one-row stream" % self.name)
         streams_out.append(0)
         write_hex(os.path.join(folder, self.name + ".rows.hex"), rows_out, ROW_BITS)
         write_hex(os.path.join(folder, self.name + ".keys.hex"), keys_out, KEY_RECORD_BITS)
@@ -405,6 +410,10 @@ def stream_barrier(case):
         # The tlast row joins the parked pair.
         case.row(s, case.key_at(length, sl, bucket), length)
         previous = s
+    # Streams of one row each, back to back
+    for _ in range(3):
+        s = case.stream(configs[-1])
+        case.row(s, case.random_key(48), 48)
 
 
 def core_reset(case):
@@ -464,6 +473,8 @@ def ring_registers(case):
     pool = [case.rng.getrandbits(512) for _ in range(30)]
     for _ in range(120):
         s.add(case.rng.choice(pool), case.rng.choice([0, 2]))
+    s = case.stream(s.config)
+    s.add(case.rng.choice(pool))
 
 
 RUNS = {
