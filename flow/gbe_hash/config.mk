@@ -4,8 +4,8 @@ LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(LEVEL_DIR)/../common/config.mk
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 24.678 272.16
-export CORE_AREA = 1.08 1.08 23.598 271.08
+export DIE_AREA  = 0 0 21.6 315.9
+export CORE_AREA = 1.08 1.08 20.52 314.82
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 
 # PLACEMENT

@@ -28,16 +28,17 @@ set ingress [concat $lower_words [ports_matching {in_tvalid in_tready in_tlast}]
 spread_pins $ingress west M4 $south $north
 
 # RECORD AND CONFIGURATION, EAST EDGE
-# The top's spine spans 108 um to 164 um of the die.
-set spine_south 108.0
-set spine_north 164.0
+# The top's spine lies between the lower slices, 129.87 um tall, and the
+# upper ones, and is 56.16 um high.
+set spine_south 129.87
+set spine_north 186.03
 set record [ports_matching {
   cfg_load cfg_len_mode cfg_len_fixed* cfg_len_index* cfg_value_lane* cfg_key_map*
   clk rst_sync
   hash_valid hash_ready hash_last hash_slice* hash_bucket* hash_fp* hash_len*
   hash_value* hash_key*
 }]
-spread_pins $record east M4 $spine_south $spine_north
+spread_pins $record east M4 [expr { $spine_south + 0.5 }] [expr { $spine_north - 0.5 }]
 
 # SCAN, SOUTH END
 set scan [ports_matching {scan_in* scan_en scan_out*}]
