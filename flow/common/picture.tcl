@@ -1,6 +1,6 @@
 # LAYOUT PICTURE
-# Drawn from a DEF, since the picture is made by the open tool. Instances
-# whose names match PICTURE_GROUPS are highlighted, one colour a pattern.
+# Drawn from a DEF, since the picture is made by the open tool. Cells and
+# macros are shown with the pins and the M5 and M6 straps.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -11,18 +11,17 @@ foreach macro {fakeram_256x128 fakeram7_64x256} {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M4" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/Names" visible true
-
-set group 0
-foreach pattern [expr { [info exists ::env(PICTURE_GROUPS)] ? $::env(PICTURE_GROUPS) : {} }] {
-  select -type Inst -name $pattern -highlight $group
-  incr group
-}
-gui::clear_selections
-gui::fit
-save_image -resolution [expr { [info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1 }] $::env(PICTURE_PNG)
+set die [[ord::get_db_block] getDieArea]
+set height [ord::dbu_to_microns [$die dy]]
+set pixels [expr { [info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 450 }]
+set grid [expr { [info exists ::env(PICTURE_GRID)] ? $::env(PICTURE_GRID) : "true" }]
+save_image -resolution [expr { $height / double($pixels) }] \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option [list Nets/Power $grid] \
+  -display_option [list Nets/Ground $grid] \
+  -display_option {Layers/M1 false} \
+  -display_option {Layers/M2 false} \
+  -display_option {Layers/M3 false} \
+  -display_option {Layers/M4 false} \
+  $::env(PICTURE_PNG)

@@ -1,3 +1,0 @@
-# DEF FROM A SAVED STAGE
-read_db $::env(STAGE_DB)
-write_def $::env(STAGE_DEF)
