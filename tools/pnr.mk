@@ -65,7 +65,7 @@ pnr_stage_db = $(lastword $(wildcard $(call pnr_results,$(1))/3_3_place_gp.odb $
 $(addprefix check-floorplan-,$(PNR_LEVELS)): check-floorplan-%: ## hold a placed partition to its floorplan and scan targets
 	@test -n "$(call pnr_stage_db,$*)" || { echo "no placed stage of $*"; exit 1; }
 	STAGE_DB=$(call pnr_stage_db,$*) STAGE_DEF=$(call pnr_results,$*)/check.def \
-	  $(PNR_EXE) -exit -no_init -threads 8 $(ROOT)/flow/common/export_def.tcl
+	  $(PNR_EXE) -exit -no_init -threads 8 $(ROOT)/flow/common/export_stage.tcl
 	python3 $(ROOT)/scripts/check_floorplan.py \
 	  --def $(call pnr_results,$*)/check.def \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef \
@@ -81,3 +81,18 @@ $(addprefix timing-placed-,$(PNR_LEVELS)): timing-placed-%: ## placed timing rep
 $(addprefix abstract-,$(PNR_LEVELS)): abstract-%: ## LEF and per-corner Liberty of a placed partition
 	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
 	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+
+# PLACED NETLIST
+# The equivalence rules take the placed netlist, scan chains stitched, as the
+# last netlist of each partition.
+define pnr_placed_netlist
+PLACED_NETLIST_$(1) := $(call pnr_results,$(1))/3_place.v
+
+$(call pnr_results,$(1))/3_place.v: FORCE
+	$(MAKE) --no-print-directory place-$(1)
+	test $$@ -nt $(call pnr_results,$(1))/3_place.odb \
+	  || STAGE_DB=$(call pnr_results,$(1))/3_place.odb STAGE_NETLIST=$$@ \
+	     $(PNR_EXE) -exit -no_init -threads 8 $(ROOT)/flow/common/export_stage.tcl
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_placed_netlist,$(level))))
