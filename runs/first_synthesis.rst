@@ -1,0 +1,59 @@
+First synthesis
+===============
+
+Each level was synthesized from its first complete RTL, against its
+functional constraints, at SS with RVT and LVT cells. Registers keep their
+names and polarity, and every flop is a ``DFFHQN`` that the scan swap can
+replace.
+
+Results
+-------
+
+========== ====== ======= ============ ========== ===== ======== =====================
+level      cells  flops   area (um2)   slack (ps) LVT   SLVT     plan
+========== ====== ======= ============ ========== ===== ======== =====================
+gbe_hash   15995  4862    2626         -5         6.5%  0        about 18,000 cells
+gbe_slice  29753  11681   12174        +3         11.3% 0        about 20,000 cells
+========== ====== ======= ============ ========== ===== ======== =====================
+
+The slack is the synthesis estimate of the layout (wires, clock tree and port
+buffers). The slice's area holds its five SRAMs, 7173 um2, so its cells take
+about 5000 um2.
+
+- The hash partition comes in 11% under its plan. Its worst estimated path
+  is the ``in_tready`` register to its port, 5 ps short of the 267 ps that
+  the 640 ps ingress budget leaves inside the partition:
+
+  ::
+
+    Path from u_skid.in_tready$_SDFF_PP0_/QN to in_tready: starts at 0.000,
+    arrives at 104.214, is needed at 99.160, slack -5.055
+
+  Synthesis counts the clock tree's insertion against this output, while
+  sign-off counts the budget from the mean clock arrival at the port
+  registers, so we expect it to close once the tree is built.
+
+- The slice comes in 49% over its plan of 20,000 cells, with 11,681 flops
+  against the plan's 4,500. The limit allows 40,000 cells at the slice and
+  1.5 times that in the synthesized netlist, so the size check is not at
+  risk, but the floorplan was sized from these figures rather than from the
+  plan.
+
+- Timed with ideal clocks and wires by fanout alone, before any buffering,
+  the slice's worst paths start at ``rst_sync`` and ``result_ready`` (-126
+  ps). Neither port is registered before it reaches logic: ``rst_sync`` is
+  the synchronous reset of every sub-unit and ``result_ready`` steers the
+  result buffer's count. The specification states that every partition port
+  is registered on the partition's side, so both take part of the 357 ps
+  that the 550 ps budget leaves inside the slice. The layout estimate still
+  meets them.
+
+Checks
+------
+
+Both synthesized netlists were proved equal to their RTL (scan outputs
+removed, ``scan_en`` held at 0), in 10 s for the hash partition and 16 s for
+the slice. A copy of the hash netlist with one ``NAND2`` changed into an
+``AND2`` was rejected (exit 1, 32 differing points), so the proof is not
+vacuous. The early sign-off of both levels on these netlists passed its
+``sdc``, ``constrained`` and ``exceptions`` checks in both modes.
