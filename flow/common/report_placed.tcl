@@ -26,3 +26,15 @@ if { [llength $sum_registers] > 0 } {
   report_checks -path_delay max -from $sum_registers -to $sum_registers \
     -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/3_accumulator_loop.rpt
 }
+
+# POWER AND STATIC IR DROP
+# Slow corner, default activity, the grid fed over its M6 straps as the top
+# will feed it. An estimate until the design is routed.
+set supply [expr { [lindex [split $::env(PWR_NETS_VOLTAGES)] 1] }]
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0
+report_power -scene slow > $::env(REPORTS_DIR)/3_power.rpt
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -source_type STRAPS \
+    -voltage_file $::env(REPORTS_DIR)/3_ir_$net.csv
+}
