@@ -13,8 +13,9 @@ pnr_sdc     = $(or $(PNR_SDC),$(ROOT)/constraints/$(1)_func.sdc)
 # The netlist and constraints stand in for the flow's own synthesis, which
 # make must then never rerun, so a new netlist or constraints file starts it
 # again from the start. The flow does not follow its own settings either, so a
-# change to them starts it again from the floorplan.
-pnr_make = cd $(call pnr_work,$(1)) && $(MAKE) --no-print-directory \
+# change to them starts it again from the floorplan. Runs on one partition
+# take turns on its build folder.
+pnr_make = cd $(call pnr_work,$(1)) && flock $(call pnr_work,$(1))/.lock $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   SDC_FILE=$(call pnr_sdc,$(1)) \
