@@ -24,7 +24,7 @@ pnr_make = cd $(call pnr_work,$(1)) && flock $(call pnr_work,$(1))/.lock $(MAKE)
   -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
 define pnr_inputs
-	@test -f $(call pnr_netlist,$(1)) || $(MAKE) --no-print-directory synth-$(1)
+	$(if $(PNR_NETLIST),,$(MAKE) --no-print-directory synth-$(1))
 	@test -f $(call pnr_sdc,$(1)) || { echo "no constraints: $(call pnr_sdc,$(1))"; exit 1; }
 	mkdir -p $(call pnr_results,$(1))
 	cmp -s $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v \
