@@ -1,2 +1,0 @@
-read_db $::env(STAGE_DB)
-write_verilog $::env(NETLIST)
