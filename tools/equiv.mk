@@ -1,9 +1,8 @@
 # EQUIVALENCE
 # make equiv-LEVEL proves the level's last netlist equal to its RTL with
-# eqcheck: for a partition the netlist of its last placed stage, for the top
-# the synthesized one until its layout names another in PLACED_NETLIST_LEVEL.
-# make equiv-synth-LEVEL always takes the synthesized netlist. Only exit 0
-# passes.
+# eqcheck: the one that the layout rules name in PLACED_NETLIST_LEVEL, else
+# the synthesized one. make equiv-synth-LEVEL always takes the synthesized
+# netlist. Only exit 0 passes.
 
 EQCHECK ?= eqcheck
 EQUIV_THREADS ?= 8
@@ -12,20 +11,6 @@ EQUIV_WALL_S ?= 1800
 equiv_clocks_chives_gbe := clk ring_clk
 equiv_clocks_gbe_hash := clk
 equiv_clocks_gbe_slice := clk
-
-# PLACED NETLISTS
-# Written from the flow's last placed stage, and replaced only when their
-# content changes.
-$(foreach level,gbe_hash gbe_slice,$(eval PLACED_NETLIST_$(level) ?= $(BUILD)/$(level)/equiv/placed/netlist.v))
-
-$(BUILD)/%/equiv/placed/netlist.v: FORCE
-	@test -n "$(call pnr_stage_db,$*)" || { echo "no placed stage of $*: run make place-$* first"; exit 1; }
-	@mkdir -p $(@D)
-	STAGE_DB=$(call pnr_stage_db,$*) NETLIST=$(abspath $@).new \
-	  $(PNR_EXE) -exit -no_init -threads $(EQUIV_THREADS) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 \
-	  || { tail -20 $(@D)/write.log; exit 1; }
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
 
 # The netlist and the lists of other make files are read after all of them,
 # by secondary expansion.
