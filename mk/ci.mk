@@ -37,6 +37,9 @@ $(CI_RESULTS)/$(1): $(addprefix $(CI_RESULTS)/,$(2))
 	if [ $$$$verdict = fail ]; then tail -15 $(CI_DIR)/$(1).log; fi
 endef
 
+# The layout's own make file is not safe under parallel jobs, so each check
+# runs its make steps one at a time.
+CI_MAKE = $(MAKE) -j1 --no-print-directory
 CI_SLICE_DEF := $(CI_DIR)/gbe_slice.def
 CI_BENCH_GROUPS := lock,design,bench
 
@@ -44,15 +47,15 @@ $(eval $(call ci_check,bench,,\
   signoff run signoff/chives_gbe.toml --only $(CI_BENCH_GROUPS) --out $(CI_DIR)/bench))
 
 $(eval $(call ci_check,early-gbe_hash,,\
-  $(MAKE) --no-print-directory synth-gbe_hash && \
+  $(CI_MAKE) synth-gbe_hash && \
   signoff run signoff/gbe_hash.toml --early $(BUILD)/gbe_hash/synth/gbe_hash.v))
 
 $(eval $(call ci_check,early-chives_gbe,,\
-  $(MAKE) --no-print-directory synth-chives_gbe && \
+  $(CI_MAKE) synth-chives_gbe && \
   signoff run signoff/chives_gbe.toml --early $(BUILD)/chives_gbe/synth/chives_gbe.v))
 
 $(eval $(call ci_check,place-gbe_slice,,\
-  $(MAKE) --no-print-directory place-gbe_slice))
+  $(CI_MAKE) place-gbe_slice))
 
 $(eval $(call ci_check,constraints-gbe_slice,place-gbe_slice,\
   for mode in func shift; do \
@@ -62,7 +65,7 @@ $(eval $(call ci_check,constraints-gbe_slice,place-gbe_slice,\
   done))
 
 $(eval $(call ci_check,equiv-gbe_slice,place-gbe_slice,\
-  $(MAKE) --no-print-directory equiv-gbe_slice))
+  $(CI_MAKE) equiv-gbe_slice))
 
 $(eval $(call ci_check,early-gbe_slice,place-gbe_slice,\
   STAGE_DB=$$(call pnr_stage_db,gbe_slice) STAGE_DEF=$(abspath $(CI_SLICE_DEF)) \
@@ -70,4 +73,4 @@ $(eval $(call ci_check,early-gbe_slice,place-gbe_slice,\
   signoff run signoff/gbe_slice.toml --early $(CI_SLICE_DEF)))
 
 $(eval $(call ci_check,floorplan-gbe_slice,place-gbe_slice,\
-  $(MAKE) --no-print-directory check-floorplan-gbe_slice))
+  $(CI_MAKE) check-floorplan-gbe_slice))
