@@ -8,12 +8,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 along every row, M5 straps across them and M6 straps on
 # top. The M6 straps are the partition's supply pins, so the top can drop its
 # vias anywhere along them.
-# The M5 pattern is centred in the core, so that the rails beyond the last
-# strap at either edge are equally short. At an edge 3 um past its last
-# strap, the clock gates of the hash strip saw 1.2% of drop.
+# The M5 straps are 2.7 um apart, half the M6 pitch, because the M1 and M2
+# rails are only 0.018 um wide: with 5.4 um, rails that end 3 to 4 um past
+# their last strap, beside a macro or at the core edge, dropped 1.1%. The
+# pattern is centred in the core, so the rails beyond the last strap are
+# equally short at both edges.
 set core [[ord::get_db_block] getCoreArea]
 set core_width [ord::dbu_to_microns [$core dx]]
-set strap_pitch 5.4
+set strap_pitch 2.7
 set strap_offset [expr { fmod($core_width - 0.312, $strap_pitch) / 2.0 }]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M6
