@@ -14,8 +14,9 @@ pnr_sdc     = $(or $(PNR_SDC),$(ROOT)/constraints/$(1)_func.sdc)
 # make must then never rerun, so a new netlist or constraints file starts it
 # again from the start. The flow does not follow its own settings either, so a
 # change to them starts it again from the floorplan. Runs on one partition
-# take turns on its build folder.
-pnr_make = cd $(call pnr_work,$(1)) && flock $(call pnr_work,$(1))/.lock $(MAKE) --no-print-directory \
+# take turns on its build folder, and the flow's stages run one at a time,
+# since its make file is not safe under parallel jobs.
+pnr_make = cd $(call pnr_work,$(1)) && flock $(call pnr_work,$(1))/.lock $(MAKE) -j1 --no-print-directory \
   -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   SDC_FILE=$(call pnr_sdc,$(1)) \
@@ -66,7 +67,7 @@ pnr_stage_db = $(lastword $(wildcard $(call pnr_results,$(1))/3_3_place_gp.odb $
 $(addprefix check-floorplan-,$(PNR_LEVELS)): check-floorplan-%: ## hold a placed partition to its floorplan and scan targets
 	@test -n "$(call pnr_stage_db,$*)" || { echo "no placed stage of $*"; exit 1; }
 	STAGE_DB=$(call pnr_stage_db,$*) STAGE_DEF=$(call pnr_results,$*)/check.def \
-	  $(PNR_EXE) -exit -no_init -threads 8 $(ROOT)/flow/common/export_stage.tcl
+	  $(PNR_EXE) -exit -no_init -threads 8 $(ROOT)/flow/common/export_def.tcl
 	python3 $(ROOT)/scripts/check_floorplan.py \
 	  --def $(call pnr_results,$*)/check.def \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef \
@@ -93,7 +94,7 @@ $(call pnr_results,$(1))/3_place.v: FORCE
 	$(MAKE) --no-print-directory place-$(1)
 	test $$@ -nt $(call pnr_results,$(1))/3_place.odb \
 	  || STAGE_DB=$(call pnr_results,$(1))/3_place.odb STAGE_NETLIST=$$@ \
-	     $(PNR_EXE) -exit -no_init -threads 8 $(ROOT)/flow/common/export_stage.tcl
+	     $(PNR_EXE) -exit -no_init -threads 8 $(ROOT)/flow/common/export_def.tcl
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_placed_netlist,$(level))))
