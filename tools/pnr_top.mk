@@ -28,18 +28,19 @@ TOP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
   -o $(TOP_PNR_RESULTS)/1_2_yosys.v -o $(TOP_PNR_RESULTS)/1_2_yosys.sdc
 
-# The flow follows neither its hooks nor the partitions' views, so a change
-# to either removes the floorplan and placement results and starts again
-# from the floorplan.
+# The flow follows neither its hooks, nor the partitions' views, nor the
+# netlist given with -o, so a change to any of them removes the results and
+# starts again from the netlist.
 .PHONY: top-pnr-netlist
 top-pnr-netlist:
 	@test -f $(TOP_PNR_NETLIST) || $(MAKE) --no-print-directory synth-chives_gbe
 	@mkdir -p $(TOP_PNR_RESULTS)
 	@cmp -s $(TOP_PNR_NETLIST) $(TOP_PNR_RESULTS)/1_2_yosys.v || cp $(TOP_PNR_NETLIST) $(TOP_PNR_RESULTS)/1_2_yosys.v
 	@cmp -s $(TOP_PNR_SDC) $(TOP_PNR_RESULTS)/1_2_yosys.sdc || cp $(TOP_PNR_SDC) $(TOP_PNR_RESULTS)/1_2_yosys.sdc
-	@sha256sum $(ROOT)/flow/chives_gbe/* $(TOP_PNR_VIEWS) > $(TOP_PNR_RESULTS)/settings.sha.new
+	@sha256sum $(TOP_PNR_NETLIST) $(TOP_PNR_SDC) $(ROOT)/flow/chives_gbe/* $(TOP_PNR_VIEWS) \
+	  > $(TOP_PNR_RESULTS)/settings.sha.new
 	@cmp -s $(TOP_PNR_RESULTS)/settings.sha.new $(TOP_PNR_RESULTS)/settings.sha \
-	  || rm -f $(TOP_PNR_RESULTS)/2_* $(TOP_PNR_RESULTS)/3_*
+	  || rm -f $(TOP_PNR_RESULTS)/1_synth.* $(TOP_PNR_RESULTS)/2_* $(TOP_PNR_RESULTS)/3_*
 	@mv $(TOP_PNR_RESULTS)/settings.sha.new $(TOP_PNR_RESULTS)/settings.sha
 
 .PHONY: floorplan-chives_gbe place-chives_gbe cts-chives_gbe groute-chives_gbe
