@@ -46,6 +46,17 @@ module gbe_slice #(
 
   assign unused_scan = ^scan_in;
 
+  // PORT REGISTERS
+  // The reset and the drain request are registered here like every other
+  // partition input, and the local reset then has a whole cycle to fan out.
+  logic rst;
+  logic drain_request;
+
+  always_ff @(posedge clk) begin
+    rst           <= rst_sync;
+    drain_request <= drain_start;
+  end
+
   // QUEUE
   logic         open;
   logic         issue_allow;
@@ -64,7 +75,7 @@ module gbe_slice #(
 
   gbe_slice_queue u_queue (
     .clk             (clk),
-    .rst             (rst_sync),
+    .rst             (rst),
     .scan_en         (scan_en),
     .dispatch_valid  (dispatch_valid),
     .dispatch_ready  (dispatch_ready),
@@ -154,7 +165,7 @@ module gbe_slice #(
     .COMPARE_BYTES (COMPARE_BYTES)
   ) u_compare (
     .clk               (clk),
-    .rst               (rst_sync),
+    .rst               (rst),
     .scan_en           (scan_en),
     .head_issued       (head_issued),
     .accept_allow      (accept_allow),
@@ -238,7 +249,7 @@ module gbe_slice #(
 
   gbe_slice_decide u_decide (
     .clk                 (clk),
-    .rst                 (rst_sync),
+    .rst                 (rst),
     .scan_en             (scan_en),
     .clear               (clear),
     .next_ready          (next_ready),
@@ -317,12 +328,12 @@ module gbe_slice #(
 
   gbe_slice_insert u_insert (
     .clk                (clk),
-    .rst                (rst_sync),
+    .rst                (rst),
     .scan_en            (scan_en),
     .start              (decide && dec_insert),
     .bucket             (dec_bucket),
     .dir                (dec_dir),
-    .key                (dec_key),
+    .key                (last_key),
     .pointer            (dec_pointer),
     .units              (dec_units),
     .dir_write          (insert_dir_write),
@@ -354,7 +365,7 @@ module gbe_slice #(
 
   gbe_slice_accumulate u_accumulate (
     .clk         (clk),
-    .rst         (rst_sync),
+    .rst         (rst),
     .scan_en     (scan_en),
     .clear       (clear),
     .grouped     (decide && dec_grouped),
@@ -389,7 +400,7 @@ module gbe_slice #(
 
   gbe_slice_result u_result (
     .clk            (clk),
-    .rst            (rst_sync),
+    .rst            (rst),
     .scan_en        (scan_en),
     .write          (result_write),
     .write_key      (beat ? beat_key : dec_key),
@@ -426,9 +437,9 @@ module gbe_slice #(
 
   gbe_slice_drain u_drain (
     .clk           (clk),
-    .rst           (rst_sync),
+    .rst           (rst),
     .scan_en       (scan_en),
-    .drain_start   (drain_start),
+    .drain_start   (drain_request),
     .drain_done    (drain_done),
     .pipeline_idle (pipeline_idle),
     .open          (open),

@@ -179,6 +179,8 @@ module gbe_slice_compare #(
   // candidates are read on its behalf while it waits at the decision.
   logic [7:0] seq_mask;
   logic [1:0] seq_chunk;
+  logic [8:0] seq_unit;                 // first unit of the next read
+  logic [2:0] seq_way;
   logic [1:0] chunks;
   logic [7:0] current;
   logic [7:0] rest;
@@ -203,7 +205,7 @@ module gbe_slice_compare #(
 
   assign current     = seq_mask & (~seq_mask + 8'd1);
   assign rest        = seq_mask & ~current;
-  assign current_way = lowest(seq_mask);
+  assign current_way = seq_way;
   assign last_chunk  = (seq_chunk == chunks - 2'd1);
   assign suppress    = c_valid && fast;
   assign no_reads    = (seq_mask == 8'd0) || fast;
@@ -236,22 +238,41 @@ module gbe_slice_compare #(
   logic                 chunk_equal_so_far;
   logic [8*CB-1:0]      chunk_key;
   logic [CB-1:0]        chunk_mask;
-  logic [8:0]           pointer;
   logic [8:0]           unit;
   logic                 p_clk;
 
+  // The unit and way of the next read are kept in flip-flops, so the arena
+  // address leaves a register. They are worked out a cycle ahead, from the
+  // directory word as it arrives or from the copy held here.
+  logic [2:0] next_way;
+  logic [8:0] next_pointer;
+  logic [8:0] step;
+
+  assign next_way = pop ? lowest(candidates) : lowest(rest);
+
   always_comb begin
-    pointer = 9'd0;
+    next_pointer = 9'd0;
     for (int w = 0; w < 8; w++)
-      if (current_way == 3'(w))
-        pointer = c_dir[32*w+6 +: 9];
+      if (next_way == 3'(w))
+        next_pointer = pop ? dir_rdata[32*w+6 +: 9] : c_dir[32*w+6 +: 9];
   end
 
   always_comb begin
-    unit = pointer;
-    for (int k = 0; k < MAX_CHUNKS; k++)
+    step = 9'd0;
+    for (int k = 0; k < MAX_CHUNKS - 1; k++)
       if (seq_chunk == 2'(k))
-        unit = pointer + 9'(unit_of(k));
+        step = 9'(unit_of(k + 1) - unit_of(k));
+  end
+
+  assign unit = seq_unit;
+
+  always_ff @(posedge clk) begin
+    if (pop || (issue && last_chunk)) begin
+      seq_way  <= next_way;
+      seq_unit <= next_pointer;
+    end else if (issue) begin
+      seq_unit <= seq_unit + step;
+    end
   end
 
   assign arena_read  = issue;

@@ -9,7 +9,7 @@ module gbe_slice_drain (
   input  logic         pipeline_idle,
   output logic         open,
   output logic         active,
-  output logic         clear,
+  output logic         clear,          // a cycle after the last directory word
 
   // GROUP STATE
   input  logic [511:0] way_valid,
@@ -61,6 +61,8 @@ module gbe_slice_drain (
   state_t     state;
   logic       opened;
   logic [8:0] group;
+  logic [8:0] group_next;
+  logic       group_valid;              // way_valid of group, a cycle behind the count
   logic [5:0] bucket_count;
   logic       bank;
 
@@ -109,29 +111,42 @@ module gbe_slice_drain (
       payload <= acc_rdata0;
   end
 
+  // GROUP COUNT
+  always_comb begin
+    group_next = group;
+    if (state == SETTLE)
+      group_next = 9'd0;
+    else if ((state == SCAN && !group_valid) || state == PUSH)
+      group_next = group + 9'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    group       <= group_next;
+    group_valid <= way_valid[group_next];
+  end
+
   // STATE MACHINE
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= CLEAR;
-      group        <= 9'd0;
       bucket_count <= 6'd0;
       opened       <= 1'b0;
       drain_done   <= 1'b0;
+      clear        <= 1'b0;
     end else begin
       drain_done <= 1'b0;
+      clear      <= (state == CLEAR) && (bucket_count == 6'd63);
       case (state)
         IDLE: begin
           if (drain_start)
             state <= SETTLE;
         end
         SETTLE: begin
-          group <= 9'd0;
           if (pipeline_idle)
             state <= SCAN;
         end
         SCAN: begin
-          if (!way_valid[group]) begin
-            group <= group + 9'd1;
+          if (!group_valid) begin
             if (group == 9'd511)
               state <= CLEAR;
           end else if (occupancy < 3'(BUFFER_DEPTH)) begin
@@ -148,7 +163,6 @@ module gbe_slice_drain (
           state <= PUSH;
         end
         PUSH: begin
-          group <= group + 9'd1;
           if (group == 9'd511)
             state <= CLEAR;
           else
@@ -175,12 +189,11 @@ module gbe_slice_drain (
 
   assign open   = opened && (state == IDLE);
   assign active = (state != IDLE) && (state != SETTLE) && (state != FLUSH);
-  assign clear  = (state == CLEAR) && (bucket_count == 6'd63);
 
   // SRAM ACCESS
   // The walk reads the directory word, then the key's third unit with the
   // accumulator word, then its first two units, which go out with the beat.
-  assign dir_ce   = ((state == SCAN) && way_valid[group] && (occupancy < 3'(BUFFER_DEPTH))) || (state == CLEAR);
+  assign dir_ce   = ((state == SCAN) && group_valid && (occupancy < 3'(BUFFER_DEPTH))) || (state == CLEAR);
   assign dir_we   = (state == CLEAR);
   assign dir_addr = (state == CLEAR) ? bucket_count : group[8:3];
 

@@ -8,7 +8,7 @@ module gbe_slice_insert (
   input  logic         start,
   input  logic [5:0]   bucket,
   input  logic [255:0] dir,
-  input  logic [383:0] key,
+  input  logic [383:0] key,              // last-group register, holding the new key
   input  logic [8:0]   pointer,
   input  logic [1:0]   units,
 
@@ -36,8 +36,9 @@ module gbe_slice_insert (
 );
 
   // FIRST CYCLE: DIRECTORY AND FIRST TWO UNITS
+  // The key is taken from the last-group register, which the insertion
+  // loads at its decision and which holds it until the next decision.
   logic [255:0] x_dir;
-  logic [383:0] x_key;
   logic [8:0]   x_pointer;
   logic [1:0]   x_units;
   logic [8:0]   x_next;
@@ -53,7 +54,6 @@ module gbe_slice_insert (
   always_ff @(posedge x_clk) begin
     first_bucket <= bucket;
     x_dir        <= dir;
-    x_key        <= key;
     x_pointer    <= pointer;
     x_units      <= units;
   end
@@ -79,7 +79,7 @@ module gbe_slice_insert (
 
   always_ff @(posedge y_clk) begin
     second_bucket <= first_bucket;
-    y_unit        <= x_key[383:256];
+    y_unit        <= key[383:256];
     y_addr        <= y_pointer[8:1];
     y_bank        <= y_pointer[0];
   end
@@ -132,14 +132,14 @@ module gbe_slice_insert (
       arena_write = first_write;
       if (x_pointer[0]) begin
         arena_addr1  = x_pointer[8:1];
-        arena_wdata1 = x_key[127:0];
+        arena_wdata1 = key[127:0];
         arena_addr0  = x_next[8:1];
-        arena_wdata0 = x_key[255:128];
+        arena_wdata0 = key[255:128];
       end else begin
         arena_addr0  = x_pointer[8:1];
-        arena_wdata0 = x_key[127:0];
+        arena_wdata0 = key[127:0];
         arena_addr1  = x_next[8:1];
-        arena_wdata1 = x_key[255:128];
+        arena_wdata1 = key[255:128];
       end
     end else if (y_write) begin
       arena_write[y_bank] = 1'b1;

@@ -150,43 +150,57 @@ module gbe_slice_queue (
   // ISSUE
   // A row is issued ahead of the one in the directory read on the guess
   // that the latter moves on. When it does not, the younger read is dropped
-  // and the head row reads the directory again.
-  logic       issued;
-  logic [3:0] issued_index;
+  // and the head row reads the directory again. Whether the head row is in
+  // the read is kept in a flip-flop to shorten the address path.
+  logic       issued_head;
+  logic [3:0] next_head;
+  logic [3:0] after_head;
   logic [3:0] next_index;
   logic       from_input;
   logic       available;
 
-  assign head_issued = issued && (issued_index == head);
-  assign next_index  = head_issued ? head + 4'd1 : head;
-  assign from_input  = (next_index == tail);
+  assign head_issued = issued_head;
+  assign after_head  = head + 4'd1;
+  assign next_index  = issued_head ? after_head : head;
+  assign from_input  = issued_head ? (after_head == tail) : (head == tail);
   assign available   = !from_input || in_valid;
   assign issue_fire  = available && issue_allow;
-  assign issue_bucket = from_input ? in_bucket : q_bucket[next_index[2:0]];
+  assign next_head   = pop ? after_head : head;
+
+  always_comb begin
+    if (from_input)
+      issue_bucket = in_bucket;
+    else if (issued_head)
+      issue_bucket = q_bucket[after_head[2:0]];
+    else
+      issue_bucket = q_bucket[head[2:0]];
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      issued       <= 1'b0;
-      issued_index <= 4'd0;
-    end else begin
-      issued       <= issue_fire;
-      issued_index <= next_index;
-    end
+    if (rst)
+      issued_head <= 1'b0;
+    else
+      issued_head <= issue_fire && (next_index == next_head);
   end
 
   // READY
   // The top registers dispatch_valid, so a row can still arrive two cycles
-  // after ready falls. Every row that may yet arrive is counted against the
-  // free entries, without credit for rows leaving in this cycle.
+  // after ready falls. A row may be on the port for each of the last two
+  // cycles of ready, and one more for the ready being set now. They are
+  // counted against the free entries, without credit for rows leaving.
+  logic       ready_before;
   logic [4:0] committed;
 
-  assign committed = {1'b0, count} + 5'(in_valid) + 5'(dispatch_valid) + 5'(dispatch_ready) + 5'd1;
+  assign committed = {1'b0, count} + 5'(in_valid) + 5'(ready_before) + 5'(dispatch_ready) + 5'd1;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       dispatch_ready <= 1'b0;
-    else
+      ready_before   <= 1'b0;
+    end else begin
       dispatch_ready <= open && (committed <= 5'(DEPTH));
+      ready_before   <= dispatch_ready;
+    end
   end
 
 endmodule

@@ -22,62 +22,55 @@ module gbe_slice_result (
   output logic [127:0] result_payload
 );
 
-  // Entry 0 drives the port. Every row between the compare stage and the
-  // decision that may spill holds an entry in advance (three rows), one
-  // entry is on the port and one goes to the row entering the compare
-  // stage. Five entries therefore keep one spill a cycle moving while
-  // result_ready stays high, and never fewer for rows that cannot spill.
-  localparam int DEPTH = 5;
+  // Every row between the compare stage and the decision that may spill
+  // holds an entry in advance (three rows), one entry is on the port and one
+  // goes to the row entering the compare stage. Five entries therefore keep
+  // one spill a cycle moving while result_ready stays high, and rows that
+  // cannot spill never wait for an entry.
+  localparam int DEPTH = 4;             // behind the port register
 
+  // FIFO
   logic [383:0] key     [DEPTH];
   logic [5:0]   len     [DEPTH];
   logic [1:0]   kind    [DEPTH];
   logic [104:0] payload [DEPTH];
+  logic [2:0]   head;                 // bit 2 is the wrap bit
+  logic [2:0]   tail;
   logic [2:0]   count;
+  logic         empty;
   logic         take;
-  logic [2:0]   slot;
+  logic         load_port;
+  logic         bypass;
+  logic         push;
+  logic         pull;
 
-  assign take = result_valid && result_ready;
-  assign slot = count - 3'(take);
+  assign count     = tail - head;
+  assign empty     = (count == 3'd0);
+  assign take      = result_valid && result_ready;
+  assign load_port = take || !result_valid;
+  assign bypass    = write && empty && load_port;
+  assign push      = write && !bypass;
+  assign pull      = load_port && !empty;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic         shift;
-    logic         load;
     logic         entry_clk;
     logic [383:0] entry_key;
     logic [5:0]   entry_len;
     logic [1:0]   entry_kind;
     logic [104:0] entry_payload;
 
-    assign load = write && (slot == 3'(i));
-
-    if (i < DEPTH - 1) begin : g_shift
-      assign shift = take && (3'(i + 1) < count);
-    end else begin : g_last
-      assign shift = 1'b0;
-    end
-
     gbe_icg u_icg (
       .clk     (clk),
-      .enable  (shift || load),
+      .enable  (push && (tail[1:0] == 2'(i))),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
 
-    if (i < DEPTH - 1) begin : g_shift_data
-      always_ff @(posedge entry_clk) begin
-        entry_key     <= shift ? key[i+1]     : write_key;
-        entry_len     <= shift ? len[i+1]     : write_len;
-        entry_kind    <= shift ? kind[i+1]    : write_kind;
-        entry_payload <= shift ? payload[i+1] : write_payload;
-      end
-    end else begin : g_last_data
-      always_ff @(posedge entry_clk) begin
-        entry_key     <= write_key;
-        entry_len     <= write_len;
-        entry_kind    <= write_kind;
-        entry_payload <= write_payload;
-      end
+    always_ff @(posedge entry_clk) begin
+      entry_key     <= write_key;
+      entry_len     <= write_len;
+      entry_kind    <= write_kind;
+      entry_payload <= write_payload;
     end
 
     assign key[i]     = entry_key;
@@ -88,18 +81,43 @@ module gbe_slice_result (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count        <= 3'd0;
-      result_valid <= 1'b0;
+      head <= 3'd0;
+      tail <= 3'd0;
     end else begin
-      count        <= slot + 3'(write);
-      result_valid <= (slot + 3'(write)) != 3'd0;
+      if (push)
+        tail <= tail + 3'd1;
+      if (pull)
+        head <= head + 3'd1;
     end
   end
 
-  assign occupancy      = count;
-  assign result_key     = key[0];
-  assign result_len     = len[0];
-  assign result_kind    = kind[0];
-  assign result_payload = {23'd0, payload[0]};
+  // PORT REGISTER
+  // result_ready only enables this register and moves the FIFO pointers.
+  logic         port_clk;
+  logic [104:0] port_payload;
+
+  gbe_icg u_icg_port (
+    .clk     (clk),
+    .enable  (load_port && (write || !empty)),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    result_key   <= empty ? write_key     : key[head[1:0]];
+    result_len   <= empty ? write_len     : len[head[1:0]];
+    result_kind  <= empty ? write_kind    : kind[head[1:0]];
+    port_payload <= empty ? write_payload : payload[head[1:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      result_valid <= 1'b0;
+    else if (load_port)
+      result_valid <= write || !empty;
+  end
+
+  assign occupancy      = count + 3'(result_valid);
+  assign result_payload = {23'd0, port_payload};
 
 endmodule
