@@ -45,5 +45,5 @@ puts $report [format "utilization (%%)       %.1f" [expr {100 * $cell_area / $fr
 puts $report [format "worst setup slack (ps) %.1f" [worst_slack -max]]
 puts $report [format "setup TNS (ps)        %.1f" [total_negative_slack -max]]
 close $report
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} \
   > $::env(REPORTS_DIR)/3_placed_paths.rpt

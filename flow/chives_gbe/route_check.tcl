@@ -16,7 +16,7 @@ write_db $::env(RESULTS_DIR)/3_grt.odb
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack \
   > $::env(REPORTS_DIR)/3_grt_paths.rpt
 report_checks -path_delay min -group_path_count 3 >> $::env(REPORTS_DIR)/3_grt_paths.rpt
 
