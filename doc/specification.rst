@@ -109,15 +109,19 @@ bucket pair (a pair), and resolve the rows of a pair in ingress order.
 3. A slice decides each row at its decision stage. A hit, on the directory or
    on the last-group register, is final. A row that found no match is sent
    back (bounced) when an insertion into its bucket was not yet landed at any
-   time between its directory read and its decision.
+   time between its directory read and its decision. The cycles of the read
+   and of the decision both count, and so does an insertion decided in the
+   cycle of the read, because that read does not see its write.
 4. Once a slice bounces a row of a bucket it bounces every later row of that
    bucket, hit or not, until a row of the bucket that carries
-   ``dispatch_replay`` reaches the decision stage. That row is decided
-   normally and ends the block.
+   ``dispatch_replay`` reaches the decision stage. That row ends the block
+   and is then decided normally, so it starts a new block if rule 3 bounces
+   it.
 5. A slice sends ``insert_start`` with the bucket in the cycle of an
-   insertion's decision and ``insert_done`` once its directory, key and
-   accumulator writes have all landed. The top keeps a busy bit for each of
-   the 256 pairs, set by ``insert_start`` and cleared by ``insert_done``.
+   insertion's decision, in the same cycle as the row's done, and
+   ``insert_done`` once its directory, key and accumulator writes have all
+   landed. The top keeps a busy bit for each of the 256 pairs, set by
+   ``insert_start`` and cleared by ``insert_done``.
 6. A parked entry is ready when its pair is not busy and no entry of its pair
    is in flight. The oldest ready entry in ingress order is replayed first,
    ahead of new rows, with ``dispatch_replay`` set. A bounce that arrives
@@ -125,11 +129,12 @@ bucket pair (a pair), and resolve the rows of a pair in ingress order.
 7. The replay buffer makes one access a cycle: a new row's write or a
    replay's read, which takes the cycle from new rows.
 8. From the beat after ``in_tlast`` new beats wait in the hash partition.
-   When no entry is parked or in flight the top pulses ``drain_start`` to all
-   slices. Each emits one result for each group it holds, then writes zero to
-   all 64 directory words and clears its valid bits and fill pointer, and
-   pulses ``drain_done``. When all four have done so and the merge is empty,
-   the top takes the configuration from the ring node and pulses ``cfg_load``.
+   When no entry is parked or in flight and no pair is busy, the top pulses
+   ``drain_start`` to all slices. Each emits one result for each group it
+   holds, then writes zero to all 64 directory words, clears its valid bits,
+   fill pointer and last-group register, and pulses ``drain_done``. When all
+   four have done so and the merge is empty, the top takes the configuration
+   from the ring node and pulses ``cfg_load``.
 
 The fingerprint compare uses the valid bits read with the directory word. The
 valid bits in flip-flops serve allocation only. Because the drain writes zero
@@ -139,3 +144,97 @@ Rule 4 keeps the rows of a pair in ingress order: all rows of the pair that
 were already dispatched behind the bounced one are bounced too, rule 2 parks
 the later ones, and rule 6 replays them one at a time, oldest first, only once
 nothing of the pair is in flight.
+
+The top must not depend on the order in which reports of one slice reach it,
+apart from two cases: a row's done and the ``insert_start`` of its insertion
+arrive together, and ``insert_done`` never arrives before the ``insert_start``
+of its own insertion. A bounce and an ``insert_done`` of one pair can arrive
+in either order. A report takes effect in the top's tables in the cycle after
+it arrives, and the hazard check, the replay choice and the drain condition
+read the tables as registered.
+
+Model check
+~~~~~~~~~~~
+
+The rules were checked with two Murphi models before the tracker was written
+(``make model``, about 5 minutes, outside CI). Both run streams one after
+another without end, so the stream barrier and the next stream's first rows
+are covered.
+
+- The message model puts the top's tag table, busy bits and replay buffer
+  against one slice. Dispatches reach the slice in order. Its reports (done,
+  bounce, ``insert_start``, ``insert_done``, ``drain_done``) travel in one
+  unordered channel, limited only as stated above. A report that the top's
+  state does not expect is an error. Size: 3 entries, 2 buckets of 1 way, 3
+  keys (two in one bucket), key storage of 2 units with one key of 2 units,
+  and up to 5 rows a stream.
+- The pipeline model steps the top and one slice a clock at a time: hazard
+  check and dispatch register, the slice input queue, directory read at
+  edge 8, last-group compare at edge 9, decision at edge 13, the whole-word
+  directory write from the row's own read at edge 14 with priority over the
+  read, the accumulator write and ``insert_done`` at edge 15, and the reports
+  registered on both sides. The accumulator port may hold the front end for
+  a cycle in any cycle with an accumulator write. Size: one slice, 2 buckets,
+  2 ways, 3 keys, 3 replay entries, key storage of 3 units and up to 5 rows
+  a stream.
+
+The properties are checked as errors at the point where they would be broken,
+and two as properties of the whole state space:
+
+================= ==========================================================
+property          check
+================= ==========================================================
+ownership         no insertion is decided while one of its pair is unlanded,
+                  and no ``insert_start`` reaches a busy pair
+data              at each drain every row is counted once, in a group or a
+                  spill, no key has two groups, no row is spilled while its
+                  key has a group, and an insertion writes a current copy
+                  of its bucket
+stale entries     no hit on a directory entry or last group of an earlier
+                  stream
+order             the rows of a pair are decided in ingress order
+deadlock          every state has a successor that differs from it
+barrier liveness  from every state a state with the next stream open is
+                  reachable
+================= ==========================================================
+
+Both models pass with the rules above. Each rule was then dropped or weakened
+in turn to see that a property fails without it.
+
+=============================================== ========= ==================
+variant                                         model     failing property
+=============================================== ========= ==================
+none (the rules above)                          both      none
+rule 6: a bounce waits for an ``insert_done``   both      deadlock (R2)
+that follows it
+rule 4 dropped                                  both      order
+rule 2 without its parked clause                both      order
+rule 3 checked in the decision cycle only       both      data (R1)
+rule 3 dropped                                  both      ownership or data
+rule 6 without "no entry of its pair in         both      order
+flight"
+rule 8: directory words not zeroed              both      stale entries
+rule 8: last-group register kept                pipeline  stale entries
+rule 8: no wait for the busy bits               messages  ownership (the
+                                                          insertion lands
+                                                          after the drain)
+rule 8: parked rows not awaited                 messages  data
+=============================================== ========= ==================
+
+Rule 8 first let ``drain_start`` go out while no entry was parked or in
+flight, without the busy bits. The message model found a stream whose last
+row inserts a new group: the row's done frees the last entry, and
+``drain_start`` reaches the slice before that insertion has landed, so the
+drain can miss the group's first row and a late directory write can survive
+the clear. The pipeline model passes either way, because with the latencies
+above the slice sees ``drain_start`` one cycle after the last accumulator
+write. Rule 8 now also waits until no pair is busy, so the drain no longer
+depends on those latencies. The pipeline model also shows that the last-group
+register must be cleared by the drain like the directory.
+
+The models leave out the fingerprint alias (the three keys have different
+fingerprints, and the key write lands with the directory write), the egress
+and result buses, ``dispatch_ready`` (three entries never fill the input
+queue), core reset, and the hash partition's hold after ``in_tlast``. Pairs
+of different slices share nothing in the rules, so one slice stands for
+four.
