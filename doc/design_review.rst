@@ -1,0 +1,276 @@
+Chives-GBE design review
+========================
+
+The implementation plan was reviewed before any design work by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+hazards of the group-by pipeline. Each finding was shown with a failing case,
+and the plan was then fixed or the finding rejected with a reason. Cases that
+the specification now handles, and the finding of the hazard model check, are
+listed with them.
+
+Findings
+--------
+
+Runs named ``test=NAME`` are runs of the top-level testbench (``tb run
+test=NAME``). Runs and checks marked planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 34 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A row of the same bucket reads the directory between an insertion's
+       decision and its directory write. It finds no match and inserts the
+       key again, and its whole-word write from the old copy erases the
+       first group.
+     - high
+     - The directory is written at decision+1, ahead of any read. A row that
+       found no match is bounced when an insertion into its bucket was
+       unlanded at any time from its read to its decision (specification,
+       Hazards and replay, rule 3). Hits are final.
+     - ``make model`` (pipeline model); ``test=r1_stale_directory``
+   * - R2
+     - A bounce that reaches the top after its pair's ``insert_done`` waits
+       for another one that never comes. The row is never counted, the
+       drain never starts and ingress stops. Likely under egress
+       back-pressure.
+     - high
+     - A parked entry is ready whenever its pair is not busy and nothing of
+       the pair is in flight, whatever the order of the bounce and the
+       ``insert_done`` (rule 6).
+     - ``make model`` (both models); ``test=r2_bounce_after_done``
+   * - R3
+     - Bounced rows carried back whole on the result buses need about 2,000
+       wires across the spine cut against about 1,460 tracks, and the
+       single-port replay SRAMs could face a park and four bounces in one
+       cycle.
+     - high
+     - Each row is written into its replay entry at the hazard check, and
+       slices report by entry number on ``resolve_*``. The buffer makes one
+       access a cycle (rule 7). First-level merges sit beside each slice
+       column, so about 1,030 signals cross the cut.
+     - top global route (planned); ``test=collide``,
+       ``test=spill_storm_backpressure``
+   * - R4
+     - Without a barrier between streams, rows of the next stream are
+       counted into groups of the previous one while a row of that stream
+       is parked, and the late drain emits and clears them.
+     - high
+     - Stream barrier (rule 8): beats after ``in_tlast`` wait until nothing
+       is parked, in flight or busy and every slice has drained and
+       cleared. The configuration is taken there.
+     - ``make model`` (barrier liveness); ``test=r4_stream_barrier``
+   * - R5
+     - A ring read of a status counter taken straight across the clock
+       crossing can tear (0x00FF stepping to 0x0100 read as 0x01FF or
+       0x0000), and the crossing check rejects the bus.
+     - high
+     - Core-side holding register, a toggle through a two-flop
+       synchronizer, and a ring-side copy taken on the toggle. Reads are
+       served from the copy, which keeps its values through a core reset.
+     - sign-off crossing check of ``chives_gbe`` (planned);
+       ``test=spill_storm_backpressure``, ``test=core_reset``
+   * - R6
+     - The 60 ps kept on the one-cycle accumulator loop cannot take the
+       saturation change (65 to 125 ps at SS).
+     - medium
+     - The overflow is registered as a flag that selects the saturated value
+       as a third input of the forwarding mux. The base keeps 150 ps on the
+       loop at SS, and the change's RTL is synthesized once before netlist
+       freeze.
+     - placed timing report of ``gbe_slice`` (planned); trial synthesis of
+       the saturating SUM (planned)
+   * - R7
+     - Replay SRAMs turned by 90 degrees put their 515 M4 pins on a
+       horizontal edge, where M4 cannot carry them away and the V4 cuts
+       break spacing.
+     - high
+     - The replay SRAMs stand upright (R0 and MY) with their pins facing the
+       tracker. Spine 56 um, die about 314 x 272 um.
+     - top floorplan and global route (planned); floorplan check of
+       ``chives_gbe`` in CI, macro orientation (planned)
+   * - R8
+     - The slice outline left too little area for halos and cells and gave
+       56% utilization rather than 52%.
+     - medium
+     - Utilization is cell area over the core less macros and halos. The
+       outline is cells / 0.52 plus macros and halos, about 129 x 108 um.
+     - floorplan check of ``gbe_slice`` in CI (utilization)
+   * - R9
+     - A fingerprint alias with the wrong key compared first moves a 48-byte
+       key's accumulator write to edge 17 (19 at 16 bytes a cycle), past
+       the 16-cycle bound.
+     - medium
+     - No change to the pipeline. The interface names the alias as
+       contention, with its bound of two more cycles at 32 bytes a cycle
+       and three at 16.
+     - ``test=r9_alias``; latency script (planned)
+   * - R10
+     - Back-to-back rows of one group with keys over 32 bytes run at half a
+       row a cycle (a third at 16 bytes a cycle), and at 16 bytes a cycle a
+       4-row input queue costs the spread throughput.
+     - medium
+     - The last-group register resolves a repeated key without the arena.
+       The input queue holds 8 rows. ``COMPARE_BYTES`` is chosen by cell
+       count and the sustained-throughput run.
+     - ``test=r10_clustered_48``, ``test=spread``
+   * - R11
+     - The ingress output budget was said to leave out the clock insertion
+       delay of about 300 ps.
+     - rejected
+     - Port budgets count from the mean clock arrival at the port
+       registers, which the block's timing model presents and the chip
+       balances at the clock pin. The port registers of each interface are
+       held within 30 ps of their mean arrival.
+     - sign-off SDC and clock checks (planned); port register skew script
+       (planned)
+   * - R12
+     - An SRAM read at SS may take nearer 300 ps than the typical 218 ps
+       with a 10% derate.
+     - low
+     - Budgets use 300 ps for SRAM reads. Sign-off uses the derated view,
+       and figures that rest on it are marked as estimates.
+     - placed timing report of ``gbe_slice``, SRAM read paths (planned)
+   * - a
+     - The first rows of a stream are packed and hashed with the previous
+       stream's configuration.
+     - high
+     - The hash partition holds the beats after ``in_tlast`` in front of key
+       selection until ``cfg_load``.
+     - ``test=r4_stream_barrier``; ``test=back_to_back_streams``
+       (planned)
+   * - b
+     - Directory entries left from the previous stream give a false final
+       hit.
+     - high
+     - The drain writes zero to all 64 directory words, and the compare uses
+       the valid bits read with the word. The drain also clears the
+       last-group register, which the pipeline model showed can give the
+       same false hit.
+     - ``make model`` (both models); ``test=back_to_back_streams``
+       (planned)
+   * - c
+     - Replay reorders the rows of one group, so saturating arithmetic
+       would depend on timing.
+     - medium
+     - Rules 2, 4 and 6 resolve the rows of a pair in ingress order.
+     - ``make model`` (both models); ``test=collide``,
+       ``test=r1_stale_directory``
+   * - d
+     - A slice starts its drain on the last-row flag while rows are still
+       parked in the top.
+     - high
+     - ``drain_start`` comes from the top once nothing is parked, in flight
+       or busy. The last-row flag does not start a drain.
+     - ``make model`` (message model); ``test=r4_stream_barrier``
+   * - e
+     - The register ring cannot refuse words during a reset and takes a data
+       word as a header.
+     - high
+     - Ready on both ring ports and a first-word flag. Incomplete frames are
+       dropped.
+     - ``test=r5_ring_during_core_reset``, ``test=ring_reset``
+   * - M1
+     - A stream whose last row inserts a new group. The row's done frees the
+       last entry, and ``drain_start`` reaches the slice before that
+       insertion's writes have landed. The drain can miss the group, and a
+       late directory write can survive the clear. Found by the message
+       model. The pipeline's own latencies hide it by one cycle.
+     - medium
+     - Rule 8 also waits until no pair is busy.
+     - ``make model`` (message model); ``test=r4_stream_barrier``, its
+       one-row streams (monitor planned)
+
+Bench scenarios from the hazard models
+--------------------------------------
+
+Each counterexample of the hazard models is a scenario for the top-level
+testbench. Gaps are idle ingress cycles between rows, as in the testbench
+(gap 0 is back to back). Row A decides at its edge 13, writes the directory
+at 14 and lands at 15. A, B, C and D are rows of one slice and bucket. K, K1
+and K2 are keys new to the stream. Every scenario checks the port outcome:
+each row counted once in a group or a spill, one group per key, and the drain
+complete. Where the ports hide the fault, the scenario also needs a bench
+monitor on each slice's ``resolve_*`` and ``insert_*`` ports that checks the
+order of resolution within a pair and at most one insertion in flight per
+pair. That monitor is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 14 24
+
+   * - scenario
+     - rows and expected outcome
+     - fails without
+     - run
+   * - ``stale_read_gap``
+     - A carries K, and B follows after a gap of 0 to 7. With K in B, K ends
+       with one group of COUNT 2 at every gap. B is bounced for gaps 0 to 3
+       and hits after its replay, and hits at once from gap 4 (on the
+       last-group register at gap 4 when that compare sits at edge 9). With
+       K2 in B, B is bounced for gaps 0 to 4 and then inserted. Without the
+       full window of rule 3, B with K at gap 2 or 3 (gap 1 when the
+       accumulator port holds the front end) inserts K a second time, and B
+       with K2 at gaps 2 to 4 writes its bucket from a copy without K.
+     - rule 3 (window)
+     - ``test=r1_stale_directory``
+   * - ``back_to_back_same_key``
+     - A and B carry K at gap 0. One group with COUNT 2. Without any bounce
+       both insert K.
+     - rule 3
+     - ``test=r1_stale_directory``
+   * - ``bounce_after_insert_done``
+     - A carries K and B carries K2 after a gap of 2 to 4 (1 when the
+       accumulator port holds the front end). B's bounce leaves the slice
+       after A's ``insert_done``. B must be replayed and counted, and the
+       stream must drain. Repeat with the egress held.
+     - rule 6 (last sentence)
+     - ``test=r2_bounce_after_done``
+   * - ``block_keeps_order``
+     - A, B and C carry K with gaps 1 and 0. B and C are bounced. D carries
+       K and passes the hazard check in the cycle that B's bounce reaches
+       the top's tables (about 7 cycles after C), so it is dispatched. D
+       reads the directory after K landed and would hit, but the block must
+       bounce it. K is resolved in the order A, B, C, D. Sweep D's gap
+       after C from 3 to 9.
+     - rule 4
+     - ``test=collide`` (monitor planned)
+   * - ``park_behind_parked``
+     - A carries K1, then B and C carry K, back to back. A inserts, B and C
+       are bounced. D carries K1 and arrives just after B's replay is
+       dispatched, while C is still parked. D must be parked, or its hit on
+       K1 is resolved before C.
+     - rule 2
+     - ``test=collide`` (monitor planned)
+   * - ``one_replay_per_pair``
+     - A carries K, B K1 and C K, back to back, and D carries K1 after a
+       gap of 6 and is parked while the pair is busy. B, C and D become
+       ready together and must be replayed one at a time, each after the
+       previous one is done.
+     - rule 6 (in flight)
+     - ``test=collide`` (monitor planned)
+   * - ``last_row_inserts``
+     - The last row of a stream carries a new key. ``drain_start`` must
+       follow that insertion's ``insert_done``, and the drain must report
+       the group with COUNT 1.
+     - rule 8 (busy bits)
+     - ``test=r4_stream_barrier`` (monitor planned)
+   * - ``parked_at_last``
+     - A carries K and B, the last row of the stream, carries K at gap 0,
+       so B is parked at ``in_tlast``. The drain waits for B's replay and
+       reports K with COUNT 2.
+     - rule 8 (parked rows)
+     - ``test=r4_stream_barrier``
+   * - ``next_stream_same_key``
+     - A stream of one row of K, then a stream whose first rows carry K and
+       K2 of the same bucket, back to back. The second stream reports K and
+       K2 with its own rows only. This covers both the directory words and
+       the last-group register.
+     - rule 8 (clearing)
+     - ``test=back_to_back_streams`` (planned)
