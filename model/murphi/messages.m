@@ -96,6 +96,7 @@ var
   resolved: array [bucket_t] of last_t;
 
 -- KEY PLACEMENT
+-- Keys 0 and 1 collide in bucket 0. Key 2 needs two arena units.
 function bucket_of(k: key_t): bucket_t;
 begin
   if k = 2 then
@@ -385,6 +386,8 @@ begin
 end;
 
 -- TOP RECEIVES
+-- Reports arrive in any order, except that insert_done never passes the
+-- insert_start of its own insertion, which left the slice cycles earlier.
 ruleset m: slot_index_t do
   rule "top receives"
     m < replies_used

@@ -110,6 +110,7 @@ var
   drain_done: boolean;
 
 -- KEY PLACEMENT
+-- Keys 0 and 1 collide in bucket 0. Key 2 needs two arena units.
 function bucket_of(k: key_t): bucket_t;
 begin
   if k = 2 then
@@ -451,7 +452,9 @@ end;
 -- ONE CLOCK EDGE
 -- Every step below reads the state before the edge, as registers do. The
 -- inputs are the row offered at ingress (key k, none when k = KEYS) and
--- whether the accumulator port holds the front end in this cycle.
+-- whether the accumulator port holds the front end in this cycle. The hold
+-- is allowed in any cycle with an accumulator write, which covers every
+-- case where a new group's read meets a write-back, and more.
 ruleset k: 0..KEYS; last: boolean; hold: boolean do
   rule "clock"
     (k = KEYS -> !last)
