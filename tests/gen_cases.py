@@ -246,6 +246,30 @@ def collide(case):
         case.row(s, keys[9], 16, gap=200, flags=FLAG_LONE_SPILL)
     case.row(s, keys[0], 16, gap=50)
 
+    # Replay order within a pair: a block of bounced rows, a row parked
+    # behind a parked row, and ready rows replayed one at a time.
+    def pair_keys(count):
+        sl, bucket = case.rng.randrange(ref.SLICES), case.rng.randrange(ref.BUCKETS)
+        found = []
+        for _ in range(count):
+            key = case.key_at(16, sl, bucket, used)
+            used.add((16, key))
+            found.append(key)
+        return found
+
+    for gap in range(3, 10):
+        k, = pair_keys(1)
+        for key, g in ((k, 100), (k, 1), (k, 0), (k, gap)):
+            case.row(s, key, 16, gap=g)
+    for gap in range(0, 21, 2):
+        k1, k = pair_keys(2)
+        for key, g in ((k1, 100), (k, 0), (k, 0), (k1, gap)):
+            case.row(s, key, 16, gap=g)
+    for gap in (4, 6, 8):
+        k, k1 = pair_keys(2)
+        for key, g in ((k, 100), (k1, 0), (k, 0), (k1, gap)):
+            case.row(s, key, 16, gap=g)
+
 
 def clustered_48(case):
     s = case.stream()
@@ -410,10 +434,25 @@ def stream_barrier(case):
         # The tlast row joins the parked pair.
         case.row(s, case.key_at(length, sl, bucket), length)
         previous = s
-    # Streams of one row each, back to back
+    # A row parked at in_tlast behind the first row of its key
+    s = case.stream(configs[-1])
+    for _ in range(20):
+        case.row(s, case.random_key(48), 48)
+    k = case.random_key(48)
+    case.row(s, k, 48)
+    case.row(s, k, 48)
+
+    # Streams of one row each, back to back, then a stream that starts with
+    # the same key and a new key of its bucket.
     for _ in range(3):
         s = case.stream(configs[-1])
-        case.row(s, case.random_key(48), 48)
+        k = case.random_key(48)
+        case.row(s, k, 48)
+    sl, bucket, _ = ref.place(k)
+    s = case.stream(configs[-1])
+    case.row(s, k, 48)
+    case.row(s, case.key_at(48, sl, bucket), 48)
+    case.row(s, k, 48)
 
 
 def core_reset(case):
