@@ -14,6 +14,17 @@ sdc = ["constraints/chives_gbe_func.sdc"]
 name = "shift"
 sdc = ["constraints/chives_gbe_shift.sdc"]
 
+# Scan ports in functional mode, as at the partitions
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
 # Shift budgets, 3 ns of the 10 ns shift cycle on every port
 [[timing.port]]
 name = "*"

@@ -56,6 +56,16 @@ modes = ["func"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]
 
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
 # Shift budgets, 3 ns of the 10 ns shift cycle on every port
 [[timing.port]]
 name = "*"
