@@ -135,7 +135,8 @@ west replay SRAM, while the top's own cells draw little current.
 layer  width (um)   pitch (um)   use
 ====== ============ ============ =========================================
 M1, M2 0.018        0.54         rails along the rows
-M5     0.12         10.8         rows and SRAMs, outside the partitions
+M5     0.12         5.4          rows, outside the partitions
+M5     0.12         2.7          over the replay SRAMs
 M6     0.288        21.6         rows, outside the partitions
 M7     0.288        10.8         everywhere, onto the partitions' M6 pins
 M8     1.6          10.8         everywhere
@@ -146,6 +147,14 @@ Vias above M6 get an explicit cut pitch, because the default arrays break the
 cut spacing of the design rules: 0.34 by 0.08 um from M6 to M7, 0.08 um from
 M7 to M8 and 0.1 um from M8 to M9. The top's share of the static drop is 2.0%
 of the supply, with 1.0% left to each partition.
+
+The M2 rails are 18 nm wide, so the row current must reach an M5 strap
+within a few microns. The M5 pitch of 5.4 um keeps the walk along a rail to
+2.7 um at most. ``make ir-chives_gbe`` estimates the static drop of the
+placed design with 3 mW for each replay SRAM and the plan's 2.5 W/mm2 over
+each partition's outline, until the partitions' own power figures exist. It
+sets the resistance of M8 and M9, which the platform leaves out, to the
+extraction rules' values.
 
 Clock entry
 -----------
