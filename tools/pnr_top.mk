@@ -43,7 +43,7 @@ top-pnr-netlist:
 	  || rm -f $(TOP_PNR_RESULTS)/1_synth.* $(TOP_PNR_RESULTS)/2_* $(TOP_PNR_RESULTS)/3_*
 	@mv $(TOP_PNR_RESULTS)/settings.sha.new $(TOP_PNR_RESULTS)/settings.sha
 
-.PHONY: floorplan-chives_gbe place-chives_gbe cts-chives_gbe groute-chives_gbe
+.PHONY: floorplan-chives_gbe place-chives_gbe cts-chives_gbe groute-chives_gbe ir-chives_gbe
 floorplan-chives_gbe: top-pnr-netlist ## top: floorplan, partitions, pins and power grid
 	$(TOP_PNR_MAKE) floorplan
 
@@ -55,6 +55,9 @@ cts-chives_gbe: top-pnr-netlist ## top: clock tree
 
 groute-chives_gbe: ## top: global route of the placed design, spine cut and congestion
 	$(TOP_PNR_MAKE) run RUN_SCRIPT=$(ROOT)/flow/chives_gbe/route_check.tcl RUN_LOG_NAME_STEM=3_grt
+
+ir-chives_gbe: ## top: static drop estimate of the placed design
+	$(TOP_PNR_MAKE) run RUN_SCRIPT=$(ROOT)/flow/chives_gbe/ir_estimate.tcl RUN_LOG_NAME_STEM=3_ir
 
 .PHONY: clean-chives_gbe-flow
 clean-chives_gbe-flow:
