@@ -32,9 +32,7 @@ foreach inst [$block getInsts] {
 
 # STATIC DROP
 # The supply enters over the M9 straps, which are the block's supply pins.
-set report [open $::env(REPORTS_DIR)/3_ir.rpt w]
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -corner slow -source_type STRAPS \
     -voltage_file $::env(REPORTS_DIR)/3_ir_$net.csv
 }
-close $report
