@@ -198,8 +198,20 @@ barrier liveness  from every state a state with the next stream open is
                   reachable
 ================= ==========================================================
 
-Both models pass with the rules above. Each rule was then dropped or weakened
-in turn to see that a property fails without it.
+Both models pass with the rules above. ``make model`` runs them at five rows
+a stream, and each was run once at six:
+
+========== =============== ========== ================= ==========
+model      rows a stream   states     time, 8 threads   result
+========== =============== ========== ================= ==========
+messages   5               554,732    17 s              no error
+messages   6               2,083,532  74 s              no error
+pipeline   5               1,101,984  45 s              no error
+pipeline   6               4,113,304  172 s             no error
+========== =============== ========== ================= ==========
+
+Each rule was then dropped or weakened in turn to see that a property fails
+without it.
 
 =============================================== ========= ==================
 variant                                         model     failing property
