@@ -391,12 +391,30 @@ module chives_gbe_tb;
     return {4'd0, write, 1'b0, 2'b00, address};
   endfunction
 
+  function automatic logic [15:0] header_of_tag(int tag);
+    foreach (ring_pending[i])
+      if (ring_pending[i].tag == tag)
+        return ring_pending[i].header;
+    return 16'h0000;
+  endfunction
+
+  // A lost frame leaves the queue, so later frames still match.
+  function automatic void forget_frame(int tag);
+    foreach (ring_pending[i]) begin
+      if (ring_pending[i].tag == tag) begin
+        ring_pending.delete(i);
+        return;
+      end
+    end
+  endfunction
+
   task automatic ring_wait(int tag);
     while (!ring_done[tag]) begin
       @(posedge ring_clk);
       ring_age[tag]++;
       if (ring_age[tag] > RING_TIMEOUT) begin
-        fail($sformatf("ring frame %0d never returned", tag));
+        fail($sformatf("ring frame %0d (header 0x%04h) never returned", tag, header_of_tag(tag)));
+        forget_frame(tag);
         ring_done[tag] = 1'b1;
       end
     end
@@ -505,7 +523,7 @@ module chives_gbe_tb;
   always @(posedge ring_clk) begin
     if (ring_out_valid && ring_out_ready) begin
       if (!ring_rst_n && ring_cycle > POWER_ON_CYCLES)
-        fail("ring word sent during the ring reset");
+        fail($sformatf("ring word 0x%04h (first %0b) sent during the ring reset", ring_out_data, ring_out_first));
       else if (ring_out_first) begin
         if (ring_header_pending)
           fail("ring header sent without its data word");
