@@ -1031,11 +1031,11 @@ module chives_gbe_tb;
           lone += real'(lone_latency[i]);
         lone = lone / real'(lone_latency.size());
         per_row = (real'(total) / real'(collide_start.size()) - lone) / 8.0;
-        $display("lone spill latency %0.1f cycles", lone);
+        $display("FIGURE lone_spill_latency_cycles %0.1f", lone);
         $display("FIGURE collide_cycles_per_row %0.1f", per_row);
       end
     end
-    $display("FIGURE spill_latency_max_cycles %0d", spill_latency_max);
+    $display("longest spill latency %0d cycles", spill_latency_max);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
