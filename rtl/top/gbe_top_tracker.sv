@@ -1,0 +1,412 @@
+// Hazard tracker, replay buffer and dispatch register for the four slices.
+module gbe_top_tracker (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  input  logic             hash_valid,
+  output logic             hash_ready,
+  input  logic [383:0]     hash_key,
+  input  logic [5:0]       hash_len,
+  input  logic [63:0]      hash_value,
+  input  logic [1:0]       hash_slice,
+  input  logic [5:0]       hash_bucket,
+  input  logic [15:0]      hash_fp,
+  input  logic             hash_last,
+
+  output logic [3:0]       dispatch_valid,
+  input  logic [3:0]       dispatch_ready,
+  output logic [5:0]       dispatch_entry,
+  output logic             dispatch_replay,
+  output logic [383:0]     dispatch_key,
+  output logic [5:0]       dispatch_len,
+  output logic [63:0]      dispatch_value,
+  output logic [5:0]       dispatch_bucket,
+  output logic [15:0]      dispatch_fp,
+
+  input  logic [3:0]       resolve_valid,
+  input  logic [3:0][5:0]  resolve_entry,
+  input  logic [3:0]       resolve_bounce,
+  input  logic [3:0]       insert_start,
+  input  logic [3:0][5:0]  insert_start_bucket,
+  input  logic [3:0]       insert_done,
+  input  logic [3:0][5:0]  insert_done_bucket,
+
+  output logic             row_taken,
+  output logic             last_taken,
+  output logic             idle           // nothing parked, in flight or busy
+);
+
+  localparam int ENTRIES = 64;
+
+  typedef enum logic [1:0] {
+    FREE,
+    PARKED,
+    IN_FLIGHT
+  } entry_state_t;
+
+  // TAG TABLE
+  // rank counts the live entries of the same pair that are older. A done
+  // lowers it for every entry of the pair, saturating at zero, which is
+  // exact for every entry that can still be parked: a row of a pair can be
+  // done only when no older row of the pair is parked or will bounce.
+  entry_state_t         state      [ENTRIES];
+  logic [1:0]           tag_slice  [ENTRIES];
+  logic [5:0]           tag_bucket [ENTRIES];
+  logic [5:0]           rank       [ENTRIES];
+  logic [ENTRIES-1:0]   live;
+  logic [ENTRIES-1:0]   parked;
+  logic [ENTRIES-1:0]   in_flight;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_state
+    assign live[e]      = state[e] != FREE;
+    assign parked[e]    = state[e] == PARKED;
+    assign in_flight[e] = state[e] == IN_FLIGHT;
+  end
+
+  // BUSY PAIRS
+  logic [255:0] busy;
+  logic [255:0] busy_set;
+  logic [255:0] busy_clear;
+
+  always_comb begin
+    busy_set   = '0;
+    busy_clear = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (insert_start[s])
+        busy_set[{s[1:0], insert_start_bucket[s]}] = 1'b1;
+      if (insert_done[s])
+        busy_clear[{s[1:0], insert_done_bucket[s]}] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      busy <= '0;
+    else
+      busy <= (busy | busy_set) & ~busy_clear;
+  end
+
+  // REPORTS
+  logic [ENTRIES-1:0] done_now;
+  logic [ENTRIES-1:0] bounce_now;
+  logic [3:0][5:0]    done_bucket;
+  logic [ENTRIES-1:0] rank_lower;
+
+  always_comb begin
+    done_now   = '0;
+    bounce_now = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (resolve_valid[s] && !resolve_bounce[s])
+        done_now[resolve_entry[s]] = 1'b1;
+      if (resolve_valid[s] && resolve_bounce[s])
+        bounce_now[resolve_entry[s]] = 1'b1;
+      done_bucket[s] = tag_bucket[resolve_entry[s]];
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_rank_lower
+    logic done_here;
+    assign done_here     = resolve_valid[tag_slice[e]] && !resolve_bounce[tag_slice[e]];
+    assign rank_lower[e] = done_here && done_bucket[tag_slice[e]] == tag_bucket[e] && rank[e] != 6'd0;
+  end
+
+  // HAZARD CHECK
+  // A new row is written into its entry whether it goes out or is parked.
+  // It is also parked when its slice has no room, so that the hash
+  // partition never waits on a slice, and the later rows of its pair queue
+  // behind it by rule 2.
+  logic               new_row;
+  logic [ENTRIES-1:0] same_pair;
+  logic               pair_parked;
+  logic               pair_busy;
+  logic               new_dispatch;
+  logic [6:0]         new_rank;
+  logic [5:0]         allocate_entry;
+  logic [ENTRIES-1:0] allocate;
+
+  assign new_row    = hash_valid && hash_ready;
+  assign row_taken  = new_row;
+  assign last_taken = new_row && hash_last;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_same_pair
+    assign same_pair[e] = live[e] && tag_slice[e] == hash_slice && tag_bucket[e] == hash_bucket;
+  end
+
+  assign pair_parked  = |(same_pair & parked);
+  assign pair_busy    = busy[{hash_slice, hash_bucket}];
+  assign new_dispatch = !pair_parked && !pair_busy && dispatch_ready[hash_slice];
+
+  always_comb begin
+    new_rank = 7'd0;
+    for (int e = 0; e < ENTRIES; e++)
+      new_rank = new_rank + {6'd0, same_pair[e] && !done_now[e]};
+  end
+
+  always_comb begin
+    allocate = '0;
+    if (new_row)
+      allocate[allocate_entry] = 1'b1;
+  end
+
+  // FREE ENTRY
+  logic [ENTRIES-1:0] free_next;
+  logic               free_found;
+  logic [5:0]         free_entry;
+
+  assign free_next = ~(live | allocate);
+
+  always_comb begin
+    free_found = 1'b0;
+    free_entry = 6'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (free_next[e]) begin
+        free_found = 1'b1;
+        free_entry = e[5:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    allocate_entry <= free_entry;
+  end
+
+  // REPLAY CHOICE
+  // Only the oldest live entry of its pair (rank zero) is a candidate, so
+  // a pair replays in ingress order. Candidates of different pairs are
+  // taken in turn from a rotating pointer.
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] upper_mask;
+  logic [ENTRIES-1:0] candidate_upper;
+  logic [ENTRIES-1:0] pick;
+  logic               pick_found;
+  logic [5:0]         pick_entry;
+  logic [5:0]         pointer;
+  logic               choice_valid;
+  logic [ENTRIES-1:0] choice;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_candidate
+    assign candidate[e] = parked[e] && rank[e] == 6'd0 && !(choice_valid && choice[e]);
+  end
+
+  assign upper_mask      = ~((64'd1 << pointer) - 64'd1);
+  assign candidate_upper = candidate & upper_mask;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_entry = 6'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (candidate[e]) begin
+        pick_found = 1'b1;
+        pick_entry = e[5:0];
+      end
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (candidate_upper[e])
+        pick_entry = e[5:0];
+    end
+    pick = '0;
+    pick[pick_entry] = pick_found;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      choice_valid <= 1'b0;
+      pointer      <= 6'd0;
+    end else begin
+      choice_valid <= pick_found;
+      if (pick_found)
+        pointer <= pick_entry + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    choice <= pick;
+  end
+
+  // REPLAY CHECK
+  // The chosen entry goes out when it is still parked, its pair is not busy
+  // and no entry of its pair is in flight. A replay takes the buffer in the
+  // next cycle, and its dispatch slot two cycles later, so new rows are held
+  // off for those two cycles.
+  logic [1:0]  choice_slice;
+  logic [5:0]  choice_bucket;
+  logic [5:0]  choice_entry;
+  logic        choice_parked;
+  logic        choice_blocked;
+  logic        approve;
+
+  always_comb begin
+    choice_slice  = 2'd0;
+    choice_bucket = 6'd0;
+    choice_entry  = 6'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      choice_slice  = choice_slice  | ({2{choice[e]}} & tag_slice[e]);
+      choice_bucket = choice_bucket | ({6{choice[e]}} & tag_bucket[e]);
+      choice_entry  = choice_entry  | ({6{choice[e]}} & e[5:0]);
+    end
+  end
+
+  always_comb begin
+    choice_blocked = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (in_flight[e] && tag_slice[e] == choice_slice && tag_bucket[e] == choice_bucket)
+        choice_blocked = 1'b1;
+    end
+  end
+
+  assign choice_parked = |(choice & parked);
+  assign approve       = choice_valid && choice_parked && !choice_blocked && !busy[{choice_slice, choice_bucket}];
+
+  // REPLAY READ
+  logic       read_valid;
+  logic [5:0] read_entry;
+  logic [1:0] read_slice;
+  logic [5:0] read_bucket;
+  logic       data_valid;
+  logic [5:0] data_entry;
+  logic [1:0] data_slice;
+  logic [5:0] data_bucket;
+  logic       replay_dispatch;
+  logic       replay_cancel;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      read_valid <= approve;
+      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_entry  <= choice_entry;
+    read_slice  <= choice_slice;
+    read_bucket <= choice_bucket;
+    data_entry  <= read_entry;
+    data_slice  <= read_slice;
+    data_bucket <= read_bucket;
+  end
+
+  // A replay whose slice has no room by now goes back to parked.
+  assign replay_dispatch = data_valid && dispatch_ready[data_slice];
+  assign replay_cancel   = data_valid && !dispatch_ready[data_slice];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      hash_ready <= 1'b0;
+    else
+      hash_ready <= free_found && !approve && !read_valid;
+  end
+
+  // TABLE UPDATE
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (reset) begin
+        state[e] <= FREE;
+      end else if (allocate[e]) begin
+        state[e] <= new_dispatch ? IN_FLIGHT : PARKED;
+      end else if (approve && choice[e]) begin
+        state[e] <= IN_FLIGHT;
+      end else if ((replay_cancel && data_entry == e[5:0]) || bounce_now[e]) begin
+        state[e] <= PARKED;
+      end else if (done_now[e]) begin
+        state[e] <= FREE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (allocate[e]) begin
+        tag_slice[e]  <= hash_slice;
+        tag_bucket[e] <= hash_bucket;
+        rank[e]       <= new_rank[5:0];
+      end else if (rank_lower[e]) begin
+        rank[e] <= rank[e] - 6'd1;
+      end
+    end
+  end
+
+  assign idle = live == '0 && busy == '0;
+
+  // REPLAY BUFFER
+  // Entry word 0 holds key bytes 0 to 31, word 1 the rest of the record.
+  logic         buffer_access;
+  logic [5:0]   buffer_address;
+  logic [255:0] low_write;
+  logic [255:0] high_write;
+  logic [255:0] low_read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0] high_read;      // bits 255:214 are written as zero
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign buffer_access  = new_row || read_valid;
+  assign buffer_address = read_valid ? read_entry : allocate_entry;
+  assign low_write      = hash_key[255:0];
+  assign high_write     = {42'd0, hash_fp, hash_value, hash_len, hash_key[383:256]};
+
+  gbe_ram_64x256 u_buffer_low (
+    .clk   (clk),
+    .ce    (buffer_access),
+    .we    (new_row),
+    .addr  (buffer_address),
+    .wdata (low_write),
+    .rdata (low_read)
+  );
+
+  gbe_ram_64x256 u_buffer_high (
+    .clk   (clk),
+    .ce    (buffer_access),
+    .we    (new_row),
+    .addr  (buffer_address),
+    .wdata (high_write),
+    .rdata (high_read)
+  );
+
+  // DISPATCH REGISTER
+  logic dispatch_load;
+  logic dispatch_clock;
+
+  assign dispatch_load = new_row || data_valid;
+
+  gbe_icg u_icg_dispatch (
+    .clk     (clk),
+    .enable  (dispatch_load),
+    .scan_en (scan_en),
+    .gclk    (dispatch_clock)
+  );
+
+  always_ff @(posedge dispatch_clock) begin
+    if (data_valid) begin
+      dispatch_entry  <= data_entry;
+      dispatch_replay <= 1'b1;
+      dispatch_bucket <= data_bucket;
+      dispatch_key    <= {high_read[127:0], low_read};
+      dispatch_len    <= high_read[133:128];
+      dispatch_value  <= high_read[197:134];
+      dispatch_fp     <= high_read[213:198];
+    end else begin
+      dispatch_entry  <= allocate_entry;
+      dispatch_replay <= 1'b0;
+      dispatch_bucket <= hash_bucket;
+      dispatch_key    <= hash_key;
+      dispatch_len    <= hash_len;
+      dispatch_value  <= hash_value;
+      dispatch_fp     <= hash_fp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (reset)
+        dispatch_valid[s] <= 1'b0;
+      else if (data_valid)
+        dispatch_valid[s] <= replay_dispatch && data_slice == s[1:0];
+      else
+        dispatch_valid[s] <= new_row && new_dispatch && hash_slice == s[1:0];
+    end
+  end
+
+endmodule
