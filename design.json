@@ -1,6 +1,31 @@
 {
   "top": "chives_gbe",
-  "files": [],
+  "files": ["rtl/common/gbe_icg.sv",
+            "rtl/common/gbe_sync.sv",
+            "rtl/common/gbe_ram_64x256.sv",
+            "rtl/common/gbe_ram_256x128.sv",
+            "rtl/hash/gbe_hash_skid.sv",
+            "rtl/hash/gbe_hash_select.sv",
+            "rtl/hash/gbe_hash_crc.sv",
+            "rtl/hash/gbe_hash_output.sv",
+            "rtl/hash/gbe_hash.sv",
+            "rtl/slice/gbe_slice_queue.sv",
+            "rtl/slice/gbe_slice_compare.sv",
+            "rtl/slice/gbe_slice_decide.sv",
+            "rtl/slice/gbe_slice_insert.sv",
+            "rtl/slice/gbe_slice_accumulate.sv",
+            "rtl/slice/gbe_slice_drain.sv",
+            "rtl/slice/gbe_slice_result.sv",
+            "rtl/slice/gbe_slice.sv",
+            "rtl/top/gbe_top_reset.sv",
+            "rtl/top/gbe_top_tracker.sv",
+            "rtl/top/gbe_top_merge_pair.sv",
+            "rtl/top/gbe_top_egress.sv",
+            "rtl/top/gbe_top_stream.sv",
+            "rtl/top/gbe_top_config.sv",
+            "rtl/top/gbe_top_status.sv",
+            "rtl/top/gbe_top_ring_node.sv",
+            "rtl/top/chives_gbe.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 0.937, "target_ns": 0.937},
