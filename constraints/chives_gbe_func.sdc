@@ -51,16 +51,18 @@ set ring_out [get_ports {ring_out_data[*] ring_out_first ring_out_valid ring_in_
 set_output_delay {*}$ring -max 2500 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
-# Scan ports, chains 0 to 22 on clk and chain 23 on ring_clk
+# Scan ports, chains 0 to 22 on clk and chain 23 on ring_clk. Chains 0 to 19
+# pass straight to the partitions, whose 550 ps budget leaves the top 350 ps
+# of wire behind 200 ps outside.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 23} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 550 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 550 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring -max 2500 [get_ports {scan_in[23]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[23]}]

@@ -27,16 +27,17 @@ set_timing_derate -late 1.10 -cell_delay $sram
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Scan chains, 3 ns of the 10 ns shift cycle on each side
-set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
+# Scan chains, 5 ns of the 10 ns shift cycle outside, so that the top keeps
+# 2 ns for its wire on top of its own 3 ns
+set_input_delay {*}$core -max 5000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports at the same share, for the paths that shift leaves live
 set data_in [get_ports -filter "direction == input" {rst_sync dispatch_* result_* drain_*}]
-set_input_delay {*}$core -max 3000 $data_in
+set_input_delay {*}$core -max 5000 $data_in
 set_input_delay {*}$core -min 0 $data_in
 set data_out [get_ports -filter "direction == output" {dispatch_* resolve_* insert_* result_* drain_*}]
-set_output_delay {*}$core -max 3000 $data_out
+set_output_delay {*}$core -max 5000 $data_out
 set_output_delay {*}$core -min 0 $data_out

@@ -54,7 +54,7 @@ ports                                          clock    input      output
 ``ring_in_valid``, ``ring_out_ready``
 ``ring_out_data``, ``ring_out_first``,         ring_clk            2500 ps
 ``ring_out_valid``, ``ring_in_ready``
-``scan_in[22:0]``, ``scan_out[22:0]``          clk      550 ps     550 ps
+``scan_in[22:0]``, ``scan_out[22:0]``          clk      200 ps     200 ps
 ``scan_in[23]``, ``scan_out[23]``              ring_clk 2500 ps    2500 ps
 ============================================== ======== ========== =========
 
@@ -62,8 +62,11 @@ The two ready signals of the ring run against their interface:
 ``ring_in_ready`` is an output and ``ring_out_ready`` an input, and both get
 the ring's 2.5 ns on ``ring_clk``. The scan ports carry no data in functional
 mode but are still timed there, because the last flop of each chain drives its
-``scan_out`` in either mode. Chain 23 belongs to the ring node and runs on
-``ring_clk``.
+``scan_out`` in either mode. Chains 0 to 19 run straight from the top's pins
+to the partitions' scan ports. A partition keeps 357 ps of its own behind its
+550 ps scan budget, so the top's 200 ps leaves 350 ps for the wire from the
+south edge to the partition's pins. Chain 23 belongs to the ring node and runs
+on ``ring_clk``.
 
 Partition budgets
 -----------------
@@ -111,7 +114,7 @@ ports                                            level     delay     inside   to
 ``drain_start``, ``rst_sync``
 ``dispatch_ready``, ``resolve_*``, ``insert_*``, gbe_slice 550 ps    357 ps   550 ps
 ``result_*`` outputs, ``drain_done``
-``scan_in``, ``scan_out``                        both      550 ps    357 ps   550 ps
+``scan_in``, ``scan_out``                        both      550 ps    357 ps   350 ps
 ================================================ ========= ========= ======== ========
 
 All minimum delays are 0, so hold at a partition port is checked with the
@@ -121,9 +124,11 @@ whole of the outside path taken as zero. The same budgets stand as
 Shift mode
 ----------
 
-In shift every port is timed at 3000 ps of input and output delay, 30% of the
-10 ns shift cycle, against the clock of its domain. The scan ports carry the
-chains. The functional ports keep a delay too, because paths through them
+In shift every port of the top is timed at 3000 ps of input and output
+delay, 30% of the 10 ns shift cycle, against the clock of its domain, and
+every port of a partition at 5000 ps. A chain that passes from a top pin into
+a partition then has 2000 ps for the top's wire and 4970 ps inside the
+partition. The scan ports carry the chains. The functional ports keep a delay too, because paths through them
 stay live wherever a flop is not yet a scan flop (the synthesized netlist) or
 drives a port directly.
 
