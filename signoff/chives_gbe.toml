@@ -14,16 +14,16 @@ sdc = ["constraints/chives_gbe_func.sdc"]
 name = "shift"
 sdc = ["constraints/chives_gbe_shift.sdc"]
 
-# Scan ports in functional mode, as at the partitions
+# Scan ports in functional mode, the partitions' 550 ps less 350 ps of wire
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.550]
+output_ns = [0.0, 0.200]
 
 # Shift budgets, 3 ns of the 10 ns shift cycle on every port
 [[timing.port]]

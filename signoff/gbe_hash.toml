@@ -47,12 +47,12 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.550]
 
-# Shift budgets, 3 ns of the 10 ns shift cycle on every port
+# Shift budgets, 5 ns of the 10 ns shift cycle on every port
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "*"
