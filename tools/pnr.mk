@@ -77,6 +77,9 @@ $(addprefix check-floorplan-,$(PNR_LEVELS)): check-floorplan-%: ## hold a placed
 $(addprefix timing-placed-,$(PNR_LEVELS)): timing-placed-%: ## placed timing report of a partition
 	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_timing
 
+$(addprefix congestion-placed-,$(PNR_LEVELS)): congestion-placed-%: ## global route of a placed partition for its overflow
+	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/report_congestion.tcl RUN_LOG_NAME_STEM=3_congestion
+
 # ABSTRACTS
 # Each corner's timing view is written in a session of its own, since a view
 # written with both corners loaded takes the slow clock-to-output.
