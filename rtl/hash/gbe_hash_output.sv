@@ -17,6 +17,7 @@ module gbe_hash_output (
   // record_ready comes from the skid flop alone, so hash_ready reaches only
   // the two clock gates below and never the stages behind them.
   logic         skid_valid;
+  logic [3:0]   skid_select;    // copies of skid_valid for the output data select
   logic [478:0] skid_data;
   logic         push;
   logic         take;
@@ -31,11 +32,13 @@ module gbe_hash_output (
 
   always_ff @(posedge clk) begin
     if (rst_sync) begin
-      hash_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      hash_valid  <= 1'b0;
+      skid_valid  <= 1'b0;
+      skid_select <= '0;
     end else begin
-      hash_valid <= output_load | (hash_valid & ~take);
-      skid_valid <= skid_load | (skid_valid & ~output_load);
+      hash_valid  <= output_load | (hash_valid & ~take);
+      skid_valid  <= skid_load | (skid_valid & ~output_load);
+      skid_select <= {4{skid_load | (skid_valid & ~output_load)}};
     end
   end
 
@@ -49,8 +52,12 @@ module gbe_hash_output (
     .gclk    (output_clk)
   );
 
+  // The data select takes its own copies of skid_valid, so the clock gate
+  // enables above stay off the select's buffer tree.
   always_ff @(posedge output_clk) begin
-    hash_data <= skid_valid ? skid_data : record_data;
+    for (int bit_index = 0; bit_index < 479; bit_index++) begin
+      hash_data[bit_index] <= skid_select[bit_index % 4] ? skid_data[bit_index] : record_data[bit_index];
+    end
   end
 
   // SKID REGISTER

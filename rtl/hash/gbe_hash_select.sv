@@ -27,6 +27,10 @@ module gbe_hash_select (
   localparam int KEY_WORDS = 12;
   localparam int KEY_BYTES = 48;
 
+  function automatic logic [5:0] byte_length(input logic [7:0] length_byte);
+    return (length_byte > 8'(KEY_BYTES)) ? 6'(KEY_BYTES) : length_byte[5:0];
+  endfunction
+
   // CONFIGURATION
   logic        config_clk;
   logic [47:0] key_map;
@@ -45,7 +49,7 @@ module gbe_hash_select (
   always_ff @(posedge config_clk) begin
     key_map    <= cfg_key_map;
     len_mode   <= cfg_len_mode;
-    len_fixed  <= (cfg_len_fixed > 6'(KEY_BYTES)) ? 6'(KEY_BYTES) : cfg_len_fixed;
+    len_fixed  <= byte_length({2'b00, cfg_len_fixed});
     len_index  <= cfg_len_index;
     value_lane <= cfg_value_lane;
   end
@@ -78,18 +82,14 @@ module gbe_hash_select (
   end
 
   // FIRST SELECT LEVEL
-  // Candidate g of key word i is beat word 4g + KEY_MAP[i][1:0], so each
-  // group of four neighbouring beat words feeds its own candidates.
+  // Candidate g of key word i is beat word 4g + KEY_MAP[i][1:0], and length
+  // candidate g is byte INDEX[3:0] of the same group, so each group of four
+  // neighbouring beat words feeds its own candidates.
   logic [31:0] candidate [KEY_WORDS][4];
+  logic [5:0]  length_candidate [4];
   logic [63:0] select_value;
-  logic [5:0]  select_len;
   logic        select_last;
-  logic [7:0]  length_byte;
-  logic [5:0]  byte_len;
   logic        select_clk;
-
-  assign length_byte = beat_data[8 * len_index +: 8];
-  assign byte_len    = (length_byte > 8'(KEY_BYTES)) ? 6'(KEY_BYTES) : length_byte[5:0];
 
   gbe_icg u_select_icg (
     .clk     (clk),
@@ -99,24 +99,27 @@ module gbe_hash_select (
   );
 
   always_ff @(posedge select_clk) begin
-    for (int word = 0; word < KEY_WORDS; word++) begin
-      for (int group = 0; group < 4; group++) begin
+    for (int group = 0; group < 4; group++) begin
+      for (int word = 0; word < KEY_WORDS; word++) begin
         candidate[word][group] <= beat_data[32 * (4 * group + int'(key_map[4 * word +: 2])) +: 32];
       end
+      length_candidate[group] <= len_mode ? byte_length(beat_data[128 * group + 8 * int'(len_index[3:0]) +: 8]) : len_fixed;
     end
     select_value <= beat_data[64 * value_lane +: 64];
-    select_len   <= len_mode ? byte_len : len_fixed;
     select_last  <= beat_last;
   end
 
   // SECOND SELECT LEVEL AND LENGTH MASK
+  logic [5:0]           mask_len;
   logic [KEY_BYTES-1:0] byte_keep;
   logic [383:0]         selected_key;
   logic                 mask_clk;
 
+  assign mask_len = length_candidate[len_index[5:4]];
+
   always_comb begin
     for (int key_byte = 0; key_byte < KEY_BYTES; key_byte++) begin
-      byte_keep[key_byte] = select_len > 6'(key_byte);
+      byte_keep[key_byte] = mask_len > 6'(key_byte);
     end
   end
 
@@ -137,7 +140,7 @@ module gbe_hash_select (
     for (int key_byte = 0; key_byte < KEY_BYTES; key_byte++) begin
       key_data[8 * key_byte +: 8] <= selected_key[8 * key_byte +: 8] & {8{byte_keep[key_byte]}};
     end
-    key_len   <= select_len;
+    key_len   <= mask_len;
     key_value <= select_value;
     key_last  <= select_last;
   end

@@ -20,6 +20,7 @@ module gbe_hash_skid (
   logic         stream_open;
   logic         ingress_valid;
   logic         skid_valid;
+  logic [7:0]   skid_head;      // copies of skid_valid, one per 64-bit lane of the beat
   logic [511:0] ingress_data;
   logic         ingress_last;
   logic [511:0] skid_data;
@@ -48,11 +49,13 @@ module gbe_hash_skid (
       in_tready     <= 1'b0;
       ingress_valid <= 1'b0;
       skid_valid    <= 1'b0;
+      skid_head     <= '0;
     end else begin
       stream_open   <= stream_open_next;
       in_tready     <= stream_open_next & ~skid_valid_next;
       ingress_valid <= in_tready ? in_tvalid : (ingress_valid & ~ingress_leaves);
       skid_valid    <= skid_valid_next;
+      skid_head     <= {8{skid_valid_next}};
     end
   end
 
@@ -87,8 +90,15 @@ module gbe_hash_skid (
   end
 
   // HEAD OF LINE
+  // The select of the 512-bit head mux comes from eight copies of skid_valid
+  // to avoid one flop driving every bit through a deep buffer tree.
   assign beat_valid = skid_valid | ingress_valid;
-  assign beat_data  = skid_valid ? skid_data : ingress_data;
   assign beat_last  = skid_valid ? skid_last : ingress_last;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      beat_data[64 * lane +: 64] = skid_head[lane] ? skid_data[64 * lane +: 64] : ingress_data[64 * lane +: 64];
+    end
+  end
 
 endmodule
