@@ -37,7 +37,8 @@ module chives_gbe_tb;
   localparam int FLAG_COLLIDE_START = 2;
   localparam int FLAG_COLLIDE_END = 4;
   localparam int FLAG_LONE_SPILL = 8;
-  localparam int FLAG_PARK = 16;
+  localparam int FLAG_CLUSTER = 16;
+  localparam int FLAG_FRESH = 32;
 
   // RING RESPONSE KINDS
   localparam int RING_SERVE = 0;             // served here
@@ -138,7 +139,7 @@ module chives_gbe_tb;
     return rows_mem[i][600];
   endfunction
   function automatic int row_flags(int i);
-    return int'(rows_mem[i][605:601]);
+    return int'(rows_mem[i][608:601]);
   endfunction
 
   function automatic logic [383:0] key_bytes(int k);
@@ -563,6 +564,12 @@ module chives_gbe_tb;
   longint window_first = -1;
   longint window_last = -1;
   int window_rows = 0;
+  longint cluster_first = -1;
+  longint cluster_last = -1;
+  int cluster_rows = 0;
+  longint fresh_first = -1;
+  longint fresh_last = -1;
+  int fresh_rows = 0;
   longint collide_start [$];
   longint lone_latency [$];
   longint collide_end [$];
@@ -603,6 +610,18 @@ module chives_gbe_tb;
         window_first = cycle;
       window_last = cycle;
       window_rows++;
+    end
+    if ((row_flags(i) & FLAG_CLUSTER) != 0) begin
+      if (cluster_first < 0)
+        cluster_first = cycle;
+      cluster_last = cycle;
+      cluster_rows++;
+    end
+    if ((row_flags(i) & FLAG_FRESH) != 0) begin
+      if (fresh_first < 0)
+        fresh_first = cycle;
+      fresh_last = cycle;
+      fresh_rows++;
     end
     if ((row_flags(i) & FLAG_COLLIDE_START) != 0)
       collide_start.push_back(cycle);
@@ -1019,6 +1038,12 @@ module chives_gbe_tb;
       else
         $display("FIGURE same_group_rows_per_kcycle %0d", longint'(window_rows) * 1000 / total);
     end
+    if (cluster_rows > 1)
+      $display("FIGURE clustered_rows_per_kcycle %0d",
+               longint'(cluster_rows) * 1000 / (cluster_last - cluster_first + 1));
+    if (fresh_rows > 1)
+      $display("FIGURE new_group_rows_per_kcycle %0d",
+               longint'(fresh_rows) * 1000 / (fresh_last - fresh_first + 1));
     if (test == "collide") begin
       if (collide_start.size() == 0 || collide_end.size() != collide_start.size() || lone_latency.size() == 0) begin
         fail("collide bursts not measured");

@@ -21,7 +21,8 @@ FLAG_WINDOW = 1          # inside the throughput window
 FLAG_COLLIDE_START = 2   # first row of a colliding burst
 FLAG_COLLIDE_END = 4     # the spill that closes a colliding burst
 FLAG_LONE_SPILL = 8      # a spill with nothing else in flight
-FLAG_PARK = 16           # start of the rows meant to be parked at in_tlast
+FLAG_CLUSTER = 16        # inside the clustered-keys window
+FLAG_FRESH = 32          # one new key back to back from its first row
 
 EXPECT_FREE = 15
 
@@ -274,13 +275,17 @@ def collide(case):
 def clustered_48(case):
     s = case.stream()
     key = case.random_key(48)
-    for _ in range(1500):
-        case.row(s, key, 48, flags=FLAG_WINDOW)
+    case.row(s, key, 48)
+    for i in range(1500):
+        case.row(s, key, 48, gap=40 if i == 0 else 0, flags=FLAG_WINDOW)
     cluster = [case.key_at(48, sl) for sl in range(ref.SLICES)]
     cluster += [case.key_at(48, 1) for _ in range(4)]
     for _ in range(1500):
-        case.row(s, case.rng.choice(cluster), 48)
+        case.row(s, case.rng.choice(cluster), 48, flags=FLAG_CLUSTER)
     s = case.stream()
+    key = case.random_key(48)
+    for _ in range(600):
+        case.row(s, key, 48, flags=FLAG_FRESH)
     for _ in range(300):
         run = case.rng.randrange(1, 6)
         key = case.rng.choice(cluster)
@@ -429,7 +434,7 @@ def stream_barrier(case):
             case.row(s, case.rng.choice(working), length)
         sl, bucket = case.rng.randrange(4), case.rng.randrange(64)
         for i in range(6):
-            case.row(s, case.key_at(length, sl, bucket), length, flags=FLAG_PARK if i == 0 else 0)
+            case.row(s, case.key_at(length, sl, bucket), length)
         case.row(s, case.rng.choice(working), length)
         # The tlast row joins the parked pair.
         case.row(s, case.key_at(length, sl, bucket), length)
