@@ -10,7 +10,7 @@ const
   MAX_ROWS: 5;
   REPLY_SLOTS: 8;
 
-  -- 0 the rules, 1 to 10 drop or weaken one (see run_models.sh)
+  -- 0 the rules, 1 to 11 drop or weaken one (see run_models.sh)
   MUTANT: 0;
 
 type
@@ -29,7 +29,7 @@ type
 
   entry_state_t: enum { FREE, FLIGHT, PARKED };
   phase_t: enum { OPEN, CLOSED, DRAINING };
-  reply_kind_t: enum { DONE, DONE_INSERT, BOUNCE, INSERT_DONE, DRAIN_DONE };
+  reply_kind_t: enum { DONE, DONE_INSERT, INSERT_START, BOUNCE, INSERT_DONE, DRAIN_DONE };
 
   entry_rec_t: record
     state: entry_state_t;
@@ -213,6 +213,11 @@ begin
   depth := depth + 1;
 end;
 
+function start_pending(b: bucket_t): boolean;
+begin
+  return reply_pending(DONE_INSERT, b) | reply_pending(INSERT_START, b);
+end;
+
 -- SLICE HELPERS
 procedure pop();
 begin
@@ -391,7 +396,7 @@ end;
 ruleset m: slot_index_t do
   rule "top receives"
     m < replies_used
-    & (replies[m].kind != INSERT_DONE | !reply_pending(DONE_INSERT, replies[m].bucket))
+    & (replies[m].kind != INSERT_DONE | !start_pending(replies[m].bucket))
   ==>
   var
     r: reply_t;
@@ -417,12 +422,17 @@ ruleset m: slot_index_t do
       entries[r.entry].state := FREE;
       undefine entries[r.entry].key;
       undefine entries[r.entry].row;
+    case INSERT_START:
+      if busy[r.bucket] then
+        error "insert_start for a busy pair";
+      end;
+      busy[r.bucket] := true;
     case BOUNCE:
       if entries[r.entry].state != FLIGHT then
         error "bounce for an entry not in flight";
       end;
       cover "a bounce arrives after its insert_done"
-        !busy[r.bucket] & !reply_pending(DONE_INSERT, r.bucket);
+        !busy[r.bucket] & !start_pending(r.bucket);
       entries[r.entry].state := PARKED;
       entries[r.entry].wake := false;
     case INSERT_DONE:
@@ -531,7 +541,12 @@ begin
         pending[b].way := free_way;
         pending[b].key := s.key;
         mark_stale(b);
-        send(DONE_INSERT, s.entry, b);
+        if MUTANT = 11 then
+          send(DONE, s.entry, b);
+          send(INSERT_START, 0, b);
+        else
+          send(DONE_INSERT, s.entry, b);
+        end;
       else
         if exists w: way_t do
              way_used[b][w] & directory[b][w].valid & directory[b][w].key = s.key
@@ -587,7 +602,7 @@ end;
 -- PROPERTIES
 invariant "one insertion in flight per pair"
   forall b: bucket_t do
-    pending[b].valid -> busy[b] | reply_pending(DONE_INSERT, b)
+    pending[b].valid -> busy[b] | start_pending(b)
   end;
 
 invariant "every entry accounted for"

@@ -21,6 +21,7 @@ summary="$build_dir/summary.txt"
 #   8  drain_start once no row is in flight, parked rows ignored (rule 8)
 #   9  the drain keeps the last-group register
 #   10 no bounce for an unlanded insertion (rule 3)
+#   11 a row's done and its insert_start sent as two reports (rule 5)
 # Each line gives the model, the variant and "pass" or a pattern for the error.
 expectations=(
   "messages 0 pass"
@@ -33,6 +34,7 @@ expectations=(
   "messages 7 insertion not landed"
   "messages 8 lost or counted twice"
   "messages 10 has a group was spilled|two groups|two insertions"
+  "messages 11 insertion not landed"
   "pipeline 0 pass"
   "pipeline 1 deadlock"
   "pipeline 2 out of ingress order"
