@@ -231,6 +231,9 @@ rule 8: no wait for the busy bits               messages  ownership (the
                                                           insertion lands
                                                           after the drain)
 rule 8: parked rows not awaited                 messages  data
+rule 5: done and ``insert_start`` sent apart    messages  ownership (the
+                                                          drain starts before
+                                                          the pair is busy)
 =============================================== ========= ==================
 
 Rule 8 first let ``drain_start`` go out while no entry was parked or in
