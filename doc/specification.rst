@@ -193,6 +193,8 @@ data              at each drain every row is counted once, in a group or a
 stale entries     no hit on a directory entry or last group of an earlier
                   stream
 order             the rows of a pair are decided in ingress order
+drain             ``drain_start`` never reaches a slice that holds a row or
+                  an unlanded insertion
 deadlock          every state has a successor that differs from it
 barrier liveness  from every state a state with the next stream open is
                   reachable
@@ -217,23 +219,21 @@ without it.
 variant                                         model     failing property
 =============================================== ========= ==================
 none (the rules above)                          both      none
-rule 6: a bounce waits for an ``insert_done``   both      deadlock (R2)
+rule 6: a bounce waits for an ``insert_done``   both      deadlock (review
+                                                          finding R2)
 that follows it
 rule 4 dropped                                  both      order
 rule 2 without its parked clause                both      order
-rule 3 checked in the decision cycle only       both      data (R1)
+rule 3 checked in the decision cycle only       both      data (review
+                                                          finding R1)
 rule 3 dropped                                  both      ownership or data
 rule 6 without "no entry of its pair in         both      order
 flight"
 rule 8: directory words not zeroed              both      stale entries
 rule 8: last-group register kept                pipeline  stale entries
-rule 8: no wait for the busy bits               messages  ownership (the
-                                                          insertion lands
-                                                          after the drain)
+rule 8: no wait for the busy bits               messages  drain
 rule 8: parked rows not awaited                 messages  data
-rule 5: done and ``insert_start`` sent apart    messages  ownership (the
-                                                          drain starts before
-                                                          the pair is busy)
+rule 5: done and ``insert_start`` sent apart    messages  drain
 =============================================== ========= ==================
 
 Rule 8 first let ``drain_start`` go out while no entry was parked or in
