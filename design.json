@@ -49,7 +49,7 @@
                          "+test=ring_registers"]},
   "spec": "doc/specification.rst",
   "model": "model/gbe_ref.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128"],
+  "macros": ["fakeram7_64x256", "fakeram_256x128", "gbe_hash", "gbe_slice"],
   "platform": "asap7",
   "flow": null,
   "goal": null,
