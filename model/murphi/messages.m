@@ -74,7 +74,7 @@ var
   rows: rows_t;
   entries: array [entry_t] of entry_rec_t;
   busy: array [bucket_t] of boolean;
-  issued: array [key_t] of rows_t;
+  accepted: array [key_t] of rows_t;
 
 -- CHANNELS
 var
@@ -113,7 +113,7 @@ begin
   return 1;
 end;
 
--- TOP HELPERS
+-- TOP FUNCTIONS
 function in_flight(b: bucket_t): boolean;
 begin
   return exists e: entry_t do
@@ -218,7 +218,7 @@ begin
   return reply_pending(DONE_INSERT, b) | reply_pending(INSERT_START, b);
 end;
 
--- SLICE HELPERS
+-- SLICE FUNCTIONS
 procedure pop();
 begin
   for i: 0..ENTRIES-2 do
@@ -292,7 +292,7 @@ begin
     if groups > 1 then
       error "a key has two groups";
     end;
-    if total != issued[k] then
+    if total != accepted[k] then
       error "a row was lost or counted twice";
     end;
   end;
@@ -323,7 +323,7 @@ begin
     end;
   end;
   for k: key_t do
-    issued[k] := 0;
+    accepted[k] := 0;
   end;
   for i: 0..ENTRIES-1 do
     undefine pipe[i];
@@ -351,7 +351,7 @@ ruleset k: key_t; last: boolean; e: entry_t do
     b := bucket_of(k);
     entries[e].key := k;
     entries[e].row := rows;
-    issued[k] := issued[k] + 1;
+    accepted[k] := accepted[k] + 1;
     rows := rows + 1;
     if last then
       phase := CLOSED;
@@ -454,7 +454,7 @@ ruleset m: slot_index_t do
       parity := 1 - parity;
       rows := 0;
       for k: key_t do
-        issued[k] := 0;
+        accepted[k] := 0;
       end;
     end;
   end;

@@ -78,7 +78,7 @@ var
   phase: phase_t;
   parity: parity_t;
   rows: rows_t;
-  issued: array [key_t] of rows_t;
+  accepted: array [key_t] of rows_t;
   entries: array [entry_t] of entry_rec_t;
   busy: array [bucket_t] of boolean;
   dispatch: slot_t;
@@ -127,7 +127,7 @@ begin
   return 1;
 end;
 
--- TOP HELPERS
+-- TOP FUNCTIONS
 function in_flight(b: bucket_t): boolean;
 begin
   return exists e: entry_t do
@@ -196,7 +196,7 @@ begin
   return forall b: bucket_t do !busy[b] end;
 end;
 
--- SLICE HELPERS
+-- SLICE FUNCTIONS
 function unlanded(b: bucket_t): boolean;
 begin
   return insertion[b].valid;
@@ -290,7 +290,7 @@ begin
     if groups > 1 then
       error "a key has two groups";
     end;
-    if total != issued[k] then
+    if total != accepted[k] then
       error "a row was lost or counted twice";
     end;
   end;
@@ -405,7 +405,7 @@ begin
   parity := 0;
   rows := 0;
   for k: key_t do
-    issued[k] := 0;
+    accepted[k] := 0;
   end;
   for e: entry_t do
     clear_entry(e);
@@ -523,7 +523,7 @@ ruleset k: 0..KEYS; last: boolean; hold: boolean do
       entries[e].key := k;
       entries[e].row := rows;
       entries[e].replay := false;
-      issued[k] := issued[k] + 1;
+      accepted[k] := accepted[k] + 1;
       rows := rows + 1;
       if last then
         phase := CLOSED;
@@ -552,7 +552,7 @@ ruleset k: 0..KEYS; last: boolean; hold: boolean do
       parity := 1 - parity;
       rows := 0;
       for c: key_t do
-        issued[c] := 0;
+        accepted[c] := 0;
       end;
     end;
 
