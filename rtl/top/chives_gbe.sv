@@ -26,7 +26,9 @@ module chives_gbe (
   input  logic         ring_out_ready,
 
   input  logic         scan_en,
-  input  logic [23:0]  scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [23:0]  scan_in,       // chains 20 to 23 are stitched after synthesis
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [23:0]  scan_out
 );
 

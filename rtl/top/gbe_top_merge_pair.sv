@@ -56,28 +56,36 @@ module gbe_top_merge_pair #(
 
   // QUEUE
   logic [521:0] incoming;
-  logic [521:0] entry [2];
+  logic [521:0] entry0;
+  logic [521:0] entry1;
   logic         write_pointer;
   logic         read_pointer;
-  logic [1:0]   entry_load;
-  logic [1:0]   entry_clock;
+  logic         entry0_clock;
+  logic         entry1_clock;
 
   assign incoming = b_ready ? {SLICE_B, b_len, b_kind, b_payload, b_key}
                             : {SLICE_A, a_len, a_kind, a_payload, a_key};
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    assign entry_load[i] = push && (write_pointer == i[0]);
+  gbe_icg u_icg_entry0 (
+    .clk     (clk),
+    .enable  (push && !write_pointer),
+    .scan_en (scan_en),
+    .gclk    (entry0_clock)
+  );
 
-    gbe_icg u_icg (
-      .clk     (clk),
-      .enable  (entry_load[i]),
-      .scan_en (scan_en),
-      .gclk    (entry_clock[i])
-    );
+  gbe_icg u_icg_entry1 (
+    .clk     (clk),
+    .enable  (push && write_pointer),
+    .scan_en (scan_en),
+    .gclk    (entry1_clock)
+  );
 
-    always_ff @(posedge entry_clock[i]) begin
-      entry[i] <= incoming;
-    end
+  always_ff @(posedge entry0_clock) begin
+    entry0 <= incoming;
+  end
+
+  always_ff @(posedge entry1_clock) begin
+    entry1 <= incoming;
   end
 
   always_ff @(posedge clk) begin
@@ -95,9 +103,12 @@ module gbe_top_merge_pair #(
   end
 
   // OUTPUT
+  logic [521:0] head;
+
   assign beat_valid = count != 2'd0;
-  assign beat_data  = entry[read_pointer][511:0];
-  assign beat_user  = entry[read_pointer][521:512];
+  assign head       = read_pointer ? entry1 : entry0;
+  assign beat_data  = head[511:0];
+  assign beat_user  = head[521:512];
   assign empty      = count == 2'd0;
 
 endmodule
