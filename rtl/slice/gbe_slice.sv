@@ -63,6 +63,9 @@ module gbe_slice #(
   logic         issue_fire;
   logic [5:0]   issue_bucket;
   logic         head_issued;
+  logic [5:0]   issued_bucket;
+  logic [15:0]  issued_fp;
+  logic [5:0]   issued_len;
   logic         pop;
   logic         queue_empty;
   logic [5:0]   head_entry;
@@ -91,6 +94,9 @@ module gbe_slice #(
     .issue_fire      (issue_fire),
     .issue_bucket    (issue_bucket),
     .head_issued     (head_issued),
+    .issued_bucket   (issued_bucket),
+    .issued_fp       (issued_fp),
+    .issued_len      (issued_len),
     .pop             (pop),
     .empty           (queue_empty),
     .head_entry      (head_entry),
@@ -177,6 +183,9 @@ module gbe_slice #(
     .head_value        (head_value),
     .head_bucket       (head_bucket),
     .head_fp           (head_fp),
+    .issued_bucket     (issued_bucket),
+    .issued_fp         (issued_fp),
+    .issued_len        (issued_len),
     .head_may_spill    (head_may_spill),
     .dir_rdata         (dir_rdata),
     .unlanded_a_valid  (unlanded_a_valid),
@@ -280,7 +289,7 @@ module gbe_slice #(
     .last_key            (last_key),
     .last_len            (last_len),
     .last_way            (last_way),
-    .head_bucket         (head_bucket),
+    .head_bucket         (issued_bucket),
     .head_may_spill      (head_may_spill),
     .may_spill_count     (may_spill_count),
     .unlanded_a_valid    (unlanded_a_valid),

@@ -17,6 +17,9 @@ module gbe_slice_compare #(
   input  logic [63:0]  head_value,
   input  logic [5:0]   head_bucket,
   input  logic [15:0]  head_fp,
+  input  logic [5:0]   issued_bucket,    // head row's copies from the issue
+  input  logic [15:0]  issued_fp,
+  input  logic [5:0]   issued_len,
   input  logic         head_may_spill,
   input  logic [255:0] dir_rdata,
 
@@ -102,7 +105,7 @@ module gbe_slice_compare #(
 
   always_comb begin
     for (int w = 0; w < 8; w++)
-      candidates[w] = dir_rdata[32*w+31] && (dir_rdata[32*w+15 +: 16] == head_fp) && (dir_rdata[32*w +: 6] == head_len);
+      candidates[w] = dir_rdata[32*w+31] && (dir_rdata[32*w+15 +: 16] == issued_fp) && (dir_rdata[32*w +: 6] == issued_len);
   end
 
   // COMPARE STAGE
@@ -139,7 +142,7 @@ module gbe_slice_compare #(
     c_fp        <= head_fp;
     c_dir       <= dir_rdata;
     c_may_spill <= head_may_spill;
-    c_found     <= (head_len == 6'd0) && (candidates != 8'd0);
+    c_found     <= (issued_len == 6'd0) && (candidates != 8'd0);
     c_found_way <= lowest(candidates);
   end
 
@@ -359,8 +362,8 @@ module gbe_slice_compare #(
       if (pop) begin
         c_valid   <= 1'b1;
         c_first   <= 1'b1;
-        c_stale   <= hits_unlanded(head_bucket, unlanded_a_valid, unlanded_a_bucket, unlanded_b_valid, unlanded_b_bucket);
-        seq_mask  <= (head_len != 6'd0) ? candidates : 8'd0;
+        c_stale   <= hits_unlanded(issued_bucket, unlanded_a_valid, unlanded_a_bucket, unlanded_b_valid, unlanded_b_bucket);
+        seq_mask  <= (issued_len != 6'd0) ? candidates : 8'd0;
         seq_chunk <= 2'd0;
       end else begin
         if (leave)

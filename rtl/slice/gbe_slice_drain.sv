@@ -62,7 +62,7 @@ module gbe_slice_drain (
   logic       opened;
   logic [8:0] group;
   logic [8:0] group_next;
-  logic       group_valid;              // way_valid of group, a cycle behind the count
+  logic       group_valid;
   logic [5:0] bucket_count;
   logic       bank;
 
@@ -120,9 +120,23 @@ module gbe_slice_drain (
       group_next = group + 9'd1;
   end
 
+  // The valid bits hold still during the walk. The walk keeps the eight
+  // bits of its bucket and fetches those of the next bucket a bucket ahead,
+  // to keep the 512-way lookup out of the state logic.
+  logic [7:0] bucket_valid;
+  logic [7:0] following_valid;
+  logic [5:0] following_bucket;
+
+  assign following_bucket = group[8:3] + 6'd1;
+  assign group_valid      = bucket_valid[group[2:0]];
+
   always_ff @(posedge clk) begin
-    group       <= group_next;
-    group_valid <= way_valid[group_next];
+    group           <= group_next;
+    following_valid <= way_valid[8*following_bucket +: 8];
+    if (state == SETTLE)
+      bucket_valid <= way_valid[7:0];
+    else if (group_next[8:3] != group[8:3])
+      bucket_valid <= following_valid;
   end
 
   // STATE MACHINE

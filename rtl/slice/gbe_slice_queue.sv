@@ -21,6 +21,9 @@ module gbe_slice_queue (
   output logic         issue_fire,
   output logic [5:0]   issue_bucket,
   output logic         head_issued,      // head row has its directory word arriving now
+  output logic [5:0]   issued_bucket,
+  output logic [15:0]  issued_fp,
+  output logic [5:0]   issued_len,
   input  logic         pop,              // head row moves to the compare stage
   output logic         empty,
 
@@ -181,6 +184,16 @@ module gbe_slice_queue (
       issued_head <= 1'b0;
     else
       issued_head <= issue_fire && (next_index == next_head);
+  end
+
+  // The fields that meet the directory word are kept from the issue, so the
+  // fingerprint compare starts from flip-flops.
+  always_ff @(posedge clk) begin
+    if (issue_fire) begin
+      issued_bucket <= issue_bucket;
+      issued_fp     <= from_input ? in_fp  : q_fp[next_index[2:0]];
+      issued_len    <= from_input ? in_len : q_len[next_index[2:0]];
+    end
   end
 
   // READY
