@@ -4,11 +4,19 @@ Runs
 One line per run that decided something. Slack is the worst setup slack at
 the slow corner in ps, and a synthesis figure is the synthesis estimate of
 the layout, not a timed layout. Area is the cell area in um2, SRAMs included.
-A dash marks a figure that the stage does not give.
+A dash marks a figure that the stage does not give. Placed hold is read with
+ideal clocks, and placed overflow comes from a global route of the placed
+design.
 
 ========== =================== ============== ======= ======= ====== ======== ===== ======= ==============================
 level      run                 stage reached  WNS     TNS     hold   overflow DRC   area    record
 ========== =================== ============== ======= ======= ====== ======== ===== ======= ==============================
 gbe_hash   first synthesis     synthesis      -5      -       -      -        -     2626    ``first_synthesis.rst``
 gbe_slice  first synthesis     synthesis      +3      -       -      -        -     12174   ``first_synthesis.rst``
+gbe_slice  first placement     detailed place +6.6    0       -3.4   -        -     13503   ``slice_placement.rst``
+gbe_slice  loop bound 150 ps   detailed place +14.7   0       -3.4   -        -     13493   ``slice_placement.rst``
+gbe_slice  27,711 cells placed detailed place +25.6   0       -3.6   2        -     13264   ``slice_placement.rst``
+gbe_hash   first placement     detailed place -61.3   -338    -12.2  -        -     3322    ``hash_placement.rst``
+gbe_hash   strip 21.6 um       detailed place +74.4   0       -8.2   57928    -     3294    ``hash_placement.rst``
+gbe_hash   strip 36.18 um      detailed place +87.1   0       +1.1   39       -     3274    ``hash_placement.rst``
 ========== =================== ============== ======= ======= ====== ======== ===== ======= ==============================

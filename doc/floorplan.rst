@@ -1,0 +1,196 @@
+Partition floorplans
+====================
+
+The two hardened partitions, the group slice ``gbe_slice`` and the hash
+partition ``gbe_hash``, are placed from their synthesized netlists by the
+scripts in ``flow/``. Every macro and pin is found by its master or port name,
+so the figures below follow from the netlist and are checked again at every
+placement by ``scripts/check_floorplan.py`` against the targets in
+``flow/LEVEL/floorplan.toml``. The top's own floorplan is described in
+*Top floorplan*.
+
+Both partitions use the ASAP7 site of 0.054 x 0.270 um. The core sits
+1.08 um (20 sites, 4 rows) inside the die on every side, and die and core
+corners lie on the site and row grid.
+
+Utilization
+-----------
+
+We measure utilization as the area of standard cells and taps over the area
+of the rows, which is the core less the macros and the rows cut around them.
+Cell area is counted after the scan swap, since every flop becomes a scan
+flop before placement (SDFHx1 is 0.3645 um2 against 0.2916 um2 for
+DFFHQNx1), and with the taps that the floorplan adds. The targets are 52% for
+the slice and 50% for the hash partition.
+
+Group slice
+-----------
+
+Outline
+~~~~~~~
+
+The synthesized slice has 29,625 cells, 11,681 of them flops, and 5,156 um2
+of standard cells. The plan assumed about 4,500 flops and 2,960 um2: the
+input queue alone holds 3,864 flops (8 rows of 483 bits) and the result buffer
+2,485. After the scan swap and the taps the cells take 6,076 um2, so 52%
+needs 11,685 um2 of rows.
+
+================================= ===================
+item                              area (um2)
+================================= ===================
+rows needed, 6,076 / 0.52         11,685
+SRAMs, 4 x 16.72 x 84.0           5,618
+SRAM, 33.25 x 46.8                1,556
+rows cut around the SRAMs         794
+core                              19,682
+================================= ===================
+
+At the plan's aspect ratio of 1.2 this gives a core of 154.116 x 127.71 um
+and a die of **156.276 x 129.87 um** (2,894 sites by 481 rows). Its rows
+measure 11,714 um2, which puts the floorplan at 51.9%. A later netlist of
+27,711 cells and 11,356 flops takes 5,997 um2 there (51.2%), and 52.0% once
+placed and repaired. The slice is 1.45 times the plan's 129.6 x 108 um, which
+moves the die height, the spine band and the hash strip with it.
+
+Macros
+~~~~~~
+
+The four 256x128 SRAMs stand upright against the north edge, away from the
+spine, the two arena SRAMs at the west edge and the two accumulator SRAMs at
+the east edge. Each pair turns its pins (all on the left edge, M4) towards
+the middle. The directory SRAM sits at the middle of the south edge with its
+pins facing west, so the row flows from the dispatch pins past the directory
+and the arena to the decision and on to the accumulators and the result pins.
+
+================================= =============== ====== ==================
+instance                          master          orient lower left (um)
+================================= =============== ====== ==================
+``g_arena[0].u_arena.u_ram``      fakeram_256x128 MY     1.08, 44.784
+``g_arena[1].u_arena.u_ram``      fakeram_256x128 MY     19.98, 44.784
+``g_acc[1].u_accumulator.u_ram``  fakeram_256x128 R0     119.556, 44.784
+``g_acc[0].u_accumulator.u_ram``  fakeram_256x128 R0     138.456, 44.784
+``u_directory.u_ram``             fakeram7_64x256 R0     61.452, 1.104
+================================= =============== ====== ==================
+
+- Macro origins in y are multiples of 0.048 um. The SRAM pins sit 0.060 um
+  above such a multiple, so every pin lands on an M4 track.
+- Rows stop 1.08 um from every macro. This keeps the pins reachable and
+  leaves room right beside them for the hold buffers that the SRAM inputs
+  need (about 50 ps at every corner).
+- The two SRAMs of a pair are 2.16 um apart, twice that halo, so no row is
+  left between them. A row piece that narrow would get no tap. The outer
+  SRAM's pins reach the core over the inner SRAM on M5 and M6, which the
+  SRAMs leave free.
+- The directory is centred between the pairs, which leaves 24.8 um on each
+  side of it where it overlaps the pairs in height.
+
+Pins
+~~~~
+
+All signal pins are on the south edge, on M5, which faces the spine. Slices
+2 and 3 are the same master mirrored about the x axis at the top.
+
+============================================ ====== ======================
+ports                                        count  x (um)
+============================================ ====== ======================
+``dispatch_*``                               485    1.596 to 74.508
+``clk``, ``rst_sync``, ``scan_*``            11     75.516 to 80.796
+``result_*``, ``resolve_*``, ``insert_*``,   546    81.756 to 154.716
+``drain_*``
+============================================ ====== ======================
+
+Within a group the ports are laid in the order of the script's list and by
+bit, west to east. ``clk`` is at x = 78.156 um, the middle of the edge.
+
+Hash partition
+--------------
+
+Outline
+~~~~~~~
+
+The synthesized hash partition has 15,995 cells, 4,862 of them flops, and
+2,626 um2 of standard cells, 3,048 um2 after the scan swap and the taps. The
+strip covers the full die height, which is two slices and the top's spine:
+2 x 129.87 + 56.16 = 315.9 um, so the core is 313.74 um high.
+
+At 50% the core would be 19.44 um wide (a 21.6 um die), but the strip is
+wire-bound. Only M3 and M5 run along it, and the key select crossbar draws
+every beat word towards the middle of the strip. At 21.6 um the global route
+of the placed design overflowed by 58,000 tracks with half the die over
+capacity. We widened the strip until the global route closed and took a die
+of **36.18 x 315.9 um** (a core of 34.02 um, 630 sites), placed at a density
+of 0.75. Its rows measure 10,673 um2, so the cells take 28.6% at the
+floorplan and 30.7% once placed.
+
+Pins
+~~~~
+
+==================================== ====== ====== ========================
+ports                                edge   layer  place (um)
+==================================== ====== ====== ========================
+``in_tdata[511:0]``                  west   M4     y = 1.596 to 314.316, by bit
+``in_tvalid``, ``in_tready``,        west   M4     y = 157.356 to 158.556
+``in_tlast``
+``cfg_*``, ``clk``, ``rst_sync``,    east   M4     y = 130.38 to 185.532
+``hash_*``
+``scan_*``                           south  M5     x = 15.948 to 20.268
+==================================== ====== ====== ========================
+
+Ingress bits run from bit 0 at the south end to bit 511 at the north end, so
+each beat word has its own 19.6 um of edge. The handshake pins sit between
+words 7 and 8. The record, configuration, clock and reset pins lie within the
+top's spine band (129.87 to 186.03 um of the die).
+
+The key select is a crossbar: each of the 12 key words can take any of the
+16 beat words. Its registers therefore gather in the middle of the strip
+(y = 140 to 168 um) and the CRC partial sums of each key word land around
+them (y = 140 to 214 um), not beside the beat word of the default map. The
+placed design meets timing this way, so no region holds them.
+
+Power grid
+----------
+
+Both partitions use one grid script (``flow/common/pdn.tcl``).
+
+======== =========== =========== ============ ==============================
+layer    width (um)  pitch (um)  direction    use
+======== =========== =========== ============ ==============================
+M1, M2   0.018       0.54        horizontal   rails along every row
+M5       0.12        2.7         vertical     straps, VDD and VSS 0.072 apart
+M6       0.288       5.4         horizontal   straps, and the supply pins
+======== =========== =========== ============ ==============================
+
+- The M6 straps are the partition's supply pins, so the top can drop vias on
+  them anywhere over the partition.
+- The M5 straps are half the M6 pitch apart. The rails are only 0.018 um
+  wide, and with 5.4 um between straps the rows beside the directory, fed
+  from one strap 3.8 um away, dropped 1.1%.
+- The M5 pattern is centred in the core, so the rails beyond the last strap
+  are equally short at both edges.
+- The SRAMs block M1 to M4 only, and the M5 and M6 straps run on over them.
+  A macro grid joins each SRAM's M4 supply bars to the M5 straps above.
+
+The IR-drop share of each partition is 1.0% of 0.63 V. At placement, at the
+slow corner with default activity and the grid fed over its M6 straps, the
+slice drops 0.37% (VDD 0.35%, VSS 0.37%) for 32 mW, of which 15.1 mW are the
+SRAMs. The hash partition drops 0.41% on both nets for 9 mW. These figures
+are estimates, with ideal clocks, and are taken again after routing.
+
+Scan
+----
+
+Each flop of the netlist (DFFHQN) is replaced after the floorplan by the scan
+flop of the same drive and Vt (SDFH), with SE on ``scan_en``. Both have only
+an inverted output, so every chain inverts. After global placement the flops
+are cut into four chains of equal length by x, one strip each, that run north
+through the west half of the strip and back south through the east half, so
+both chain ends lie near the scan pins. Each partition has one clock, so no
+chain needs a lockup latch, and neither holds a synchronizer. The clock gates
+(``gbe_icg``, ICGx1) keep ``scan_en`` on their test enable.
+
+=========== ======== ================================
+partition   chains   flops per chain
+=========== ======== ================================
+gbe_slice   4        2,839 each
+gbe_hash    4        1,215, 1,216, 1,215, 1,216
+=========== ======== ================================
