@@ -1,5 +1,10 @@
-include = "signoff/chives_gbe.limits.toml"
+include = ["signoff/chives_gbe.limits.toml", "signoff/chives_gbe_$partitions.toml"]
 design = "design.json"
+
+# The partitions enter as their layout views, or by name alone for an early
+# run before those views exist (-D partitions=rtl).
+[vars]
+partitions = "views"
 
 [files]
 synth = "build/chives_gbe/synth/chives_gbe.v"
@@ -13,6 +18,17 @@ sdc = ["constraints/chives_gbe_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/chives_gbe_shift.sdc"]
+
+# Ring handshake against its interface's clock and budget
+[[timing.port]]
+name = "ring_in_ready"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_out_ready"
+modes = ["func"]
+input_ns = [0.0, 2.5]
 
 # Scan ports in functional mode, the partitions' 550 ps less 350 ps of wire
 [[timing.port]]
@@ -39,18 +55,6 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "gbe_hash"
-lef = "build/gbe_hash/flow/results/asap7/gbe_hash/base/gbe_hash.lef"
-gds = "build/gbe_hash/flow/results/asap7/gbe_hash/base/6_final.gds"
-lib = { slow = "build/gbe_hash/flow/results/asap7/gbe_hash/base/gbe_hash_slow.lib", fast = "build/gbe_hash/flow/results/asap7/gbe_hash/base/gbe_hash_fast.lib" }
-
-[[macro]]
-name = "gbe_slice"
-lef = "build/gbe_slice/flow/results/asap7/gbe_slice/base/gbe_slice.lef"
-gds = "build/gbe_slice/flow/results/asap7/gbe_slice/base/6_final.gds"
-lib = { slow = "build/gbe_slice/flow/results/asap7/gbe_slice/base/gbe_slice_slow.lib", fast = "build/gbe_slice/flow/results/asap7/gbe_slice/base/gbe_slice_fast.lib" }
 
 # CROSSINGS
 [[crossing]]

@@ -1,0 +1,5 @@
+[[macro]]
+name = "gbe_hash"
+
+[[macro]]
+name = "gbe_slice"
