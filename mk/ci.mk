@@ -52,7 +52,7 @@ $(eval $(call ci_check,early-gbe_hash,,\
 
 $(eval $(call ci_check,early-chives_gbe,,\
   $(CI_MAKE) synth-chives_gbe && \
-  signoff run signoff/chives_gbe.toml --early $(BUILD)/chives_gbe/synth/chives_gbe.v))
+  signoff run signoff/chives_gbe.toml --early $(BUILD)/chives_gbe/synth/chives_gbe.v -D partitions=rtl))
 
 $(eval $(call ci_check,place-gbe_slice,,\
   $(CI_MAKE) place-gbe_slice))
