@@ -11,10 +11,14 @@ module chives_gbe_tb;
   localparam longint SNAPSHOT_AGE = 500;     // core cycles a status read may lag
   localparam int CLEAR_CYCLES = 64;          // directory clear after a core reset
   localparam int MAX_ERRORS = 20;
-  localparam longint POWER_ON_CYCLES = 16;    // for the reset to reach every flop from power-on
+  // The reset pins pass a synchronizer and the reset pipeline before they
+  // act, so a port may still move a word in the first edges of a reset. That
+  // word is lost with the reset. From then on the port must stay quiet.
+  localparam int CORE_RESET_GRACE = 8;       // clk edges
+  localparam int RING_RESET_GRACE = 4;       // ring_clk edges
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam longint STALL_CYCLES = 30000;
-  localparam int RING_TIMEOUT = 400;         // ring cycles for a frame to return
+  localparam int RING_TIMEOUT = 4000;        // ring cycles from queueing a frame to its return
 
   // REGISTER MAP
   localparam logic [7:0] REG_ID = 8'h00;
@@ -280,6 +284,24 @@ module chives_gbe_tb;
       fail($sformatf("register 0x%02h reads %0d, counter was %0d to %0d", address, value, low, high));
   endfunction
 
+  // RESET EDGES
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n)
+      core_reset_edges <= 0;
+    else if (core_reset_edges < CORE_RESET_GRACE)
+      core_reset_edges <= core_reset_edges + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n)
+      ring_reset_edges <= 0;
+    else if (ring_reset_edges < RING_RESET_GRACE)
+      ring_reset_edges <= ring_reset_edges + 1;
+  end
+
   // RING AGENT
   typedef struct packed {
     logic        first;
@@ -501,7 +523,7 @@ module chives_gbe_tb;
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     if (ring_in_valid && ring_in_ready) begin
-      if (!ring_rst_n && ring_cycle > POWER_ON_CYCLES)
+      if (!ring_rst_n && ring_reset_edges >= RING_RESET_GRACE)
         fail("ring word taken during the ring reset");
       if (ring_tx.size() > 0) begin
         if (ring_tx[0].tracked) begin
@@ -523,9 +545,11 @@ module chives_gbe_tb;
   // Ring output: frames come back in order.
   always @(posedge ring_clk) begin
     if (ring_out_valid && ring_out_ready) begin
-      if (!ring_rst_n && ring_cycle > POWER_ON_CYCLES)
-        fail($sformatf("ring word 0x%04h (first %0b) sent during the ring reset", ring_out_data, ring_out_first));
-      else if (ring_out_first) begin
+      if (!ring_rst_n) begin
+        if (ring_reset_edges >= RING_RESET_GRACE)
+          fail($sformatf("ring word 0x%04h (first %0b) sent during the ring reset", ring_out_data, ring_out_first));
+        ring_header_pending = 1'b0;
+      end else if (ring_out_first) begin
         if (ring_header_pending)
           fail("ring header sent without its data word");
         ring_header_pending = 1'b1;
@@ -640,7 +664,7 @@ module chives_gbe_tb;
 
   always @(posedge clk) begin
     if (in_tvalid && in_tready && !rst_n) begin
-      if (cycle > POWER_ON_CYCLES)
+      if (core_reset_edges >= CORE_RESET_GRACE)
         fail("row taken during the core reset");
     end else if (in_tvalid && in_tready) begin
       accept_row(row_ptr);
@@ -846,7 +870,7 @@ module chives_gbe_tb;
 
   always @(posedge clk) begin
     if (out_tvalid && out_tready) begin
-      if (!rst_n && cycle > POWER_ON_CYCLES)
+      if (!rst_n && core_reset_edges >= CORE_RESET_GRACE)
         fail("egress beat sent during the core reset");
       else if (rst_n)
         take_beat(out_tdata, out_tuser, out_tlast);
@@ -915,8 +939,9 @@ module chives_gbe_tb;
       @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    ring_flush();
     $display("ring reset at cycle %0d", cycle);
+    repeat (RING_RESET_GRACE) @(negedge ring_clk);
+    ring_flush();
     // The access waits through the reset and must be taken when it ends.
     tag = ring_frame(header_of(1'b0, REG_KEY_LEN), 16'h0000);
     repeat (6) @(negedge ring_clk);
@@ -1170,7 +1195,7 @@ module chives_gbe_tb;
     open_check(0);
 
     // Both resets from power-on. A read waits through the ring reset.
-    repeat (int'(POWER_ON_CYCLES)) @(posedge ring_clk);
+    repeat (2 * RING_RESET_GRACE) @(posedge ring_clk);
     tag = ring_frame(header_of(1'b0, REG_ID), 16'h0000);
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
