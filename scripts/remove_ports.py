@@ -20,15 +20,13 @@ def main():
     start, end = header.span(1)
     text = text[:start] + ", ".join(kept) + text[end:]
 
-    # Pins that drove a removed output are left open.
+    # A removed port becomes a wire of the same width, so that the cells
+    # that drove it keep their connections and nothing reads it.
     for port in ports:
-        name = re.escape(port)
-        declaration = r"^\s*(input|output|inout)\b[^;]*?\b" + name + r"\s*;\s*\n"
-        text, count = re.subn(declaration, "", text, flags=re.M)
+        declaration = r"^(\s*)output\b(\s*(?:wire\s*)?(?:\[[^\]]*\])?\s*)" + re.escape(port) + r"\s*;"
+        text, count = re.subn(declaration, r"\1wire\2" + port + ";", text, count=1, flags=re.M)
         if count != 1:
-            sys.exit(f"remove_ports.py: {count} declarations of {port}")
-        text = re.sub(r"^\s*assign\s+" + name + r"\b[^;]*;\s*\n", "", text, flags=re.M)
-        text = re.sub(r"\(\s*" + name + r"(\s*\[\s*\d+\s*\])?\s*\)", "()", text)
+            sys.exit(f"remove_ports.py: no output declaration of {port} in {top}")
 
     open(target, "w").write(text)
 
