@@ -14,11 +14,13 @@ level      cells  flops   area (um2)   slack (ps) LVT   SLVT     plan
 ========== ====== ======= ============ ========== ===== ======== =====================
 gbe_hash   15995  4862    2626         -5         6.5%  0        about 18,000 cells
 gbe_slice  29753  11681   12174        +3         11.3% 0        about 20,000 cells
+chives_gbe 24923  6076    6709         -616       -     0        about 12,000 cells
 ========== ====== ======= ============ ========== ===== ======== =====================
 
 The slack is the synthesis estimate of the layout (wires, clock tree and port
 buffers). The slice's area holds its five SRAMs, 7173 um2, so its cells take
-about 5000 um2.
+about 5000 um2. The top was synthesized with both partitions as black boxes,
+so its figures are its own logic and its two replay SRAMs.
 
 - The hash partition comes in 11% under its plan. Its worst estimated path
   is the ``in_tready`` register to its port, 5 ps short of the 267 ps that
@@ -48,12 +50,33 @@ about 5000 um2.
   that the 550 ps budget leaves inside the slice. The layout estimate still
   meets them.
 
+- The top comes in at twice its plan, 24,923 cells against 12,000, which is
+  above the 24,000 of its limits file but within the 1.5 times that a
+  synthesized netlist may hold. Its worst estimated path misses the clock by
+  616 ps. It runs from a slice's ``resolve_entry`` through the tracker's
+  ranking of 64 entries into ``u_tracker.rank``:
+
+  ::
+
+    Path from u_slice0/resolve_entry[5] to u_tracker.rank[46][4]$_DFFE_PP_/D:
+    starts at 373.215, arrives at 1496.354, is needed at 880.322, slack -616.032
+
+  The partition's output counts from 40% of the period here, since the
+  black box has no timing view yet. With the 550 ps that the slice's budget
+  leaves the top, the path needs about 1,120 ps after the slice's pin, so
+  ``resolve_*`` has to be registered in the top before the tracker uses it.
+  Synthesis relaxes the whole clock around such a miss, so the top's other
+  paths are not yet known.
+
 Checks
 ------
 
-Both synthesized netlists were proved equal to their RTL (scan outputs
-removed, ``scan_en`` held at 0), in 10 s for the hash partition and 16 s for
-the slice. A copy of the hash netlist with one ``NAND2`` changed into an
+All three synthesized netlists were proved equal to their RTL (scan outputs
+removed, ``scan_en`` held at 0), in 10 s for the hash partition, 16 s for the
+slice and 13 s for the top, whose partitions are compared at their pins and
+whose two clocks are compared without the control rule. A copy of the hash netlist with one ``NAND2`` changed into an
 ``AND2`` was rejected (exit 1, 32 differing points), so the proof is not
-vacuous. The early sign-off of both levels on these netlists passed its
-``sdc``, ``constrained`` and ``exceptions`` checks in both modes.
+vacuous. The early sign-off of all three levels on these netlists passed its ``sdc``,
+``constrained`` and ``exceptions`` checks in both modes. At the top the
+partitions had no timing views, so paths into and out of them were not
+judged there.
