@@ -82,12 +82,14 @@ module gbe_hash_select (
   end
 
   // FIRST SELECT LEVEL
-  // Candidate g of key word i is beat word 4g + KEY_MAP[i][1:0], and length
-  // candidate g is byte INDEX[3:0] of the same group, so each group of four
-  // neighbouring beat words feeds its own candidates.
-  logic [31:0] candidate [KEY_WORDS][4];
+  // Each half of the beat (words 0 to 7 and 8 to 15) gives every key word one
+  // candidate and the value one lane. The halves lie on either side of the
+  // record pins, and this keeps the wires that leave each half to one
+  // candidate per key word. Length candidate g is byte INDEX[3:0] of words 4g
+  // to 4g+3.
+  logic [31:0] candidate [KEY_WORDS][2];
+  logic [63:0] value_candidate [2];
   logic [5:0]  length_candidate [4];
-  logic [63:0] select_value;
   logic        select_last;
   logic        select_clk;
 
@@ -99,14 +101,16 @@ module gbe_hash_select (
   );
 
   always_ff @(posedge select_clk) begin
-    for (int group = 0; group < 4; group++) begin
+    for (int half = 0; half < 2; half++) begin
       for (int word = 0; word < KEY_WORDS; word++) begin
-        candidate[word][group] <= beat_data[32 * (4 * group + int'(key_map[4 * word +: 2])) +: 32];
+        candidate[word][half] <= beat_data[32 * (8 * half + int'(key_map[4 * word +: 3])) +: 32];
       end
+      value_candidate[half] <= beat_data[256 * half + 64 * int'(value_lane[1:0]) +: 64];
+    end
+    for (int group = 0; group < 4; group++) begin
       length_candidate[group] <= len_mode ? byte_length(beat_data[128 * group + 8 * int'(len_index[3:0]) +: 8]) : len_fixed;
     end
-    select_value <= beat_data[64 * value_lane +: 64];
-    select_last  <= beat_last;
+    select_last <= beat_last;
   end
 
   // SECOND SELECT LEVEL AND LENGTH MASK
@@ -125,7 +129,7 @@ module gbe_hash_select (
 
   always_comb begin
     for (int word = 0; word < KEY_WORDS; word++) begin
-      selected_key[32 * word +: 32] = candidate[word][key_map[4 * word + 2 +: 2]];
+      selected_key[32 * word +: 32] = candidate[word][key_map[4 * word + 3]];
     end
   end
 
@@ -141,7 +145,7 @@ module gbe_hash_select (
       key_data[8 * key_byte +: 8] <= selected_key[8 * key_byte +: 8] & {8{byte_keep[key_byte]}};
     end
     key_len   <= mask_len;
-    key_value <= select_value;
+    key_value <= value_candidate[value_lane[2]];
     key_last  <= select_last;
   end
 
