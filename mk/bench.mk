@@ -9,9 +9,11 @@ BENCH_RTL   = $(shell $(BENCH_JSON) 'd["files"]')
 BENCH_TB    = $(shell $(BENCH_JSON) 'd["bench"]["files"]')
 BENCH_BIN  := $(BENCH_DIR)/obj/chives_gbe_tb
 
-# The clock gate wrapper instantiates a kit cell, so its model is read from the kit.
+# SRAM models stand outside design.json's files. The clock gate wrapper
+# instantiates a kit cell, so its model is read from the kit.
 FLOW_HOME   ?= /opt/orfs/flow
-BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELLS := $(wildcard rtl/models/*.sv) \
+               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: cases
 cases: ## check the reference model and regenerate tests/cases
