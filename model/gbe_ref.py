@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Reference model of the Chives-GBE engine, as seen at its ports.
-
-Run it alone to check the model against itself and against known CRC values.
-"""
 
 import argparse
 import random
@@ -610,7 +606,7 @@ def self_check(crc16_poly=CRC16_POLY, rng_seed=7):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Check the reference model against known CRC values and itself.")
     parser.add_argument("--crc16-poly", type=lambda s: int(s, 0), default=CRC16_POLY,
                         help="polynomial for the CRC-16 known-answer check")
     args = parser.parse_args()

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the testbench cases of every run into tests/cases."""
 
 import argparse
 import os
@@ -538,7 +537,7 @@ RUNS = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the testbench cases of every run.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("runs", nargs="*", default=sorted(RUNS))
