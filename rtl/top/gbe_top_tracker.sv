@@ -45,6 +45,28 @@ module gbe_top_tracker (
     IN_FLIGHT
   } entry_state_t;
 
+  // Lowest set bit of a 64-bit vector, in two levels of eight.
+  function automatic logic [6:0] first_set(input logic [63:0] bits);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_low;
+    logic [2:0]      group;
+    group_any = '0;
+    group_low = '0;
+    group     = 3'd0;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      for (int b = 7; b >= 0; b--) begin
+        if (bits[8*g + b])
+          group_low[g] = b[2:0];
+      end
+    end
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g])
+        group = g[2:0];
+    end
+    return {|group_any, group, group_low[group]};
+  endfunction
+
   // TAG TABLE
   // rank counts the live entries of the same pair that are older. A done
   // lowers it for every entry of the pair, saturating at zero, which is
@@ -64,6 +86,37 @@ module gbe_top_tracker (
     assign in_flight[e] = state[e] == IN_FLIGHT;
   end
 
+  // REPORT REGISTERS
+  // Reports are registered on arrival and take effect in the tables one
+  // cycle later, which keeps the entry and bucket look-ups off the
+  // partition boundary.
+  logic [3:0]      report_valid;
+  logic [3:0][5:0] report_entry;
+  logic [3:0]      report_bounce;
+  logic [3:0]      start_valid;
+  logic [3:0][5:0] start_bucket;
+  logic [3:0]      landed_valid;
+  logic [3:0][5:0] landed_bucket;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      report_valid <= '0;
+      start_valid  <= '0;
+      landed_valid <= '0;
+    end else begin
+      report_valid <= resolve_valid;
+      start_valid  <= insert_start;
+      landed_valid <= insert_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_entry  <= resolve_entry;
+    report_bounce <= resolve_bounce;
+    start_bucket  <= insert_start_bucket;
+    landed_bucket <= insert_done_bucket;
+  end
+
   // BUSY PAIRS
   logic [255:0] busy;
   logic [255:0] busy_set;
@@ -73,10 +126,10 @@ module gbe_top_tracker (
     busy_set   = '0;
     busy_clear = '0;
     for (int s = 0; s < 4; s++) begin
-      if (insert_start[s])
-        busy_set[{s[1:0], insert_start_bucket[s]}] = 1'b1;
-      if (insert_done[s])
-        busy_clear[{s[1:0], insert_done_bucket[s]}] = 1'b1;
+      if (start_valid[s])
+        busy_set[{s[1:0], start_bucket[s]}] = 1'b1;
+      if (landed_valid[s])
+        busy_clear[{s[1:0], landed_bucket[s]}] = 1'b1;
     end
   end
 
@@ -91,24 +144,26 @@ module gbe_top_tracker (
   logic [ENTRIES-1:0] done_now;
   logic [ENTRIES-1:0] bounce_now;
   logic [3:0][5:0]    done_bucket;
+  logic [ENTRIES-1:0] pair_done;
   logic [ENTRIES-1:0] rank_lower;
 
   always_comb begin
     done_now   = '0;
     bounce_now = '0;
     for (int s = 0; s < 4; s++) begin
-      if (resolve_valid[s] && !resolve_bounce[s])
-        done_now[resolve_entry[s]] = 1'b1;
-      if (resolve_valid[s] && resolve_bounce[s])
-        bounce_now[resolve_entry[s]] = 1'b1;
-      done_bucket[s] = tag_bucket[resolve_entry[s]];
+      if (report_valid[s] && !report_bounce[s])
+        done_now[report_entry[s]] = 1'b1;
+      if (report_valid[s] && report_bounce[s])
+        bounce_now[report_entry[s]] = 1'b1;
+      done_bucket[s] = tag_bucket[report_entry[s]];
     end
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_rank_lower
     logic done_here;
-    assign done_here     = resolve_valid[tag_slice[e]] && !resolve_bounce[tag_slice[e]];
-    assign rank_lower[e] = done_here && done_bucket[tag_slice[e]] == tag_bucket[e] && rank[e] != 6'd0;
+    assign done_here     = report_valid[tag_slice[e]] && !report_bounce[tag_slice[e]];
+    assign pair_done[e]  = done_here && done_bucket[tag_slice[e]] == tag_bucket[e];
+    assign rank_lower[e] = pair_done[e] && rank[e] != 6'd0;
   end
 
   // HAZARD CHECK
@@ -121,7 +176,6 @@ module gbe_top_tracker (
   logic               pair_parked;
   logic               pair_busy;
   logic               new_dispatch;
-  logic [6:0]         new_rank;
   logic [5:0]         allocate_entry;
   logic [ENTRIES-1:0] allocate;
 
@@ -138,34 +192,59 @@ module gbe_top_tracker (
   assign new_dispatch = !pair_parked && !pair_busy && dispatch_ready[hash_slice];
 
   always_comb begin
-    new_rank = 7'd0;
-    for (int e = 0; e < ENTRIES; e++)
-      new_rank = new_rank + {6'd0, same_pair[e] && !done_now[e]};
-  end
-
-  always_comb begin
     allocate = '0;
     if (new_row)
       allocate[allocate_entry] = 1'b1;
   end
 
+  // RANK OF A NEW ENTRY
+  // The count of older entries of the pair is taken a cycle after the
+  // allocation, from the registered match vector, less a done of the pair
+  // in that cycle. The entry is no replay candidate until it is written.
+  logic [ENTRIES-1:0] rank_mask;
+  logic [5:0]         rank_target;
+  logic               rank_pending;
+  logic [6:0]         rank_count;
+  logic [5:0]         rank_new;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      rank_pending <= 1'b0;
+    else
+      rank_pending <= new_row;
+  end
+
+  always_ff @(posedge clk) begin
+    rank_mask   <= same_pair & ~done_now;
+    rank_target <= allocate_entry;
+  end
+
+  always_comb begin
+    rank_count = 7'd0;
+    for (int e = 0; e < ENTRIES; e++)
+      rank_count = rank_count + {6'd0, rank_mask[e]};
+  end
+
+  assign rank_new = rank_count[5:0] - {5'd0, pair_done[rank_target]};
+
   // FREE ENTRY
-  logic [ENTRIES-1:0] free_next;
+  // Both outcomes of this cycle's allocation are searched, so that
+  // hash_valid only selects between them.
+  logic [ENTRIES-1:0] allocated_now;
+  logic [6:0]         free_if_taken;
+  logic [6:0]         free_if_idle;
   logic               free_found;
   logic [5:0]         free_entry;
 
-  assign free_next = ~(live | allocate);
-
   always_comb begin
-    free_found = 1'b0;
-    free_entry = 6'd0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (free_next[e]) begin
-        free_found = 1'b1;
-        free_entry = e[5:0];
-      end
-    end
+    allocated_now = '0;
+    allocated_now[allocate_entry] = 1'b1;
   end
+
+  assign free_if_taken = first_set(~(live | allocated_now));
+  assign free_if_idle  = first_set(~live);
+  assign free_found    = new_row ? free_if_taken[6] : free_if_idle[6];
+  assign free_entry    = new_row ? free_if_taken[5:0] : free_if_idle[5:0];
 
   always_ff @(posedge clk) begin
     allocate_entry <= free_entry;
@@ -186,25 +265,21 @@ module gbe_top_tracker (
   logic [ENTRIES-1:0] choice;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_candidate
-    assign candidate[e] = parked[e] && rank[e] == 6'd0 && !(choice_valid && choice[e]);
+    assign candidate[e] = parked[e] && rank[e] == 6'd0 && !(choice_valid && choice[e]) && !(rank_pending && rank_target == e[5:0]);
   end
 
   assign upper_mask      = ~((64'd1 << pointer) - 64'd1);
   assign candidate_upper = candidate & upper_mask;
 
+  logic [6:0] first_upper;
+  logic [6:0] first_any;
+
+  assign first_upper = first_set(candidate_upper);
+  assign first_any   = first_set(candidate);
+  assign pick_found  = first_any[6];
+  assign pick_entry  = first_upper[6] ? first_upper[5:0] : first_any[5:0];
+
   always_comb begin
-    pick_found = 1'b0;
-    pick_entry = 6'd0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (candidate[e]) begin
-        pick_found = 1'b1;
-        pick_entry = e[5:0];
-      end
-    end
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (candidate_upper[e])
-        pick_entry = e[5:0];
-    end
     pick = '0;
     pick[pick_entry] = pick_found;
   end
@@ -322,7 +397,9 @@ module gbe_top_tracker (
       if (allocate[e]) begin
         tag_slice[e]  <= hash_slice;
         tag_bucket[e] <= hash_bucket;
-        rank[e]       <= new_rank[5:0];
+      end
+      if (rank_pending && rank_target == e[5:0]) begin
+        rank[e] <= rank_new;
       end else if (rank_lower[e]) begin
         rank[e] <= rank[e] - 6'd1;
       end
