@@ -120,7 +120,9 @@ of the placed design overflowed by 58,000 tracks with half the die over
 capacity. We widened the strip until the global route closed and took a die
 of **36.18 x 315.9 um** (a core of 34.02 um, 630 sites), placed at a density
 of 0.75. Its rows measure 10,673 um2, so the cells take 28.6% at the
-floorplan and 30.7% once placed.
+floorplan and 30.7% once placed. A later netlist of 14,512 cells and 4,188
+flops takes 25.8% and 27.6%, and at 31.32 um it still overflowed the global
+route with 12% of the die over capacity.
 
 Pins
 ~~~~
@@ -192,5 +194,5 @@ chain needs a lockup latch, and neither holds a synchronizer. The clock gates
 partition   chains   flops per chain
 =========== ======== ================================
 gbe_slice   4        2,839 each
-gbe_hash    4        1,215, 1,216, 1,215, 1,216
+gbe_hash    4        1,047 each
 =========== ======== ================================

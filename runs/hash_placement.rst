@@ -75,7 +75,11 @@ run                              WNS (ps) hold   IR (%)  overflow util.
 36.18 um at 0.75                 +87.1    +1.1   0.41    39       30.7%
 ================================ ======== ====== ======= ======== ========
 
-TNS is 0 from the second run on. The worst drop with 5.4 um straps sat at
+TNS is 0 from the second run on. A later netlist of 14,512 cells and 4,188
+flops placed at 36.18 um with +67.9 ps, hold +2.9 ps, 0.43% of drop and an
+overflow of 36 tracks (5.3% of the die over capacity). At 31.32 um the same
+netlist still overflowed by 132 tracks with 12.1% of the die over capacity,
+so the width stays. The worst drop with 5.4 um straps sat at
 the clock gates, which carry the switching of their whole gated clock until
 the tree spreads it.
 

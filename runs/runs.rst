@@ -20,4 +20,5 @@ gbe_slice  27,711 cells placed detailed place +25.6   0       -3.6   2        - 
 gbe_hash   first placement     detailed place -61.3   -338    -12.2  -        -     3322    ``hash_placement.rst``
 gbe_hash   strip 21.6 um       detailed place +74.4   0       -8.2   57928    -     3294    ``hash_placement.rst``
 gbe_hash   strip 36.18 um      detailed place +87.1   0       +1.1   39       -     3274    ``hash_placement.rst``
+gbe_hash   14,512 cells placed detailed place +67.9   0       +2.9   36       -     2950    ``hash_placement.rst``
 ========== =================== ============== ======= ======= ====== ======== ===== ======= ==============================
