@@ -19,11 +19,12 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 > $paths
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths
 
-# ACCUMULATOR LOOP
-# Paths from the sum registers back to themselves, in the slice only.
-set sum_registers [get_cells -quiet -hierarchical *acc*sum*]
-if { [llength $sum_registers] > 0 } {
-  report_checks -path_delay max -from $sum_registers -to $sum_registers \
+# ONE-CYCLE LOOP
+# Paths from the loop registers back to themselves, where the level names
+# them.
+if { [info exists ::env(LOOP_REGISTERS)] } {
+  set loop [get_cells $::env(LOOP_REGISTERS)]
+  report_checks -path_delay max -from $loop -to $loop \
     -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/3_accumulator_loop.rpt
 }
 
