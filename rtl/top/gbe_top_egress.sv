@@ -133,21 +133,21 @@ module gbe_top_egress (
   end
 
   always_ff @(posedge out_clock) begin
-    if (skid_valid) begin
+    if (skid_valid)
       {out_tuser, out_tdata} <= skid_beat;
-      out_tlast              <= skid_last;
-    end else begin
+    else
       {out_tuser, out_tdata} <= push_beat;
-      out_tlast              <= push_last;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       out_tvalid     <= 1'b0;
+      out_tlast      <= 1'b0;
       skid_valid     <= 1'b0;
       upstream_ready <= 1'b0;
     end else begin
+      if (out_fill)
+        out_tlast <= skid_valid ? skid_last : push_last;
       if (out_load) begin
         out_tvalid <= skid_valid || push;
         skid_valid <= 1'b0;
@@ -160,15 +160,17 @@ module gbe_top_egress (
 
   // SENT BEATS
   always_ff @(posedge clk) begin
-    if (reset)
-      sent <= 1'b0;
-    else
+    if (reset) begin
+      sent      <= 1'b0;
+      sent_kind <= 2'd0;
+      sent_last <= 1'b0;
+    end else begin
       sent <= out_tvalid && out_tready;
-  end
-
-  always_ff @(posedge clk) begin
-    sent_kind <= out_tuser[1:0];
-    sent_last <= out_tlast;
+      if (out_tvalid && out_tready) begin
+        sent_kind <= out_tuser[1:0];
+        sent_last <= out_tlast;
+      end
+    end
   end
 
 endmodule

@@ -55,16 +55,16 @@ module gbe_top_merge_pair #(
   end
 
   // QUEUE
-  logic [521:0] incoming;
-  logic [521:0] entry0;
-  logic [521:0] entry1;
+  logic [520:0] incoming;       // {from slice B, len, kind, payload, key}
+  logic [520:0] entry0;
+  logic [520:0] entry1;
   logic         write_pointer;
   logic         read_pointer;
   logic         entry0_clock;
   logic         entry1_clock;
 
-  assign incoming = b_ready ? {SLICE_B, b_len, b_kind, b_payload, b_key}
-                            : {SLICE_A, a_len, a_kind, a_payload, a_key};
+  assign incoming = b_ready ? {1'b1, b_len, b_kind, b_payload, b_key}
+                            : {1'b0, a_len, a_kind, a_payload, a_key};
 
   gbe_icg u_icg_entry0 (
     .clk     (clk),
@@ -103,12 +103,12 @@ module gbe_top_merge_pair #(
   end
 
   // OUTPUT
-  logic [521:0] head;
+  logic [520:0] head;
 
   assign beat_valid = count != 2'd0;
   assign head       = read_pointer ? entry1 : entry0;
   assign beat_data  = head[511:0];
-  assign beat_user  = head[521:512];
+  assign beat_user  = {head[520] ? SLICE_B : SLICE_A, head[519:512]};
   assign empty      = count == 2'd0;
 
 endmodule
