@@ -61,8 +61,8 @@ $(addprefix pnr-step-,$(PNR_LEVELS)): pnr-step-%:
 	$(call pnr_make,$*) do-$(STEP)
 
 # CHECKS AND REPORTS
-# The floorplan check reads the latest placed stage as DEF.
-pnr_stage_db = $(lastword $(wildcard $(call pnr_results,$(1))/3_3_place_gp.odb $(call pnr_results,$(1))/3_5_place_dp.odb))
+# The floorplan check reads the newer of the two placed stages as DEF.
+pnr_stage_db = $(firstword $(shell ls -t $(call pnr_results,$(1))/3_5_place_dp.odb $(call pnr_results,$(1))/3_3_place_gp.odb 2>/dev/null))
 
 $(addprefix check-floorplan-,$(PNR_LEVELS)): check-floorplan-%: ## hold a placed partition to its floorplan and scan targets
 	@test -n "$(call pnr_stage_db,$*)" || { echo "no placed stage of $*"; exit 1; }
