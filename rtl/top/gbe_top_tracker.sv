@@ -203,20 +203,14 @@ module gbe_top_tracker (
   // in that cycle. The entry is no replay candidate until it is written.
   logic [ENTRIES-1:0] rank_mask;
   logic [5:0]         rank_target;
-  logic               rank_pending;
+  logic [ENTRIES-1:0] rank_waiting;  // last cycle's allocation, one-hot
   logic [6:0]         rank_count;
   logic [5:0]         rank_new;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      rank_pending <= 1'b0;
-    else
-      rank_pending <= new_row;
-  end
-
-  always_ff @(posedge clk) begin
-    rank_mask   <= same_pair & ~done_now;
-    rank_target <= allocate_entry;
+    rank_mask    <= same_pair & ~done_now;
+    rank_target  <= allocate_entry;
+    rank_waiting <= allocate;
   end
 
   always_comb begin
@@ -253,23 +247,21 @@ module gbe_top_tracker (
   // REPLAY CHOICE
   // Only the oldest live entry of its pair (rank zero) is a candidate, so
   // a pair replays in ingress order. Candidates of different pairs are
-  // taken in turn from a rotating pointer.
+  // taken in turn, starting after the last one picked.
   logic [ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0] upper_mask;
   logic [ENTRIES-1:0] candidate_upper;
   logic [ENTRIES-1:0] pick;
   logic               pick_found;
   logic [5:0]         pick_entry;
-  logic [5:0]         pointer;
+  logic [ENTRIES-1:0] above_last;    // entries after the last pick
   logic               choice_valid;
   logic [ENTRIES-1:0] choice;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_candidate
-    assign candidate[e] = parked[e] && rank[e] == 6'd0 && !(choice_valid && choice[e]) && !(rank_pending && rank_target == e[5:0]);
+    assign candidate[e] = parked[e] && rank[e] == 6'd0 && !(choice_valid && choice[e]) && !rank_waiting[e];
   end
 
-  assign upper_mask      = ~((64'd1 << pointer) - 64'd1);
-  assign candidate_upper = candidate & upper_mask;
+  assign candidate_upper = candidate & above_last;
 
   logic [6:0] first_upper;
   logic [6:0] first_any;
@@ -287,11 +279,13 @@ module gbe_top_tracker (
   always_ff @(posedge clk) begin
     if (reset) begin
       choice_valid <= 1'b0;
-      pointer      <= 6'd0;
+      above_last   <= '1;
     end else begin
       choice_valid <= pick_found;
-      if (pick_found)
-        pointer <= pick_entry + 6'd1;
+      if (pick_found) begin
+        for (int e = 0; e < ENTRIES; e++)
+          above_last[e] <= |(pick & ((64'd1 << e) - 64'd1));
+      end
     end
   end
 
@@ -398,7 +392,7 @@ module gbe_top_tracker (
         tag_slice[e]  <= hash_slice;
         tag_bucket[e] <= hash_bucket;
       end
-      if (rank_pending && rank_target == e[5:0]) begin
+      if (rank_waiting[e]) begin
         rank[e] <= rank_new;
       end else if (rank_lower[e]) begin
         rank[e] <= rank[e] - 6'd1;
