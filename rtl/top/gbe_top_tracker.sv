@@ -88,10 +88,10 @@ module gbe_top_tracker (
 
   // REPORT REGISTERS
   // Reports are registered on arrival and take effect in the tables one
-  // cycle later, which keeps the entry and bucket look-ups off the
-  // partition boundary.
+  // cycle later. The bucket of a resolved entry is looked up on arrival.
   logic [3:0]      report_valid;
   logic [3:0][5:0] report_entry;
+  logic [3:0][5:0] report_bucket;
   logic [3:0]      report_bounce;
   logic [3:0]      start_valid;
   logic [3:0][5:0] start_bucket;
@@ -113,6 +113,8 @@ module gbe_top_tracker (
   always_ff @(posedge clk) begin
     report_entry  <= resolve_entry;
     report_bounce <= resolve_bounce;
+    for (int s = 0; s < 4; s++)
+      report_bucket[s] <= tag_bucket[resolve_entry[s]];
     start_bucket  <= insert_start_bucket;
     landed_bucket <= insert_done_bucket;
   end
@@ -143,7 +145,6 @@ module gbe_top_tracker (
   // REPORTS
   logic [ENTRIES-1:0] done_now;
   logic [ENTRIES-1:0] bounce_now;
-  logic [3:0][5:0]    done_bucket;
   logic [ENTRIES-1:0] pair_done;
   logic [ENTRIES-1:0] rank_lower;
 
@@ -155,14 +156,13 @@ module gbe_top_tracker (
         done_now[report_entry[s]] = 1'b1;
       if (report_valid[s] && report_bounce[s])
         bounce_now[report_entry[s]] = 1'b1;
-      done_bucket[s] = tag_bucket[report_entry[s]];
     end
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_rank_lower
     logic done_here;
     assign done_here     = report_valid[tag_slice[e]] && !report_bounce[tag_slice[e]];
-    assign pair_done[e]  = done_here && done_bucket[tag_slice[e]] == tag_bucket[e];
+    assign pair_done[e]  = done_here && report_bucket[tag_slice[e]] == tag_bucket[e];
     assign rank_lower[e] = pair_done[e] && rank[e] != 6'd0;
   end
 
@@ -245,8 +245,8 @@ module gbe_top_tracker (
   end
 
   // REPLAY CHOICE
-  // Only the oldest live entry of its pair (rank zero) is a candidate, so
-  // a pair replays in ingress order. Candidates of different pairs are
+  // Only the oldest live entry of its pair (rank zero) whose slice has room
+  // is a candidate, so a pair replays in ingress order. Candidates of different pairs are
   // taken in turn, starting after the last one picked.
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] candidate_upper;
@@ -258,7 +258,7 @@ module gbe_top_tracker (
   logic [ENTRIES-1:0] choice;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_candidate
-    assign candidate[e] = parked[e] && rank[e] == 6'd0 && !(choice_valid && choice[e]) && !rank_waiting[e];
+    assign candidate[e] = parked[e] && rank[e] == 6'd0 && !(choice_valid && choice[e]) && !rank_waiting[e] && dispatch_ready[tag_slice[e]];
   end
 
   assign candidate_upper = candidate & above_last;
