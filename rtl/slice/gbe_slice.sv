@@ -37,8 +37,6 @@ module gbe_slice #(
   output logic         drain_done
 );
 
-  localparam int RESULT_DEPTH = 5;
-
   // Chains are stitched after synthesis.
   assign scan_out = 4'd0;
 
@@ -397,13 +395,13 @@ module gbe_slice #(
   );
 
   // RESULTS
-  logic [2:0]   occupancy;
+  logic [2:0]   free_entries;
   logic         beat;
   logic [383:0] beat_key;
   logic [5:0]   beat_len;
   logic [104:0] beat_payload;
   logic         result_write;
-  logic [3:0]   spill_claims;
+  logic [2:0]   spill_claims;
 
   assign result_write = (decide && dec_spill) || beat;
 
@@ -416,7 +414,7 @@ module gbe_slice #(
     .write_len      (beat ? beat_len : dec_len),
     .write_kind     (beat ? 2'd0 : dec_spill_kind),
     .write_payload  (beat ? beat_payload : {41'd0, dec_value}),
-    .occupancy      (occupancy),
+    .free_entries   (free_entries),
     .result_valid   (result_valid),
     .result_ready   (result_ready),
     .result_key     (result_key),
@@ -427,8 +425,8 @@ module gbe_slice #(
 
   // A row that may spill enters the compare stage only with an entry to spare
   // for it and for every such row ahead of it.
-  assign spill_claims = {1'b0, occupancy} + 4'(compare_may_spill) + 4'(may_spill_count) + 4'd1;
-  assign accept_allow = !head_may_spill || (spill_claims <= 4'(RESULT_DEPTH));
+  assign spill_claims = 3'(compare_may_spill) + 3'(may_spill_count) + 3'd1;
+  assign accept_allow = !head_may_spill || (spill_claims <= free_entries);
 
   // DRAIN
   logic         drain_active;
@@ -471,7 +469,8 @@ module gbe_slice #(
     .acc_addr      (drain_acc_addr),
     .acc_rdata0    (acc_rdata[0][104:0]),
     .acc_rdata1    (acc_rdata[1][104:0]),
-    .occupancy     (occupancy),
+    .free_entries  (free_entries),
+    .buffer_empty  (!result_valid),
     .beat          (beat),
     .beat_key      (beat_key),
     .beat_len      (beat_len),

@@ -71,8 +71,8 @@ module gbe_slice_accumulate (
 
   // LOOP
   // The sum register feeds the adder directly when the group repeats, so
-  // the SRAM is read only on a change of group. The saturation flag will
-  // add a third input to this select.
+  // the SRAM is read only on a change of group. The saturating SUM adds its
+  // saturated value as one more input of this select.
   logic [103:0] read_word;
   logic [63:0]  operand_sum;
   logic [39:0]  operand_count;

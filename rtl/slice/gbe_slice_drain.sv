@@ -37,14 +37,13 @@ module gbe_slice_drain (
   input  logic [104:0] acc_rdata1,
 
   // RESULT BUFFER
-  input  logic [2:0]   occupancy,
+  input  logic [2:0]   free_entries,
+  input  logic         buffer_empty,
   output logic         beat,
   output logic [383:0] beat_key,
   output logic [5:0]   beat_len,
   output logic [104:0] beat_payload
 );
-
-  localparam int BUFFER_DEPTH = 5;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -163,7 +162,7 @@ module gbe_slice_drain (
           if (!group_valid) begin
             if (group == 9'd511)
               state <= CLEAR;
-          end else if (occupancy < 3'(BUFFER_DEPTH)) begin
+          end else if (free_entries != 3'd0) begin
             state <= ENTRY;
           end
         end
@@ -188,7 +187,7 @@ module gbe_slice_drain (
             state <= FLUSH;
         end
         FLUSH: begin
-          if (occupancy == 3'd0) begin
+          if (buffer_empty) begin
             state      <= IDLE;
             opened     <= 1'b1;
             drain_done <= 1'b1;
@@ -207,7 +206,7 @@ module gbe_slice_drain (
   // SRAM ACCESS
   // The walk reads the directory word, then the key's third unit with the
   // accumulator word, then its first two units, which go out with the beat.
-  assign dir_ce   = ((state == SCAN) && group_valid && (occupancy < 3'(BUFFER_DEPTH))) || (state == CLEAR);
+  assign dir_ce   = ((state == SCAN) && group_valid && (free_entries != 3'd0)) || (state == CLEAR);
   assign dir_we   = (state == CLEAR);
   assign dir_addr = (state == CLEAR) ? bucket_count : group[8:3];
 

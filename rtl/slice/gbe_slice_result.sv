@@ -11,7 +11,7 @@ module gbe_slice_result (
   input  logic [1:0]   write_kind,
   input  logic [104:0] write_payload,
 
-  output logic [2:0]   occupancy,
+  output logic [2:0]   free_entries,
 
   // RESULT PORT
   output logic         result_valid,
@@ -117,7 +117,7 @@ module gbe_slice_result (
       result_valid <= write || !empty;
   end
 
-  assign occupancy      = count + 3'(result_valid);
+  assign free_entries   = 3'(DEPTH + 1) - count - 3'(result_valid);
   assign result_payload = {23'd0, port_payload};
 
 endmodule
