@@ -162,11 +162,13 @@ group of its key and fewer free units in its slice than the key needs.
 Timing at the ports
 -------------------
 
-- Without contention a row's accumulator write follows its ingress beat by
-  at most 16 cycles (15 at 32 key bytes compared per cycle, 16 at 16).
-- A fingerprint alias, where two stored keys of one bucket share the row's
-  fingerprint and length and the wrong one is compared first, is contention.
-  It adds two cycles at 32 key bytes compared per cycle and three at 16.
+- Without contention a row's sum reaches its group's accumulator register
+  at most 16 cycles after its ingress beat (15 at 32 key bytes compared per
+  cycle, 16 at 16).
+- A fingerprint alias is contention. It arises when two stored keys of one
+  bucket share the row's fingerprint and length and either the wrong one is
+  compared first or neither matches. It adds two cycles at 32 key bytes
+  compared per cycle and three at 16.
 - When rows spread over the slices the engine takes one row a cycle. New keys
   that collide in one bucket take at most 16 cycles a row.
 - With 64 rows in flight or parked, or when the egress is held, ``in_tready``

@@ -107,7 +107,9 @@ bucket pair (a pair), and resolve the rows of a pair in ingress order.
 2. A new row is parked, not dispatched, when its pair is busy or any entry of
    its pair is parked.
 3. A slice decides each row at its decision stage. A hit, on the directory or
-   on the last-group register, is final. A row that found no match is sent
+   on the last-group register, is final. A row whose key equals that of the
+   undecided row just ahead of it takes that row's outcome, so the row behind
+   an insertion of its key hits the new group. A row that found no match is sent
    back (bounced) when an insertion into its bucket was not yet landed at any
    time between its directory read and its decision. The cycles of the read
    and of the decision both count, and so does an insertion decided in the
@@ -120,7 +122,9 @@ bucket pair (a pair), and resolve the rows of a pair in ingress order.
 5. A slice sends ``insert_start`` with the bucket in the cycle of an
    insertion's decision, in the same cycle as the row's done, and
    ``insert_done`` once its directory, key and accumulator writes have all
-   landed. The top keeps a busy bit for each of the 256 pairs, set by
+   landed (two cycles after the decision). The accumulator write of a new
+   group lands in the accumulator register of the one-cycle loop, which is
+   written back to the SRAM when another group enters the loop. The top keeps a busy bit for each of the 256 pairs, set by
    ``insert_start`` and cleared by ``insert_done``.
 6. A parked entry is ready when its pair is not busy and no entry of its pair
    is in flight. The oldest ready entry in ingress order is replayed first,
