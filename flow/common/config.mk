@@ -42,3 +42,26 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/placed.tcl
+
+# WIRE PARASITICS
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
+
+# CLOCK TREE
+# The tree is built from one large buffer, so that each level drives far on
+# M5 and the insertion delay stays short. The hooks take the SRAM clocks off
+# the tree and back onto its leaves, and repair timing once the constraints
+# are read again with the tree in place (FUNCTIONAL_SDC, since the flow
+# clears SDC_FILE by then).
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/cts_post.tcl
+export FUNCTIONAL_SDC         = $(SDC_FILE)
+
+# TIMING REPAIR
+# Hold is repaired 10 ps past zero, since hold inside a partition reads a few
+# ps worse when the top is timed flat.
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+export SKIP_REPORT_METRICS = 1
