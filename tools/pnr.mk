@@ -42,6 +42,8 @@ endef
 # STAGES
 .PHONY: $(addprefix floorplan-,$(PNR_LEVELS)) $(addprefix place-,$(PNR_LEVELS))
 .PHONY: $(addprefix global-place-,$(PNR_LEVELS))
+.PHONY: $(addprefix cts-,$(PNR_LEVELS)) $(addprefix groute-,$(PNR_LEVELS))
+.PHONY: $(addprefix route-,$(PNR_LEVELS)) $(addprefix final-,$(PNR_LEVELS))
 
 $(addprefix floorplan-,$(PNR_LEVELS)): floorplan-%: ## floorplan, pins, grid and scan flops of a partition
 	$(call pnr_inputs,$*)
@@ -54,6 +56,28 @@ $(addprefix global-place-,$(PNR_LEVELS)): global-place-%: ## a partition through
 $(addprefix place-,$(PNR_LEVELS)): place-%: ## a partition through detailed placement
 	$(call pnr_inputs,$*)
 	$(call pnr_make,$*) place
+
+$(addprefix cts-,$(PNR_LEVELS)): cts-%: ## a partition through the clock tree and its timing repair
+	$(call pnr_inputs,$*)
+	$(call pnr_make,$*) cts
+
+$(addprefix groute-,$(PNR_LEVELS)): groute-%: ## a partition through global routing and its repair
+	$(call pnr_inputs,$*)
+	$(call pnr_make,$*) grt
+
+$(addprefix route-,$(PNR_LEVELS)): route-%: ## a partition through detailed routing and fillers
+	$(call pnr_inputs,$*)
+	$(call pnr_make,$*) route
+
+# The sign-off configuration reads the final DEF and GDS from
+# build/LEVEL/final.
+$(addprefix final-,$(PNR_LEVELS)): final-%: ## a routed partition's final database, DEF, netlist and GDS
+	$(call pnr_inputs,$*)
+	$(call pnr_make,$*) finish
+	mkdir -p $(ROOT)/build/$*/final
+	cp $(call pnr_results,$*)/6_final.def $(ROOT)/build/$*/final/$*.def
+	cp $(call pnr_results,$*)/6_final.gds $(ROOT)/build/$*/final/$*.gds
+	cp $(call pnr_results,$*)/6_final.v $(ROOT)/build/$*/final/$*.v
 
 # Reruns one stage of the flow on the saved result of the stage before it,
 # for example make pnr-step-gbe_slice STEP=3_3_place_gp.
