@@ -480,4 +480,19 @@ module gbe_top_tracker (
     end
   end
 
+  // CHECKS
+  for (genvar s = 0; s < 4; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (reset)
+      report_valid[s] |-> state[report_entry[s]] == IN_FLIGHT && tag_slice[report_entry[s]] == s[1:0]);
+
+    assert property (@(posedge clk) disable iff (reset)
+      start_valid[s] |-> !busy[{s[1:0], start_bucket[s]}]);
+
+    assert property (@(posedge clk) disable iff (reset)
+      landed_valid[s] |-> busy[{s[1:0], landed_bucket[s]}]);
+  end
+
+  assert property (@(posedge clk) disable iff (reset)
+    new_row |-> state[allocate_entry] == FREE);
+
 endmodule
