@@ -7,8 +7,9 @@ CI_DIR := $(BUILD)/ci
 CI_RESULTS := $(CI_DIR)/results
 CI_JOBS ?= 3
 
-CI_CHECKS := bench early-gbe_hash early-chives_gbe place-gbe_slice \
-  constraints-gbe_slice equiv-gbe_slice early-gbe_slice floorplan-gbe_slice
+CI_CHECKS := bench early-chives_gbe \
+  place-gbe_slice constraints-gbe_slice equiv-gbe_slice early-gbe_slice floorplan-gbe_slice \
+  place-gbe_hash constraints-gbe_hash early-gbe_hash
 
 .PHONY: test
 test: ## the landing checks, as CI runs them
@@ -40,37 +41,40 @@ endef
 # The layout's own make file is not safe under parallel jobs, so each check
 # runs its make steps one at a time.
 CI_MAKE = $(MAKE) -j1 --no-print-directory
-CI_SLICE_DEF := $(CI_DIR)/gbe_slice.def
-CI_BENCH_GROUPS := lock,design,bench
+CI_BENCH_GROUPS := lock,design,bench,mutants
 
+# The bench runs with its mutants, which take about 11 minutes, beside the
+# layout checks.
 $(eval $(call ci_check,bench,,\
   signoff run signoff/chives_gbe.toml --only $(CI_BENCH_GROUPS) --out $(CI_DIR)/bench))
-
-$(eval $(call ci_check,early-gbe_hash,,\
-  $(CI_MAKE) synth-gbe_hash && \
-  signoff run signoff/gbe_hash.toml --early $(BUILD)/gbe_hash/synth/gbe_hash.v))
 
 $(eval $(call ci_check,early-chives_gbe,,\
   $(CI_MAKE) synth-chives_gbe && \
   signoff run signoff/chives_gbe.toml --early $(BUILD)/chives_gbe/synth/chives_gbe.v -D partitions=rtl))
 
-$(eval $(call ci_check,place-gbe_slice,,\
-  $(CI_MAKE) place-gbe_slice))
+# $(1) partition
+define ci_partition
+$$(eval $$(call ci_check,place-$(1),,\
+  $$(CI_MAKE) place-$(1)))
 
-$(eval $(call ci_check,constraints-gbe_slice,place-gbe_slice,\
+$$(eval $$(call ci_check,constraints-$(1),place-$(1),\
   for mode in func shift; do \
-    CHECK_DB=$$(call pnr_stage_db,gbe_slice) CHECK_LIBS="$$(SYNTH_LIBS)" \
-    CHECK_SDC=constraints/gbe_slice_$$$$mode.sdc CHECK_REPORT=$(CI_DIR)/setup_gbe_slice_$$$$mode.txt \
-    $$(PNR_EXE) -exit -no_init -threads 8 scripts/check_constraints.tcl || exit 1; \
+    CHECK_DB=$$$$(call pnr_stage_db,$(1)) CHECK_LIBS="$$$$(SYNTH_LIBS)" \
+    CHECK_SDC=constraints/$(1)_$$$$$$$$mode.sdc CHECK_REPORT=$(CI_DIR)/setup_$(1)_$$$$$$$$mode.txt \
+    $$$$(PNR_EXE) -exit -no_init -threads 8 scripts/check_constraints.tcl || exit 1; \
   done))
+
+$$(eval $$(call ci_check,early-$(1),place-$(1),\
+  STAGE_DB=$$$$(call pnr_stage_db,$(1)) STAGE_DEF=$(abspath $(CI_DIR))/$(1).def \
+  $$$$(PNR_EXE) -exit -no_init -threads 8 flow/common/export_def.tcl && \
+  signoff run signoff/$(1).toml --early $(CI_DIR)/$(1).def))
+endef
+
+$(eval $(call ci_partition,gbe_slice))
+$(eval $(call ci_partition,gbe_hash))
 
 $(eval $(call ci_check,equiv-gbe_slice,place-gbe_slice,\
   $(CI_MAKE) equiv-gbe_slice))
-
-$(eval $(call ci_check,early-gbe_slice,place-gbe_slice,\
-  STAGE_DB=$$(call pnr_stage_db,gbe_slice) STAGE_DEF=$(abspath $(CI_SLICE_DEF)) \
-  $$(PNR_EXE) -exit -no_init -threads 8 flow/common/export_def.tcl && \
-  signoff run signoff/gbe_slice.toml --early $(CI_SLICE_DEF)))
 
 $(eval $(call ci_check,floorplan-gbe_slice,place-gbe_slice,\
   $(CI_MAKE) check-floorplan-gbe_slice))
