@@ -8,8 +8,8 @@ partitions = "views"
 
 [files]
 synth = "build/chives_gbe/synth/chives_gbe.v"
-def = "build/chives_gbe/final/chives_gbe.def"
-gds = "build/chives_gbe/final/chives_gbe.gds"
+def = "build/chives_gbe/flow/results/asap7/chives_gbe/base/6_final.def"
+gds = "build/chives_gbe/flow/results/asap7/chives_gbe/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "designs/gbe_hash.json"
 
 [files]
 synth = "build/gbe_hash/synth/gbe_hash.v"
-def = "build/gbe_hash/final/gbe_hash.def"
-gds = "build/gbe_hash/final/gbe_hash.gds"
+def = "build/gbe_hash/flow/results/asap7/gbe_hash/base/6_final.def"
+gds = "build/gbe_hash/flow/results/asap7/gbe_hash/base/6_final.gds"
 
 [[mode]]
 name = "func"

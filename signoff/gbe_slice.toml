@@ -3,8 +3,8 @@ design = "designs/gbe_slice.json"
 
 [files]
 synth = "build/gbe_slice/synth/gbe_slice.v"
-def = "build/gbe_slice/final/gbe_slice.def"
-gds = "build/gbe_slice/final/gbe_slice.gds"
+def = "build/gbe_slice/flow/results/asap7/gbe_slice/base/6_final.def"
+gds = "build/gbe_slice/flow/results/asap7/gbe_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
