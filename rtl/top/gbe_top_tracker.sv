@@ -202,14 +202,17 @@ module gbe_top_tracker (
   // allocation, from the registered match vector, less a done of the pair
   // in that cycle. The entry is no replay candidate until it is written.
   logic [ENTRIES-1:0] rank_mask;
-  logic [5:0]         rank_target;
+  logic [1:0]         rank_slice;
+  logic [5:0]         rank_bucket;
+  logic               rank_done;
   logic [ENTRIES-1:0] rank_waiting;  // last cycle's allocation, one-hot
   logic [6:0]         rank_count;
   logic [5:0]         rank_new;
 
   always_ff @(posedge clk) begin
     rank_mask    <= same_pair & ~done_now;
-    rank_target  <= allocate_entry;
+    rank_slice   <= hash_slice;
+    rank_bucket  <= hash_bucket;
     rank_waiting <= allocate;
   end
 
@@ -219,7 +222,8 @@ module gbe_top_tracker (
       rank_count = rank_count + {6'd0, rank_mask[e]};
   end
 
-  assign rank_new = rank_count[5:0] - {5'd0, pair_done[rank_target]};
+  assign rank_done = report_valid[rank_slice] && !report_bounce[rank_slice] && report_bucket[rank_slice] == rank_bucket;
+  assign rank_new  = rank_count[5:0] - {5'd0, rank_done};
 
   // FREE ENTRY
   // Both outcomes of this cycle's allocation are searched, so that
@@ -246,14 +250,14 @@ module gbe_top_tracker (
 
   // REPLAY CHOICE
   // Only the oldest live entry of its pair (rank zero) whose slice has room
-  // is a candidate, so a pair replays in ingress order. Candidates of different pairs are
-  // taken in turn, starting after the last one picked.
+  // is a candidate, so a pair replays in ingress order. Candidates of
+  // different pairs are taken in turn.
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] candidate_upper;
   logic [ENTRIES-1:0] pick;
   logic               pick_found;
   logic [5:0]         pick_entry;
-  logic [ENTRIES-1:0] above_last;    // entries after the last pick
+  logic [ENTRIES-1:0] above_last;    // entries after the last choice
   logic               choice_valid;
   logic [ENTRIES-1:0] choice;
 
@@ -276,15 +280,17 @@ module gbe_top_tracker (
     pick[pick_entry] = pick_found;
   end
 
+  // The search position follows the registered choice, a cycle behind the
+  // pick, to keep the mask off the pick path.
   always_ff @(posedge clk) begin
     if (reset) begin
       choice_valid <= 1'b0;
       above_last   <= '1;
     end else begin
       choice_valid <= pick_found;
-      if (pick_found) begin
+      if (choice_valid) begin
         for (int e = 0; e < ENTRIES; e++)
-          above_last[e] <= |(pick & ((64'd1 << e) - 64'd1));
+          above_last[e] <= |(choice & ((64'd1 << e) - 64'd1));
       end
     end
   end
