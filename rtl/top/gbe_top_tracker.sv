@@ -169,8 +169,8 @@ module gbe_top_tracker (
   // HAZARD CHECK
   // A new row is written into its entry whether it goes out or is parked.
   // It is also parked when its slice has no room, so that the hash
-  // partition never waits on a slice, and the later rows of its pair queue
-  // behind it by rule 2.
+  // partition never waits on a slice, and the later rows of its pair are
+  // parked behind it.
   logic               new_row;
   logic [ENTRIES-1:0] same_pair;
   logic               pair_parked;
