@@ -488,10 +488,10 @@ def check_stream(rows, beats):
 
 
 # FINGERPRINT ALIASES
-def placement_matrix(length):
+def placement_matrix(first_byte, end_byte):
     """Columns: the 24 placement bits (CRC-32C 7:0, CRC-16) of each key bit."""
     columns = []
-    for i in range(8 * length):
+    for i in range(8 * first_byte, 8 * end_byte):
         crc32 = CRC32C.bit_crc[i]
         crc16 = CRC16.bit_crc[i]
         columns.append((crc32 & 0xFF) | (crc16 << 8))
@@ -518,14 +518,16 @@ def null_space(columns):
     return basis
 
 
-def find_aliases(key, length, count=1, rng=None):
+def find_aliases(key, length, count=1, rng=None, first_byte=0, end_byte=None):
     """Keys of the same length with the same slice, bucket and fingerprint.
 
     Every placement bit is a linear function of the key, so an alias is the
     key plus any nonzero combination of the null space of those functions.
+    The difference can be confined to bytes first_byte to end_byte - 1.
     """
     rng = rng or random.Random(1)
-    basis = null_space(placement_matrix(length))
+    end_byte = length if end_byte is None else min(end_byte, length)
+    basis = [v << (8 * first_byte) for v in null_space(placement_matrix(first_byte, end_byte))]
     if not basis:
         return []
     key = mask_key(key, length)
@@ -564,9 +566,11 @@ def self_check(crc16_poly=CRC16_POLY, rng_seed=7):
             break
 
     # Aliases share slice, bucket and fingerprint
-    for length in (4, 20, 48):
+    for length, first, end in ((4, 0, None), (20, 0, None), (48, 0, None), (48, 32, 48), (48, 0, 16)):
         key = mask_key(rng.getrandbits(KEY_BITS), length)
-        for alias in find_aliases(key, length, 3, rng):
+        for alias in find_aliases(key, length, 3, rng, first, end):
+            if first and (alias ^ key) & ((1 << (8 * first)) - 1):
+                problems.append("alias differs below byte %d" % first)
             a = place(key)
             b = place(alias)
             if alias == key or alias >> (8 * length):

@@ -119,6 +119,8 @@ module chives_gbe_tb;
   int ring_ready_pct = 100;                  // ring output back-pressure
   int ring_gap_pct = 0;
   bit ring_poll = 1'b0;                      // read the counters all the time
+  int drain_hold_stream = -1;                // hold the egress early in this stream's drain
+  localparam int DRAIN_HOLD_CYCLES = 3000;
 
   // CASES
   logic [639:0] rows_mem [MAX_ROWS];
@@ -302,6 +304,14 @@ module chives_gbe_tb;
       ring_reset_edges <= ring_reset_edges + 1;
   end
 
+  // STREAM PHASES SEEN AT THE PORTS
+  longint rows_open_since = -1;              // first row of the stream taken
+  bit rows_closed = 1'b0;                    // its in_tlast row taken
+  longint drain_hold_start = -1;
+  longint drain_hold_end = -1;
+  int status_open_reads = 0;
+  int status_drain_reads = 0;
+
   // RING AGENT
   typedef struct packed {
     logic        first;
@@ -482,6 +492,17 @@ module chives_gbe_tb;
         fail($sformatf("STATUS reads 0x%04h, unlisted bits set", value));
       if (entry.idle && value[1])
         fail("STATUS shows draining while the engine is idle");
+      if (drain_hold_start >= 0 && ring_sent[entry.tag] - SNAPSHOT_AGE > drain_hold_start
+          && cycle < drain_hold_end) begin
+        status_drain_reads++;
+        if (value[1:0] != 2'b10)
+          fail($sformatf("STATUS reads 0x%04h while a drain is held, expected draining and no stream open", value));
+      end
+      if (rows_open_since >= 0 && !rows_closed && ring_sent[entry.tag] - SNAPSHOT_AGE > rows_open_since) begin
+        status_open_reads++;
+        if (value[1:0] != 2'b01)
+          fail($sformatf("STATUS reads 0x%04h while rows enter, expected a stream open and no drain", value));
+      end
       return;
     end
     check_counter(address, value, ring_sent[entry.tag]);
@@ -628,6 +649,10 @@ module chives_gbe_tb;
       spill_avail[name] = 1;
     spill_row[name] = i;
     rows_total++;
+    if (stream_accepted[drive_stream] == 0) begin
+      rows_open_since = cycle;
+      rows_closed = 1'b0;
+    end
     stream_accepted[drive_stream]++;
     if ((row_flags(i) & FLAG_WINDOW) != 0) begin
       if (window_first < 0)
@@ -650,6 +675,7 @@ module chives_gbe_tb;
     if ((row_flags(i) & FLAG_COLLIDE_START) != 0)
       collide_start.push_back(cycle);
     if (row_last(i)) begin
+      rows_closed = 1'b1;
       drive_stream++;
     end
   endfunction
@@ -675,6 +701,7 @@ module chives_gbe_tb;
     end
     if (abort_to >= 0 && !rst_n) begin
       rows_total = 0;
+      rows_open_since = -1;
       row_ptr = stream_first_row(abort_to);
       drive_stream = abort_to;
       gap_left = 0;
@@ -718,6 +745,9 @@ module chives_gbe_tb;
 
   // EGRESS CHECKER
   int check_stream = 0;
+  logic [522:0] out_held;
+  bit out_waiting = 1'b0;
+  int out_hold_left = 0;
   int key_lookup [string];
   int stream_beats = 0;
 
@@ -830,6 +860,11 @@ module chives_gbe_tb;
         if (int'(user[9:8]) != key_slice(k))
           fail($sformatf("key %0d leaves from slice %0d, it hashes to slice %0d", k, user[9:8], key_slice(k)));
         if (kind == 0) begin
+          if (check_stream == drain_hold_stream && drain_hold_start < 0) begin
+            drain_hold_start = cycle;
+            drain_hold_end = cycle + DRAIN_HOLD_CYCLES;
+            out_hold_left = DRAIN_HOLD_CYCLES;
+          end
           group_seen[k]++;
           group_sum[k] = payload[63:0];
           group_count[k] = payload[103:64];
@@ -864,9 +899,6 @@ module chives_gbe_tb;
     end
   endfunction
 
-  logic [522:0] out_held;
-  bit out_waiting = 1'b0;
-  int out_hold_left = 0;
 
   always @(posedge clk) begin
     if (out_tvalid && out_tready) begin
@@ -1050,6 +1082,8 @@ module chives_gbe_tb;
     ring_read(REG_ID, value);
     $display("counters: rows %0d groups %0d bucket spills %0d streams %0d",
              rows_total, groups_total, spill_bucket_total, streams_total);
+    $display("STATUS reads checked: %0d with rows entering, %0d in a held drain",
+             status_open_reads, status_drain_reads);
   endtask
 
   task automatic print_figures();
@@ -1169,7 +1203,9 @@ module chives_gbe_tb;
         out_ready_pct = 50;
         out_hold_pct = 4;
         ring_ready_pct = 60;
+        in_gap_pct = 50;
         ring_poll = 1'b1;
+        drain_hold_stream = 1;
       end
       "ring_registers": begin
         out_ready_pct = 80;

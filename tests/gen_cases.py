@@ -270,6 +270,21 @@ def collide(case):
         for key, g in ((k, 100), (k1, 0), (k, 0), (k1, gap)):
             case.row(s, key, 16, gap=g)
 
+    # The same with six ways taken: the two older new keys must take the
+    # last ways and the younger ones spill, whatever the slice lets pass.
+    for sl in range(ref.SLICES):
+        for gap in range(3, 10):
+            bucket = case.rng.randrange(ref.BUCKETS)
+            keys = []
+            for _ in range(10):
+                key = case.key_at(16, sl, bucket, used)
+                used.add((16, key))
+                keys.append(key)
+            for i in range(6):
+                case.row(s, keys[i], 16, gap=100 if i == 0 else 20)
+            for key, g in ((keys[6], 40), (keys[7], 1), (keys[8], 0), (keys[9], gap)):
+                case.row(s, key, 16, gap=g)
+
 
 def clustered_48(case):
     s = case.stream()
@@ -285,6 +300,15 @@ def clustered_48(case):
     key = case.random_key(48)
     for _ in range(600):
         case.row(s, key, 48, flags=FLAG_FRESH)
+    for sl in range(ref.SLICES):
+        bucket = case.rng.randrange(ref.BUCKETS)
+        ways = [case.key_at(48, sl, bucket) for _ in range(3)]
+        for key in ways:
+            case.row(s, key, 48, gap=20)
+        for _ in range(30):
+            key = case.rng.choice(ways)
+            for _ in range(case.rng.randrange(1, 6)):
+                case.row(s, key, 48)
     for _ in range(300):
         run = case.rng.randrange(1, 6)
         key = case.rng.choice(cluster)
@@ -321,16 +345,63 @@ def spill_storm_backpressure(case):
     for _ in range(100):
         case.row(s, case.key_at(48, 0), 48)
 
+    # Groups in one column of slices only, so one merge drains alone.
+    for column in ((0, 2), (1, 3)):
+        s = case.stream(ref.Config.build(fixed=16))
+        keys = [case.key_at(16, column[i % 2]) for i in range(240)]
+        for key in keys:
+            case.row(s, key, 16)
+        for _ in range(60):
+            case.row(s, case.rng.choice(keys), 16)
+
+    # Each slice filled to three free units, then a new 48-byte key that
+    # takes them and the same key again while its insertion is in flight.
+    s = case.stream(ref.Config.build(mode=1, index=56, lane=6))
+    occupancy = {}
+    finals = []
+    for sl in range(ref.SLICES):
+        fill = [(48, 169), (16, 2)]
+        for length, count in fill:
+            for _ in range(count):
+                while True:
+                    key = case.key_at(length, sl)
+                    _, bucket, _ = ref.place(key)
+                    if occupancy.get((sl, bucket), 0) < ref.WAYS - 1:
+                        break
+                occupancy[(sl, bucket)] = occupancy.get((sl, bucket), 0) + 1
+                case.row(s, key, length)
+        while True:
+            key = case.key_at(48, sl)
+            _, bucket, _ = ref.place(key)
+            if occupancy.get((sl, bucket), 0) < ref.WAYS - 1:
+                break
+        finals.append(key)
+    for gap, key in enumerate(finals):
+        case.row(s, key, 48, gap=60)
+        case.row(s, key, 48, gap=gap)
+        case.row(s, key, 48, gap=gap + 1)
+
 
 def alias(case):
     s = case.stream()
-    for sl in range(2):
+    for sl in range(ref.SLICES):
         base = case.key_at(48, sl)
         aliases = ref.find_aliases(base, 48, 2, case.rng)
         a, b, c = base, aliases[0], aliases[1]
         for key in (a, b, b, b, a, c, c, b, a, c):
             case.row(s, key, 48, gap=40)
         for key in (a, b, c, b, a, c, c, b):
+            case.row(s, key, 48, gap=0)
+
+    # Aliases that differ only in the second or only in the first 32 bytes,
+    # so a compare that stops early takes them for the stored key.
+    for sl in range(ref.SLICES):
+        base = case.key_at(48, sl)
+        late = ref.find_aliases(base, 48, 1, case.rng, first_byte=32, end_byte=48)[0]
+        early = ref.find_aliases(base, 48, 1, case.rng, first_byte=0, end_byte=32)[0]
+        for key in (base, late, late, base, early, early, late, base):
+            case.row(s, key, 48, gap=40)
+        for key in (base, late, early, late, base, early):
             case.row(s, key, 48, gap=0)
     config = ref.Config.build(fixed=20)
     s = case.stream(config)
@@ -350,12 +421,15 @@ def stale_directory(case, background=False):
         return key
 
     pairs = set()
+    turn = [0]
 
     def new_pair():
+        # Slices in turn, so every slice meets every gap.
         while True:
-            pair = (case.rng.randrange(ref.SLICES), case.rng.randrange(ref.BUCKETS))
+            pair = (turn[0] % ref.SLICES, case.rng.randrange(ref.BUCKETS))
             if pair not in pairs:
                 pairs.add(pair)
+                turn[0] += 1
                 return pair
 
     storm = new_pair()
@@ -371,7 +445,7 @@ def stale_directory(case, background=False):
         if background:
             case.row(s, fresh(*storm), 48, gap=1)
 
-    for gap in range(9):
+    for gap in [g for g in range(9) for _ in range(ref.SLICES)]:
         pair = new_pair()
         k = fresh(*pair)
         case.row(s, k, 48, gap=40)
@@ -396,7 +470,7 @@ def stale_directory(case, background=False):
     # Competition for the last way: the older row must win.
     s = case.stream()
     fill_storm()
-    for gap in range(9):
+    for gap in [g for g in range(9) for _ in range(ref.SLICES)]:
         pair = new_pair()
         for _ in range(7):
             case.row(s, fresh(*pair), 48, gap=2)
