@@ -536,7 +536,7 @@ def stream_barrier(case):
 def core_reset(case):
     s = spill_storm(case, rows=500, hot_pairs=2)
     s.abort_after = 260
-    clean = ref.Config.build(fixed=32, lane=7)
+    clean = ref.Config.build(fixed=32, lane=1, key_map=list(range(4, 16)))
     s = case.stream(clean)
     keys = [case.random_key(32) for _ in range(60)]
     for _ in range(600):
