@@ -104,8 +104,8 @@ bucket pair (a pair), and resolve the rows of a pair in ingress order.
    check, whether it is dispatched or parked. The entry is held until the
    row's slice reports it done. The top takes a new row only while a free
    entry remains.
-2. A new row is parked, not dispatched, when its pair is busy or any entry of
-   its pair is parked.
+2. A new row is parked, not dispatched, when its pair is busy, any entry of
+   its pair is parked, or its slice's ``dispatch_ready`` is low.
 3. A slice decides each row at its decision stage. A hit, on the directory or
    on the last-group register, is final. A row whose key equals that of the
    undecided row just ahead of it takes that row's outcome, so the row behind
@@ -126,12 +126,16 @@ bucket pair (a pair), and resolve the rows of a pair in ingress order.
    group lands in the accumulator register of the one-cycle loop, which is
    written back to the SRAM when another group enters the loop. The top keeps a busy bit for each of the 256 pairs, set by
    ``insert_start`` and cleared by ``insert_done``.
-6. A parked entry is ready when its pair is not busy and no entry of its pair
-   is in flight. The oldest ready entry in ingress order is replayed first,
-   ahead of new rows, with ``dispatch_replay`` set. A bounce that arrives
-   after its pair's ``insert_done`` is ready at once.
+6. A pair's parked entries become ready when the pair is not busy and no
+   entry of the pair is in flight. The top then replays them in ingress
+   order, one a cycle and ahead of new rows, until none of the pair is parked
+   or the pair becomes busy again. Only the first row of such a run carries
+   ``dispatch_replay``. A bounce that arrives after its pair's
+   ``insert_done`` is ready as soon as nothing of its pair is in flight.
+   Runs of different pairs may interleave in any order.
 7. The replay buffer makes one access a cycle: a new row's write or a
-   replay's read, which takes the cycle from new rows.
+   replay's read, which takes the cycle from new rows. A run of k replays
+   costs new rows k + 1 cycles.
 8. From the beat after ``in_tlast`` new beats wait in the hash partition.
    When no entry is parked or in flight and no pair is busy, the top pulses
    ``drain_start`` to all slices. Each emits one result for each group it
@@ -146,8 +150,12 @@ to every directory word, no entry of an earlier stream can match.
 
 Rule 4 keeps the rows of a pair in ingress order: all rows of the pair that
 were already dispatched behind the bounced one are bounced too, rule 2 parks
-the later ones, and rule 6 replays them one at a time, oldest first, only once
-nothing of the pair is in flight.
+the later ones, and rule 6 replays them in order only once nothing of the pair
+is in flight. Rule 6 replays a pair's parked rows back to back, so a group
+whose key keeps arriving (one group back to back) returns to one row a cycle
+once its insertion has landed. An earlier form of rule 6 replayed one row of a
+pair at a time, which held such a stream at about ten cycles a row, because
+new rows of the pair kept parking behind the replays.
 
 The top must not depend on the order in which reports of one slice reach it,
 apart from two cases: a row's done and the ``insert_start`` of its insertion
