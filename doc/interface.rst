@@ -219,9 +219,16 @@ address name            access reset     contents
 0x0E    ``STREAMS``     read   0x0000    streams completed
 ======= =============== ====== ========= =====================================
 
+``STATUS`` bit 0 is set from the opening of a stream until its last row has
+reached the top, and bit 1 from then until the stream's last beat is handed to
+the egress. ``ROWS`` counts rows taken from the ingress. ``GROUPS``,
+``SPILL_BUCKET`` and ``STREAMS`` count beats that have left the egress (a
+stream when its beat with ``out_tlast`` leaves).
+
 Other addresses read 0, and writes to them or to read-only registers are
 ignored. Register bits not listed read 0. The counters wrap and are cleared by
-a core reset. The read-only registers are a snapshot of the core, copied
+a core reset. A ring reset clears the ring side's copy until the next
+snapshot arrives. The read-only registers are a snapshot of the core, copied
 continuously across the clock crossing, so a read returns values at most a
 few hundred core cycles old. All of them come from one core cycle, but two
 reads may see two snapshots.
@@ -241,10 +248,13 @@ synchronized inside the engine. Each can be asserted alone.
   ``ring_in_ready`` and ``ring_out_valid`` are low, and a frame in progress is
   lost. The core keeps the configuration it took for the current stream.
 
-No port accepts a transfer while the logic behind it is in reset:
-``in_tready`` is low from the core reset until the engine opens, and
-``ring_in_ready`` is low from the ring reset until the node can take a word.
-An access offered in the first cycle after either opens is taken.
+No port accepts a transfer while the logic behind it is in reset. A reset
+takes effect inside the engine after its synchronizer, four ``clk`` cycles
+after ``rst_n`` falls and three ``ring_clk`` cycles after ``ring_rst_n``
+falls. From then ``in_tready`` is low until the engine opens, and
+``ring_in_ready`` is low until the node can take a word. ``out_tvalid`` and
+``ring_out_valid`` fall at the same point. An access offered in the first
+cycle after either opens is taken.
 
 Scan
 ----
