@@ -1,4 +1,4 @@
-# ABSTRACT OF A PLACED PARTITION
+# ABSTRACT OF A PARTITION
 # One corner per session: the corner list of the run gives the Liberty read.
 # The constraints are read without set_driving_cell, which would otherwise be
 # counted into every arc of the timing view.
@@ -24,7 +24,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if { [regexp {^[4-6]_} $stage] } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# A routed stage is extracted, an earlier one estimated from the placement.
+if { [regexp {^[56]_} $stage] } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]

@@ -18,6 +18,7 @@ export CORNER       = WC
 export CORNERS      = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
 export ADDITIONAL_LIBS = $(MACRO_LIB_FILES)
 export ADDITIONAL_LEFS += $(MACRO_LEF_FILES)
 
@@ -47,12 +48,14 @@ export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/placed.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
 
 # CLOCK TREE
-# The tree is built from one large buffer, so that each level drives far on
-# M5 and the insertion delay stays short. The hooks take the SRAM clocks off
+# The tree is built from one large LVT buffer, so that each level drives far
+# on M5 and the insertion delay stays short. A short tree also shortens the
+# lead of a clock gate's own clock over the flops that it gates, which is
+# taken from the time of its enable. The hooks take the SRAM clocks off
 # the tree and back onto its leaves, and repair timing once the constraints
 # are read again with the tree in place (FUNCTIONAL_SDC, since the flow
 # clears SDC_FILE by then).
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(COMMON_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/cts_post.tcl

@@ -1,3 +1,40 @@
+# OUTPUT PORT BUFFERS
+# Scan outputs are stitched after the flow has buffered the ports, so a chain
+# can end straight on its port. Every output that switches and is not driven
+# by a buffer of its own gets one, placed at the pin.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" } {
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || [string match TIE* [[$driver getMaster] getName]] } {
+    continue
+  }
+  if { [string match BUF* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1 } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$index"]
+  set port_net [odb::dbNet_create $block "port_net_$index"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$bterm getName] buffered by port_buffer_$index"
+  incr index
+}
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM gets a leaf buffer of its own, next to its clock pin, on the net
 # of its clock that feeds leaf buffers and passes nearest to the pin. The
