@@ -101,15 +101,23 @@ $(addprefix check-floorplan-,$(PNR_LEVELS)): check-floorplan-%: ## hold a placed
 $(addprefix timing-placed-,$(PNR_LEVELS)): timing-placed-%: ## placed timing report of a partition
 	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_timing
 
+$(addprefix timing-routed-,$(PNR_LEVELS)): timing-routed-%: ## routed timing of a partition on extracted parasitics
+	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/report_routed.tcl RUN_LOG_NAME_STEM=6_timing
+
 $(addprefix congestion-placed-,$(PNR_LEVELS)): congestion-placed-%: ## global route of a placed partition for its overflow
 	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/report_congestion.tcl RUN_LOG_NAME_STEM=3_congestion
 
 # ABSTRACTS
 # Each corner's timing view is written in a session of its own, since a view
-# written with both corners loaded takes the slow clock-to-output.
-$(addprefix abstract-,$(PNR_LEVELS)): abstract-%: ## LEF and per-corner Liberty of a placed partition
-	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
-	$(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+# written with both corners loaded takes the slow clock-to-output. The views
+# come from the routed database, or from another stage given as
+# ABSTRACT_SOURCE (3_place for an early top).
+PNR_ABSTRACT_SOURCE ?= 6_final
+
+$(addprefix abstract-,$(PNR_LEVELS)): abstract-%: ## LEF and per-corner Liberty of a routed partition
+	$(foreach corner,slow typical fast,\
+	  $(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
+	    CORNERS=$(corner) ABSTRACT_SOURCE=$(PNR_ABSTRACT_SOURCE) &&) true
 
 # PLACED NETLIST
 # The equivalence rules take the placed netlist, scan chains stitched, as the
