@@ -16,11 +16,15 @@ pnr_sdc     = $(or $(PNR_SDC),$(ROOT)/constraints/$(1)_func.sdc)
 # change to them starts it again from the floorplan. Runs on one partition
 # take turns on its build folder, and the flow's stages run one at a time,
 # since its make file is not safe under parallel jobs.
+# After detailed routing, timing is repaired once more on extracted wires.
+PNR_ROUTE_REPAIR = $(ROOT)/tools/route_repair.tcl
+
 pnr_make = cd $(call pnr_work,$(1)) && flock $(call pnr_work,$(1))/.lock $(MAKE) -j1 --no-print-directory \
   -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   SDC_FILE=$(call pnr_sdc,$(1)) \
   OPENROAD_EXE=$(PNR_EXE) \
+  POST_DETAIL_ROUTE_TCL=$(PNR_ROUTE_REPAIR) \
   -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
