@@ -36,15 +36,18 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_FAST_LIB) $(S
 # The die follows the partitions' outlines by the rule of the top floorplan
 # document.
 export TOP_CHANNEL_MAX     = 12.0
+# The spine is 290 rows high, above the 208 of the replay SRAM and its halos,
+# for the tracks that its east-west wiring needs.
+export TOP_SPINE_MIN      ?= 78.3
 export DIE_AREA           := $(shell python3 $(TOP_FLOW_DIR)/die_area.py --hash-lef $(HASH_LEF) \
-                               --slice-lef $(SLICE_LEF) --channel $(TOP_CHANNEL_MAX))
+                               --slice-lef $(SLICE_LEF) --channel $(TOP_CHANNEL_MAX) --spine $(TOP_SPINE_MIN))
 export CORE_AREA          := $(DIE_AREA)
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export TOP_TRACKER_GAP     = 24.0
 export MACRO_ROWS_HALO_X   = 2
-export MACRO_ROWS_HALO_Y   = 2
-export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_Y   = 4.32
+export MACRO_PLACE_HALO    = 1 4
 
 # POWER GRID
 export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
@@ -56,7 +59,7 @@ export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.50
+export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 1

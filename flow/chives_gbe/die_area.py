@@ -6,7 +6,6 @@ import math
 SITE = 0.054      # placement site width
 ROW = 0.27        # row height
 STEP = 0.048      # M5 pitch, on which the partition corners lie
-SPINE = 56.16     # upright replay SRAM (46.8 um) and its halos, 208 rows
 
 
 def outline(lef, master):
@@ -29,6 +28,7 @@ def main():
     parser.add_argument("--hash-lef", required=True)
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--channel", type=float, default=12.0)
+    parser.add_argument("--spine", type=float, required=True, help="least spine height in um")
     args = parser.parse_args()
 
     hash_width, hash_height = outline(args.hash_lef, "gbe_hash")
@@ -41,7 +41,7 @@ def main():
     width = floor_to(east + slice_width + args.channel, SITE)
 
     # Two slices and the spine, or the hash strip where that is taller.
-    height = max(hash_height, 2 * slice_height + SPINE)
+    height = max(hash_height, 2 * slice_height + args.spine)
     height = math.ceil(height / ROW - 1e-6) * ROW
     print(f"0 0 {width:.3f} {height:.3f}")
 

@@ -7,15 +7,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # M8 and M9 carry the supply over the whole die and M9 forms the block's
 # supply pins. M5 to M7 bring it down to the top's own rows in the spine and
-# channels. Each layer spaces its two nets half a pitch apart. M6 straps are
-# twice as far apart as the others, because M6 carries the spine's east-west
-# buses and the record over the west replay SRAM, and the top's own cells draw
-# little current.
+# channels. Each layer spaces its two nets half a pitch apart. The M5 straps
+# stand 2.7 um apart so that the strong repeaters of the spine buses find a
+# via stack close by, since each M2 to M5 stack is a single cut.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 10.512 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.675
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.35
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.35
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.05
@@ -36,9 +35,6 @@ define_pdn_grid -macro -name partitions -cells {gbe_hash gbe_slice} -voltage_dom
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # REPLAY SRAMS
-# Their supply pins are horizontal M4 bars. Denser M5 straps over them spread
-# each SRAM's current over more vias than the top grid alone would.
+# Their supply pins are horizontal M4 bars, reached by the top's M5 straps.
 define_pdn_grid -macro -name replay -cells fakeram7_64x256 -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid replay -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.675
 add_pdn_connect -grid replay -layers {M4 M5}
-add_pdn_connect -grid replay -layers {M5 M6}
