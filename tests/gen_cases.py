@@ -285,6 +285,20 @@ def collide(case):
             for key, g in ((keys[6], 40), (keys[7], 1), (keys[8], 0), (keys[9], gap)):
                 case.row(s, key, 16, gap=g)
 
+    # Twenty new keys back to back behind six taken ways: the replays must
+    # go oldest first, so the first two take the last ways.
+    for sl in range(ref.SLICES):
+        bucket = case.rng.randrange(ref.BUCKETS)
+        keys = []
+        for _ in range(26):
+            key = case.key_at(16, sl, bucket, used)
+            used.add((16, key))
+            keys.append(key)
+        for i in range(6):
+            case.row(s, keys[i], 16, gap=100 if i == 0 else 20)
+        for i in range(6, 26):
+            case.row(s, keys[i], 16, gap=40 if i == 6 else 0)
+
 
 def clustered_48(case):
     s = case.stream()
@@ -373,13 +387,16 @@ def spill_storm_backpressure(case):
         while True:
             key = case.key_at(48, sl)
             _, bucket, _ = ref.place(key)
-            if occupancy.get((sl, bucket), 0) < ref.WAYS - 1:
+            if occupancy.get((sl, bucket), 0) < ref.WAYS - 2:
                 break
-        finals.append(key)
-    for gap, key in enumerate(finals):
+        finals.append((key, case.key_at(48, sl, bucket)))
+    # A second new key of the bucket, bounced behind the insertion, must
+    # spill only on its replay.
+    for gap, (key, other) in enumerate(finals):
         case.row(s, key, 48, gap=60)
         case.row(s, key, 48, gap=gap)
-        case.row(s, key, 48, gap=gap + 1)
+        case.row(s, other, 48, gap=gap + 1)
+        case.row(s, key, 48, gap=0)
 
 
 def alias(case):
