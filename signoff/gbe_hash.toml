@@ -14,6 +14,15 @@ sdc = ["constraints/gbe_hash_func.sdc"]
 name = "shift"
 sdc = ["constraints/gbe_hash_shift.sdc"]
 
+# The SRAMs of the rest of the engine, for the top's bench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
 # Partition budgets, derived in the constraints note
 [[timing.port]]
 name = "in_*"
