@@ -68,6 +68,15 @@ so its figures are its own logic and its two replay SRAMs.
   Synthesis relaxes the whole clock around such a miss, so the top's other
   paths are not yet known.
 
+  The tracker was reworked after this run: a resolved entry's bucket is
+  looked up as the report arrives, and the replay search position and the
+  pending rank are kept as masks. The top then came in at 26,325 cells and
+  met the clock by 5 ps of estimate, with its worst path inside the tracker
+  (``u_tracker.tag_bucket`` to ``u_tracker.state``). Read with the
+  partitions' slow views in place of the black-box guesses, the estimate was
+  +3 ps, on ``in_tready`` through the hash partition. The reworked netlist was
+  proved equal to its RTL as well.
+
 Checks
 ------
 

@@ -14,6 +14,7 @@ level      run                 stage reached  WNS     TNS     hold   overflow DR
 gbe_hash   first synthesis     synthesis      -5      -       -      -        -     2626    ``first_synthesis.rst``
 gbe_slice  first synthesis     synthesis      +3      -       -      -        -     12174   ``first_synthesis.rst``
 chives_gbe first synthesis     synthesis      -616    -       -      -        -     6709    ``first_synthesis.rst``
+chives_gbe tracker reworked    synthesis      +5      -       -      -        -     6873    ``first_synthesis.rst``
 gbe_slice  first placement     detailed place +6.6    0       -3.4   -        -     13503   ``slice_placement.rst``
 gbe_slice  loop bound 150 ps   detailed place +14.7   0       -3.4   -        -     13493   ``slice_placement.rst``
 gbe_slice  27,711 cells placed detailed place +25.6   0       -3.6   2        -     13264   ``slice_placement.rst``
