@@ -62,6 +62,11 @@ export POST_CTS_TCL           = $(COMMON_DIR)/cts_post.tcl
 export FUNCTIONAL_SDC         = $(SDC_FILE)
 
 # TIMING REPAIR
+# Slew is repaired 10% inside the limits, because the sign-off extraction
+# read scan enable pins of the hash partition 3% over the slow corner's
+# 320 ps where the flow's own estimate had them under it.
+export SLEW_MARGIN = 10
+
 # Hold is repaired 10 ps past zero, since hold inside a partition reads a few
 # ps worse when the top is timed flat.
 export HOLD_SLACK_MARGIN = 10
