@@ -26,8 +26,12 @@ if { [regexp {^[4-6]_} $stage] } {
 }
 
 # A routed stage is extracted, an earlier one estimated from the placement.
+# The extraction reaches the timer through its SPEF.
 if { [regexp {^[56]_} $stage] } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/abstract_[lindex $::env(CORNERS) 0].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
