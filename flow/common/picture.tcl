@@ -15,13 +15,16 @@ set die [[ord::get_db_block] getDieArea]
 set height [ord::dbu_to_microns [$die dy]]
 set pixels [expr { [info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 450 }]
 set grid [expr { [info exists ::env(PICTURE_GRID)] ? $::env(PICTURE_GRID) : "true" }]
+
+# A routed design can be drawn with its signal wires on M2 to M4.
+set wires [expr { [info exists ::env(PICTURE_WIRES)] ? $::env(PICTURE_WIRES) : "false" }]
 save_image -resolution [expr { $height / double($pixels) }] \
-  -display_option {Nets/Signal false} \
+  -display_option [list Nets/Signal $wires] \
   -display_option {Nets/Clock false} \
   -display_option [list Nets/Power $grid] \
   -display_option [list Nets/Ground $grid] \
   -display_option {Layers/M1 false} \
-  -display_option {Layers/M2 false} \
-  -display_option {Layers/M3 false} \
-  -display_option {Layers/M4 false} \
+  -display_option [list Layers/M2 $wires] \
+  -display_option [list Layers/M3 $wires] \
+  -display_option [list Layers/M4 $wires] \
   $::env(PICTURE_PNG)
