@@ -963,7 +963,6 @@ module chives_gbe_tb;
 
   task automatic ring_reset_mid_frame();
     int tag;
-    logic [15:0] value;
     // Send a header alone, then cut the frame with the reset.
     tag = new_tag();
     push_word(1'b1, header_of(1'b1, REG_VALUE), tag, 1'b0);
@@ -990,7 +989,6 @@ module chives_gbe_tb;
   endtask
 
   task automatic read_reset_values();
-    logic [15:0] value;
     int tag;
     logic [7:0] addresses [$];
     addresses = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08,
