@@ -59,7 +59,9 @@ export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.40
+# The top fills a fifth of its rows. A low target spreads the strong repeaters
+# of the spine buses, which eases both the spine's tracks and the static drop.
+export PLACE_DENSITY          = 0.25
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 1

@@ -53,3 +53,19 @@ puts $report
 set out [open $::env(REPORTS_DIR)/3_spine_cut.rpt w]
 puts $out $report
 close $out
+
+# CONGESTION MAP
+set blocks [open $::env(REPORTS_DIR)/3_blocks.txt w]
+set die [$block getDieArea]
+puts $blocks "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}]\
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    puts $blocks "[$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]\
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+  }
+}
+close $blocks
+exec python3 [file dirname [info script]]/congestion_map.py --report $::env(REPORTS_DIR)/3_congestion.rpt \
+  --blocks $::env(REPORTS_DIR)/3_blocks.txt --out $::env(REPORTS_DIR)/3_congestion.png
