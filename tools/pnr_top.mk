@@ -73,8 +73,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
-  $(or $(HASH_LEF),$(ROOT)/$(BUILD)/views/gbe_hash.lef) \
-  $(or $(SLICE_LEF),$(ROOT)/$(BUILD)/views/gbe_slice.lef)
+  $(filter %.lef,$(TOP_PNR_VIEWS))
 
 .PHONY: image-chives_gbe
 image-chives_gbe: ## top: DEF and picture of TOP_STAGE
