@@ -158,40 +158,47 @@ pair at a time, which held such a stream at about ten cycles a row, because
 new rows of the pair kept parking behind the replays.
 
 The top must not depend on the order in which reports of one slice reach it,
-apart from two cases: a row's done and the ``insert_start`` of its insertion
-arrive together, and ``insert_done`` never arrives before the ``insert_start``
-of its own insertion. A bounce and an ``insert_done`` of one pair can arrive
-in either order. A report takes effect in the top's tables in the cycle after
-it arrives, and the hazard check, the replay choice and the drain condition
-read the tables as registered.
+apart from three cases: a row's done and the ``insert_start`` of its insertion
+arrive together, ``insert_done`` never arrives before the ``insert_start`` of
+its own insertion, and the next ``insert_start`` of a pair arrives in a later
+cycle than the ``insert_done`` of the pair's previous insertion. The slice
+keeps the third because the next insertion reads the directory after the
+previous write has landed. A bounce and an ``insert_done`` of one pair can
+arrive in either order. A report takes effect in the top's tables in the cycle
+after it arrives, and the hazard check, the replay choice and the drain
+condition read the tables as registered.
 
 Model check
 ~~~~~~~~~~~
 
-The rules were checked with two Murphi models before the tracker was written
-(``make model``, about 5 minutes, outside CI). Both run streams one after
-another without end, so the stream barrier and the next stream's first rows
-are covered.
+The rules were checked with two Murphi models before the tracker was written,
+and again when rule 6 took its present form (``make model``, about 8 minutes,
+outside CI). Both run streams one after another without end, so the stream
+barrier and the next stream's first rows are covered.
 
 - The message model puts the top's tag table, busy bits and replay buffer
   against one slice. Dispatches reach the slice in order. Its reports (done,
   bounce, ``insert_start``, ``insert_done``, ``drain_done``) travel in one
-  unordered channel, limited only as stated above. A report that the top's
-  state does not expect is an error. Size: 3 entries, 2 buckets of 1 way, 3
-  keys (two in one bucket), key storage of 2 units with one key of 2 units,
-  and up to 5 rows a stream.
+  unordered channel, limited only by the three cases stated above. A report
+  that the top's state does not expect is an error. Size: 3 entries, 2
+  buckets of 1 way, 3 keys (two in one bucket), key storage of 2 units with
+  one key of 2 units, and up to 5 rows a stream. It is also run with 2 ways
+  a bucket, so that a run of replays can hold an insertion and the bounces
+  behind it. No bucket fills at that size.
 - The pipeline model steps the top and one slice a clock at a time: hazard
   check and dispatch register, the slice input queue, directory read at
   edge 8, last-group compare at edge 9, decision at edge 13, the whole-word
   directory write from the row's own read at edge 14 with priority over the
   read, the accumulator write and ``insert_done`` at edge 15, and the reports
   registered on both sides. The accumulator port may hold the front end for
-  a cycle in any cycle with an accumulator write. Size: one slice, 2 buckets,
-  2 ways, 3 keys, 3 replay entries, key storage of 3 units and up to 5 rows
-  a stream.
+  a cycle in any cycle with an accumulator write. When both pairs have a row
+  ready, either may be replayed first. Size: one slice, 2 buckets, 2 ways,
+  3 keys, 3 replay entries, key storage of 3 units and up to 5 rows a
+  stream.
 
 The properties are checked as errors at the point where they would be broken,
-and two as properties of the whole state space:
+and two as properties of the whole state space. Cover statements mark states
+that must be reached, and a run in which one is never reached fails.
 
 ================= ==========================================================
 property          check
@@ -210,19 +217,28 @@ drain             ``drain_start`` never reaches a slice that holds a row or
 deadlock          every state has a successor that differs from it
 barrier liveness  from every state a state with the next stream open is
                   reachable
+back-to-back      (cover) a run replays a row of a pair while the row before
+replay            it is in flight (messages), or in the clock after it
+                  (pipeline)
 ================= ==========================================================
 
 Both models pass with the rules above. ``make model`` runs them at five rows
 a stream, and each was run once at six:
 
-========== =============== ========== ================= ==========
-model      rows a stream   states     time, 8 threads   result
-========== =============== ========== ================= ==========
-messages   5               554,732    17 s              no error
-messages   6               2,083,532  74 s              no error
-pipeline   5               1,101,984  45 s              no error
-pipeline   6               4,113,304  172 s             no error
-========== =============== ========== ================= ==========
+========== ====== =============== ========== ================= ==========
+model      ways   rows a stream   states     time, 8 threads   result
+========== ====== =============== ========== ================= ==========
+messages   1      5               566,374    18 s              no error
+messages   1      6               2,134,398  72 s              no error
+messages   2      5               758,042    23 s              no error
+messages   2      6               3,171,602  163 s             no error
+pipeline   2      5               958,982    79 s              no error
+pipeline   2      6               3,401,054  357 s             no error
+========== ====== =============== ========== ================= ==========
+
+The times were taken on a shared machine under load. With runs of replays
+the pipeline model reaches fewer states than it did with one replay at a
+time (1,101,984 at five rows).
 
 Each rule was then dropped or weakened in turn to see that a property fails
 without it.
@@ -232,15 +248,16 @@ variant                                         model     failing property
 =============================================== ========= ==================
 none (the rules above)                          both      none
 rule 6: a bounce waits for an ``insert_done``   both      deadlock (review
-                                                          finding R2)
-that follows it
+that follows it                                           finding R2)
 rule 4 dropped                                  both      order
 rule 2 without its parked clause                both      order
 rule 3 checked in the decision cycle only       both      data (review
                                                           finding R1)
 rule 3 dropped                                  both      ownership or data
-rule 6 without "no entry of its pair in         both      order
-flight"
+rule 6: a parked row replayed while a row of    both      order
+its pair is in flight and no run is open
+rule 6: every row of a run carries              both      order
+``dispatch_replay``                             (2 ways)
 rule 8: directory words not zeroed              both      stale entries
 rule 8: last-group register kept                pipeline  stale entries
 rule 8: no wait for the busy bits               messages  drain
@@ -258,6 +275,16 @@ above the slice sees ``drain_start`` one cycle after the last accumulator
 write. Rule 8 now also waits until no pair is busy, so the drain no longer
 depends on those latencies. The pipeline model also shows that the last-group
 register must be cleared by the drain like the directory.
+
+When every row of a run carries ``dispatch_replay``, both models find a run
+that holds an insertion. A later row of the run that read the bucket before
+the write landed is bounced, and the row behind it ends the block with its
+own ``dispatch_replay``, hits a group and is decided ahead of the bounced
+row. The message model needs 2 ways a bucket to reach this, since with 1 way
+no run can hold an insertion. At 2 ways it also found that the top would see
+an ``insert_start`` for a busy pair if the next insertion's report could
+overtake the previous ``insert_done``, which is why that order is now stated
+above.
 
 The models leave out the fingerprint alias (the three keys have different
 fingerprints, and the key write lands with the directory write), the egress

@@ -10,7 +10,7 @@ const
   MAX_ROWS: 5;
   REPLY_SLOTS: 8;
 
-  -- 0 the rules, 1 to 11 drop or weaken one (see run_models.sh)
+  -- 0 the rules, 1 to 12 drop or weaken one (see run_models.sh)
   MUTANT: 0;
 
 type
@@ -74,6 +74,7 @@ var
   rows: rows_t;
   entries: array [entry_t] of entry_rec_t;
   busy: array [bucket_t] of boolean;
+  running: array [bucket_t] of boolean;   -- a run of replays is open
   accepted: array [key_t] of rows_t;
 
 -- CHANNELS
@@ -142,13 +143,22 @@ begin
   if MUTANT = 6 then
     return !busy[b];
   end;
-  return !busy[b] & !in_flight(b);
+  return !busy[b] & (running[b] | !in_flight(b));
 end;
 
-function oldest_ready(e: entry_t): boolean;
+-- Runs of different pairs may interleave, so any pair with a ready entry
+-- can go next. Within a pair the oldest parked entry goes first.
+function next_of_pair(e: entry_t): boolean;
+var
+  b: bucket_t;
 begin
-  return ready(e) & forall f: entry_t do
-    !ready(f) | entries[f].row >= entries[e].row
+  if !ready(e) then
+    return false;
+  end;
+  b := bucket_of(entries[e].key);
+  return forall f: entry_t do
+    entries[f].state != PARKED | bucket_of(entries[f].key) != b
+    | entries[f].row >= entries[e].row
   end;
 end;
 
@@ -211,6 +221,22 @@ begin
   undefine pipe[depth].hit_way;
   pipe[depth].stale := false;
   depth := depth + 1;
+end;
+
+-- The channel keeps its reports in the order they were sent.
+function start_sent_before(m: slot_index_t; b: bucket_t): boolean;
+begin
+  return exists n: slot_index_t do
+    n < m & replies[n].bucket = b
+    & (replies[n].kind = DONE_INSERT | replies[n].kind = INSERT_START)
+  end;
+end;
+
+function done_sent_before(m: slot_index_t; b: bucket_t): boolean;
+begin
+  return exists n: slot_index_t do
+    n < m & replies[n].bucket = b & replies[n].kind = INSERT_DONE
+  end;
 end;
 
 function start_pending(b: bucket_t): boolean;
@@ -312,6 +338,7 @@ begin
   end;
   for b: bucket_t do
     busy[b] := false;
+    running[b] := false;
     blocked[b] := false;
     pending[b].valid := false;
     undefine pending[b].way;
@@ -367,15 +394,24 @@ ruleset k: key_t; last: boolean; e: entry_t do
 end;
 
 -- REPLAY
+-- Only the first row of a run carries the replay flag. A later row of the
+-- run that carried it would end a block that a bounce inside the run had
+-- started, and the rows behind it would then pass the bounced one.
 ruleset e: entry_t do
   rule "replay"
-    oldest_ready(e) & depth < ENTRIES
+    next_of_pair(e) & depth < ENTRIES
   ==>
+  var
+    b: bucket_t;
   begin
+    b := bucket_of(entries[e].key);
     cover "a parked row is replayed" true;
+    cover "a run replays a row while the one before it is in flight"
+      running[b] & in_flight(b);
     entries[e].state := FLIGHT;
     entries[e].wake := false;
-    push(e, true);
+    push(e, !running[b] | MUTANT = 12);
+    running[b] := parked(b);
   end;
 end;
 
@@ -392,11 +428,15 @@ end;
 
 -- TOP RECEIVES
 -- Reports arrive in any order, except that insert_done never passes the
--- insert_start of its own insertion, which left the slice cycles earlier.
+-- insert_start of its own insertion, which left the slice cycles earlier,
+-- and the next insert_start of the pair never passes that insert_done,
+-- because the next insertion reads the directory after the write landed.
 ruleset m: slot_index_t do
   rule "top receives"
     m < replies_used
-    & (replies[m].kind != INSERT_DONE | !start_pending(replies[m].bucket))
+    & (replies[m].kind != INSERT_DONE | !start_sent_before(m, replies[m].bucket))
+    & (replies[m].kind != DONE_INSERT & replies[m].kind != INSERT_START
+       | !done_sent_before(m, replies[m].bucket))
   ==>
   var
     r: reply_t;
@@ -419,6 +459,7 @@ ruleset m: slot_index_t do
         error "insert_start for a busy pair";
       end;
       busy[r.bucket] := true;
+      running[r.bucket] := false;
       entries[r.entry].state := FREE;
       undefine entries[r.entry].key;
       undefine entries[r.entry].row;
@@ -427,6 +468,7 @@ ruleset m: slot_index_t do
         error "insert_start for a busy pair";
       end;
       busy[r.bucket] := true;
+      running[r.bucket] := false;
     case BOUNCE:
       if entries[r.entry].state != FLIGHT then
         error "bounce for an entry not in flight";

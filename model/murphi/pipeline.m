@@ -10,7 +10,7 @@ const
   MAX_ROWS: 5;
   STAGES: 5;                     -- directory read at stage 0, decision leaving stage 4
 
-  -- 0 the rules, 1 to 10 drop or weaken one (see run_models.sh)
+  -- 0 the rules, 1 to 12 drop or weaken one (see run_models.sh)
   MUTANT: 0;
 
 type
@@ -81,6 +81,7 @@ var
   accepted: array [key_t] of rows_t;
   entries: array [entry_t] of entry_rec_t;
   busy: array [bucket_t] of boolean;
+  running: array [bucket_t] of boolean;   -- a run of replays is open
   dispatch: slot_t;
   drain_start: boolean;
 
@@ -156,14 +157,36 @@ begin
   if MUTANT = 6 then
     return !busy[b];
   end;
-  return !busy[b] & !in_flight(b);
+  return !busy[b] & (running[b] | !in_flight(b));
 end;
 
-function oldest_ready(e: entry_t): boolean;
+function next_of_pair(e: entry_t): boolean;
+var
+  b: bucket_t;
 begin
-  return ready(e) & forall f: entry_t do
-    !ready(f) | entries[f].row >= entries[e].row
+  if !ready(e) then
+    return false;
   end;
+  b := bucket_of(entries[e].key);
+  return forall f: entry_t do
+    entries[f].state != PARKED | bucket_of(entries[f].key) != b
+    | entries[f].row >= entries[e].row
+  end;
+end;
+
+-- Runs of different pairs may interleave: the clock's input p names the
+-- pair that goes first when both have a ready entry.
+function replay_choice(p: bucket_t): slot_t;
+var
+  found: slot_t;
+begin
+  found := ENTRIES;
+  for e: entry_t do
+    if next_of_pair(e) & (found = ENTRIES | bucket_of(entries[e].key) = p) then
+      found := e;
+    end;
+  end;
+  return found;
 end;
 
 function any_ready(): boolean;
@@ -412,6 +435,7 @@ begin
   end;
   for b: bucket_t do
     busy[b] := false;
+    running[b] := false;
     insertion[b].valid := false;
     insertion[b].written := false;
     undefine insertion[b].way;
@@ -455,9 +479,15 @@ end;
 -- whether the accumulator port holds the front end in this cycle. The hold
 -- is allowed in any cycle with an accumulator write, which covers every
 -- case where a new group's read meets a write-back, and more.
-ruleset k: 0..KEYS; last: boolean; hold: boolean do
+ruleset k: 0..KEYS; last: boolean; hold: boolean; p: bucket_t do
   rule "clock"
     (k = KEYS -> !last)
+    & (p != 0 -> exists e: entry_t do
+                   next_of_pair(e) & bucket_of(entries[e].key) = 0
+                 end
+               & exists e: entry_t do
+                   next_of_pair(e) & bucket_of(entries[e].key) = 1
+                 end)
     & (k < KEYS -> phase = OPEN & rows < MAX_ROWS & free_entry() < ENTRIES
                    & !any_ready() & (last | rows < MAX_ROWS - 1))
     & (hold -> sum_write[0] & pipe[STAGES-1] != ENTRIES)
@@ -478,7 +508,7 @@ ruleset k: 0..KEYS; last: boolean; hold: boolean do
     next_dispatch: slot_t;
     e: slot_t;
     b: bucket_t;
-    replayed: boolean;
+    back_to_back: boolean;
   begin
     old_resolve_valid := resolve_valid;
     if resolve_valid then
@@ -500,22 +530,31 @@ ruleset k: 0..KEYS; last: boolean; hold: boolean do
     old_last_group := last_group;
 
     -- TOP: REPLAY OR NEW ROW
+    -- Only the first row of a run carries the replay flag. A later row of
+    -- the run that carried it would end a block that a bounce inside the
+    -- run had started, and the rows behind it would then pass the bounced
+    -- one.
     next_dispatch := ENTRIES;
-    replayed := false;
-    for f: entry_t do
-      if !replayed & oldest_ready(f) then
-        cover "a parked row is replayed" true;
-        replayed := true;
-        entries[f].state := FLIGHT;
-        entries[f].replay := true;
-        entries[f].stale := false;
-        entries[f].hit := false;
-        undefine entries[f].hit_way;
-        entries[f].last_hit := false;
-        entries[f].wake := false;
-        undefine entries[f].copy;
-        next_dispatch := f;
+    e := replay_choice(p);
+    if e != ENTRIES then
+      b := bucket_of(entries[e].key);
+      cover "a parked row is replayed" true;
+      back_to_back := running[b] & dispatch != ENTRIES;
+      if back_to_back then
+        back_to_back := bucket_of(entries[dispatch].key) = b;
       end;
+      cover "a run replays a row in the clock after the one before it"
+        back_to_back;
+      entries[e].state := FLIGHT;
+      entries[e].replay := !running[b] | MUTANT = 12;
+      entries[e].stale := false;
+      entries[e].hit := false;
+      undefine entries[e].hit_way;
+      entries[e].last_hit := false;
+      entries[e].wake := false;
+      undefine entries[e].copy;
+      next_dispatch := e;
+      running[b] := parked(b);
     end;
     if k < KEYS then
       e := free_entry();
@@ -588,6 +627,7 @@ ruleset k: 0..KEYS; last: boolean; hold: boolean do
         error "insert_start for a busy pair";
       end;
       busy[old_insert_start.bucket] := true;
+      running[old_insert_start.bucket] := false;
     end;
     dispatch := next_dispatch;
 

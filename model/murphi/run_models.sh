@@ -16,12 +16,17 @@ summary="$build_dir/summary.txt"
 #   3  a new row is not parked behind a parked row of its pair (rule 2)
 #   4  the unlanded check looks at the decision cycle only (rule 3)
 #   5  the drain clears the valid bits but not the directory words (rule 8)
-#   6  a parked row is replayed while a row of its pair is in flight (rule 6)
+#   6  a parked row is replayed while a row of its pair is in flight and no
+#      run is open (rule 6)
 #   7  drain_start without waiting for the busy bits (rule 8 as first written)
 #   8  drain_start once no row is in flight, parked rows ignored (rule 8)
 #   9  the drain keeps the last-group register
 #   10 no bounce for an unlanded insertion (rule 3)
 #   11 a row's done and its insert_start sent as two reports (rule 5)
+#   12 every row of a run carries dispatch_replay (rule 6)
+# "messages2" is the message model with two ways a bucket, so that a run can
+# hold an insertion and the bounces behind it. No bucket fills at that size,
+# so its bucket-full cover is taken out. An unreached cover fails a run.
 # Each line gives the model, the variant and "pass" or a pattern for the error.
 expectations=(
   "messages 0 pass"
@@ -35,6 +40,8 @@ expectations=(
   "messages 8 lost or counted twice"
   "messages 10 has a group was spilled|two groups|two insertions"
   "messages 11 insertion not landed"
+  "messages2 0 pass"
+  "messages2 12 out of ingress order"
   "pipeline 0 pass"
   "pipeline 1 deadlock"
   "pipeline 2 out of ingress order"
@@ -45,13 +52,19 @@ expectations=(
   "pipeline 7 pass"
   "pipeline 9 last group of an earlier stream"
   "pipeline 10 two insertions|has a group was spilled|two groups|stale copy"
+  "pipeline 12 out of ingress order"
 )
 
 failures=0
 for line in "${expectations[@]}"; do
   read -r model variant expected <<< "$line"
   name="${model}_${variant}"
-  sed "s/^  MUTANT: 0;/  MUTANT: ${variant};/" "$source_dir/$model.m" > "$build_dir/$name.m"
+  if [ "$model" = messages2 ]; then
+    sed -e "s/^  MUTANT: 0;/  MUTANT: ${variant};/" -e "s/^  WAYS: 1;/  WAYS: 2;/" \
+      -e '/cover "a bucket is full"/d' "$source_dir/messages.m" > "$build_dir/$name.m"
+  else
+    sed "s/^  MUTANT: 0;/  MUTANT: ${variant};/" "$source_dir/$model.m" > "$build_dir/$name.m"
+  fi
   # one thread for a failing variant, so its counterexample is the shortest
   variant_threads=$threads
   [ "$variant" = 0 ] || [ "$variant" = 7 ] || variant_threads=1
