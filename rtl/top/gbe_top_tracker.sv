@@ -254,12 +254,17 @@ module gbe_top_tracker (
   // different pairs are taken in turn.
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] candidate_upper;
+  logic [ENTRIES-1:0] search;
   logic [ENTRIES-1:0] pick;
-  logic               pick_found;
-  logic [5:0]         pick_entry;
+  logic               search_found;
+  logic [5:0]         search_entry;
   logic [ENTRIES-1:0] above_last;    // entries after the last choice
   logic               choice_valid;
   logic [ENTRIES-1:0] choice;
+  logic               choice_follows; // chosen as the next row of a run
+  logic               approve_last;
+  logic [ENTRIES-1:0] successor;
+  logic               follow;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_candidate
     assign candidate[e] = parked[e] && rank[e] == 6'd0 && !(choice_valid && choice[e]) && !rank_waiting[e] && dispatch_ready[tag_slice[e]];
@@ -270,45 +275,28 @@ module gbe_top_tracker (
   logic [6:0] first_upper;
   logic [6:0] first_any;
 
-  assign first_upper = first_set(candidate_upper);
-  assign first_any   = first_set(candidate);
-  assign pick_found  = first_any[6];
-  assign pick_entry  = first_upper[6] ? first_upper[5:0] : first_any[5:0];
+  assign first_upper  = first_set(candidate_upper);
+  assign first_any    = first_set(candidate);
+  assign search_found = first_any[6];
+  assign search_entry = first_upper[6] ? first_upper[5:0] : first_any[5:0];
 
   always_comb begin
-    pick = '0;
-    pick[pick_entry] = pick_found;
-  end
-
-  // The search position follows the registered choice, a cycle behind the
-  // pick, to keep the mask off the pick path.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      choice_valid <= 1'b0;
-      above_last   <= '1;
-    end else begin
-      choice_valid <= pick_found;
-      if (choice_valid) begin
-        for (int e = 0; e < ENTRIES; e++)
-          above_last[e] <= |(choice & ((64'd1 << e) - 64'd1));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    choice <= pick;
+    search = '0;
+    search[search_entry] = search_found;
   end
 
   // REPLAY CHECK
   // The chosen entry goes out when it is still parked, its pair is not busy
-  // and no entry of its pair is in flight. A replay takes the buffer in the
-  // next cycle, and its dispatch slot two cycles later, so new rows are held
-  // off for those two cycles.
+  // and no entry of its pair is in flight, or, as the next row of a run,
+  // when the row before it was approved in the last cycle. A replay takes
+  // the buffer in the next cycle, and its dispatch slot two cycles later, so
+  // new rows are held off for those two cycles.
   logic [1:0]  choice_slice;
   logic [5:0]  choice_bucket;
   logic [5:0]  choice_entry;
   logic        choice_parked;
   logic        choice_blocked;
+  logic        run_broken;
   logic        approve;
 
   always_comb begin
@@ -322,51 +310,113 @@ module gbe_top_tracker (
     end
   end
 
+  // The rows of a run ahead of the chosen one are in flight, so a row chosen
+  // as the next of a run skips that check. It depends on the approval of the
+  // row before it instead, since its rank is not zero.
   always_comb begin
     choice_blocked = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (in_flight[e] && tag_slice[e] == choice_slice && tag_bucket[e] == choice_bucket)
+      if (in_flight[e] && !choice_follows && tag_slice[e] == choice_slice && tag_bucket[e] == choice_bucket)
         choice_blocked = 1'b1;
     end
   end
 
+  assign run_broken    = choice_follows && !approve_last;
   assign choice_parked = |(choice & parked);
-  assign approve       = choice_valid && choice_parked && !choice_blocked && !busy[{choice_slice, choice_bucket}];
+  assign approve       = choice_valid && choice_parked && !choice_blocked && !run_broken && !busy[{choice_slice, choice_bucket}];
+
+  // RUN SUCCESSOR
+  // The next row of a run is the parked entry of the chosen pair whose rank
+  // is one higher. It is taken before the chosen entry is approved, so that
+  // a run goes out one row a cycle, and the chain stops when the row before
+  // was not approved. A new entry's rank is not yet written and cannot
+  // match.
+  logic [5:0] choice_rank;
+  logic       chain_open;
+
+  always_comb begin
+    choice_rank = 6'd0;
+    for (int e = 0; e < ENTRIES; e++)
+      choice_rank = choice_rank | ({6{choice[e]}} & rank[e]);
+  end
+
+  assign chain_open = choice_valid && !run_broken;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_successor
+    assign successor[e] = chain_open && parked[e] && !rank_waiting[e]
+                          && tag_slice[e] == choice_slice && tag_bucket[e] == choice_bucket
+                          && rank[e] == choice_rank + 6'd1;
+  end
+
+  assign follow = |successor;
+  assign pick   = follow ? successor : search;
+
+  // The search position follows the registered choice, a cycle behind the
+  // pick, to keep the mask off the pick path.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      choice_valid   <= 1'b0;
+      choice_follows <= 1'b0;
+      approve_last   <= 1'b0;
+      above_last     <= '1;
+    end else begin
+      choice_valid   <= follow || search_found;
+      choice_follows <= follow;
+      approve_last   <= approve;
+      if (choice_valid) begin
+        for (int e = 0; e < ENTRIES; e++)
+          above_last[e] <= |(choice & ((64'd1 << e) - 64'd1));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    choice <= pick;
+  end
 
   // REPLAY READ
   logic       read_valid;
   logic [5:0] read_entry;
   logic [1:0] read_slice;
   logic [5:0] read_bucket;
+  logic       read_follows;
   logic       data_valid;
   logic [5:0] data_entry;
   logic [1:0] data_slice;
   logic [5:0] data_bucket;
+  logic       data_follows;
   logic       replay_dispatch;
   logic       replay_cancel;
+  logic       cancel_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_valid <= 1'b0;
-      data_valid <= 1'b0;
+      read_valid  <= 1'b0;
+      data_valid  <= 1'b0;
+      cancel_last <= 1'b0;
     end else begin
-      read_valid <= approve;
-      data_valid <= read_valid;
+      read_valid  <= approve;
+      data_valid  <= read_valid;
+      cancel_last <= replay_cancel;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_entry  <= choice_entry;
-    read_slice  <= choice_slice;
-    read_bucket <= choice_bucket;
-    data_entry  <= read_entry;
-    data_slice  <= read_slice;
-    data_bucket <= read_bucket;
+    read_entry   <= choice_entry;
+    read_slice   <= choice_slice;
+    read_bucket  <= choice_bucket;
+    read_follows <= choice_follows;
+    data_entry   <= read_entry;
+    data_slice   <= read_slice;
+    data_bucket  <= read_bucket;
+    data_follows <= read_follows;
   end
 
-  // A replay whose slice has no room by now goes back to parked.
-  assign replay_dispatch = data_valid && dispatch_ready[data_slice];
-  assign replay_cancel   = data_valid && !dispatch_ready[data_slice];
+  // A replay whose slice has no room by now goes back to parked. So does
+  // every later row of its run, even when the slice has room again, because
+  // it must not pass the row that went back.
+  assign replay_cancel   = data_valid && (!dispatch_ready[data_slice] || (data_follows && cancel_last));
+  assign replay_dispatch = data_valid && !replay_cancel;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -458,7 +508,7 @@ module gbe_top_tracker (
   always_ff @(posedge dispatch_clock) begin
     if (data_valid) begin
       dispatch_entry  <= data_entry;
-      dispatch_replay <= 1'b1;
+      dispatch_replay <= !data_follows;
       dispatch_bucket <= data_bucket;
       dispatch_key    <= {high_read[127:0], low_read};
       dispatch_len    <= high_read[133:128];
@@ -500,5 +550,8 @@ module gbe_top_tracker (
 
   assert property (@(posedge clk) disable iff (reset)
     new_row |-> state[allocate_entry] == FREE);
+
+  assert property (@(posedge clk) disable iff (reset)
+    data_valid && data_follows |-> $past(data_valid) && $past(data_slice) == data_slice && $past(data_bucket) == data_bucket);
 
 endmodule
