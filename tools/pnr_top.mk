@@ -66,8 +66,15 @@ clean-chives_gbe-flow:
 # PICTURES
 # laypnr writes the stage's DEF and OpenROAD draws it, since the picture
 # needs its viewer. TOP_STAGE names the database, such as 2_floorplan or
-# 3_place.
+# 3_place, TOP_IMAGE_AREA an optional part of the die in um (x1 y1 x2 y2)
+# and TOP_IMAGE_RESOLUTION the um per pixel. The cells need about 0.2 um a
+# pixel to be drawn, so a small copy is then scaled down from it
+# (ImageMagick) to TOP_IMAGE_SHRINK.
 TOP_STAGE ?= 3_place
+TOP_IMAGE_AREA ?=
+TOP_IMAGE_RESOLUTION ?= 0.2
+TOP_IMAGE_NAME ?= $(TOP_STAGE)
+TOP_IMAGE_SHRINK ?= 40%
 TOP_IMAGE_DIR := $(ROOT)/$(BUILD)/chives_gbe/images
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -81,6 +88,9 @@ image-chives_gbe: ## top: DEF and picture of TOP_STAGE
 	TOP_DB=$(TOP_PNR_RESULTS)/$(TOP_STAGE).odb TOP_DEF=$(TOP_PNR_RESULTS)/$(TOP_STAGE).def \
 	  $(LAYPNR) -threads $(TOP_PNR_THREADS) -exit flow/chives_gbe/write_def.tcl > $(TOP_IMAGE_DIR)/$(TOP_STAGE).def.log 2>&1
 	TOP_DEF=$(TOP_PNR_RESULTS)/$(TOP_STAGE).def TOP_LEFS="$(TOP_LEFS)" \
-	  TOP_IMAGE=$(TOP_IMAGE_DIR)/$(TOP_STAGE).png TOP_IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
-	  openroad -threads $(TOP_PNR_THREADS) -exit flow/chives_gbe/image.tcl > $(TOP_IMAGE_DIR)/$(TOP_STAGE).png.log 2>&1
-	@echo $(TOP_IMAGE_DIR)/$(TOP_STAGE).png
+	  TOP_IMAGE=$(TOP_IMAGE_DIR)/$(TOP_IMAGE_NAME).png TOP_IMAGE_RESOLUTION=$(TOP_IMAGE_RESOLUTION) \
+	  TOP_IMAGE_AREA="$(TOP_IMAGE_AREA)" QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(TOP_PNR_THREADS) -exit flow/chives_gbe/image.tcl > $(TOP_IMAGE_DIR)/$(TOP_IMAGE_NAME).png.log 2>&1
+	convert $(TOP_IMAGE_DIR)/$(TOP_IMAGE_NAME).png -resize $(TOP_IMAGE_SHRINK) -colors 32 \
+	  PNG8:$(TOP_IMAGE_DIR)/$(TOP_IMAGE_NAME)_small.png
+	@echo $(TOP_IMAGE_DIR)/$(TOP_IMAGE_NAME)_small.png
