@@ -22,4 +22,5 @@ gbe_hash   first placement     detailed place -61.3   -338    -12.2  -        - 
 gbe_hash   strip 21.6 um       detailed place +74.4   0       -8.2   57928    -     3294    ``hash_placement.rst``
 gbe_hash   strip 36.18 um      detailed place +87.1   0       +1.1   39       -     3274    ``hash_placement.rst``
 gbe_hash   14,512 cells placed detailed place +67.9   0       +2.9   36       -     2950    ``hash_placement.rst``
+gbe_slice  timing sign-off      routed         +26.8   0       +5.9   -        -     -       ``slice_timing_signoff.rst``
 ========== =================== ============== ======= ======= ====== ======== ===== ======= ==============================
