@@ -21,5 +21,5 @@ the SRAMs rest on their typical view with a 10% derate, so their slack is an
 estimate.
 
 Not run here: the rest of sign-off (equivalence, crossings, layout, decks
-and the levels check). The audit of exceptions and constraints took 15
-minutes of the run's 15 minutes on a loaded machine.
+and the levels check). On a loaded machine the run took 15 minutes, of
+which the audit of exceptions and constraints took 11.
