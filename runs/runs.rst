@@ -23,4 +23,7 @@ gbe_hash   strip 21.6 um       detailed place +74.4   0       -8.2   57928    - 
 gbe_hash   strip 36.18 um      detailed place +87.1   0       +1.1   39       -     3274    ``hash_placement.rst``
 gbe_hash   14,512 cells placed detailed place +67.9   0       +2.9   36       -     2950    ``hash_placement.rst``
 gbe_slice  timing sign-off      routed         +26.8   0       +5.9   -        -     -       ``slice_timing_signoff.rst``
+chives_gbe spine 56.16 um       global route   -37.5   -2396   -      4206     -     8188    ``top_placement.rst``
+chives_gbe spine 78.3 um        global route   +13.6   0       -      135      -     8272    ``top_placement.rst``
+chives_gbe density 0.25         global route   -2.4    -4.1    -      6        -     8373    ``top_placement.rst``
 ========== =================== ============== ======= ======= ====== ======== ===== ======= ==============================
