@@ -79,6 +79,11 @@ scheme = "qualified"
 from = ["u_config.copy", "u_status.hold"]
 reason = "configuration copy and status snapshot, held while their toggle passes the synchronizer"
 
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.result_payload[105]", "u_slice*.result_payload[106]", "u_slice*.result_payload[107]", "u_slice*.result_payload[108]", "u_slice*.result_payload[109]", "u_slice*.result_payload[11*]", "u_slice*.result_payload[12*]"]
+reason = "spare accumulator bits 127:105 are tied to 0 inside the slice, so its timing view gives them no clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
