@@ -89,3 +89,13 @@ vacuous. The early sign-off of all three levels on these netlists passed its ``s
 ``constrained`` and ``exceptions`` checks in both modes. At the top the
 partitions had no timing views, so paths into and out of them were not
 judged there.
+
+The sign-off crossing check was run on the top's synthesized netlist, with
+the partitions' first layout views, before any layout of the top. It found
+the listed crossings (both resets, the four handshake toggles and the 146
+bits of held data) and 184 unlisted ones: bits 127:105 of each slice's
+``result_payload`` into the merge entries. Those spare bits are tied to 0
+inside the slice, so its timing view gives them no clock and the check takes
+them as asynchronous. They are now listed as static, and the check passes in
+both modes (9 of 9 items).
+
