@@ -299,6 +299,23 @@ def collide(case):
         for i in range(6, 26):
             case.row(s, keys[i], 16, gap=40 if i == 6 else 0)
 
+    # Sixteen parked hits ahead of three new keys that compete for the last
+    # way, so the replay order matters deep in the parked queue.
+    for sl in range(ref.SLICES):
+        bucket = case.rng.randrange(ref.BUCKETS)
+        keys = []
+        for _ in range(10):
+            key = case.key_at(16, sl, bucket, used)
+            used.add((16, key))
+            keys.append(key)
+        for i in range(6):
+            case.row(s, keys[i], 16, gap=100 if i == 0 else 20)
+        case.row(s, keys[6], 16, gap=40)
+        for _ in range(16):
+            case.row(s, case.rng.choice(keys[:6]), 16)
+        for i in range(7, 10):
+            case.row(s, keys[i], 16)
+
 
 def clustered_48(case):
     s = case.stream()
