@@ -17,8 +17,8 @@ def layer_pitches(tech_lef):
             layer = words[1]
         elif words[0] == "END" and len(words) == 2 and words[1] == layer:
             layer = None
-        elif layer and words[0] == "PITCH":
-            pitches.setdefault(layer, float(words[1]))
+        elif layer and re.match(r"PITCH [\d.]+( [\d.]+)? ;", " ".join(words)):
+            pitches.setdefault(layer, [float(value) for value in words[1:-1]])
         elif layer and words[0] == "DIRECTION":
             directions.setdefault(layer, words[1])
     return pitches, directions
@@ -56,7 +56,8 @@ def main():
     print(f"Spine cut at x = {args.cut} um, y = {args.low} to {args.high} um")
     print(f"{'layer':6} {'nets':>6} {'tracks':>7} {'use':>6}")
     for layer in sorted(nets, key=lambda name: int(re.sub(r"\D", "", name) or 0)):
-        tracks = int(height / pitches[layer]) if directions.get(layer) == "HORIZONTAL" else 0
+        # A layer with two pitches gives x first, y second; rows run along y.
+        tracks = int(height / pitches[layer][-1]) if directions.get(layer) == "HORIZONTAL" else 0
         use = f"{100 * len(nets[layer]) / tracks:5.1f}%" if tracks else "     -"
         print(f"{layer:6} {len(nets[layer]):6d} {tracks:7d} {use}")
         total |= nets[layer]
