@@ -11,11 +11,11 @@ module chives_gbe_tb;
   localparam longint SNAPSHOT_AGE = 500;     // core cycles a status read may lag
   localparam int CLEAR_CYCLES = 64;          // directory clear after a core reset
   localparam int MAX_ERRORS = 20;
-  // The reset pins pass a synchronizer and the reset pipeline before they
-  // act, so a port may still move a word in the first edges of a reset. That
-  // word is lost with the reset. From then on the port must stay quiet.
-  localparam int CORE_RESET_GRACE = 8;       // clk edges
-  localparam int RING_RESET_GRACE = 4;       // ring_clk edges
+  // A reset acts only after its synchronizer, so a port may still move a
+  // word in the first edges after the pin falls. That word is lost with the
+  // reset, and from then on the port must stay quiet.
+  localparam int CORE_RESET_GRACE = 4;       // clk edges
+  localparam int RING_RESET_GRACE = 3;       // ring_clk edges
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam longint STALL_CYCLES = 30000;
   localparam int RING_TIMEOUT = 4000;        // ring cycles from queueing a frame to its return
@@ -227,6 +227,7 @@ module chives_gbe_tb;
   int hist_next = 0;
   longint core_reset_start = -1000000;
   longint core_reset_end = -1000000;
+  longint ring_reset_end = -1000000;         // core cycle
 
   always @(posedge clk) begin
     if (cycle % longint'(HISTORY_STEP) == 0) begin
@@ -282,6 +283,9 @@ module chives_gbe_tb;
           high = counter_at(address, i);
       end
     end
+    // A ring reset clears the copy until the next snapshot.
+    if (sent - ring_reset_end < SNAPSHOT_AGE)
+      low = 0;
     if (longint'(value) < low || longint'(value) > high)
       fail($sformatf("register 0x%02h reads %0d, counter was %0d to %0d", address, value, low, high));
   endfunction
@@ -492,6 +496,8 @@ module chives_gbe_tb;
         fail($sformatf("STATUS reads 0x%04h, unlisted bits set", value));
       if (entry.idle && value[1])
         fail("STATUS shows draining while the engine is idle");
+      if (ring_sent[entry.tag] - ring_reset_end < SNAPSHOT_AGE)
+        return;
       if (drain_hold_start >= 0 && ring_sent[entry.tag] - SNAPSHOT_AGE > drain_hold_start
           && cycle < drain_hold_end) begin
         status_drain_reads++;
@@ -508,7 +514,8 @@ module chives_gbe_tb;
     check_counter(address, value, ring_sent[entry.tag]);
     slot = int'(address[3:0]);
     if (value < last_read[slot] && address != REG_ROWS_HI
-        && core_reset_end + SNAPSHOT_AGE < last_read_sent[slot])
+        && core_reset_end + SNAPSHOT_AGE < last_read_sent[slot]
+        && ring_reset_end + SNAPSHOT_AGE < last_read_sent[slot])
       fail($sformatf("register 0x%02h went back from %0d to %0d without a core reset",
                      address, last_read[slot], value));
     last_read[slot] = value;
@@ -977,6 +984,7 @@ module chives_gbe_tb;
     tag = ring_frame(header_of(1'b0, REG_KEY_LEN), 16'h0000);
     repeat (6) @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    ring_reset_end = cycle;
     ring_wait(tag);
     read_config_defaults();
   endtask
