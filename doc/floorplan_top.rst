@@ -57,7 +57,7 @@ spine height:
 ====== ======= ==================== ====================
 layer  pitch   tracks at 56.16 um   tracks at 78.3 um
 ====== ======= ==================== ====================
-M2     0.036   1,560                2,175
+M2     0.036   1,560                2,174
 M4     0.048   1,170                1,631
 M6     0.064   877                  1,223
 ====== ======= ==================== ====================

@@ -28,7 +28,7 @@ assigned by the registers it feeds, it did not fit (detailed placement was
 12,811 sites short on the previous netlist), so the cut must carry the
 tracker's own wires as well as the dispatch bus and the merged result bus.
 
-We raised the spine to 78.3 um (290 rows), which gives the cut 1,739 M2,
+We raised the spine to 78.3 um (290 rows), which gives the cut 2,174 M2,
 1,631 M4 and 1,223 M6 tracks. The die grew from 384.642 x 315.9 um to
 384.642 x 338.04 um, and its aspect ratio fell from 1.22 to 1.14. Rows now
 keep 4.32 um off the partitions' spine edges, where the slices' pin fields
@@ -77,7 +77,7 @@ Global route
 
    Spine cut at x = 210.402 um, y = 129.87 to 208.17 um
    layer    nets  tracks    use
-   M2        907    1739  52.2%
+   M2        907    2174  41.7%
    M4        921    1631  56.5%
    M6        602    1223  49.2%
 
