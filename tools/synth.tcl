@@ -23,6 +23,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Every constant output gets a tie cell of its own, so that stitching a scan
+# output leaves no other port on its net.
+set_tie_cells -per_port
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
