@@ -78,6 +78,11 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+[[allow]]
+what = "constant_output"
+names = ["result_payload[105]", "result_payload[106]", "result_payload[107]", "result_payload[108]", "result_payload[109]", "result_payload[11*]", "result_payload[12*]"]
+reason = "spare accumulator bits 127:105 read 0 in this revision"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
