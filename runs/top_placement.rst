@@ -106,6 +106,20 @@ Before the setup repair on the legal placement the worst path missed by
      32.43  884.67 v _40137_/Y (AO21x1_ASAP7_75t_L)
                                -2.38   slack (VIOLATED)
 
+Early sign-off
+--------------
+
+``signoff run signoff/chives_gbe.toml --early`` on the placed DEF passed all
+the checks it runs (lock, taps, exceptions, constrained endpoints and the
+constraints), ending SIGNOFF PARTIAL, in 139 s:
+
+::
+
+   PASS  placement    2 of 2 items passed, 16 s
+           note: only taps were judged, by the rows and by the 34399 of 34399 cells that lie on one
+   PASS  constrained  19 of 19 items passed, 136 s
+   PASS  sdc          21 of 21 items passed, 137 s
+
 Placed figures
 --------------
 
