@@ -43,6 +43,7 @@ module chives_gbe_tb;
   localparam int FLAG_LONE_SPILL = 8;
   localparam int FLAG_CLUSTER = 16;
   localparam int FLAG_FRESH = 32;
+  localparam int FLAG_ALIAS_SPILL = 64;
 
   // RING RESPONSE KINDS
   localparam int RING_SERVE = 0;             // served here
@@ -624,6 +625,7 @@ module chives_gbe_tb;
   int fresh_rows = 0;
   longint collide_start [$];
   longint lone_latency [$];
+  longint alias_latency [$];
   longint collide_end [$];
   longint spill_latency_max = 0;
   int spill_avail [string];
@@ -888,6 +890,8 @@ module chives_gbe_tb;
               collide_end.push_back(cycle);
             if ((row_flags(spill_row[name]) & FLAG_LONE_SPILL) != 0)
               lone_latency.push_back(cycle - accept_cycle[spill_row[name]]);
+            if ((row_flags(spill_row[name]) & FLAG_ALIAS_SPILL) != 0)
+              alias_latency.push_back(cycle - accept_cycle[spill_row[name]]);
           end
           if (kind == 1) begin
             spill_bucket[k]++;
@@ -1122,6 +1126,17 @@ module chives_gbe_tb;
         lone = lone / real'(lone_latency.size());
         per_row = (real'(total) / real'(collide_start.size()) - lone) / 8.0;
         $display("FIGURE lone_spill_latency_cycles %0.1f", lone);
+        // Only a fingerprint equal to the stored keys' makes the slice
+        // compare them, so a spill that takes no longer than a lone one
+        // shows a fingerprint other than the CRC-16 of the key.
+        if (alias_latency.size() == 0)
+          fail("no alias spill measured");
+        foreach (alias_latency[i])
+          if (real'(alias_latency[i]) < lone + 1.0)
+            fail($sformatf("alias spill %0d took %0d cycles, a lone spill %0.1f: its fingerprint matched no stored key",
+                           i, alias_latency[i], lone));
+        if (alias_latency.size() > 0)
+          $display("FIGURE alias_spill_latency_cycles %0d", alias_latency[0]);
         $display("FIGURE collide_cycles_per_row %0.1f", per_row);
       end
     end

@@ -22,6 +22,7 @@ FLAG_COLLIDE_END = 4     # the spill that closes a colliding burst
 FLAG_LONE_SPILL = 8      # a spill with nothing else in flight
 FLAG_CLUSTER = 16        # inside the clustered-keys window
 FLAG_FRESH = 32          # one new key back to back from its first row
+FLAG_ALIAS_SPILL = 64    # a spill whose fingerprint matches two stored keys
 
 EXPECT_FREE = 15
 
@@ -315,6 +316,28 @@ def collide(case):
             case.row(s, case.rng.choice(keys[:6]), 16)
         for i in range(7, 10):
             case.row(s, keys[i], 16)
+
+    # A full bucket holding two aliases of a new 48-byte key: the key is
+    # compared against both before it spills, which only a matching
+    # fingerprint causes. A new key with another fingerprint spills at once.
+    s = case.stream()
+    for sl in range(ref.SLICES):
+        probe = case.key_at(48, sl, None, used)
+        _, bucket, fingerprint = ref.place(probe)
+        fill = ref.find_aliases(probe, 48, 2, case.rng)
+        while len(fill) < ref.WAYS:
+            key = case.key_at(48, sl, bucket, used)
+            if ref.place(key)[2] != fingerprint:
+                fill.append(key)
+        for key in fill:
+            used.add((48, key))
+            case.row(s, key, 48, gap=30)
+        while True:
+            other = case.key_at(48, sl, bucket, used)
+            if ref.place(other)[2] != fingerprint:
+                break
+        case.row(s, probe, 48, gap=200, flags=FLAG_ALIAS_SPILL)
+        case.row(s, other, 48, gap=200, flags=FLAG_LONE_SPILL)
 
 
 def clustered_48(case):
