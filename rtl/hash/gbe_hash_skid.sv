@@ -43,16 +43,31 @@ module gbe_hash_skid (
   assign stream_open_next = cfg_load | (stream_open & ~(accept & in_tlast));
   assign skid_valid_next  = skid_load | (skid_valid & ~beat_ready);
 
+  // The beat registers leave reset a cycle after in_tready falls, so a beat
+  // taken in the cycle the reset arrives is held like any row in flight and
+  // no beat is ever taken by logic that is in reset.
+  logic reset_held;
+
+  always_ff @(posedge clk) begin
+    reset_held <= rst_sync;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_sync) begin
-      stream_open   <= 1'b0;
-      in_tready     <= 1'b0;
+      stream_open <= 1'b0;
+      in_tready   <= 1'b0;
+    end else begin
+      stream_open <= stream_open_next;
+      in_tready   <= stream_open_next & ~skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_held) begin
       ingress_valid <= 1'b0;
       skid_valid    <= 1'b0;
       skid_head     <= '0;
     end else begin
-      stream_open   <= stream_open_next;
-      in_tready     <= stream_open_next & ~skid_valid_next;
       ingress_valid <= in_tready ? in_tvalid : (ingress_valid & ~ingress_leaves);
       skid_valid    <= skid_valid_next;
       skid_head     <= {8{skid_valid_next}};
@@ -92,7 +107,7 @@ module gbe_hash_skid (
   // HEAD OF LINE
   // The select of the 512-bit head mux comes from eight copies of skid_valid
   // to avoid one flop driving every bit through a deep buffer tree.
-  assign beat_valid = skid_valid | ingress_valid;
+  assign beat_valid = (skid_valid | ingress_valid) & ~reset_held;
   assign beat_last  = skid_valid ? skid_last : ingress_last;
 
   always_comb begin
