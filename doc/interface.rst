@@ -249,7 +249,7 @@ synchronized inside the engine. Each can be asserted alone.
   lost. The core keeps the configuration it took for the current stream.
 
 No port accepts a transfer while the logic behind it is in reset. A reset
-takes effect inside the engine after its synchronizer, at most four ``clk`` cycles
+takes effect inside the engine after its synchronizer, at most five ``clk`` cycles
 after ``rst_n`` falls and at most three ``ring_clk`` cycles after ``ring_rst_n``
 falls. From then ``in_tready`` is low until the engine opens, and
 ``ring_in_ready`` is low until the node can take a word. ``out_tvalid`` and

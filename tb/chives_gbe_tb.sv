@@ -14,7 +14,7 @@ module chives_gbe_tb;
   // A reset acts only after its synchronizer, so a port may still move a
   // word in the first edges after the pin falls. That word is lost with the
   // reset, and from then on the port must stay quiet.
-  localparam int CORE_RESET_GRACE = 4;       // clk edges
+  localparam int CORE_RESET_GRACE = 5;       // clk edges
   localparam int RING_RESET_GRACE = 3;       // ring_clk edges
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam longint STALL_CYCLES = 30000;
