@@ -79,6 +79,7 @@ module gbe_top_tracker (
   logic [ENTRIES-1:0]   live;
   logic [ENTRIES-1:0]   parked;
   logic [ENTRIES-1:0]   in_flight;
+  logic [ENTRIES-1:0]   bounced;     // sent back since it was written
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_state
     assign live[e]      = state[e] != FREE;
@@ -265,6 +266,7 @@ module gbe_top_tracker (
   logic               approve_last;
   logic [ENTRIES-1:0] successor;
   logic               follow;
+  logic               replay_cancel;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_candidate
     assign candidate[e] = parked[e] && rank[e] == 6'd0 && !(choice_valid && choice[e]) && !rank_waiting[e] && dispatch_ready[tag_slice[e]];
@@ -328,9 +330,12 @@ module gbe_top_tracker (
   // RUN SUCCESSOR
   // The next row of a run is the parked entry of the chosen pair whose rank
   // is one higher. It is taken before the chosen entry is approved, so that
-  // a run goes out one row a cycle, and the chain stops when the row before
-  // was not approved. A new entry's rank is not yet written and cannot
-  // match.
+  // a run goes out one row a cycle. The chain stops when the row before was
+  // not approved, and in a cycle where a replay finds its slice full. A new
+  // entry's rank is not yet written and cannot match. A run also ends at a
+  // row that was bounced, which heads the next run once nothing of its pair
+  // is in flight, so that new keys colliding in one bucket do not send
+  // doomed rows behind each insertion.
   logic [5:0] choice_rank;
   logic       chain_open;
 
@@ -340,10 +345,10 @@ module gbe_top_tracker (
       choice_rank = choice_rank | ({6{choice[e]}} & rank[e]);
   end
 
-  assign chain_open = choice_valid && !run_broken;
+  assign chain_open = choice_valid && !run_broken && !replay_cancel;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_successor
-    assign successor[e] = chain_open && parked[e] && !rank_waiting[e]
+    assign successor[e] = chain_open && parked[e] && !bounced[e] && !rank_waiting[e]
                           && tag_slice[e] == choice_slice && tag_bucket[e] == choice_bucket
                           && rank[e] == choice_rank + 6'd1;
   end
@@ -386,7 +391,6 @@ module gbe_top_tracker (
   logic [5:0] data_bucket;
   logic       data_follows;
   logic       replay_dispatch;
-  logic       replay_cancel;
   logic       cancel_last;
 
   always_ff @(posedge clk) begin
@@ -448,6 +452,10 @@ module gbe_top_tracker (
         tag_slice[e]  <= hash_slice;
         tag_bucket[e] <= hash_bucket;
       end
+      if (allocate[e])
+        bounced[e] <= 1'b0;
+      else if (bounce_now[e])
+        bounced[e] <= 1'b1;
       if (rank_waiting[e]) begin
         rank[e] <= rank_new;
       end else if (rank_lower[e]) begin
