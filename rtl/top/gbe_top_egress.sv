@@ -29,7 +29,6 @@ module gbe_top_egress (
 );
 
   localparam logic [1:0] KIND_GROUP = 2'd0;
-  localparam logic [1:0] KIND_EMPTY = 2'd3;
 
   // ARBITRATION
   logic         upstream_ready;
@@ -86,6 +85,10 @@ module gbe_top_egress (
       held_valid <= 1'b0;
   end
 
+  // Every stream's first row finds its slice empty and inserts, so a drain
+  // always ends on a held group beat.
+  assert property (@(posedge clk) disable iff (reset) final_request |-> held_valid);
+
   // EGRESS INPUT
   logic         push;
   logic         push_last;
@@ -93,7 +96,7 @@ module gbe_top_egress (
   logic [521:0] final_beat;
 
   assign final_taken = final_request && upstream_ready;
-  assign final_beat  = held_valid ? held_beat : {8'd0, KIND_EMPTY, 512'd0};
+  assign final_beat  = held_beat;
   assign push        = final_taken || (source_pop && (!source_group || held_valid));
   assign push_last   = final_taken;
   assign push_beat   = (final_taken || source_group) ? final_beat : source_beat;
