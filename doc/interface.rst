@@ -113,7 +113,7 @@ field               contents
 ``out_tdata[511:384]`` payload: the accumulator word of a group, or the row's
                        value in bits 63:0 (bits 127:64 zero) for a spill
 ``out_tuser[1:0]``     kind: 0 group, 1 spill for a full bucket, 2 spill for a
-                       full arena, 3 end of an empty drain
+                       full arena (3 is not used)
 ``out_tuser[7:2]``     key length ``L``
 ``out_tuser[9:8]``     slice that held the group or spilled the row
 ``out_tlast``          last beat of the stream's drain
@@ -122,8 +122,8 @@ field               contents
 Spills leave while the stream runs. After the stream's last row every slice
 drains, giving one group beat for each group it holds. Exactly one beat of a
 stream has ``out_tlast`` set, and it follows every other beat of that stream.
-It is the last group beat, or, when the stream left no group, a beat of
-kind 3 with all other fields zero.
+It is always a group beat, because the first row of every stream finds its
+slice empty and starts a group.
 
 The order of beats within a stream is free, apart from the beat with
 ``out_tlast``. A testbench must accept any order.

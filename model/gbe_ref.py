@@ -21,7 +21,7 @@ MASK40 = (1 << 40) - 1
 KIND_GROUP = 0
 KIND_SPILL_BUCKET = 1
 KIND_SPILL_ARENA = 2
-KIND_EMPTY = 3
+KIND_UNUSED = 3
 
 # CRC POLYNOMIALS
 CRC32C_POLY = 0x1EDC6F41
@@ -314,8 +314,7 @@ class Engine:
         groups = [g for s in self.slices for g in s.groups()]
         for i, group in enumerate(groups):
             beats.append(group_beat(group, last=(i == len(groups) - 1)))
-        if not groups:
-            beats.append(empty_beat())
+        assert groups, "a stream's first row always starts a group"
         return beats
 
     def free_units(self, slice_number):
@@ -372,18 +371,13 @@ def spill_beat(kind, row):
     return Beat(data, make_user(kind, row.length, row.slice), False)
 
 
-def empty_beat():
-    return Beat(0, KIND_EMPTY, True)
-
-
 # OUTCOME CHECKER
 def check_beat_layout(beat):
     """Problems with one egress beat on its own."""
     problems = []
     kind = beat.kind
-    if kind == KIND_EMPTY:
-        if beat.data or beat.user != KIND_EMPTY or not beat.last:
-            problems.append("empty-drain beat has fields set or no tlast")
+    if kind == KIND_UNUSED:
+        problems.append("beat of the unused kind 3")
         return problems
     if beat.length > KEY_BYTES:
         problems.append("key length %d above 48" % beat.length)
@@ -428,7 +422,7 @@ def check_stream(rows, beats):
     for index, row in enumerate(rows):
         row_by_value.setdefault((row.ident, row.value & MASK64), []).append(index)
     for i, beat in enumerate(beats):
-        if beat.kind == KIND_EMPTY:
+        if beat.kind == KIND_UNUSED:
             continue
         ident = (beat.length, beat.key)
         if ident not in keys:

@@ -848,8 +848,7 @@ module chives_gbe_tb;
       return;
     end
     if (kind == 3) begin
-      if (data != '0 || user != 10'd3 || !last)
-        fail("empty-drain beat with fields set or without tlast");
+      fail("egress beat of the unused kind 3");
     end else begin
       if (length > 48)
         fail($sformatf("egress key length %0d", length));
