@@ -1,6 +1,6 @@
 // Group slice: directory lookup, key compare, accumulation, spills and drain.
 module gbe_slice #(
-  parameter int COMPARE_BYTES = 32
+  parameter int COMPARE_BYTES = 16
 ) (
   input  logic         clk,
   input  logic         rst_sync,
