@@ -77,6 +77,27 @@ so its figures are its own logic and its two replay SRAMs.
   +3 ps, on ``in_tready`` through the hash partition. The reworked netlist was
   proved equal to its RTL as well.
 
+Sizing
+------
+
+The first runs put the placed engine near 150,000 cells against the plan's
+110,000, mostly in the four slices. ``COMPARE_BYTES`` was then set to 16, the
+low end of its range, and all three levels were synthesized again:
+
+=========== ======= ====== ============ ==========
+level       cells   flops  area (um2)   slack (ps)
+=========== ======= ====== ============ ==========
+gbe_hash    14513   4189   2363         -2
+gbe_slice   26930   11213  11904        +4
+chives_gbe  27485   6447   7011         +8
+engine      149718                      
+=========== ======= ====== ============ ==========
+
+The engine counts the slice four times. It stays about 36% over the plan,
+because the slice and the top each hold about twice their planned logic.
+Both are within 1.5 times their limits file's cells, which is the size bar
+on a synthesized netlist.
+
 Checks
 ------
 

@@ -26,4 +26,7 @@ gbe_slice  timing sign-off      routed         +26.8   0       +5.9   -        -
 chives_gbe spine 56.16 um       global route   -37.5   -2396   -      4206     -     8188    ``top_placement.rst``
 chives_gbe spine 78.3 um        global route   +13.6   0       -      135      -     8272    ``top_placement.rst``
 chives_gbe density 0.25         global route   -2.4    -4.1    -      6        -     8373    ``top_placement.rst``
+gbe_hash   synthesis at cff52cc synthesis      -2      -       -      -        -     2363    ``first_synthesis.rst``
+gbe_slice  16 bytes compared   synthesis      +4      -       -      -        -     11904   ``first_synthesis.rst``
+chives_gbe synthesis at cff52cc synthesis      +8      -       -      -        -     7011    ``first_synthesis.rst``
 ========== =================== ============== ======= ======= ====== ======== ===== ======= ==============================
