@@ -94,9 +94,9 @@ engine      149718
 =========== ======= ====== ============ ==========
 
 The engine counts the slice four times. It stays about 36% over the plan,
-because the slice and the top each hold about twice their planned logic.
-Both are within 1.5 times their limits file's cells, which is the size bar
-on a synthesized netlist.
+because the slice holds a third more than its planned 20,000 cells and the
+top more than twice its 12,000. Both stay under 1.5 times the cells of
+their limits files, the size bar on a synthesized netlist.
 
 Checks
 ------
