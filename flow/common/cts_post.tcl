@@ -16,7 +16,28 @@ foreach bterm [$block getBTerms] {
       set driver [$iterm getInst]
     }
   }
-  if { $driver == "NULL" || [string match TIE* [[$driver getMaster] getName]] } {
+  if { $driver == "NULL" } {
+    continue
+  }
+
+  # A constant output needs no buffer, but ports that share one tie cell
+  # are joined outside the partition, so each gets a tie cell of its own.
+  if { [string match TIE* [[$driver getMaster] getName]] } {
+    if { [llength [$net getBTerms]] > 1 && [lindex [$net getBTerms] 0] != $bterm } {
+      set tie [odb::dbInst_create $block [$driver getMaster] "port_tie_$index"]
+      set port_net [odb::dbNet_create $block "port_net_$index"]
+      $bterm disconnect
+      $bterm connect $port_net
+      foreach iterm [$tie getITerms] {
+        if { [$iterm isOutputSignal] } {
+          $iterm connect $port_net
+        }
+      }
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      $tie setLocation [$box xMin] [$box yMin]
+      $tie setPlacementStatus PLACED
+      incr index
+    }
     continue
   }
   if { [string match BUF* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1 } {
