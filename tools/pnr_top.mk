@@ -11,9 +11,26 @@ TOP_PNR_WORK := $(ROOT)/$(BUILD)/chives_gbe/flow
 TOP_PNR_RESULTS := $(TOP_PNR_WORK)/results/asap7/chives_gbe/base
 TOP_PNR_NETLIST ?= $(ROOT)/$(BUILD)/chives_gbe/synth/chives_gbe.v
 TOP_PNR_SDC ?= $(ROOT)/constraints/chives_gbe_func.sdc
-TOP_PNR_VIEWS ?= $(wildcard $(foreach level,gbe_hash gbe_slice,\
-  $(ROOT)/$(BUILD)/$(level)/flow/results/asap7/$(level)/base/$(level)*.lef \
-  $(ROOT)/$(BUILD)/$(level)/flow/results/asap7/$(level)/base/$(level)*.lib))
+
+# PARTITION VIEWS
+# The top is laid out against a copy of the partitions' routed views, taken
+# by make views-chives_gbe, so that a partition run in progress cannot change
+# them between the top's stages. The copy is refreshed only on request.
+TOP_VIEWS_DIR := $(ROOT)/$(BUILD)/chives_gbe/views
+TOP_PNR_VIEWS = $(wildcard $(TOP_VIEWS_DIR)/*/*.lef $(TOP_VIEWS_DIR)/*/*.lib $(TOP_VIEWS_DIR)/*/*.gds)
+
+.PHONY: views-chives_gbe
+views-chives_gbe: ## top: copy the partitions' routed LEF, Liberty and GDS for the top's layout
+	@for level in gbe_hash gbe_slice; do \
+	  source=$(ROOT)/$(BUILD)/$$level/flow/results/asap7/$$level/base; \
+	  mkdir -p $(TOP_VIEWS_DIR)/$$level; \
+	  for file in $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
+	    cp $$source/$$file $(TOP_VIEWS_DIR)/$$level/$$file || exit 1; \
+	  done; \
+	  gds=$$source/6_final.gds; test -f $$gds || gds=$(ROOT)/$(BUILD)/$$level/final/$$level.gds; \
+	  cp $$gds $(TOP_VIEWS_DIR)/$$level/$$level.gds || exit 1; \
+	done
+	@ls -l $(TOP_VIEWS_DIR)/*/*
 
 # The platform's list is replaced, not extended, on the command line, so it
 # is repeated here with the flops that have no scan twin.
@@ -25,6 +42,8 @@ TOP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(TOP_PNR_THREADS) \
   SDC_FILE=$(TOP_PNR_SDC) \
+  TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) \
+  POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_repair_top.tcl \
   DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
   -o $(TOP_PNR_RESULTS)/1_2_yosys.v -o $(TOP_PNR_RESULTS)/1_2_yosys.sdc
 
@@ -34,6 +53,7 @@ TOP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: top-pnr-netlist
 top-pnr-netlist:
 	@test -f $(TOP_PNR_NETLIST) || $(MAKE) --no-print-directory synth-chives_gbe
+	@test -f $(TOP_VIEWS_DIR)/gbe_slice/gbe_slice.lef || $(MAKE) --no-print-directory views-chives_gbe
 	@mkdir -p $(TOP_PNR_RESULTS)
 	@cmp -s $(TOP_PNR_NETLIST) $(TOP_PNR_RESULTS)/1_2_yosys.v || cp $(TOP_PNR_NETLIST) $(TOP_PNR_RESULTS)/1_2_yosys.v
 	@cmp -s $(TOP_PNR_SDC) $(TOP_PNR_RESULTS)/1_2_yosys.sdc || cp $(TOP_PNR_SDC) $(TOP_PNR_RESULTS)/1_2_yosys.sdc
@@ -43,7 +63,8 @@ top-pnr-netlist:
 	  || rm -f $(TOP_PNR_RESULTS)/1_synth.* $(TOP_PNR_RESULTS)/2_* $(TOP_PNR_RESULTS)/3_*
 	@mv $(TOP_PNR_RESULTS)/settings.sha.new $(TOP_PNR_RESULTS)/settings.sha
 
-.PHONY: floorplan-chives_gbe place-chives_gbe cts-chives_gbe groute-chives_gbe ir-chives_gbe
+.PHONY: floorplan-chives_gbe place-chives_gbe cts-chives_gbe route-chives_gbe final-chives_gbe
+.PHONY: pnr-step-chives_gbe groute-chives_gbe ir-chives_gbe
 floorplan-chives_gbe: top-pnr-netlist ## top: floorplan, partitions, pins and power grid
 	$(TOP_PNR_MAKE) floorplan
 
@@ -52,6 +73,18 @@ place-chives_gbe: top-pnr-netlist ## top: placement
 
 cts-chives_gbe: top-pnr-netlist ## top: clock tree
 	$(TOP_PNR_MAKE) cts
+
+route-chives_gbe: top-pnr-netlist ## top: global and detailed route, fillers
+	$(TOP_PNR_MAKE) route
+
+final-chives_gbe: top-pnr-netlist ## top: fill, final database, DEF, netlist, SPEF and GDS
+	$(TOP_PNR_MAKE) finish
+
+# Reruns one stage of the flow on the saved result of the stage before it,
+# whatever the settings' checksum says, for example
+# make pnr-step-chives_gbe STEP=4_1_cts.
+pnr-step-chives_gbe:
+	$(TOP_PNR_MAKE) do-$(STEP)
 
 groute-chives_gbe: ## top: global route of the placed design, spine cut and congestion
 	$(TOP_PNR_MAKE) run RUN_SCRIPT=$(ROOT)/flow/chives_gbe/route_check.tcl RUN_LOG_NAME_STEM=3_grt
@@ -94,3 +127,11 @@ image-chives_gbe: ## top: DEF and picture of TOP_STAGE
 	convert $(TOP_IMAGE_DIR)/$(TOP_IMAGE_NAME).png -resize $(TOP_IMAGE_SHRINK) -colors 32 \
 	  PNG8:$(TOP_IMAGE_DIR)/$(TOP_IMAGE_NAME)_small.png
 	@echo $(TOP_IMAGE_DIR)/$(TOP_IMAGE_NAME)_small.png
+
+# STAGE REPORT
+# Worst setup and hold at both corners of a saved stage, such as 4_cts or
+# 5_1_grt, and its worst paths.
+.PHONY: report-chives_gbe
+report-chives_gbe: ## top: worst paths of TOP_STAGE at both corners
+	$(TOP_PNR_MAKE) run RUN_SCRIPT=$(ROOT)/flow/chives_gbe/report_stage.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_report \
+	  TOP_REPORT_STAGE=$(TOP_STAGE)
