@@ -12,11 +12,12 @@ export ASAP7_USE_VT         = RVT LVT
 export CORNER               = WC
 
 # PARTITION AND SRAM VIEWS
-# The partitions' abstracts come from their own flow. The replay SRAM has a
-# typical view only, so the same file serves both corners and the
-# constraints derate it.
-HASH_VIEWS     ?= $(TOP_ROOT)/build/gbe_hash/flow/results/asap7/gbe_hash/base
-SLICE_VIEWS    ?= $(TOP_ROOT)/build/gbe_slice/flow/results/asap7/gbe_slice/base
+# The partitions' routed abstracts and GDS are used from a copy in the top's
+# build folder. The replay SRAM has a typical view only, so the same file
+# serves both corners and the constraints derate it.
+TOP_VIEWS_DIR  ?= $(TOP_ROOT)/build/chives_gbe/views
+HASH_VIEWS     ?= $(TOP_VIEWS_DIR)/gbe_hash
+SLICE_VIEWS    ?= $(TOP_VIEWS_DIR)/gbe_slice
 HASH_LEF       ?= $(HASH_VIEWS)/gbe_hash.lef
 SLICE_LEF      ?= $(SLICE_VIEWS)/gbe_slice.lef
 HASH_SLOW_LIB  ?= $(HASH_VIEWS)/gbe_hash_slow.lib
@@ -27,6 +28,7 @@ REPLAY_LEF       = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 REPLAY_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 export ADDITIONAL_LEFS = $(REPLAY_LEF) $(HASH_LEF) $(SLICE_LEF)
+export ADDITIONAL_GDS  = $(HASH_VIEWS)/gbe_hash.gds $(SLICE_VIEWS)/gbe_slice.gds
 export ADDITIONAL_LIBS = $(REPLAY_LIB) $(HASH_SLOW_LIB) $(SLICE_SLOW_LIB)
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_SLOW_LIB) $(SLICE_SLOW_LIB)
@@ -68,7 +70,34 @@ export DONT_BUFFER_PORTS      = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/placed.tcl
 
+# WIRE PARASITICS
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
+
+# CLOCK TREE
+# One strong LVT buffer drives each level far on M5, which keeps the top's
+# insertion delay near the partitions' own. The partitions' clock pins are
+# sinks with the insertion delay of their timing views, so the tree delays
+# the top's registers by about that much. The hooks move the replay SRAMs'
+# clock pins onto the register tree and repair timing once the constraints
+# are read again with the tree in place.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
+export TOP_FUNCTIONAL_SDC     = $(SDC_FILE)
+
+# TIMING REPAIR
+# Hold is repaired 10 ps past zero, since the partitions' timing views hide
+# a few ps of hold that flat timing finds at their boundary.
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export HOLD_SLACK_MARGIN = 0.010
+
+# The router's early end left a few gcells at the slice corners one track
+# over, while more rounds still removed overflow. It runs its full 100.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+
+# FINISH
+export SKIP_REPORT_METRICS = 1

@@ -107,3 +107,18 @@ foreach inst [concat $hash $slices] {
       [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
   }
 }
+
+# CHANNEL BETWEEN THE COLUMNS
+# The placer spread spine logic into the rows of this channel, and the wires
+# to it crowded the channel's mouths at the spine, where the global route
+# then overflowed. Soft blockages keep the placer out of both halves of the
+# channel. The clock tree and the port buffers of the clock, reset and scan
+# pins may still be legalized there.
+set gap_low [expr {round(($west_x + $slice_w) * $dbu)}]
+set gap_high [expr {round($east_x * $dbu)}]
+set spine_low [expr {round($slice_h * $dbu)}]
+set spine_high [expr {round(($die_h - $slice_h) * $dbu)}]
+foreach {y_low y_high} [list 0 $spine_low $spine_high [$die yMax]] {
+  set blockage [odb::dbBlockage_create $block $gap_low $y_low $gap_high $y_high]
+  $blockage setSoft
+}

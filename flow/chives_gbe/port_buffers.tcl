@@ -20,4 +20,24 @@ if {[llength $edge_buffers] > 0} {
   remove_buffers [get_cells $edge_buffers]
 }
 puts "Port buffers: [llength $edge_buffers] taken off the ports at partition pins"
+
+# These nets join a port to the partition pin under it and have no room for
+# a cell, since the partition covers the die edge there. Later repairs must
+# not buffer them: a hold buffer on an ingress pin had to stand in the
+# channel beyond the hash strip and cost its input 70 ps of setup.
+set abutted_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ni {FIRM FIXED LOCKED}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[lindex $iterms 0] getInst] ne "NULL" && [[[lindex $iterms 0] getInst] isBlock]} {
+    lappend abutted_nets [$net getName]
+  }
+}
+if {[llength $abutted_nets] > 0} {
+  set_dont_touch [get_nets $abutted_nets]
+}
+puts "Port nets kept as wired: [llength $abutted_nets]"
 estimate_parasitics -placement

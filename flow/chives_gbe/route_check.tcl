@@ -8,7 +8,7 @@ source $::env(FASTROUTE_TCL)
 # channels before the clock tree. Overflow is allowed so that the report shows
 # where it lies.
 global_route -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt \
-  -allow_congestion -verbose
+  -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
 write_guides $::env(RESULTS_DIR)/3_route.guide
 write_db $::env(RESULTS_DIR)/3_grt.odb
 
