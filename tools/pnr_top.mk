@@ -43,6 +43,7 @@ TOP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_PNR_THREADS) \
   SDC_FILE=$(TOP_PNR_SDC) \
   TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) \
+  PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/route_noise_top.tcl \
   POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_repair_top.tcl \
   DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
   -o $(TOP_PNR_RESULTS)/1_2_yosys.v -o $(TOP_PNR_RESULTS)/1_2_yosys.sdc
