@@ -128,11 +128,13 @@ bucket pair (a pair), and resolve the rows of a pair in ingress order.
    ``insert_start`` and cleared by ``insert_done``.
 6. A pair's parked entries become ready when the pair is not busy and no
    entry of the pair is in flight. The top then replays them in ingress
-   order, one a cycle and ahead of new rows, until none of the pair is parked
-   or the pair becomes busy again. Only the first row of such a run carries
-   ``dispatch_replay``. A bounce that arrives after its pair's
-   ``insert_done`` is ready as soon as nothing of its pair is in flight.
-   Runs of different pairs may interleave in any order.
+   order, one a cycle and ahead of new rows, until none of the pair is
+   parked, the pair becomes busy again, or the next entry holds a row that
+   was bounced. Only the first row of such a run carries
+   ``dispatch_replay``, and a bounced row can only be the first. A bounce
+   that arrives after its pair's ``insert_done`` is ready as soon as nothing
+   of its pair is in flight. Runs of different pairs may interleave in any
+   order.
 7. The replay buffer makes one access a cycle: a new row's write or a
    replay's read, which takes the cycle from new rows. A run of k replays
    costs new rows k + 1 cycles.
@@ -155,7 +157,13 @@ is in flight. Rule 6 replays a pair's parked rows back to back, so a group
 whose key keeps arriving (one group back to back) returns to one row a cycle
 once its insertion has landed. An earlier form of rule 6 replayed one row of a
 pair at a time, which held such a stream at about ten cycles a row, because
-new rows of the pair kept parking behind the replays.
+new rows of the pair kept parking behind the replays. A run stops at a bounced
+entry because bounces come from insertions. When new keys collide in one
+bucket, each replayed key inserts and bounces the rows behind it, and a run
+that carried those rows would hold the next insertion until all of them had
+come back. In the testbench's collision run that raised the cost from 14.9 to
+16.5 cycles a row, past the bound of 16 given under Timing at the ports in the
+interface document.
 
 The top must not depend on the order in which reports of one slice reach it,
 apart from three cases: a row's done and the ``insert_start`` of its insertion
@@ -172,7 +180,7 @@ Model check
 ~~~~~~~~~~~
 
 The rules were checked with two Murphi models before the tracker was written,
-and again when rule 6 took its present form (``make model``, about 8 minutes,
+and again when rule 6 took its present form (``make model``, about 9 minutes,
 outside CI). Both run streams one after another without end, so the stream
 barrier and the next stream's first rows are covered.
 
@@ -195,6 +203,10 @@ barrier and the next stream's first rows are covered.
   ready, either may be replayed first. Size: one slice, 2 buckets, 2 ways,
   3 keys, 3 replay entries, key storage of 3 units and up to 5 rows a
   stream.
+
+In both models a replay carries ``dispatch_replay`` exactly when nothing of
+its pair is in flight, as in the tracker. A run is open from its first row
+until its pair has no parked row or becomes busy.
 
 The properties are checked as errors at the point where they would be broken,
 and two as properties of the whole state space. Cover statements mark states
@@ -220,6 +232,8 @@ barrier liveness  from every state a state with the next stream open is
 back-to-back      (cover) a run replays a row of a pair while the row before
 replay            it is in flight (messages), or in the clock after it
                   (pipeline)
+run end           (cover) a bounced row waits to head the next run while
+                  the run of its pair is open
 ================= ==========================================================
 
 Both models pass with the rules above. ``make model`` runs them at five rows
@@ -228,17 +242,18 @@ a stream, and each was run once at six:
 ========== ====== =============== ========== ================= ==========
 model      ways   rows a stream   states     time, 8 threads   result
 ========== ====== =============== ========== ================= ==========
-messages   1      5               566,374    18 s              no error
-messages   1      6               2,134,398  72 s              no error
-messages   2      5               758,042    23 s              no error
-messages   2      6               3,171,602  163 s             no error
-pipeline   2      5               958,982    79 s              no error
-pipeline   2      6               3,401,054  357 s             no error
+messages   1      5               625,760    19 s              no error
+messages   1      6               2,431,992  89 s              no error
+messages   2      5               845,636    27 s              no error
+messages   2      6               3,657,900  138 s             no error
+pipeline   2      5               1,086,402  96 s              no error
+pipeline   2      6               4,084,360  372 s             no error
 ========== ====== =============== ========== ================= ==========
 
-The times were taken on a shared machine under load. With runs of replays
-the pipeline model reaches fewer states than it did with one replay at a
-time (1,101,984 at five rows).
+The times were taken on a shared machine under load, and the pipeline model
+at six rows, outside ``make model``, ran past five minutes there. With runs
+of replays the pipeline model reaches fewer states than it did with one
+replay at a time (1,101,984 at five rows).
 
 Each rule was then dropped or weakened in turn to see that a property fails
 without it.
@@ -254,8 +269,9 @@ rule 2 without its parked clause                both      order
 rule 3 checked in the decision cycle only       both      data (review
                                                           finding R1)
 rule 3 dropped                                  both      ownership or data
-rule 6: a parked row replayed while a row of    both      order
-its pair is in flight and no run is open
+rule 6: a parked row replayed with              both      order
+``dispatch_replay`` while a row of its pair is
+in flight
 rule 6: every row of a run carries              both      order
 ``dispatch_replay``                             (2 ways)
 rule 8: directory words not zeroed              both      stale entries

@@ -36,6 +36,7 @@ type
     key: key_t;
     row: row_t;
     wake: boolean;                 -- used by mutant 1 only
+    bounced: boolean;              -- sent back since it was written
   end;
 
   reply_t: record
@@ -143,7 +144,7 @@ begin
   if MUTANT = 6 then
     return !busy[b];
   end;
-  return !busy[b] & (running[b] | !in_flight(b));
+  return !busy[b] & (!in_flight(b) | running[b] & !entries[e].bounced);
 end;
 
 -- Runs of different pairs may interleave, so any pair with a ready entry
@@ -335,6 +336,7 @@ begin
     undefine entries[e].key;
     undefine entries[e].row;
     entries[e].wake := false;
+    entries[e].bounced := false;
   end;
   for b: bucket_t do
     busy[b] := false;
@@ -378,6 +380,7 @@ ruleset k: key_t; last: boolean; e: entry_t do
     b := bucket_of(k);
     entries[e].key := k;
     entries[e].row := rows;
+    entries[e].bounced := false;
     accepted[k] := accepted[k] + 1;
     rows := rows + 1;
     if last then
@@ -396,21 +399,26 @@ end;
 -- REPLAY
 -- Only the first row of a run carries the replay flag. A later row of the
 -- run that carried it would end a block that a bounce inside the run had
--- started, and the rows behind it would then pass the bounced one.
+-- started, and the rows behind it would then pass the bounced one. A run
+-- ends at a row that was bounced, which heads the next run once nothing of
+-- its pair is in flight.
 ruleset e: entry_t do
   rule "replay"
     next_of_pair(e) & depth < ENTRIES
   ==>
   var
     b: bucket_t;
+    first: boolean;
   begin
     b := bucket_of(entries[e].key);
+    first := !in_flight(b) | MUTANT = 6;
     cover "a parked row is replayed" true;
-    cover "a run replays a row while the one before it is in flight"
-      running[b] & in_flight(b);
+    cover "a run replays a row while the one before it is in flight" !first;
+    cover "a bounced row waits to head the next run"
+      running[b] & entries[e].bounced;
     entries[e].state := FLIGHT;
     entries[e].wake := false;
-    push(e, !running[b] | MUTANT = 12);
+    push(e, first | MUTANT = 12);
     running[b] := parked(b);
   end;
 end;
@@ -449,6 +457,7 @@ ruleset m: slot_index_t do
         error "done for an entry not in flight";
       end;
       entries[r.entry].state := FREE;
+      entries[r.entry].bounced := false;
       undefine entries[r.entry].key;
       undefine entries[r.entry].row;
     case DONE_INSERT:
@@ -461,6 +470,7 @@ ruleset m: slot_index_t do
       busy[r.bucket] := true;
       running[r.bucket] := false;
       entries[r.entry].state := FREE;
+      entries[r.entry].bounced := false;
       undefine entries[r.entry].key;
       undefine entries[r.entry].row;
     case INSERT_START:
@@ -477,6 +487,7 @@ ruleset m: slot_index_t do
         !busy[r.bucket] & !start_pending(r.bucket);
       entries[r.entry].state := PARKED;
       entries[r.entry].wake := false;
+      entries[r.entry].bounced := true;
     case INSERT_DONE:
       cover "insert_done overtakes a bounce" reply_pending(BOUNCE, r.bucket);
       if !busy[r.bucket] then

@@ -49,6 +49,7 @@ type
     hit_way: way_t;
     last_hit: boolean;
     wake: boolean;               -- used by mutant 1 only
+    bounced: boolean;            -- sent back since it was written
     copy: word_t;                -- bucket word as read
   end;
 
@@ -157,7 +158,7 @@ begin
   if MUTANT = 6 then
     return !busy[b];
   end;
-  return !busy[b] & (running[b] | !in_flight(b));
+  return !busy[b] & (!in_flight(b) | running[b] & !entries[e].bounced);
 end;
 
 function next_of_pair(e: entry_t): boolean;
@@ -263,6 +264,7 @@ begin
   undefine entries[e].hit_way;
   entries[e].last_hit := false;
   entries[e].wake := false;
+  entries[e].bounced := false;
   undefine entries[e].copy;
 end;
 
@@ -509,6 +511,7 @@ ruleset k: 0..KEYS; last: boolean; hold: boolean; p: bucket_t do
     e: slot_t;
     b: bucket_t;
     back_to_back: boolean;
+    first: boolean;
   begin
     old_resolve_valid := resolve_valid;
     if resolve_valid then
@@ -533,20 +536,24 @@ ruleset k: 0..KEYS; last: boolean; hold: boolean; p: bucket_t do
     -- Only the first row of a run carries the replay flag. A later row of
     -- the run that carried it would end a block that a bounce inside the
     -- run had started, and the rows behind it would then pass the bounced
-    -- one.
+    -- one. A run ends at a row that was bounced, which heads the next run
+    -- once nothing of its pair is in flight.
     next_dispatch := ENTRIES;
     e := replay_choice(p);
     if e != ENTRIES then
       b := bucket_of(entries[e].key);
+      first := !in_flight(b) | MUTANT = 6;
       cover "a parked row is replayed" true;
-      back_to_back := running[b] & dispatch != ENTRIES;
+      back_to_back := !first & dispatch != ENTRIES;
       if back_to_back then
         back_to_back := bucket_of(entries[dispatch].key) = b;
       end;
       cover "a run replays a row in the clock after the one before it"
         back_to_back;
+      cover "a bounced row waits to head the next run"
+        running[b] & entries[e].bounced;
       entries[e].state := FLIGHT;
-      entries[e].replay := !running[b] | MUTANT = 12;
+      entries[e].replay := first | MUTANT = 12;
       entries[e].stale := false;
       entries[e].hit := false;
       undefine entries[e].hit_way;
@@ -607,6 +614,7 @@ ruleset k: 0..KEYS; last: boolean; hold: boolean; p: bucket_t do
               & old_insert_start.bucket = bucket_of(entries[old_resolve_entry].key));
         entries[old_resolve_entry].state := PARKED;
         entries[old_resolve_entry].wake := false;
+        entries[old_resolve_entry].bounced := true;
       else
         clear_entry(old_resolve_entry);
       end;

@@ -16,8 +16,8 @@ summary="$build_dir/summary.txt"
 #   3  a new row is not parked behind a parked row of its pair (rule 2)
 #   4  the unlanded check looks at the decision cycle only (rule 3)
 #   5  the drain clears the valid bits but not the directory words (rule 8)
-#   6  a parked row is replayed while a row of its pair is in flight and no
-#      run is open (rule 6)
+#   6  a parked row is replayed, with dispatch_replay, while a row of its
+#      pair is in flight (rule 6)
 #   7  drain_start without waiting for the busy bits (rule 8 as first written)
 #   8  drain_start once no row is in flight, parked rows ignored (rule 8)
 #   9  the drain keeps the last-group register
