@@ -13,9 +13,9 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # READERS
 
-def read_lef_sizes(folder):
+def read_lef_sizes(folders):
     sizes = {}
-    for path in Path(folder).glob("*.lef"):
+    for path in [path for folder in folders for path in sorted(Path(folder).glob("*.lef"))]:
         master = None
         for line in path.read_text(errors="replace").splitlines():
             words = line.split()
@@ -79,6 +79,12 @@ def read_def(path):
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
     design["nets"] = nets
 
+    design["blockages"] = []
+    for item in statements(text, "BLOCKAGES"):
+        layer = re.search(r"LAYER\s+(\S+)", item)
+        for box in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
+            design["blockages"].append((layer.group(1) if layer else None, *[float(value) / scale for value in box]))
+
     design["special_layers"] = set()
     for item in statements(text, "SPECIALNETS"):
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", item))
@@ -87,7 +93,10 @@ def read_def(path):
 
 def read_settings(config_path):
     settings = {}
-    for path in [Path(config_path), Path(config_path).parent.parent / "common" / "config.mk"]:
+    paths = [Path(config_path), Path(config_path).parent.parent / "common" / "config.mk"]
+    if "include" not in Path(config_path).read_text():
+        paths = paths[:1]
+    for path in paths:
         for line in path.read_text().splitlines():
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)$", line)
             if match and match.group(1) not in settings:
@@ -189,6 +198,36 @@ def check_macros(design, sizes, targets, report):
                         "; ".join(faults) or f"{orientation} at ({x0:.2f}, {y0:.2f})")
 
 
+def check_channels(design, sizes, targets, report):
+    rule = targets["channels"]
+    boxes = [box for box in macro_boxes(design, sizes).values() if box[0] in rule["masters"]]
+    x0, y0, x1, y1 = design["die"]
+    widest = 0.0
+    faults = []
+    for master, orientation, left, bottom, right, top in boxes:
+        # Nearest neighbour to the east that shares some height, else the die edge.
+        gaps = [other[2] - right for other in boxes
+                if other[2] >= right - 1e-3 and other[3] < top and other[5] > bottom]
+        gap = min(gaps) if gaps else x1 - right
+        widest = max(widest, gap)
+        if gap > rule["max_um"] + 1e-3:
+            faults.append(f"{gap:.3f} um east of the {master} at ({left:.2f}, {bottom:.2f})")
+    report.item(bool(boxes) and not faults, f"channels at most {rule['max_um']} um",
+                f"widest {widest:.3f} um" + (f"; {faults[:3]}" if faults else ""))
+
+    inset = rule["blockage_inset_um"]
+    for layer in rule["blocked_layers"]:
+        bare = []
+        for master, orientation, left, bottom, right, top in boxes:
+            covered = any(blocked == layer and bx0 <= left + inset + 1e-3 and by0 <= bottom + inset + 1e-3
+                          and bx1 >= right - inset - 1e-3 and by1 >= top - inset - 1e-3
+                          for blocked, bx0, by0, bx1, by1 in design["blockages"])
+            if not covered:
+                bare.append(f"{master} at ({left:.2f}, {bottom:.2f})")
+        report.item(not bare, f"{layer} blocked over the partitions", f"{len(boxes) - len(bare)} of {len(boxes)}"
+                    + (f"; open over {bare[:2]}" if bare else ""))
+
+
 def check_keepouts(design, sizes, targets, report):
     halo = targets["keepout"]["macro_halo_um"]
     boxes = list(macro_boxes(design, sizes).values())
@@ -249,12 +288,19 @@ def check_layers(design, settings, targets, report):
     report.item(settings.get("MAX_ROUTING_LAYER") == limit, "flow routing layers",
                 f"MIN_ROUTING_LAYER {settings.get('MIN_ROUTING_LAYER')}, MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, limit {limit}")
     highest = LAYER_ORDER.index(limit)
-    high_pins = [name for name, pin in design["pins"].items()
-                 if any(LAYER_ORDER.index(layer) > highest for layer in pin["layers"] if layer in LAYER_ORDER)]
+    high_pins = [name for name, pin in design["pins"].items() if pin["use"] == "SIGNAL"
+                 and any(LAYER_ORDER.index(layer) > highest for layer in pin["layers"] if layer in LAYER_ORDER)]
     report.item(not high_pins, f"pins on {limit} or below", f"{len(high_pins)} above")
     supply_layers = {layer for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND") for layer in pin["layers"]}
-    report.item(supply_layers == {supply}, "supply pins", f"on {sorted(supply_layers) or 'no layer'}, target {supply}")
-    grid_high = [layer for layer in design["special_layers"] if LAYER_ORDER.index(layer) > highest]
+    # A top's grid leaves pin shapes on its lower layers too, so only its
+    # highest supply layer is held to the target there.
+    if targets["layers"].get("supply_pins_highest_only") and supply_layers:
+        passed = max(supply_layers, key=LAYER_ORDER.index) == supply
+    else:
+        passed = supply_layers == {supply}
+    report.item(passed, "supply pins", f"on {sorted(supply_layers) or 'no layer'}, target {supply}")
+    grid_top = LAYER_ORDER.index(targets["layers"].get("max_supply", limit))
+    grid_high = [layer for layer in design["special_layers"] if LAYER_ORDER.index(layer) > grid_top]
     report.item(not grid_high, "power grid layers", f"{sorted(design['special_layers'])}")
 
 
@@ -300,7 +346,8 @@ def check_scan(design, targets, report):
     visited = set()
     lengths = []
     faults = []
-    for chain in range(rule["chains"]):
+    numbers = rule["chains"] if isinstance(rule["chains"], list) else list(range(rule["chains"]))
+    for chain in numbers:
         end_nets = set()
         net = nets_of_pin.get(f"scan_out[{chain}]")
         while net is not None:
@@ -333,9 +380,10 @@ def check_scan(design, targets, report):
         if last and re.search(rule.get("forbidden_last", r"$^"), unescape(last)):
             faults.append(f"chain {chain} ends on {unescape(last)}")
     missing = len(scan_flops - visited)
-    report.item(not faults and missing == 0, f"scan chains ({rule['chains']})",
+    report.item(not faults and missing == 0, f"scan chains ({len(numbers)})",
                 f"lengths {lengths}, {missing} scan flops outside the chains" + (f"; {faults[:3]}" if faults else ""))
-    spread = max(lengths) - min(lengths) if lengths else 0
+    balanced = [length for chain, length in zip(numbers, lengths) if chain in rule.get("balanced", numbers)]
+    spread = max(balanced) - min(balanced) if balanced else 0
     report.item(spread <= rule["max_imbalance"], "scan balance", f"longest minus shortest {spread}")
     plain_flops = [name for name, (master, *_rest) in components.items() if re.match(r"DFF", master)]
     report.item(not plain_flops, "every flop is a scan flop", f"{len(plain_flops)} plain flops")
@@ -350,9 +398,9 @@ def check_scan(design, targets, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed partition and its flow settings to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds a placed partition or top and its flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--lef", required=True, nargs="+", help="folders of the kit's and the partitions' LEF files")
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--targets", required=True)
     args = parser.parse_args()
@@ -361,13 +409,18 @@ def main():
     sizes = read_lef_sizes(args.lef)
     design = read_def(args.def_path)
     settings = read_settings(args.config)
-    core = [float(value) for value in settings["CORE_AREA"].split()]
+    try:
+        core = [float(value) for value in settings.get("CORE_AREA", "").split()] or design["die"]
+    except ValueError:
+        core = design["die"]
     targets["outline"]["core_um"] = core
 
     report = Report()
     check_outline(design, targets, report)
     check_utilization(design, sizes, targets, report)
     check_macros(design, sizes, targets, report)
+    if "channels" in targets:
+        check_channels(design, sizes, targets, report)
     check_keepouts(design, sizes, targets, report)
     check_pins(design, targets, report)
     check_layers(design, settings, targets, report)
