@@ -136,3 +136,34 @@ image-chives_gbe: ## top: DEF and picture of TOP_STAGE
 report-chives_gbe: ## top: worst paths of TOP_STAGE at both corners
 	$(TOP_PNR_MAKE) run RUN_SCRIPT=$(ROOT)/flow/chives_gbe/report_stage.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_report \
 	  TOP_REPORT_STAGE=$(TOP_STAGE)
+
+# HAND-OFF VIEWS
+# The routed top's LEF and a timing view for each corner, each written by
+# laypnr in a session of its own, and with the GDS, DEF, netlist, SPEF and
+# constraints gathered in build/chives_gbe/handoff.
+TOP_HANDOFF_DIR := $(ROOT)/$(BUILD)/chives_gbe/handoff
+
+.PHONY: handoff-chives_gbe
+handoff-chives_gbe: ## top: hand-off views of the routed top
+	$(foreach corner,slow typical fast,\
+	  $(TOP_PNR_MAKE) run RUN_SCRIPT=$(ROOT)/flow/chives_gbe/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
+	    CORNERS=$(corner) &&) true
+	mkdir -p $(TOP_HANDOFF_DIR)
+	cp $(TOP_PNR_RESULTS)/6_final.gds $(TOP_HANDOFF_DIR)/chives_gbe.gds
+	cp $(TOP_PNR_RESULTS)/6_final.def $(TOP_HANDOFF_DIR)/chives_gbe.def
+	cp $(TOP_PNR_RESULTS)/6_final.v $(TOP_HANDOFF_DIR)/chives_gbe.v
+	cp $(TOP_PNR_RESULTS)/6_final.spef $(TOP_HANDOFF_DIR)/chives_gbe.spef
+	cp $(TOP_PNR_RESULTS)/6_final.sdc $(TOP_HANDOFF_DIR)/chives_gbe.sdc
+	cp $(TOP_PNR_RESULTS)/chives_gbe.lef $(TOP_PNR_RESULTS)/chives_gbe_*.lib $(TOP_HANDOFF_DIR)/
+	ls -l $(TOP_HANDOFF_DIR)
+
+# FLOORPLAN CHECK
+.PHONY: check-floorplan-chives_gbe
+check-floorplan-chives_gbe: ## hold the placed top to its floorplan and scan targets
+	TOP_DB=$(TOP_PNR_RESULTS)/3_place.odb TOP_DEF=$(TOP_PNR_RESULTS)/check.def \
+	  $(LAYPNR) -threads $(TOP_PNR_THREADS) -exit $(ROOT)/flow/chives_gbe/write_def.tcl > /dev/null
+	python3 $(ROOT)/scripts/check_floorplan.py \
+	  --def $(TOP_PNR_RESULTS)/check.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef $(TOP_VIEWS_DIR)/gbe_hash $(TOP_VIEWS_DIR)/gbe_slice \
+	  --config $(ROOT)/flow/chives_gbe/config.mk \
+	  --targets $(ROOT)/flow/chives_gbe/floorplan.toml
