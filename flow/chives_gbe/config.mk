@@ -22,6 +22,8 @@ HASH_LEF       ?= $(HASH_VIEWS)/gbe_hash.lef
 SLICE_LEF      ?= $(SLICE_VIEWS)/gbe_slice.lef
 HASH_SLOW_LIB  ?= $(HASH_VIEWS)/gbe_hash_slow.lib
 HASH_FAST_LIB  ?= $(HASH_VIEWS)/gbe_hash_fast.lib
+HASH_TYPICAL_LIB  ?= $(HASH_VIEWS)/gbe_hash_typical.lib
+SLICE_TYPICAL_LIB ?= $(SLICE_VIEWS)/gbe_slice_typical.lib
 SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/gbe_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/gbe_slice_fast.lib
 REPLAY_LEF       = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -33,6 +35,7 @@ export ADDITIONAL_LIBS = $(REPLAY_LIB) $(HASH_SLOW_LIB) $(SLICE_SLOW_LIB)
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_SLOW_LIB) $(SLICE_SLOW_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_FAST_LIB) $(SLICE_FAST_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_TYPICAL_LIB) $(SLICE_TYPICAL_LIB)
 
 # FLOORPLAN
 # The die follows the partitions' outlines by the rule of the top floorplan
