@@ -121,6 +121,7 @@ module chives_gbe_tb;
   int ring_gap_pct = 0;
   bit ring_poll = 1'b0;                      // read the counters all the time
   int drain_hold_stream = -1;                // hold the egress early in this stream's drain
+  int hold_request = 0;                      // egress hold from a stream's last row
   localparam int DRAIN_HOLD_CYCLES = 3000;
 
   // CASES
@@ -188,6 +189,9 @@ module chives_gbe_tb;
   endfunction
   function automatic int stream_abort_after(int s);
     return int'(streams_mem[s][175:160]);
+  endfunction
+  function automatic int stream_hold_after_last(int s);
+    return int'(streams_mem[s][191:176]);
   endfunction
 
   // ERRORS
@@ -314,6 +318,7 @@ module chives_gbe_tb;
   bit rows_closed = 1'b0;                    // its in_tlast row taken
   longint drain_hold_start = -1;
   longint drain_hold_end = -1;
+  bit drain_hold_taken = 1'b0;
   int status_open_reads = 0;
   int status_drain_reads = 0;
 
@@ -685,6 +690,7 @@ module chives_gbe_tb;
       collide_start.push_back(cycle);
     if (row_last(i)) begin
       rows_closed = 1'b1;
+      hold_request = stream_hold_after_last(drive_stream);
       drive_stream++;
     end
   endfunction
@@ -868,7 +874,8 @@ module chives_gbe_tb;
         if (int'(user[9:8]) != key_slice(k))
           fail($sformatf("key %0d leaves from slice %0d, it hashes to slice %0d", k, user[9:8], key_slice(k)));
         if (kind == 0) begin
-          if (check_stream == drain_hold_stream && drain_hold_start < 0) begin
+          if (check_stream == drain_hold_stream && !drain_hold_taken) begin
+            drain_hold_taken = 1'b1;
             drain_hold_start = cycle;
             drain_hold_end = cycle + DRAIN_HOLD_CYCLES;
             out_hold_left = DRAIN_HOLD_CYCLES;
@@ -929,6 +936,14 @@ module chives_gbe_tb;
       fail("egress beat changed or withdrawn before it was taken");
     out_waiting <= out_tvalid && !out_tready && rst_n;
     out_held <= {out_tlast, out_tuser, out_tdata};
+    // A hold from the stream's last row covers the rows still resolving
+    // and a drain that ends while beats wait in the merge.
+    if (hold_request > 0) begin
+      out_hold_left = hold_request;
+      drain_hold_start = cycle;
+      drain_hold_end = cycle + longint'(hold_request);
+      hold_request = 0;
+    end
     if (out_hold_left > 0) begin
       out_hold_left--;
       out_tready <= 1'b0;

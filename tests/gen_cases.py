@@ -31,10 +31,11 @@ CFG_KEEP = 1             # the registers already hold it (defaults after a ring 
 
 
 class Stream:
-    def __init__(self, config, cfg_source=CFG_WRITE, abort_after=0):
+    def __init__(self, config, cfg_source=CFG_WRITE, abort_after=0, hold_after_last=0):
         self.config = config
         self.cfg_source = cfg_source
         self.abort_after = abort_after
+        self.hold_after_last = hold_after_last   # egress cycles held from the last row
         self.items = []   # (beat, gap, flags)
 
     def add(self, beat, gap=0, flags=0):
@@ -189,6 +190,7 @@ def stream_record(s, first_row, row_count, first_key, key_count):
     word |= key_count << 128
     word |= s.cfg_source << 144
     word |= s.abort_after << 160
+    word |= s.hold_after_last << 176
     return word
 
 
@@ -408,6 +410,15 @@ def spill_storm_backpressure(case):
         for _ in range(60):
             case.row(s, case.rng.choice(keys), 16)
 
+    # Five groups in one column and none in the other, with the egress held
+    # from the last row until the slices have drained: the drain ends with
+    # beats still queued in that column's merge.
+    for column in ((0, 2), (1, 3)):
+        s = case.stream(ref.Config.build(fixed=16), hold_after_last=1200)
+        keys = [case.key_at(16, column[i % 2]) for i in range(5)]
+        for key in keys + keys:
+            case.row(s, key, 16)
+
     # Each slice filled to three free units, then a new 48-byte key that
     # takes them and the same key again while its insertion is in flight.
     s = case.stream(ref.Config.build(mode=1, index=56, lane=6))
@@ -620,9 +631,16 @@ def ring_during_core_reset(case):
     s = spill_storm(case, rows=700, hot_pairs=4)
     s.abort_after = 450
     spill_storm(case, rows=500, hot_pairs=2)
-    s = case.stream()
-    for _ in range(40):
+
+    # Many groups, then new keys colliding in one bucket, with the egress
+    # held from the last row: the stream stays unresolved while its spills
+    # wait, and the status must show it draining.
+    s = case.stream(hold_after_last=3000)
+    for _ in range(200):
         case.row(s, case.random_key(48), 48)
+    sl, bucket = case.rng.randrange(ref.SLICES), case.rng.randrange(ref.BUCKETS)
+    for _ in range(40):
+        case.row(s, case.key_at(48, sl, bucket), 48)
 
 
 def ring_registers(case):
