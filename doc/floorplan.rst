@@ -196,3 +196,57 @@ partition   chains   flops per chain
 gbe_slice   4        2,839 each
 gbe_hash    4        1,047 each
 =========== ======== ================================
+
+Clock tree and routing
+----------------------
+
+Both partitions take the same stages after placement, set in
+``flow/common/config.mk`` and its hooks.
+
+- The tree is built from BUFx12 in LVT alone, and clock wires are estimated
+  as M5, on which the tree is mostly routed. The platform's estimate for clock
+  wires is nearly three times the resistance of M5.
+- The SRAM clock pins are taken off the clock before the tree is built. The
+  tree then holds flops and clock gates only, and each SRAM gets a leaf
+  buffer of its own at its clock pin, driven from the tree net that feeds
+  leaf buffers and passes nearest to the pin. A separate branch for the SRAMs
+  would be balanced against the flops only coarsely, and hold into their
+  inputs needs about 50 ps.
+- Once the tree stands, the constraints are read again, so that the port
+  budgets count from the mean clock arrival of the registers. Setup and then
+  hold are repaired, with the accumulator loop bounded to 150 ps of slack for
+  that repair as at placement.
+- Global routing repairs slew, setup and hold again on its own estimates, and
+  after detailed routing the design is extracted and repaired once more, and
+  the touched nets are routed again.
+- Fillers and decaps fill every row. The routed database is written as DEF
+  and GDS for sign-off, and the abstracts (LEF, and Liberty for each corner
+  from a session of its own) are written from it.
+
+Every flop is a scan flop, and its scan input is checked for hold in both
+modes. Neighbours in a chain often sit under different branches of the tree,
+and the late and early derates of 5% on the branches that they do not share
+then take most of the margin. In the slice 7,900 scan inputs failed hold after the
+tree.
+The kit's delay cells (HB1xp67 to HB4xp67), which the platform bars, are
+allowed for this repair, since one of them does the work of several
+buffers, and the repair may add buffers up to half the cell count.
+
+============================ ========== =====================================
+margin                       value      reason
+============================ ========== =====================================
+hold, tree and global route  10 ps      hold inside a partition reads a few ps
+                                        worse when the top is timed flat
+hold, after extraction       5 ps       the sign-off extraction differs from
+                                        the flow's by a few ps
+slew                         10%        the sign-off extraction read scan
+                                        enable pins 3% over the 320 ps limit
+                                        that the flow's estimate met
+============================ ========== =====================================
+
+A clock gate's own clock leads the flops that it gates by the depth of its
+branch. In the slice each gate drives about 500 flops, three buffer levels
+below it, so its enable has some 150 to 200 ps less than a flop's input. The
+result port's gates take their enable from ``result_ready`` after its 550 ps
+input budget, and these are the slice's worst paths. The LVT tree shortened
+that lead enough to meet them, by 26 ps at sign-off in the last run.

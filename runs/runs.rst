@@ -8,25 +8,29 @@ A dash marks a figure that the stage does not give. Placed hold is read with
 ideal clocks, and placed overflow comes from a global route of the placed
 design.
 
-========== =================== ============== ======= ======= ====== ======== ===== ======= ==============================
-level      run                 stage reached  WNS     TNS     hold   overflow DRC   area    record
-========== =================== ============== ======= ======= ====== ======== ===== ======= ==============================
-gbe_hash   first synthesis     synthesis      -5      -       -      -        -     2626    ``first_synthesis.rst``
-gbe_slice  first synthesis     synthesis      +3      -       -      -        -     12174   ``first_synthesis.rst``
-chives_gbe first synthesis     synthesis      -616    -       -      -        -     6709    ``first_synthesis.rst``
-chives_gbe tracker reworked    synthesis      +5      -       -      -        -     6873    ``first_synthesis.rst``
-gbe_slice  first placement     detailed place +6.6    0       -3.4   -        -     13503   ``slice_placement.rst``
-gbe_slice  loop bound 150 ps   detailed place +14.7   0       -3.4   -        -     13493   ``slice_placement.rst``
-gbe_slice  27,711 cells placed detailed place +25.6   0       -3.6   2        -     13264   ``slice_placement.rst``
-gbe_hash   first placement     detailed place -61.3   -338    -12.2  -        -     3322    ``hash_placement.rst``
-gbe_hash   strip 21.6 um       detailed place +74.4   0       -8.2   57928    -     3294    ``hash_placement.rst``
-gbe_hash   strip 36.18 um      detailed place +87.1   0       +1.1   39       -     3274    ``hash_placement.rst``
-gbe_hash   14,512 cells placed detailed place +67.9   0       +2.9   36       -     2950    ``hash_placement.rst``
+========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
+level      run                  stage reached  WNS     TNS     hold   overflow DRC   area    record
+========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
+gbe_hash   first synthesis      synthesis      -5      -       -      -        -     2626    ``first_synthesis.rst``
+gbe_slice  first synthesis      synthesis      +3      -       -      -        -     12174   ``first_synthesis.rst``
+chives_gbe first synthesis      synthesis      -616    -       -      -        -     6709    ``first_synthesis.rst``
+chives_gbe tracker reworked     synthesis      +5      -       -      -        -     6873    ``first_synthesis.rst``
+gbe_slice  first placement      detailed place +6.6    0       -3.4   -        -     13503   ``slice_placement.rst``
+gbe_slice  loop bound 150 ps    detailed place +14.7   0       -3.4   -        -     13493   ``slice_placement.rst``
+gbe_slice  27,711 cells placed  detailed place +25.6   0       -3.6   2        -     13264   ``slice_placement.rst``
+gbe_hash   first placement      detailed place -61.3   -338    -12.2  -        -     3322    ``hash_placement.rst``
+gbe_hash   strip 21.6 um        detailed place +74.4   0       -8.2   57928    -     3294    ``hash_placement.rst``
+gbe_hash   strip 36.18 um       detailed place +87.1   0       +1.1   39       -     3274    ``hash_placement.rst``
+gbe_hash   14,512 cells placed  detailed place +67.9   0       +2.9   36       -     2950    ``hash_placement.rst``
 gbe_slice  timing sign-off      routed         +26.8   0       +5.9   -        -     -       ``slice_timing_signoff.rst``
 chives_gbe spine 56.16 um       global route   -37.5   -2396   -      4206     -     8188    ``top_placement.rst``
 chives_gbe spine 78.3 um        global route   +13.6   0       -      135      -     8272    ``top_placement.rst``
 chives_gbe density 0.25         global route   -2.4    -4.1    -      6        -     8373    ``top_placement.rst``
 gbe_hash   synthesis at cff52cc synthesis      -2      -       -      -        -     2363    ``first_synthesis.rst``
-gbe_slice  16 bytes compared   synthesis      +4      -       -      -        -     11904   ``first_synthesis.rst``
+gbe_slice  16 bytes compared    synthesis      +4      -       -      -        -     11904   ``first_synthesis.rst``
 chives_gbe synthesis at cff52cc synthesis      +8      -       -      -        -     7011    ``first_synthesis.rst``
-========== =================== ============== ======= ======= ====== ======== ===== ======= ==============================
+gbe_slice  RVT tree routed      GDS            +0.04   0       +3.7   1        0     14100   ``slice_route.rst``
+gbe_slice  LVT tree routed      GDS            +39.7   0       +6.7   1        0     -       ``slice_route.rst``
+gbe_slice  27,711 cells routed  GDS            +26.8   0       +5.9   6        0     13995   ``slice_route.rst``
+gbe_slice  26,930 cells routed  GDS            +26.3   0       +11.2  6        0     13964   ``slice_route.rst``
+========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================

@@ -1,0 +1,118 @@
+Slice clock tree and routing
+============================
+
+The slice was taken from its placed database through the clock tree, timing
+repair, global and detailed routing, fillers and GDS. The first runs repeat
+the stages after placement on the netlist of 27,711 cells that the placement
+record ends on. The last two run the whole flow from the floorplan, on that
+netlist and on 26,930 cells, once the slice compared 16 key bytes a cycle.
+A run on a netlist of 27,866 cells between them was stopped when the RTL
+changed again. The router finished every run without a violation.
+
+.. image:: slice_routed.png
+   :width: 300
+
+First tree
+----------
+
+The first tree was built from BUFx12 in RVT, with the SRAM clock pins taken
+off and hung on the nearest leaf net afterwards. Its latency was 329 to
+361 ps. Two faults showed at once:
+
+- The leaves that passed nearest to the arena SRAMs were gated or far away,
+  and the outer arena SRAM was clocked at 483 ps against 345 ps for the
+  flops. Each SRAM now gets a leaf buffer of its own at its clock pin, on the
+  tree net that feeds leaf buffers nearest to the pin. The outer arena SRAM
+  then sat at 396 ps, and hold into every SRAM met by 18 to 26 ps.
+- Hold repair found 7,892 failing ends, almost all scan inputs, and stopped
+  at its buffer cap after 6,402 buffers with -16.5 ps left on the dispatch
+  inputs. With the kit's delay cells allowed and the cap at half the cell
+  count it closed with 8,192 cells (+3.8% area) at +9.6 ps.
+
+::
+
+   [INFO RSZ-0046] Found 7892 endpoints with hold violations.
+   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after
+   inserting 6402 buffers
+
+Clock gate enables
+------------------
+
+Every remaining setup miss ran from ``result_ready`` into the enables of the
+result buffer's five clock gates. Each gate drives about 500 flops three
+buffer levels below it, so its own clock leads those flops by 200 ps, and
+the enable arrives after the 550 ps input budget:
+
+::
+
+   Startpoint: result_ready (input port clocked by clk)
+   Endpoint: u_result.u_icg_port.u_icg (rising clock gating-check end-point)
+    913.9 ^ input external delay      (550 ps after the reference flop's clock)
+   1025.9 ^ u_result.u_icg_port.u_icg/ENA
+   1104.6 ^ u_result.u_icg_port.u_icg/CLK
+    -64.7   library setup time
+    -15.9   slack (VIOLATED)
+
+The tree builder's option to copy clock gates into the leaf clusters copied
+none. A tree of LVT buffers cut the latency to 262 to 289 ps and the gates'
+lead with it, and the slice then met setup at sign-off by 39.7 ps, where the
+RVT tree had met it by 0.04 ps. These paths stay the slice's worst, and
+registering ``result_ready`` ahead of the gates, or a smaller budget on it,
+would give them the most.
+
+Ports
+-----
+
+The chains are stitched after the flow has buffered the ports, so
+``scan_out[1]`` and ``scan_out[2]`` were driven straight by their last flops,
+and sign-off's electrical check failed on them. The clock tree hook now
+gives every output that switches a buffer of its own. The 23 constant bits
+``result_payload[105:127]`` shared one tie cell, on one net with all 23
+ports, which failed sign-off's structure check (drivers that can fight) and
+its equivalence check (23 outputs differ). Each of them now gets its own tie
+cell.
+
+Sign-off
+--------
+
+The full sign-off of the whole-flow run on 27,711 cells failed structure
+and equivalence on the shared tie cell, and the comparison with the RTL
+because the slice RTL had changed after that netlist was made. The last run,
+on the netlist of 26,930 cells:
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 1760 s
+         fail all: 80 % (at least 85), 24 of 30 caught
+   FAIL  gatesim      0 of 24 items passed, 1535 s
+         fail synth/test=spread: fails from seed1, seed2: %Error:
+         gbe_top_tracker.sv:555: Assertion failed in
+         chives_gbe_tb.dut.u_tracker.g_check[1]
+   SIGNOFF FAIL gbe_slice (not signed off): 25 passed; failed: mutants, gatesim
+
+Every layout, timing and deck check passed. The two failures are outside
+the layout: the mutants score is the testbench's, and the gate simulation
+runs the top's testbench on the synthesized slice netlist, where the
+tracker's check on the slice's reports fires 3 ns into every test.
+
+============================== ============= ============= ===== ======= ===================
+run                            setup (ps)    hold (ps)     DRC   IR drop other
+============================== ============= ============= ===== ======= ===================
+RVT tree, delay cells          +0.04 (-9.5)  +3.7 (+7.3)   0     -       2 ports unbuffered
+LVT tree, port buffers         +39.7 (+31.7) +6.7 (+6.5)   0     -       -
+whole flow, 27,711 cells       +26.8         +5.9          0     0.16%   shared tie cell
+whole flow, 26,930 cells       +26.3 (+24.8) +11.2 (+12.2) 0     0.16%   -
+============================== ============= ============= ===== ======= ===================
+
+Setup is at SS and hold at the worst corner, in both modes, at sign-off. The
+flow's own figures on extracted wires are in brackets. The first two rows
+come from runs of the slack and electrical checks alone.
+
+The last run has 41,513 placed cells (6,790 um2 without the SRAMs), 71.3%
+of the core under cells, taps and SRAMs, 326 mm of wire, 36.4 mW, a clock
+latency of 250 ps at SS with 26 ps of skew, and 10 ps of skew on the port
+registers. The flow took 2 min 50 s from the netlist to the GDS on 8 threads
+and sign-off 31 min.
+
+Every path through an SRAM rests on its typical view with a 10% derate, and
+power and drop on 3 mW for each SRAM, so those figures are estimates.
