@@ -562,4 +562,10 @@ module gbe_top_tracker (
   assert property (@(posedge clk) disable iff (reset)
     data_valid && data_follows |-> $past(data_valid) && $past(data_slice) == data_slice && $past(data_bucket) == data_bucket);
 
+  assert property (@(posedge clk) disable iff (reset)
+    $onehot0(pick));
+
+  assert property (@(posedge clk) disable iff (reset)
+    approve && choice_follows |-> rank[choice_entry] == rank[read_entry] + 6'd1);
+
 endmodule
