@@ -62,6 +62,12 @@ export POST_CTS_TCL           = $(COMMON_DIR)/cts_post.tcl
 export FUNCTIONAL_SDC         = $(SDC_FILE)
 
 # TIMING REPAIR
+# The hooks of the later stages keep the one-cycle loop's margin through
+# their repairs as placement does.
+export COMMON_HOOKS          = $(COMMON_DIR)
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_post.tcl
+
 # Slew is repaired 10% inside the limits, because the sign-off extraction
 # read scan enable pins of the hash partition 3% over the slow corner's
 # 320 ps where the flow's own estimate had them under it.

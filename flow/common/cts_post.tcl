@@ -155,14 +155,8 @@ read_sdc $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The one-cycle loop keeps its margin through this repair as at placement.
-# The bound is taken off again before the constraints are written.
-if { [info exists ::env(LOOP_REGISTERS)] } {
-  set loop [get_cells $::env(LOOP_REGISTERS)]
-  set period [get_property [get_clocks clk] period]
-  set_max_delay [expr { $period - $::env(LOOP_SETUP_SLACK) }] -from $loop -to $loop
-}
-
+source $::env(COMMON_HOOKS)/loop_margin.tcl
+bound_loop
 repair_timing_helper -setup
 
 # Every flop is a scan flop, so each of the 11,000 scan inputs of a slice
@@ -173,9 +167,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 repair_timing_helper -hold -max_buffer_percent 50
 detailed_placement
 
-if { [info exists ::env(LOOP_REGISTERS)] } {
-  unset_path_exceptions -from $loop -to $loop
-}
+release_loop
 
 estimate_parasitics -placement
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/cts_placement_faults.rpt
