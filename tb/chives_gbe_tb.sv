@@ -122,6 +122,7 @@ module chives_gbe_tb;
   bit ring_poll = 1'b0;                      // read the counters all the time
   int drain_hold_stream = -1;                // hold the egress early in this stream's drain
   int hold_request = 0;                      // egress hold from a stream's last row
+  bit hold_drains = 1'b0;                    // the hold is one that a drain waits behind
   localparam int DRAIN_HOLD_CYCLES = 3000;
 
   // CASES
@@ -148,6 +149,9 @@ module chives_gbe_tb;
   endfunction
   function automatic int row_flags(int i);
     return int'(rows_mem[i][608:601]);
+  endfunction
+  function automatic int row_hold(int i);
+    return int'(rows_mem[i][623:609]);
   endfunction
 
   function automatic logic [383:0] key_bytes(int k);
@@ -688,9 +692,16 @@ module chives_gbe_tb;
     end
     if ((row_flags(i) & FLAG_COLLIDE_START) != 0)
       collide_start.push_back(cycle);
+    if (row_hold(i) > 0) begin
+      hold_request = row_hold(i);
+      hold_drains = 1'b0;
+    end
     if (row_last(i)) begin
       rows_closed = 1'b1;
-      hold_request = stream_hold_after_last(drive_stream);
+      if (stream_hold_after_last(drive_stream) > 0) begin
+        hold_request = stream_hold_after_last(drive_stream);
+        hold_drains = 1'b1;
+      end
       drive_stream++;
     end
   endfunction
@@ -940,8 +951,10 @@ module chives_gbe_tb;
     // and a drain that ends while beats wait in the merge.
     if (hold_request > 0) begin
       out_hold_left = hold_request;
-      drain_hold_start = cycle;
-      drain_hold_end = cycle + longint'(hold_request);
+      if (hold_drains) begin
+        drain_hold_start = cycle;
+        drain_hold_end = cycle + longint'(hold_request);
+      end
       hold_request = 0;
     end
     if (out_hold_left > 0) begin

@@ -36,10 +36,10 @@ class Stream:
         self.cfg_source = cfg_source
         self.abort_after = abort_after
         self.hold_after_last = hold_after_last   # egress cycles held from the last row
-        self.items = []   # (beat, gap, flags)
+        self.items = []   # (beat, gap, flags, hold)
 
-    def add(self, beat, gap=0, flags=0):
-        self.items.append((beat, gap, flags))
+    def add(self, beat, gap=0, flags=0, hold=0):
+        self.items.append((beat, gap, flags, hold))
 
 
 class Case:
@@ -100,9 +100,9 @@ class Case:
     def value(self):
         return self.rng.getrandbits(64)
 
-    def row(self, stream, key, length, gap=0, flags=0, value=None):
+    def row(self, stream, key, length, gap=0, flags=0, value=None, hold=0):
         v = self.value() if value is None else value
-        stream.add(self.beat_for(key, length, v, stream.config), gap, flags)
+        stream.add(self.beat_for(key, length, v, stream.config), gap, flags, hold)
 
     # Output
     def write(self, folder):
@@ -110,7 +110,7 @@ class Case:
         keys_out = []
         streams_out = []
         for s in self.streams:
-            rows = [ref.Row(beat, s.config) for beat, _, _ in s.items]
+            rows = [ref.Row(beat, s.config) for beat, _, _, _ in s.items]
             if not rows:
                 raise ValueError("%s: empty stream" % self.name)
             engine, _ = ref.run_stream(rows)
@@ -139,9 +139,9 @@ class Case:
                         expect = EXPECT_FREE
                     keys_out.append(key_record(row, expect))
             first_row = len(rows_out)
-            for (beat, gap, flags), row in zip(s.items, rows):
+            for (beat, gap, flags, hold), row in zip(s.items, rows):
                 last = row is rows[-1]
-                rows_out.append(row_record(beat, row.value, index_of[row.ident], gap, last, flags))
+                rows_out.append(row_record(beat, row.value, index_of[row.ident], gap, last, flags, hold))
             streams_out.append(stream_record(s, first_row, len(rows), first_key,
                                              len(keys_out) - first_key))
         for before, after in zip(self.streams, self.streams[1:]):
@@ -156,13 +156,14 @@ class Case:
         return len(rows_out), len(keys_out), len(self.streams)
 
 
-def row_record(beat, value, key_index, gap, last, flags):
+def row_record(beat, value, key_index, gap, last, flags, hold):
     word = beat
     word |= (value & ref.MASK64) << 512
     word |= key_index << 576
     word |= min(gap, 255) << 592
     word |= int(last) << 600
     word |= flags << 601
+    word |= hold << 609
     return word
 
 
@@ -340,6 +341,46 @@ def collide(case):
                 break
         case.row(s, probe, 48, gap=200, flags=FLAG_ALIAS_SPILL)
         case.row(s, other, 48, gap=200, flags=FLAG_LONE_SPILL)
+
+    # Every replay entry taken by one pair: a full bucket, spills that fill
+    # the slice's result path behind a held egress, then hits that park
+    # because the slice has no room. They replay as runs across the whole
+    # buffer once the egress moves.
+    s = case.stream(ref.Config.build(fixed=16))
+    sl, bucket = case.rng.randrange(ref.SLICES), case.rng.randrange(ref.BUCKETS)
+    ways = []
+    for i in range(ref.WAYS):
+        key = case.key_at(16, sl, bucket, used)
+        used.add((16, key))
+        ways.append(key)
+        case.row(s, key, 16, gap=30)
+    for i in range(24):
+        key = case.key_at(16, sl, bucket, used)
+        used.add((16, key))
+        case.row(s, key, 16, gap=40 if i == 0 else 0, hold=600 if i == 0 else 0)
+    for _ in range(100):
+        case.row(s, case.rng.choice(ways), 16)
+
+    # Streams that end on eight new keys of one bucket, so the stream's last
+    # row is bounced and replayed alone. Spills behind a held egress in
+    # another slice keep the replay entries below it taken until then, and
+    # their count moves the last row up through the entries.
+    for spills in range(38, 50):
+        s = case.stream(ref.Config.build(fixed=16))
+        sl, bucket = case.rng.randrange(ref.SLICES), case.rng.randrange(ref.BUCKETS)
+        for i in range(ref.WAYS + spills):
+            key = case.key_at(16, sl, bucket, used)
+            used.add((16, key))
+            if i < ref.WAYS:
+                case.row(s, key, 16, gap=30)
+            else:
+                case.row(s, key, 16, gap=40 if i == ref.WAYS else 0,
+                         hold=spills + 20 if i == ref.WAYS else 0)
+        sl, bucket = (sl + 1) % ref.SLICES, case.rng.randrange(ref.BUCKETS)
+        for i in range(ref.WAYS + 6):
+            key = case.key_at(16, sl, bucket, used)
+            used.add((16, key))
+            case.row(s, key, 16, gap=4 if i >= ref.WAYS else 0)
 
 
 def clustered_48(case):
@@ -565,7 +606,7 @@ def stream_barrier(case):
         if previous is not None:
             # The first rows repeat the previous stream's beats, which under
             # the old configuration would form other keys.
-            for beat, _, _ in previous.items[:24]:
+            for beat, _, _, _ in previous.items[:24]:
                 s.add(beat)
         length = 48 if not config.mode else 36
         if config.fixed != 48 and not config.mode:
