@@ -123,6 +123,7 @@ module chives_gbe_tb;
   int drain_hold_stream = -1;                // hold the egress early in this stream's drain
   int hold_request = 0;                      // egress hold from a stream's last row
   bit hold_drains = 1'b0;                    // the hold is one that a drain waits behind
+  int hold_stream = 0;                       // the hold waits for the beats of earlier streams
   localparam int DRAIN_HOLD_CYCLES = 3000;
 
   // CASES
@@ -695,12 +696,14 @@ module chives_gbe_tb;
     if (row_hold(i) > 0) begin
       hold_request = row_hold(i);
       hold_drains = 1'b0;
+      hold_stream = drive_stream;
     end
     if (row_last(i)) begin
       rows_closed = 1'b1;
       if (stream_hold_after_last(drive_stream) > 0) begin
         hold_request = stream_hold_after_last(drive_stream);
         hold_drains = 1'b1;
+        hold_stream = drive_stream;
       end
       drive_stream++;
     end
@@ -948,8 +951,9 @@ module chives_gbe_tb;
     out_waiting <= out_tvalid && !out_tready && rst_n;
     out_held <= {out_tlast, out_tuser, out_tdata};
     // A hold from the stream's last row covers the rows still resolving
-    // and a drain that ends while beats wait in the merge.
-    if (hold_request > 0) begin
+    // and a drain that ends while beats wait in the merge. It starts once
+    // the beats of earlier streams have left.
+    if (hold_request > 0 && check_stream >= hold_stream) begin
       out_hold_left = hold_request;
       if (hold_drains) begin
         drain_hold_start = cycle;
