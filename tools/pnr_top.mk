@@ -43,7 +43,8 @@ TOP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_PNR_THREADS) \
   SDC_FILE=$(TOP_PNR_SDC) \
   TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) \
-  PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/route_noise_top.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/route_settings_top.tcl \
+  TOP_REPAIR_SETTINGS=$(ROOT)/tools/repair_effort_top.tcl \
   POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_repair_top.tcl \
   DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
   -o $(TOP_PNR_RESULTS)/1_2_yosys.v -o $(TOP_PNR_RESULTS)/1_2_yosys.sdc
@@ -98,7 +99,8 @@ clean-chives_gbe-flow:
 	rm -rf $(TOP_PNR_WORK)
 
 # PICTURES
-# laypnr writes the stage's DEF and OpenROAD draws it, since the picture
+# laypnr writes the stage's DEF into the picture folder, so that the flow's
+# own DEF of a stage is never overwritten, and OpenROAD draws it, since the picture
 # needs its viewer. TOP_STAGE names the database, such as 2_floorplan or
 # 3_place, TOP_IMAGE_AREA an optional part of the die in um (x1 y1 x2 y2)
 # and TOP_IMAGE_RESOLUTION the um per pixel. The cells need about 0.2 um a
@@ -119,9 +121,9 @@ TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 .PHONY: image-chives_gbe
 image-chives_gbe: ## top: DEF and picture of TOP_STAGE
 	@mkdir -p $(TOP_IMAGE_DIR)
-	TOP_DB=$(TOP_PNR_RESULTS)/$(TOP_STAGE).odb TOP_DEF=$(TOP_PNR_RESULTS)/$(TOP_STAGE).def \
+	TOP_DB=$(TOP_PNR_RESULTS)/$(TOP_STAGE).odb TOP_DEF=$(TOP_IMAGE_DIR)/$(TOP_STAGE).def \
 	  $(LAYPNR) -threads $(TOP_PNR_THREADS) -exit flow/chives_gbe/write_def.tcl > $(TOP_IMAGE_DIR)/$(TOP_STAGE).def.log 2>&1
-	TOP_DEF=$(TOP_PNR_RESULTS)/$(TOP_STAGE).def TOP_LEFS="$(TOP_LEFS)" \
+	TOP_DEF=$(TOP_IMAGE_DIR)/$(TOP_STAGE).def TOP_LEFS="$(TOP_LEFS)" \
 	  TOP_IMAGE=$(TOP_IMAGE_DIR)/$(TOP_IMAGE_NAME).png TOP_IMAGE_RESOLUTION=$(TOP_IMAGE_RESOLUTION) \
 	  TOP_IMAGE_AREA="$(TOP_IMAGE_AREA)" QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOP_PNR_THREADS) -exit flow/chives_gbe/image.tcl > $(TOP_IMAGE_DIR)/$(TOP_IMAGE_NAME).png.log 2>&1
@@ -167,3 +169,14 @@ check-floorplan-chives_gbe: ## hold the placed top to its floorplan and scan tar
 	  --lef $(FLOW_HOME)/platforms/asap7/lef $(TOP_VIEWS_DIR)/gbe_hash $(TOP_VIEWS_DIR)/gbe_slice \
 	  --config $(ROOT)/flow/chives_gbe/config.mk \
 	  --targets $(ROOT)/flow/chives_gbe/floorplan.toml
+
+# PORTS ON PARTITION PINS
+# Sign-off sees no buffer at the ports that run straight onto a partition's
+# pins at the die edge, since the partition is a timing view there. This
+# holds each of them to a buffer of its own inside the partition.
+TOP_PARTITION_NETLISTS = $(foreach level,gbe_hash gbe_slice,\
+  --partition $(level)=$(ROOT)/$(BUILD)/$(level)/flow/results/asap7/$(level)/base/6_final.v)
+
+.PHONY: check-ports-chives_gbe
+check-ports-chives_gbe: ## top: ports on partition pins have a buffer inside the partition
+	python3 $(ROOT)/scripts/check_partition_ports.py --def $(TOP_PNR_RESULTS)/6_final.def $(TOP_PARTITION_NETLISTS)

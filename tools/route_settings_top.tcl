@@ -5,3 +5,6 @@
 # nets of the partitions at global route and raised its overflow from 4 to
 # 16 tracks. The setting is kept in the database for the later steps.
 set_signoff_parts -noise_cures 0
+
+# REPAIR EFFORT
+source [file join [file dirname [info script]] repair_effort_top.tcl]
