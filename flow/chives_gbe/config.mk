@@ -90,6 +90,11 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export TOP_FUNCTIONAL_SDC     = $(SDC_FILE)
 
 # TIMING REPAIR
+# Slew is repaired 10% inside the limits. Sign-off's extraction read three
+# dispatch bits at the slices' pins up to 14% over the limits that the
+# partitions' views state.
+export SLEW_MARGIN = 10
+
 # Hold is repaired 10 ps past zero, since the partitions' timing views hide
 # a few ps of hold that flat timing finds at their boundary.
 export HOLD_SLACK_MARGIN = 10

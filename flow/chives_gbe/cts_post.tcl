@@ -81,6 +81,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(TOP_REPAIR_SETTINGS)]} {
+  source $::env(TOP_REPAIR_SETTINGS)
+}
 repair_timing_helper -setup
 
 # Every flop is a scan flop, and neighbours in a chain often hang on

@@ -1,6 +1,7 @@
-# PLACED DESIGN
+# PLACED OR ROUTED DESIGN
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(TOP_IR_STAGE)] ? $::env(TOP_IR_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
 
 # LAYER RESISTANCE
 # The platform leaves M8 and M9 without resistance. These are the values of
@@ -34,5 +35,5 @@ foreach inst [$block getInsts] {
 # The supply enters over the M9 straps, which are the block's supply pins.
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -corner slow -source_type STRAPS \
-    -voltage_file $::env(REPORTS_DIR)/3_ir_$net.csv
+    -voltage_file $::env(REPORTS_DIR)/${stage}_ir_$net.csv
 }

@@ -40,4 +40,29 @@ if {[llength $abutted_nets] > 0} {
   set_dont_touch [get_nets $abutted_nets]
 }
 puts "Port nets kept as wired: [llength $abutted_nets]"
+
+# Every other port keeps its own buffer, which sign-off asks for. Setup
+# repair had taken the buffer off out_tready and hung a gate beside the
+# buffer of ring_in_data[5], so each buffer and its port net are kept as
+# they are. Clock ports, whose nets the tree builder takes, are left out.
+set port_buffers {}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$net getName] in $abutted_nets} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend port_buffers [$inst getName]
+    lappend port_nets [$net getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+set_dont_touch [get_nets $port_nets]
+puts "Port buffers kept: [llength $port_buffers]"
 estimate_parasitics -placement
