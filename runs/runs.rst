@@ -33,4 +33,6 @@ gbe_slice  RVT tree routed      GDS            +0.04   0       +3.7   1        0
 gbe_slice  LVT tree routed      GDS            +39.7   0       +6.7   1        0     -       ``slice_route.rst``
 gbe_slice  27,711 cells routed  GDS            +26.8   0       +5.9   6        0     13995   ``slice_route.rst``
 gbe_slice  26,930 cells routed  GDS            +26.3   0       +11.2  6        0     13964   ``slice_route.rst``
+gbe_hash   RVT tree routed      GDS            +53.5   0       -6.5   21       0     3110    ``hash_route.rst``
+gbe_hash   14,513 cells routed  GDS            +40.7   0       +7.4   22       0     3044    ``hash_route.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
