@@ -106,7 +106,11 @@ Channels
 - Hash strip to west column: the ring pins on the north edge and their wires
   down to the ring node at the west end of the spine.
 - Between the columns: the clock and resets from the north edge centre down
-  to the spine, and the scan ports from the south edge up to it.
+  to the spine, and the scan ports from the south edge up to it. Soft
+  placement blockages cover both halves of this channel, so the placer puts
+  no spine logic there. The clock tree and the port buffers may still be
+  legalized into it. Without them the global route of the placed top
+  overflowed by 64 tracks at the channel's mouths, and with them by 4.
 - East strip: the egress pins and their port buffers.
 
 Routing
@@ -151,7 +155,8 @@ layer  width (um)   pitch (um)   use
 ====== ============ ============ =========================================
 M1, M2 0.018        0.54         rails along the rows
 M5     0.12         2.7          rows and replay SRAMs, outside partitions
-M6     0.288        10.8         rows, outside the partitions
+M6     0.288        10.8         rows, outside the partitions, 1.62 um
+                                 offset
 M7     0.288        10.8         everywhere, onto the partitions' M6 pins
 M8     1.6          10.8         everywhere
 M9     1.6          10.8         everywhere, the block's supply pins
@@ -161,6 +166,12 @@ Vias above M6 get an explicit cut pitch, because the default arrays break the
 cut spacing of the design rules: 0.34 by 0.08 um from M6 to M7, 0.08 um from
 M7 to M8 and 0.1 um from M8 to M9. The top's share of the static drop is 2.0%
 of the supply, with 1.0% left to each partition.
+
+No M6 strap may run along a spine edge, where the slices' M5 pins lie. At
+an offset of 2.7 um a VDD strap ran at y = 207.9 to 208.188 um, under the pin
+fields of slices 0 and 1, and the router could reach about 120 of their pins
+only through the slices' M6 obstruction (240 violations). At 1.62 um the
+nearest strap stands 1.06 um off either spine edge.
 
 Every M2 to M5 via stack is a single cut, so a strong repeater draws its
 current through few stacks and then along a 0.12 um M5 strap to the next M6
@@ -176,9 +187,17 @@ Clock entry
 
 ``clk`` and ``ring_clk`` enter on the north edge in the channel between the
 slice columns, at x = 205 to 215 um, near the die's centre line (192.3 um).
-The clock tree is meant to run down this channel to the spine, which reaches
-the hash partition's clock pin on its east edge and each slice's clock pin in
-the middle of its spine-facing edge.
+The tree runs down this channel to the spine, which reaches the hash
+partition's clock pin on its east edge and each slice's clock pin in the
+middle of its spine-facing edge.
+
+The partitions' clock pins are sinks of the tree with the insertion delay
+that their timing views give (about 250 ps in a slice and 210 ps in the hash
+partition at the slow corner), so the top's own registers are clocked that
+much after the partitions' pins. The replay SRAMs' clock pins are taken off
+the net while the tree is built and then hung on a copy of the nearest leaf
+buffer, so that they are clocked with the tracker flops around them rather
+than on a branch of their own.
 
 Scan
 ----
@@ -198,5 +217,8 @@ Open points
   reached the die edge, its ``scan_en`` pin could not be reached, since that
   net has other loads. It needs to move to the partition's east edge before
   the strip grows to the die height again.
-- Six gcell edges still overflow by one track in the placement-stage global
-  route, three of them at the east side of the channel between the columns.
+- The global route of the routed flow still leaves 20 to 50 gcell edges one
+  track over the router's adjusted capacity, none over the real tracks. They
+  lie in the spine next to the cut, where slice 2's results and slice 3's
+  dispatch pins meet it, and at the west replay SRAM's pin edge. Detailed
+  routing closes with no violation.
