@@ -86,8 +86,16 @@ module gbe_top_egress (
   end
 
   // Every stream's first row finds its slice empty and inserts, so a drain
-  // always ends on a held group beat.
-  assert property (@(posedge clk) disable iff (reset) final_request |-> held_valid);
+  // always ends on a held group beat. The check starts with the first reset,
+  // and its flag loads nothing else, so synthesis drops it.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      check_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !check_armed) final_request |-> held_valid);
 
   // EGRESS INPUT
   logic         push;

@@ -545,27 +545,37 @@ module gbe_top_tracker (
   end
 
   // CHECKS
+  // The checks start with the first reset, because a netlist simulated from a
+  // random start drives reports before its reset has acted. The flag loads
+  // nothing but the checks, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || !checks_armed)
       report_valid[s] |-> state[report_entry[s]] == IN_FLIGHT && tag_slice[report_entry[s]] == s[1:0]);
 
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || !checks_armed)
       start_valid[s] |-> !busy[{s[1:0], start_bucket[s]}]);
 
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || !checks_armed)
       landed_valid[s] |-> busy[{s[1:0], landed_bucket[s]}]);
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !checks_armed)
     new_row |-> state[allocate_entry] == FREE);
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !checks_armed)
     data_valid && data_follows |-> $past(data_valid) && $past(data_slice) == data_slice && $past(data_bucket) == data_bucket);
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !checks_armed)
     $onehot0(pick));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !checks_armed)
     approve && choice_follows |-> rank[choice_entry] == rank[read_entry] + 6'd1);
 
 endmodule
