@@ -2,9 +2,6 @@
 # The top's paths are mostly wire across the spine, so setup is repaired once
 # more on the legal placement, before the clock tree.
 estimate_parasitics -placement
-if {[info exists ::env(TOP_REPAIR_SETTINGS)]} {
-  source $::env(TOP_REPAIR_SETTINGS)
-}
 repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement
