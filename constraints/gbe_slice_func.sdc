@@ -37,6 +37,11 @@ set to_top [get_ports -filter "direction == output" {dispatch_* resolve_* insert
 set_output_delay {*}$core -max 550 $to_top
 set_output_delay {*}$core -min 0 $to_top
 
+# The top's tracker decides a whole cycle of dispatch on the ready flag, so
+# the flag leaves the slice 150 ps inside the bus's budget. The routed top
+# missed setup by 35 ps from the ready of slice 2.
+set_output_delay {*}$core -max 700 [get_ports dispatch_ready]
+
 # Scan ports
 set_input_delay {*}$core -max 550 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
