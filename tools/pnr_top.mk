@@ -46,6 +46,8 @@ TOP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/route_settings_top.tcl \
   TOP_REPAIR_SETTINGS=$(ROOT)/tools/repair_effort_top.tcl \
   POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_repair_top.tcl \
+  TOP_CLOCK_BALANCE=$(ROOT)/flow/chives_gbe/balance_partitions.tcl \
+  TOP_PORT_BUFFERS_ROUTED=$(ROOT)/flow/chives_gbe/port_buffers_routed.tcl \
   DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
   -o $(TOP_PNR_RESULTS)/1_2_yosys.v -o $(TOP_PNR_RESULTS)/1_2_yosys.sdc
 
