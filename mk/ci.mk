@@ -41,7 +41,7 @@ endef
 # The layout's own make file is not safe under parallel jobs, so each check
 # runs its make steps one at a time.
 CI_MAKE = $(MAKE) -j1 --no-print-directory
-CI_BENCH_GROUPS := lock,design,bench,mutants
+CI_BENCH_GROUPS := lock,design,bench,coverage,mutants
 
 # The bench runs with its mutants, which take about 11 minutes, beside the
 # layout checks.
