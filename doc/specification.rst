@@ -1,15 +1,380 @@
 Chives-GBE specification
 ========================
 
+Chives-GBE computes SUM and COUNT grouped by a variable-length key over rows
+streamed from memory. A key is a string or composite key of up to 48 bytes,
+gathered from 4-byte words of the row, and each row carries one signed 64-bit
+value. The chip carries four engines, one for each 64-bit LPDDR5X-8533 channel
+group. Such a group delivers 68.3 GB/s, and at one 64-byte row a cycle that
+sets the core clock at 1.067 GHz (937 ps). The engine is built on ASAP7 and
+signed off at SS (0.63 V, 100 C) for setup and at FF for hold.
+
+The engine takes one row a cycle while rows spread over its four slices. New
+keys that collide in one bucket take up to 16 cycles a row.
+Everything that can be seen at the ports and registers is specified in
+*Chives-GBE interface*, and this document does not repeat it.
+
+Levels
+------
+
+We harden two partitions and assemble them with the top's own logic. Slices 2
+and 3 are the slice master mirrored about the x axis, so all four face the
+spine with the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 12 12
+
+   * - level
+     - module and instances
+     - contents
+     - cells, estimate
+     - cells, synthesized
+   * - top
+     - ``chives_gbe``
+     - reset synchronizers and reset tree, hazard tracker, replay buffer
+       (2 SRAMs) and dispatch register, two first-level result merges,
+       egress, stream barrier, configuration and status crossings, ring
+       node
+     - 12,000 own
+     - 27,485 own
+   * - hash partition
+     - ``gbe_hash``, one (``u_hash``)
+     - ingress register and skid buffer, two-level key select with length
+       mask and value extract, CRC partial sums and combine, output
+       register
+     - 18,000
+     - 14,513
+   * - group slice
+     - ``gbe_slice``, four (``u_slice0`` to ``u_slice3``)
+     - input register and 8-row queue, directory read, fingerprint compare,
+       last-group register, arena key compare, decision with way and arena
+       allocation, insertion writes, one-cycle accumulator loop, drain,
+       result buffer (5 SRAMs)
+     - 20,000 each
+     - 26,930 each
+   * - engine
+     -
+     - 22 SRAMs
+     - 110,000
+     - 149,718
+
+The synthesized figures are at ``COMPARE_BYTES`` = 16 (run record *First
+synthesis*, Sizing). The engine counts the slice four times and stands 36%
+over the estimate. Most of the excess is in the slice, which holds 11,213
+flops against the 4,500 estimated, and in the top. The slice's input queue
+alone holds 3,864 flops (8 rows of 483 bits).
+
+SRAMs
+~~~~~
+
+All 22 SRAMs are the kit's single-port macros without a write mask, with every
+pin on the left edge on M4. Each sits behind a wrapper (``gbe_ram_64x256``,
+``gbe_ram_256x128``), and the simulation models are the project's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 18 7 26 36
+
+   * - memory
+     - macro (um)
+     - count
+     - place
+     - organization
+   * - replay buffer
+     - ``fakeram7_64x256`` (33.25 x 46.8)
+     - 2
+     - top, upright at the spine's west end, pins facing the tracker between
+       them
+     - 64 entries of 512 bits, one word in each SRAM: key bytes 0 to 31, and
+       key bytes 32 to 47 with length, value and fingerprint
+   * - directory
+     - ``fakeram7_64x256``
+     - 4
+     - slice, middle of the spine-facing edge
+     - 64 buckets of 8 ways x 32 bits: valid (31), fingerprint (30:15),
+       arena unit pointer (14:6), key length (5:0)
+   * - key arena
+     - ``fakeram_256x128`` (16.72 x 84.0)
+     - 8
+     - slice, upright against the west edge, away from the spine
+     - 512 units of 16 bytes, unit u in SRAM u[0] at address u[8:1]
+   * - accumulators
+     - ``fakeram_256x128``
+     - 8
+     - slice, upright against the east edge, away from the spine
+     - 512 groups of 128 bits, group g = {bucket, way} in SRAM g[3] xor g[0]
+       at address {g[8:3], g[2:1]}
+
+Each slice holds one 64x256 and four 256x128 SRAMs, and the top two 64x256.
+Because consecutive arena units lie in different SRAMs, any 32 bytes of a
+stored key are read in one cycle. The directory has no write mask, so an
+insertion writes the whole bucket word from its own read, with priority over
+any read of the port.
+
+The kit gives these macros a typical view only, 218 ps from clock to read
+data. Sign-off derates them by 10%, and every timing or power figure that
+rests on them is an estimate.
+
+Clocks, modes and resets
+------------------------
+
+============ ======== ======== ================================================
+clock        func     shift    clocks
+============ ======== ======== ================================================
+``clk``      937 ps   10 ns    everything but the ring side of the engine
+``ring_clk`` 5 ns     10 ns    ring node, the ring side of the configuration and
+                               status crossings, scan chain 23
+============ ======== ======== ================================================
+
+The two clocks are asynchronous to each other. The modes are ``func``, with
+``scan_en`` low, and ``shift``, with ``scan_en`` high and both clocks at
+100 MHz. Every mode takes 30 ps of setup and 10 ps of hold uncertainty and 5%
+early and late derates. Constraints are kept per level and mode, as described
+in *Constraints*.
+
+Configuration crosses to the core through a request and acknowledge handshake
+and is taken only between streams. Status crosses the other way as a snapshot
+that the core loads into a holding register and announces by a toggle through
+a two-flop synchronizer. The ring side serves reads from its own copy, so a
+read never waits for the core.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each passes a
+two-flop synchronizer (``gbe_sync``) and is then distributed through
+registers as a synchronous reset, because the kit's scan flops have no
+asynchronous reset. A core reset alone drops every row in flight
+or parked and clears the directories, and the ring node keeps its
+configuration. A ring reset alone returns the configuration registers to their
+defaults, and the core keeps the configuration of its current stream. The
+timing and port behaviour of both are given under Resets in
+*Chives-GBE interface*.
+
+Pipeline and latency
+--------------------
+
+The table counts clock edges from the edge that takes the ingress beat (edge
+1), for a 48-byte key whose fingerprint matches one stored key, without
+contention. Each edge names what is loaded at it. The edges were counted from
+the RTL's registers.
+
+====== ========================================================== =========
+edge   loaded                                                     level
+====== ========================================================== =========
+1      ingress register, with the skid buffer behind              hash
+2      first key-select level (a candidate for each key word      hash
+       from each half of the beat), value lane, length bytes
+3      second select level, length mask, value                    hash
+4      CRC partial sums, one for each key word                    hash
+5      CRC combine, output register                               hash
+6      hazard check, replay buffer write, dispatch register       top
+7      slice input register                                       slice
+8      directory read                                             slice
+9      fingerprint compare of the 8 ways, compare-stage           slice
+       register, first arena unit pointer
+10     arena read of key bytes 0 to 15, last-group match          slice
+11     arena read of bytes 16 to 31                               slice
+12     arena read of bytes 32 to 47, wait register                slice
+13     last bytes compared, decision-stage register               slice
+14     decision reported on ``resolve_*`` and ``insert_start``,   slice
+       accumulator SRAM read, add-stage register
+15     add with forwarding, accumulator register                  slice
+====== ========================================================== =========
+
+The 48-byte key reaches the accumulator register at edge 15, within the
+16-cycle bound. Each arena read after the first adds one edge, so a row
+writes at edge 13 when it needs at most one read (a new key without a
+fingerprint match, a hit on the last-group register, a key of up to 16 bytes)
+and at edge 14 with two. At ``COMPARE_BYTES`` = 32 a 48-byte key needs two
+reads and writes at edge 14.
+
+The accumulator register is the sum register of the one-cycle loop. The SRAM
+is read only when a new group enters the loop, and the register is written
+back when the group leaves it. An insertion that enters the decision stage at
+edge 13 writes its directory word and first two key units at edge 15 and its
+third unit at edge 16, and sends ``insert_done`` at edge 16.
+
+Contention is any wait for something that another row holds: the slice's
+queue, its arena port (including an insertion's key writes), its accumulator
+port when a read and a write-back meet on one SRAM, the replay buffer, or a
+stored key with the row's fingerprint and length (an alias). An alias compared
+first adds one edge for each arena read, three for a 48-byte key at 16 bytes
+a cycle, as *Chives-GBE interface* states under Timing at the ports.
+
+The pipeline was first planned with the accumulator write at edge 15 at
+``COMPARE_BYTES`` = 32 and at edge 16 at 16. The RTL gains one edge because
+the add writes the accumulator register directly, where the first plan
+counted a separate write. The models under Model check keep the planned edge
+numbers.
+
+SRAM reads
+~~~~~~~~~~
+
+ASAP7 cells slow by about 1.4 times from TT to SS, so we budget 300 ps for an
+SRAM read at SS against the typical view's 218 ps. The pipeline keeps that
+budget by giving every read a cycle of its own. Each SRAM is read at one edge,
+and its data go only to logic beside it that ends in a register at the next
+edge. No read data cross a partition boundary or address another SRAM in the
+same cycle. The logic after a read then has 937 - 30 - 300 = 607 ps, less the
+setup of the register that takes it.
+
+============= ============== ========================================= ========================
+SRAM          read at        logic after the read                      taken by
+============= ============== ========================================= ========================
+replay buffer the edge       record select                             dispatch register
+              before the
+              dispatch
+              register
+directory     edge 8         8 fingerprint and length compares, first  compare-stage register,
+                             candidate, its arena unit pointer         arena unit pointer
+key arena     edges 10 to 12 32-byte window, byte alignment, 16-byte   compare result
+                             compare
+accumulators  edge 14        bank select, forwarding mux, 64-bit and   accumulator register
+                             40-bit adds
+============= ============== ========================================= ========================
+
+The directory path is the slice's worst at placement (run record *Slice
+placement*). It reads 239.8 ps from the SRAM, the typical view with its
+derate, and meets the clock by 25.6 ps through 15 cells. With a 300 ps read it
+would miss by about 35 ps, so this path does not yet keep the budget, and it
+is the first to shorten if a slow view of the SRAM is used.
+
+Key compare width
+-----------------
+
+The sizing parameter is ``COMPARE_BYTES``, the key bytes compared per cycle.
+It was planned at 32, and any value from 16 to 32 is accepted. It was to be
+chosen after the first synthesis to bring the engine nearest the estimate of 110,000 cells,
+provided the sustained-throughput run still takes one row a cycle.
+
+We chose ``COMPARE_BYTES`` = 16. The first synthesis at 32 gave 29,753 cells
+for the slice (run record *First synthesis*, Results). At 16 the slice has
+26,930 and the engine 149,718 (the same record, Sizing), though the RTL also
+changed elsewhere between the two runs. Even the smallest setting leaves the
+engine 36% over the estimate, so 16 is the setting nearest it.
+
+At 16 a 48-byte key needs three arena reads instead of two. That costs one
+edge of latency (edge 15, against 14 at 32) and one edge more on an alias.
+Rows of one group back to back are not slowed, because they resolve on the
+last-group register without an arena read. The 8-row input queue absorbs the
+arena load of longer keys. The testbench's spread run measures the sustained
+throughput at this setting, and its clustered run rows of 48-byte keys. No run
+record keeps their figures yet.
+
+Sizes and margins
+-----------------
+
+Utilization is standard-cell area, with taps, over the area of the rows, which
+is the core less the macros and the rows cut around them. Cells are counted
+after every flop becomes a scan flop.
+
+Outlines
+~~~~~~~~
+
+================ ========================================= ================ ===============================
+outline          derived from                              planned (um)     built (um)
+================ ========================================= ================ ===============================
+slice            6,076 um2 of cells at 52% needs 11,685    129.6 x 108      156.276 x 129.87, 52.0% at
+                 um2 of rows, plus 7,174 um2 of SRAMs and                   placement
+                 794 um2 of rows cut around them, about
+                 19,650 um2 of core at 1.2:1
+hash partition   its cells at 50% over the full die        about 20 x 272   36.18 x 315.9, 30.7% at
+                 height, 21.6 um wide                                       placement
+spine            upright replay SRAM (46.8 um) and halos   56.16 high       78.3 high
+top die          hash strip, two slice columns and three   about 314 x 272  384.642 x 338.04 (1.14:1)
+                 channels wide, two slices and the spine   (1.15:1)
+                 high
+channels         at most 12 um                             12               11.964, 11.964 and 11.982
+================ ========================================= ================ ===============================
+
+The built outlines differ from the planned ones for the reasons below.
+
+- Slice: after the scan swap its cells take 6,076 um2, twice the 2,960 um2
+  estimated, so the outline was scaled until the rows held them at 52% (run record *Slice placement*, Outline). The die is
+  156.276 x 129.87 um, with the core 1.08 um inside it on every side.
+- Hash partition: the strip is bound by its wires rather than its cells. At
+  21.6 um the global route overflowed by 57,928 tracks with 53% of the die over
+  capacity, because the key select is a crossbar that draws every beat word to
+  the middle of the strip. We widened it to 36.18 um, where the overflow fell
+  to 39 tracks (run record *Hash partition placement*, Width). The strip
+  therefore misses the 50% utilization target, and its floorplan check holds
+  it to the measured range instead.
+- Spine and top die: the cut between the slice columns was planned for about
+  1,030 signals but carries 2,155 to 2,333, because the tracker takes inputs
+  from all four slices and spreads over both halves of the spine. At 56.16 um
+  the global route overflowed by 4,206 tracks, and at 78.3 um with a placement
+  density of 0.25 by 6 (run record *Top placement*, Spine height). The die
+  grew from 384.642 x 315.9 um (1.22:1) to 384.642 x 338.04 um, 1.14:1 against
+  the target of about 1.2:1.
+- The hash strip keeps the height of two slices and the planned spine,
+  315.9 um, and stands centred on the west edge 22.14 um short of the die. The
+  open points of *Top floorplan* track it.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the port registers. At SS a
+partition needs about 100 ps behind an input (port buffer, a few um of wire,
+setup) and about 120 ps in front of an output (clock to output and a buffer).
+With 30 ps of uncertainty, 550 ps at a partition port leaves 357 ps inside it,
+three times that need, and gives the top 550 ps for its long wires through the
+spine. The longest is the dispatch bus to the far slice column, about 250 um.
+
+=============================== ================== ======== ======== ========
+boundary                        ports              port     inside   outside
+                                                   delay
+=============================== ================== ======== ======== ========
+engine, west edge               ``in_*``           610 ps   297 ps   chip
+engine, east edge               ``out_*``          375 ps   532 ps   chip
+engine, north edge              ``ring_*``         2.5 ns   2.47 ns  chip
+hash partition, ingress         ``in_*``           640 ps   267 ps   30 ps
+hash partition, record and      ``hash_*``,        550 ps   357 ps   550 ps
+configuration                   ``cfg_*``
+slice, every functional port    ``dispatch_*``,    550 ps   357 ps   550 ps
+                                ``result_*`` and
+                                the rest
+partition scan ports            ``scan_*``         550 ps   357 ps   350 ps
+=============================== ================== ======== ======== ========
+
+The hash partition's ingress ports come straight from the engine's pins with
+no register in the top, so the chip's 610 ps passes through and we allow 30 ps
+for the top's port buffer and wire. That leaves 267 ps, which is why the
+ingress register and the ``in_tready`` register sit against the partition's
+west edge. Every data port is registered on the partition's side. A few
+control inputs (``dispatch_valid``, ``result_ready``, ``hash_ready``,
+``cfg_load``) drive clock-gate enables directly, and ``result_ready`` into the
+result buffer's gates gives the slice's worst paths at sign-off (run record
+*Slice clock tree and routing*). *Constraints* lists every port under
+Partition budgets.
+
+The port registers of each interface must sit within 30 ps of their mean clock
+arrival. The last routed layouts have 10 ps of skew on the slice's port
+registers and 11 ps on the hash partition's (run records *Slice clock tree and
+routing* and *Hash partition clock tree and routing*). The top has no clock
+tree in a run record yet.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+Back-to-back rows of one group need the one-cycle loop, in which the sum
+register feeds the adder through the forwarding mux. Saturating SUM, the first
+late change, adds a third input to that mux, driven by a registered overflow
+flag. The design review estimated its cost at 65 to 125 ps at SS, with the
+select buffered for 64 bits. The base therefore keeps 150 ps of setup slack on
+the loop at SS, 25 ps above the worst estimate. The flow bounds the loop registers (``acc_sum``,
+``acc_count``) to 150 ps of slack for its own repairs, without a constraint
+that sign-off reads. At placement the loop had 174.3 ps (run record *Slice
+placement*, netlist of 27,711 cells). No run record gives the routed figure
+yet. A lower placement density around the adder was also planned, and the
+flow does not set one.
+
 Partitions and their ports
 --------------------------
 
-The engine ``chives_gbe`` holds one hash partition ``gbe_hash`` (``u_hash``)
-and four group slices ``gbe_slice`` (``u_slice0`` to ``u_slice3``), both
-hardened, and its own logic. Every partition port is registered on the
-partition's side, so each boundary path runs from a flip-flop on one side to a
-flip-flop on the other with wire and buffers between. The record field widths
-below follow from ``doc/interface.rst``.
+Every data port of a partition is registered on the partition's side, so
+each data path across a boundary runs from a flip-flop on one side to a
+flip-flop on the other with wire and buffers between. The exceptions are the
+control inputs named under Port budgets. The record field widths below follow
+from *Chives-GBE interface*, Rows and keys.
 
 ``gbe_hash``
 
