@@ -163,8 +163,8 @@ Timing at the ports
 -------------------
 
 - Without contention a row's sum reaches its group's accumulator register
-  at most 16 cycles after its ingress beat (15 at 32 key bytes compared per
-  cycle, 16 at 16).
+  at most 16 cycles after its ingress beat, counting the edge that takes the
+  beat as the first (14 at 32 key bytes compared per cycle, 15 at 16).
 - A fingerprint alias is contention. It arises when two stored keys of one
   bucket share the row's fingerprint and length and either the wrong one is
   compared first or neither matches. It adds two cycles at 32 key bytes
