@@ -106,9 +106,9 @@ bits        field
 Egress beats
 ------------
 
-=================== ==========================================================
-field               contents
-=================== ==========================================================
+====================== =======================================================
+field                  contents
+====================== =======================================================
 ``out_tdata[383:0]``   key bytes 0 to 47, zero from byte ``L`` on
 ``out_tdata[511:384]`` payload: the accumulator word of a group, or the row's
                        value in bits 63:0 (bits 127:64 zero) for a spill
@@ -117,7 +117,7 @@ field               contents
 ``out_tuser[7:2]``     key length ``L``
 ``out_tuser[9:8]``     slice that held the group or spilled the row
 ``out_tlast``          last beat of the stream's drain
-=================== ==========================================================
+====================== =======================================================
 
 Spills leave while the stream runs. After the stream's last row every slice
 drains, giving one group beat for each group it holds. Exactly one beat of a
@@ -199,25 +199,25 @@ unchanged. A data word that does not follow a header, and a header that is
 not followed by a data word, are dropped, so a frame cut by a reset is lost
 as a whole. Each node adds two ``ring_clk`` cycles or more of latency.
 
-======= =============== ====== ========= =====================================
-address name            access reset     contents
-======= =============== ====== ========= =====================================
-0x00    ``ID``          read   0x6B01    engine identification
-0x01    ``KEY_LEN``     r/w    0x3830    5:0 ``FIXED``, 7 ``MODE`` (1 reads
-                                         the length byte), 13:8 ``INDEX``
-0x02    ``VALUE``       r/w    0x0006    2:0 ``LANE``
-0x03    ``KEY_MAP0``    r/w    0x3210    ``KEY_MAP[i]`` in bits 4i+3:4i
-0x04    ``KEY_MAP1``    r/w    0x7654    ``KEY_MAP[4+i]`` in bits 4i+3:4i
-0x05    ``KEY_MAP2``    r/w    0xBA98    ``KEY_MAP[8+i]`` in bits 4i+3:4i
-0x08    ``STATUS``      read   0x0000    0 stream open, 1 draining
-0x09    ``ROWS_LO``     read   0x0000    rows accepted, bits 15:0
-0x0A    ``ROWS_HI``     read   0x0000    rows accepted, bits 31:16
-0x0B    ``GROUPS``      read   0x0000    group beats sent
-0x0C    ``SPILL_BUCKET``read   0x0000    spill beats for a full bucket
-0x0D    ``SPILL_ARENA`` read   0x0000    reserved for the count of spills
-                                         for a full arena; reads 0
-0x0E    ``STREAMS``     read   0x0000    streams completed
-======= =============== ====== ========= =====================================
+======= ================ ====== ========= =====================================
+address name             access reset     contents
+======= ================ ====== ========= =====================================
+0x00    ``ID``           read   0x6B01    engine identification
+0x01    ``KEY_LEN``      r/w    0x3830    5:0 ``FIXED``, 7 ``MODE`` (1 reads
+                                          the length byte), 13:8 ``INDEX``
+0x02    ``VALUE``        r/w    0x0006    2:0 ``LANE``
+0x03    ``KEY_MAP0``     r/w    0x3210    ``KEY_MAP[i]`` in bits 4i+3:4i
+0x04    ``KEY_MAP1``     r/w    0x7654    ``KEY_MAP[4+i]`` in bits 4i+3:4i
+0x05    ``KEY_MAP2``     r/w    0xBA98    ``KEY_MAP[8+i]`` in bits 4i+3:4i
+0x08    ``STATUS``       read   0x0000    0 stream open, 1 draining
+0x09    ``ROWS_LO``      read   0x0000    rows accepted, bits 15:0
+0x0A    ``ROWS_HI``      read   0x0000    rows accepted, bits 31:16
+0x0B    ``GROUPS``       read   0x0000    group beats sent
+0x0C    ``SPILL_BUCKET`` read   0x0000    spill beats for a full bucket
+0x0D    ``SPILL_ARENA``  read   0x0000    reserved for the count of spills
+                                          for a full arena; reads 0
+0x0E    ``STREAMS``      read   0x0000    streams completed
+======= ================ ====== ========= =====================================
 
 ``STATUS`` bit 0 is set from the opening of a stream until its last row has
 reached the top, and bit 1 from then until the stream's last beat is handed to
