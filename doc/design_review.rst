@@ -12,8 +12,9 @@ listed with them.
 Findings
 --------
 
-Runs named ``test=NAME`` are runs of the top-level testbench (``tb run
-test=NAME``). Runs and checks marked planned do not exist yet.
+Runs named ``test=NAME`` are runs of the top-level testbench (plusarg
+``+test=NAME``, all run by ``make bench``). A run record is named by its title
+in italics. Runs and checks marked planned do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +56,9 @@ test=NAME``). Runs and checks marked planned do not exist yet.
        slices report by entry number on ``resolve_*``. The buffer makes one
        access a cycle (rule 7). First-level merges sit beside each slice
        column, so about 1,030 signals cross the cut.
-     - top global route (planned); ``test=collide``,
-       ``test=spill_storm_backpressure``
+     - global route of the placed top, run record *Top placement* (the cut
+       carries about 2,150 nets, and the spine grew to 78.3 um);
+       ``test=collide``, ``test=spill_storm_backpressure``
    * - R4
      - Without a barrier between streams, rows of the next stream are
        counted into groups of the previous one while a row of that stream
@@ -74,8 +76,10 @@ test=NAME``). Runs and checks marked planned do not exist yet.
      - Core-side holding register, a toggle through a two-flop
        synchronizer, and a ring-side copy taken on the toggle. Reads are
        served from the copy, which keeps its values through a core reset.
-     - sign-off crossing check of ``chives_gbe`` (planned);
-       ``test=spill_storm_backpressure``, ``test=core_reset``
+     - sign-off crossing check of the synthesized ``chives_gbe``, run
+       record *First synthesis*; ``test=r5_ring_during_core_reset`` (counter
+       reads throughout spill storms, one cut by a core reset),
+       ``test=core_reset``
    * - R6
      - The 60 ps kept on the one-cycle accumulator loop cannot take the
        saturation change (65 to 125 ps at SS).
@@ -84,8 +88,8 @@ test=NAME``). Runs and checks marked planned do not exist yet.
        as a third input of the forwarding mux. The base keeps 150 ps on the
        loop at SS, and the change's RTL is synthesized once before netlist
        freeze.
-     - placed timing report of ``gbe_slice`` (planned); trial synthesis of
-       the saturating SUM (planned)
+     - loop slack of the placed ``gbe_slice``, run record *Slice
+       placement*; trial synthesis of the saturating SUM (planned)
    * - R7
      - Replay SRAMs turned by 90 degrees put their 515 M4 pins on a
        horizontal edge, where M4 cannot carry them away and the V4 cuts
@@ -93,15 +97,17 @@ test=NAME``). Runs and checks marked planned do not exist yet.
      - high
      - The replay SRAMs stand upright (R0 and MY) with their pins facing the
        tracker. Spine 56 um, die about 314 x 272 um.
-     - top floorplan and global route (planned); floorplan check of
-       ``chives_gbe`` in CI, macro orientation (planned)
+     - run record *Top placement* (the spine was later raised to 78.3 um);
+       floorplan check of ``chives_gbe`` with macro orientation (``make
+       check-floorplan-chives_gbe``, not yet in CI)
    * - R8
      - The slice outline left too little area for halos and cells and gave
        56% utilization rather than 52%.
      - medium
      - Utilization is cell area over the core less macros and halos. The
        outline is cells / 0.52 plus macros and halos, about 129 x 108 um.
-     - floorplan check of ``gbe_slice`` in CI (utilization)
+     - floorplan check of ``gbe_slice`` in CI (utilization), run record
+       *Slice placement*
    * - R9
      - A fingerprint alias with the wrong key compared first moves a 48-byte
        key's accumulator write to edge 17 (19 at 16 bytes a cycle), past
@@ -128,23 +134,29 @@ test=NAME``). Runs and checks marked planned do not exist yet.
        registers, which the block's timing model presents and the chip
        balances at the clock pin. The port registers of each interface are
        held within 30 ps of their mean arrival.
-     - sign-off SDC and clock checks (planned); port register skew script
-       (planned)
+     - sign-off ``sdc`` and ``clocks`` checks of ``gbe_slice`` and
+       ``gbe_hash``, run records *Slice timing sign-off*, *Slice clock tree
+       and routing* and *Hash partition clock tree and routing*; of
+       ``chives_gbe`` (planned). The ``clocks`` check holds the port
+       registers near their mean arrival, so no script of our own is
+       needed.
    * - R12
      - An SRAM read at SS may take nearer 300 ps than the typical 218 ps
        with a 10% derate.
      - low
      - Budgets use 300 ps for SRAM reads. Sign-off uses the derated view,
        and figures that rest on it are marked as estimates.
-     - placed timing report of ``gbe_slice``, SRAM read paths (planned)
+     - directory read path of the placed ``gbe_slice``, run record *Slice
+       placement* (met with the derated typical read, about 35 ps short
+       with a 300 ps read)
    * - a
      - The first rows of a stream are packed and hashed with the previous
        stream's configuration.
      - high
      - The hash partition holds the beats after ``in_tlast`` in front of key
        selection until ``cfg_load``.
-     - ``test=r4_stream_barrier``; ``test=back_to_back_streams``
-       (planned)
+     - ``test=r4_stream_barrier`` (each stream opens with the previous
+       stream's beats under a new configuration)
    * - b
      - Directory entries left from the previous stream give a false final
        hit.
@@ -153,8 +165,8 @@ test=NAME``). Runs and checks marked planned do not exist yet.
        the valid bits read with the word. The drain also clears the
        last-group register, which the pipeline model showed can give the
        same false hit.
-     - ``make model`` (both models); ``test=back_to_back_streams``
-       (planned)
+     - ``make model`` (both models); ``test=r4_stream_barrier`` (one-row
+       streams back to back, then a stream that reuses the last key)
    * - c
      - Replay reorders the rows of one group, so saturating arithmetic
        would depend on timing.
@@ -273,4 +285,4 @@ pair. That monitor is planned.
        K2 with its own rows only. This covers both the directory words and
        the last-group register.
      - rule 8 (clearing)
-     - ``test=back_to_back_streams`` (planned)
+     - ``test=r4_stream_barrier``
