@@ -10,9 +10,9 @@ sets the core clock at 1.067 GHz (937 ps). The engine is built on ASAP7 and
 signed off at SS (0.63 V, 100 C) for setup and at FF for hold.
 
 The engine takes one row a cycle while rows spread over its four slices. New
-keys that collide in one bucket take up to 16 cycles a row.
-Everything that can be seen at the ports and registers is specified in
-*Chives-GBE interface*, and this document does not repeat it.
+keys that collide in one bucket take up to 16 cycles a row. Everything that
+can be seen at the ports and registers is specified in *Chives-GBE
+interface*, and this document does not repeat it.
 
 Levels
 ------
@@ -34,8 +34,8 @@ spine with the same edge.
      - ``chives_gbe``
      - reset synchronizers and reset tree, hazard tracker, replay buffer
        (2 SRAMs) and dispatch register, two first-level result merges,
-       egress, stream barrier, configuration and status crossings, ring
-       node
+       egress with the second merge level, stream barrier, configuration and
+       status crossings, ring node
      - 12,000 own
      - 27,485 own
    * - hash partition
@@ -243,8 +243,9 @@ Key compare width
 
 The sizing parameter is ``COMPARE_BYTES``, the key bytes compared per cycle.
 It was planned at 32, and any value from 16 to 32 is accepted. It was to be
-chosen after the first synthesis to bring the engine nearest the estimate of 110,000 cells,
-provided the sustained-throughput run still takes one row a cycle.
+chosen after the first synthesis to bring the engine nearest the estimate of
+110,000 cells, provided the sustained-throughput run still takes one row a
+cycle.
 
 We chose ``COMPARE_BYTES`` = 16. The first synthesis at 32 gave 29,753 cells
 for the slice (run record *First synthesis*, Results). At 16 the slice has
@@ -257,8 +258,8 @@ edge of latency (edge 15, against 14 at 32) and one edge more on an alias.
 Rows of one group back to back are not slowed, because they resolve on the
 last-group register without an arena read. The 8-row input queue absorbs the
 arena load of longer keys. The testbench's spread run measures the sustained
-throughput at this setting, and its clustered run rows of 48-byte keys. No run
-record keeps their figures yet.
+throughput at this setting, and its clustered run the throughput of rows with
+48-byte keys. No run record keeps their figures yet.
 
 Sizes and margins
 -----------------
