@@ -333,6 +333,7 @@ configuration                   ``cfg_*``
 slice, every functional port    ``dispatch_*``,    550 ps   357 ps   550 ps
                                 ``result_*`` and
                                 the rest
+slice, ready flag               ``dispatch_ready`` 700 ps   207 ps   700 ps
 partition scan ports            ``scan_*``         550 ps   357 ps   350 ps
 =============================== ================== ======== ======== ========
 
@@ -340,12 +341,18 @@ The hash partition's ingress ports come straight from the engine's pins with
 no register in the top, so the chip's 610 ps passes through and we allow 30 ps
 for the top's port buffer and wire. That leaves 267 ps, which is why the
 ingress register and the ``in_tready`` register sit against the partition's
-west edge. Every data port is registered on the partition's side. A few
-control inputs (``dispatch_valid``, ``result_ready``, ``hash_ready``,
-``cfg_load``) drive clock-gate enables directly, and ``result_ready`` into the
-result buffer's gates gives the slice's worst paths at sign-off (run record
-*Slice clock tree and routing*). *Constraints* lists every port under
-Partition budgets.
+west edge. The ingress inputs take a hold budget of -40 ps rather than 0,
+because the top's clock branch to the strip is mostly wire and speeds up less
+than the partition's own tree from SS to FF. The tracker decides a whole cycle
+of dispatch on each slice's ``dispatch_ready``, so that flag leaves the slice
+within 207 ps and gives the top 700 ps.
+
+Every data port is registered on the partition's side. A few control inputs
+(``dispatch_valid``, ``result_ready``, ``hash_ready``, ``cfg_load``) drive
+clock-gate enables directly, and ``result_ready`` into the result buffer's
+gates gives the slice's worst paths at sign-off (run record *Slice clock tree
+and routing*). The constraint files hold every budget, each exception with its
+reason beside it.
 
 The port registers of each interface must sit within 30 ps of their mean clock
 arrival. The last routed layouts have 10 ps of skew on the slice's port
