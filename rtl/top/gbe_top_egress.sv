@@ -86,13 +86,18 @@ module gbe_top_egress (
   end
 
   // Every stream's first row finds its slice empty and inserts, so a drain
-  // always ends on a held group beat. The check starts with the first reset,
-  // and its flag loads nothing else, so synthesis drops it.
-  logic check_armed = 1'b0;
+  // always ends on a held group beat. The check starts once reset has held
+  // for four edges, and its count loads nothing else, so synthesis drops it.
+  logic [2:0] reset_edges = 3'd0;
+  logic       check_armed;
+
+  assign check_armed = reset_edges == 3'd4;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      check_armed <= 1'b1;
+    if (reset && !check_armed)
+      reset_edges <= reset_edges + 3'd1;
+    else if (!check_armed)
+      reset_edges <= 3'd0;
   end
 
   assert property (@(posedge clk) disable iff (reset || !check_armed) final_request |-> held_valid);

@@ -545,14 +545,20 @@ module gbe_top_tracker (
   end
 
   // CHECKS
-  // The checks start with the first reset, because a netlist simulated from a
-  // random start drives reports before its reset has acted. The flag loads
-  // nothing but the checks, so synthesis drops it.
-  logic checks_armed = 1'b0;
+  // The checks start once reset has held for four edges. From a random start
+  // a netlist drives reports, and the reset synchronizer a random reset, for
+  // the first edges. The count loads nothing but the checks, so synthesis
+  // drops it.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed;
+
+  assign checks_armed = reset_edges == 3'd4;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      checks_armed <= 1'b1;
+    if (reset && !checks_armed)
+      reset_edges <= reset_edges + 3'd1;
+    else if (!checks_armed)
+      reset_edges <= 3'd0;
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_check
