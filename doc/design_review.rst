@@ -204,8 +204,11 @@ Bench scenarios from the hazard models
 
 Each counterexample of the hazard models is a scenario for the top-level
 testbench. Gaps are idle ingress cycles between rows, as in the testbench
-(gap 0 is back to back). Row A decides at its edge 13, writes the directory
-at 14 and lands at 15. A, B, C and D are rows of one slice and bucket. K, K1
+(gap 0 is back to back). Edges are the pipeline model's, in which row A
+decides at its edge 13, writes the directory at 14 and lands at 15. In the
+RTL these edges move by one either way with the number of arena reads
+(specification, Model and RTL timing), and the gaps at which an outcome
+changes move with them. A, B, C and D are rows of one slice and bucket. K, K1
 and K2 are keys new to the stream. Every scenario checks the port outcome:
 each row counted once in a group or a spill, one group per key, and the drain
 complete. Where the ports hide the fault, the scenario also needs a bench

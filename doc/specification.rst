@@ -203,8 +203,8 @@ a cycle, as *Chives-GBE interface* states under Timing at the ports.
 The pipeline was first planned with the accumulator write at edge 15 at
 ``COMPARE_BYTES`` = 32 and at edge 16 at 16. The RTL gains one edge because
 the add writes the accumulator register directly, where the first plan
-counted a separate write. The models under Model check keep the planned edge
-numbers.
+counted a separate write. The pipeline model under Model check keeps the
+planned edge numbers, and that section compares them with the RTL's.
 
 SRAM reads
 ~~~~~~~~~~
@@ -568,14 +568,15 @@ barrier and the next stream's first rows are covered.
   behind it. No bucket fills at that size.
 - The pipeline model steps the top and one slice a clock at a time: hazard
   check and dispatch register, the slice input queue, directory read at
-  edge 8, last-group compare at edge 9, decision at edge 13, the whole-word
-  directory write from the row's own read at edge 14 with priority over the
-  read, the accumulator write and ``insert_done`` at edge 15, and the reports
-  registered on both sides. The accumulator port may hold the front end for
-  a cycle in any cycle with an accumulator write. When both pairs have a row
-  ready, either may be replayed first. Size: one slice, 2 buckets, 2 ways,
-  3 keys, 3 replay entries, key storage of 3 units and up to 5 rows a
-  stream.
+  edge 8, last-group compare at edge 9, decision at edge 13 with the reports
+  registered there, the whole-word directory write from the row's own read
+  at edge 14 with priority over the read, ``insert_done`` at edge 15, and an
+  accumulator write pending at edges 14 and 15. The top's tables take a
+  report at the edge after the slice registers it. The accumulator port may
+  hold the front end for a cycle in any cycle with an accumulator write.
+  When both pairs have a row ready, either may be replayed first. Size: one
+  slice, 2 buckets, 2 ways, 3 keys, 3 replay entries, key storage of 3 units
+  and up to 5 rows a stream.
 
 In both models a replay carries ``dispatch_replay`` exactly when nothing of
 its pair is in flight, as in the tracker. A run is open from its first row
@@ -680,4 +681,64 @@ fingerprints, and the key write lands with the directory write), the egress
 and result buses, ``dispatch_ready`` (three entries never fill the input
 queue), core reset, and the hash partition's hold after ``in_tlast``. Pairs
 of different slices share nothing in the rules, so one slice stands for
-four.
+four. Neither model has the part of rule 3 under which a row takes the
+outcome of the undecided row of its key just ahead of it. In the pipeline
+model such a row is bounced instead, as rule 3 would do without that part,
+so it is covered only by the testbench (``test=r1_stale_directory``).
+
+Model and RTL timing
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model keeps the edge numbers of the first plan, and they are
+not the RTL's. In the model the decision and its registered reports share
+edge 13, a fixed five edges after the directory read at edge 8. In the RTL
+the decision-stage register is loaded first and the reports are registered
+one edge later. For the row of the table under Pipeline and latency, a
+48-byte key at ``COMPARE_BYTES`` = 16, the reports leave at edge 14, the
+directory takes the insertion's write at edge 15 and ``insert_done`` leaves
+at edge 16 (``gbe_slice_decide``, ``gbe_slice_insert``). The distance from
+the directory read to the reports varies with the row:
+
+============================================== ========= ======== ========
+row, at ``COMPARE_BYTES`` = 16                 reports   write    done
+============================================== ========= ======== ========
+no arena read, or one (a new key without a     12        13       14
+fingerprint candidate, a last-group hit, a key
+of up to 16 bytes)
+two arena reads (a candidate of 17 to 32       13        14       15
+bytes)
+three arena reads (a candidate of 33 to 48     14        15       16
+bytes)
+pipeline model, every row                      13        14       15
+============================================== ========= ======== ========
+
+A row waiting at the decision for a later candidate or for the accumulator
+port adds to these. The RTL also takes the last-group match at edge 10, not
+at edge 9. The top registers every report at its boundary before its tables
+take it (``gbe_top_tracker``), one edge later than in the model. A replay is
+chosen a cycle before it is approved and reaches the dispatch register two
+edges after the approval, because the row is first read from the replay
+buffer. In the model a replay is loaded into the dispatch register at the
+edge that chooses it.
+
+We hold the model's results to apply to the RTL for three reasons:
+
+- The steps after the decision are the same in both. The directory write
+  comes one edge after the reports and ``insert_done`` two edges after them,
+  and a read in the cycle of the write waits.
+- The bounce window of rule 3 is built the same way in both, from the cycle
+  of the directory read to the cycle of the decision, so its length does not
+  enter the rule. Rows of one slice stay in order at every stage in both.
+- The message model makes no timing assumption. Every dispatch, read,
+  decision and report is a step of its own, in any order that the three
+  ordering cases above allow, so the top's extra report register and the
+  replay buffer's read latency fall within what it checks.
+
+What remains unchecked by either model is the RTL's own interleaving, cycle
+by cycle, of rows whose read-to-decision distances differ, with the top's
+latencies as built. The pipeline model checks one fixed distance, and the
+message model checks the rules without the slice's pipeline. The tracker's
+run successor, which sends a run out one row a cycle through a choice, an
+approval and a buffer read, is checked by its own assertions and the
+testbench only. These are weaknesses of the model check, and a pipeline
+model with the RTL's latencies would close them.
