@@ -265,11 +265,19 @@ pair. That monitor is planned.
      - ``test=collide`` (monitor planned)
    * - ``one_replay_per_pair``
      - A carries K, B K1 and C K, back to back, and D carries K1 after a
-       gap of 6 and is parked while the pair is busy. B, C and D become
-       ready together and must be replayed one at a time, each after the
-       previous one is done.
+       gap of 6 and is parked while the pair is busy. A inserts K, and B
+       and C are bounced, C by the block behind B. Once A's insertion has
+       landed, B is replayed alone with ``dispatch_replay``, because C, the
+       next entry, was bounced and ends the run. C must not go out while B
+       is in flight. Once B's insertion of K1 has landed, C and D are
+       replayed as one run in consecutive cycles, and only C carries
+       ``dispatch_replay``. C and D hit, so K and K1 end with COUNT 2 each.
+       At a gap of 4, D reaches the slice before the bounces take effect
+       and is bounced by the block, so B, C and D each head a run of one.
      - rule 6 (in flight)
-     - ``test=collide`` (monitor planned)
+     - ``test=collide``, at gaps of 4, 6 and 8 (the testbench checks the
+       ports, and the tracker asserts that the next row of a run ranks one
+       above the row before it; order monitor planned)
    * - ``last_row_inserts``
      - The last row of a stream carries a new key. ``drain_start`` must
        follow that insertion's ``insert_done``, and the drain must report
