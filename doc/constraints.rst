@@ -71,11 +71,12 @@ on ``ring_clk``.
 Partition budgets
 -----------------
 
-Every partition port is registered on the partition's side, so each
-boundary path runs from a flip-flop on one side to a flip-flop on the other,
-with wire and buffers between. We give the partition side the short, fixed
-part of that path and the top the rest, since the top carries the long wires
-through the spine and the channels.
+Every data port of a partition is registered on the partition's side, so
+each boundary path runs from a flip-flop on one side to a flip-flop on the
+other, with wire and buffers between. A few control inputs drive clock-gate
+enables directly, as the specification states under Port budgets. We give
+the partition side the short, fixed part of that path and the top the rest,
+since the top carries the long wires through the spine and the channels.
 
 At SS a ``DFFHQNx1`` has about 80 to 95 ps from clock to output at 2 to 6 fF
 and needs about 20 to 35 ps of setup. The partition side of a port then needs:
@@ -103,6 +104,19 @@ for the top's port buffer and wire, and set 640 ps at the partition's
 which is why the first register rank and the ``in_tready`` register sit
 against the partition's west edge.
 
+The same inputs take a hold budget of -40 ps instead of 0. The top's clock
+branch to the hash partition is mostly wire, so from SS to FF it speeds up
+less than the partition's own tree. Balanced at SS, the partition's ingress
+registers are clocked about 35 ps after the top's at FF, and the routed top
+missed hold at the ingress pins by 19 ps with a budget of 0. The -40 ps
+allows for 40 ps of that skew.
+
+The slice's ``dispatch_ready`` is the other exception. The top's tracker
+decides a whole cycle of dispatch on the ready flags, so the flag must leave
+the slice 150 ps inside the bus's budget. Its output delay is 700 ps, which
+leaves 937 - 700 - 30 = 207 ps inside the slice and gives the top 700 ps.
+With 550 ps the routed top missed setup by 35 ps from the ready of slice 2.
+
 ================================================ ========= ========= ======== ========
 ports                                            level     delay     inside   top side
 ================================================ ========= ========= ======== ========
@@ -112,14 +126,22 @@ ports                                            level     delay     inside   to
 ``hash_*`` outputs                               gbe_hash  550 ps    357 ps   550 ps
 ``dispatch_*`` inputs, ``result_ready``,         gbe_slice 550 ps    357 ps   550 ps
 ``drain_start``, ``rst_sync``
-``dispatch_ready``, ``resolve_*``, ``insert_*``, gbe_slice 550 ps    357 ps   550 ps
-``result_*`` outputs, ``drain_done``
+``dispatch_ready``                               gbe_slice 700 ps    207 ps   700 ps
+``resolve_*``, ``insert_*``, ``result_*``        gbe_slice 550 ps    357 ps   550 ps
+outputs, ``drain_done``
 ``scan_in``, ``scan_out``                        both      550 ps    357 ps   350 ps
 ================================================ ========= ========= ======== ========
 
-All minimum delays are 0, so hold at a partition port is checked with the
-whole of the outside path taken as zero. The same budgets stand as
-``[[timing.port]]`` entries in each partition's sign-off configuration.
+The minimum delays are 0 on every port but the hash partition's
+``in_tdata``, ``in_tvalid`` and ``in_tlast``, which take -40 ps as described
+above. Hold at any other partition port is therefore checked with the whole
+of the outside path taken as zero.
+
+Each partition's sign-off configuration holds the 550 ps and 640 ps budgets
+as ``[[timing.port]]`` entries, against which a constraint file's maximum
+delay must be at least the budget and its minimum delay at most 0. The two
+exceptions meet them from the safe side: 700 ps on ``dispatch_ready`` is
+above its entry of 550 ps, and -40 ps on the ingress inputs is below 0.
 
 Shift mode
 ----------
