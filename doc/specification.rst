@@ -259,7 +259,7 @@ Rows of one group back to back are not slowed, because they resolve on the
 last-group register without an arena read. The 8-row input queue absorbs the
 arena load of longer keys. The testbench's spread run measures the sustained
 throughput at this setting, and its clustered run the throughput of rows with
-48-byte keys. No run record keeps their figures yet.
+48-byte keys. Run record *Testbench runs* gives their figures.
 
 Sizes and margins
 -----------------
@@ -534,9 +534,9 @@ new rows of the pair kept parking behind the replays. A run stops at a bounced
 entry because bounces come from insertions. When new keys collide in one
 bucket, each replayed key inserts and bounces the rows behind it, and a run
 that carried those rows would hold the next insertion until all of them had
-come back. In the testbench's collision run that raised the cost from 14.9 to
-16.5 cycles a row, past the bound of 16 given under Timing at the ports in the
-interface document.
+come back. In the testbench's collision run that raised the cost from 14.9
+(run record *Testbench runs*) to 16.5 cycles a row, past the bound of 16
+given under Timing at the ports in the interface document.
 
 The top must not depend on the order in which reports of one slice reach it,
 apart from three cases: a row's done and the ``insert_start`` of its insertion

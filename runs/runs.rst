@@ -6,7 +6,8 @@ the slow corner in ps, and a synthesis figure is the synthesis estimate of
 the layout, not a timed layout. Area is the cell area in um2, SRAMs included.
 A dash marks a figure that the stage does not give. Placed hold is read with
 ideal clocks, and placed overflow comes from a global route of the placed
-design.
+design. The testbench runs on the RTL have no line here, because none of the
+columns applies to them. Their record is ``bench.rst``.
 
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
 level      run                  stage reached  WNS     TNS     hold   overflow DRC   area    record

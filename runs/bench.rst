@@ -1,0 +1,168 @@
+Testbench runs
+==============
+
+We ran the twelve runs of the top-level testbench (``tb/chives_gbe_tb.sv``)
+on the RTL at commit 3b4e139, with ``COMPARE_BYTES`` = 16 and the project's
+SRAM models, by ``make bench BENCH_DIR=build/bench THREADS=4``. Verilator
+5.046 compiled the bench on four threads, and each run was then simulated
+alone at the 937 ps clock. The whole command took 47 s, of which about 40 s
+was the compile. Every run passed.
+
+Runs
+----
+
+Each run reads its rows, keys and streams from ``tests/cases/``. At the end
+of every stream the testbench checks the egress against the reference
+model: every row counted once in a group or a spill, one group per key,
+SUM and COUNT, and the spill cause. The counters are read over the ring at
+the end of the run, and the tracker's own assertions run throughout. The review findings and scenarios
+named below are those of *Chives-GBE design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 8 8 7 7
+
+   * - run
+     - covers
+     - rows
+     - cycles
+     - time
+     - result
+   * - ``spread``
+     - sustained workload, 256 keys of 8 to 48 bytes over the four slices
+       (R10)
+     - 8,272
+     - 11,191
+     - 0.8 s
+     - pass
+   * - ``collide``
+     - bursts of nine new keys in one bucket, replay order within a pair
+       (R3, c, ``block_keeps_order``, ``park_behind_parked``,
+       ``one_replay_per_pair``), the last ways of a bucket, alias spills,
+       every replay entry taken by one pair
+     - 1,591
+     - 35,696
+     - 1.2 s
+     - pass
+   * - ``r10_clustered_48``
+     - one 48-byte group back to back, eight 48-byte keys at random, a
+       new group repeated (R10)
+     - 4,852
+     - 9,187
+     - 0.5 s
+     - pass
+   * - ``spill_storm_backpressure``
+     - both spill causes with the egress 40% ready and held at random, a
+       drain that ends with beats in one merge, a bounced key behind a
+       three-unit insertion (R3)
+     - 2,620
+     - 20,781
+     - 1.1 s
+     - pass
+   * - ``r9_alias``
+     - fingerprint aliases compared before the match (R9)
+     - 133
+     - 6,330
+     - 0.3 s
+     - pass
+   * - ``r1_stale_directory``
+     - rows of one pair at gaps of 0 to 8 behind an insertion, the last
+       way contested (R1, c, ``stale_read_gap``,
+       ``back_to_back_same_key``)
+     - 756
+     - 12,673
+     - 0.5 s
+     - pass
+   * - ``r2_bounce_after_done``
+     - bounces that reach the top after ``insert_done``, egress 30% ready
+       (R2, ``bounce_after_insert_done``)
+     - 952
+     - 17,066
+     - 0.6 s
+     - pass
+   * - ``r4_stream_barrier``
+     - ten streams under changing configurations, one-row streams, a row
+       parked at ``in_tlast``, a stream reusing the last key (R4, a, b,
+       d, M1, ``last_row_inserts``, ``parked_at_last``,
+       ``next_stream_same_key``)
+     - 1,668
+     - 10,690
+     - 0.6 s
+     - pass
+   * - ``core_reset``
+     - a stream cut by a core reset, then two clean streams (R5)
+     - 1,150
+     - 4,523
+     - 0.2 s
+     - pass
+   * - ``ring_reset``
+     - a ring reset in the middle of a frame while rows flow, the core
+       keeping its configuration (e)
+     - 1,200
+     - 5,264
+     - 0.3 s
+     - pass
+   * - ``r5_ring_during_core_reset``
+     - counter reads through spill storms, one cut by a core reset, and
+       STATUS during a held drain (R5, e)
+     - 1,440
+     - 13,004
+     - 0.5 s
+     - pass
+   * - ``ring_registers``
+     - every register written and read, frames for other nodes, broken
+       frames, key lengths of 0 to 48 bytes
+     - 721
+     - 14,901
+     - 0.5 s
+     - pass
+
+Rows are those that the run offers at the ingress, cycles are the core
+cycles simulated, and time is the wall time of each run after the compile.
+
+Figures
+-------
+
+Five runs print figures on ``FIGURE`` lines, and ``make bench`` shows them.
+
+============================= ============================== =======
+run                           figure                         value
+============================= ============================== =======
+``spread``                    spread_rows_per_kcycle         999
+``collide``                   collide_cycles_per_row         14.9
+``r10_clustered_48``          same_group_rows_per_kcycle     1000
+``r10_clustered_48``          clustered_rows_per_kcycle      760
+``r10_clustered_48``          new_group_rows_per_kcycle      980
+============================= ============================== =======
+
+- Spread: 8,000 rows over the working set of 256 keys, with 1% new keys,
+  take one row a cycle, as the specification requires when rows spread
+  over the slices.
+- Collide: six bursts of nine new keys in one bucket are timed from the
+  first row's ingress to the spill of the ninth, which finds the bucket
+  full. Less the latency of a lone spill (15.0 cycles), a burst costs 14.9
+  cycles for each of the eight rows that insert. The bound is 16 cycles a
+  row.
+- Same group: 1,500 rows of one 48-byte key back to back resolve on the
+  last-group register at one row a cycle.
+- Clustered: 1,500 rows drawn at random from eight 48-byte keys take 760
+  rows per 1,000 cycles. Five of the keys hash to slice 1, and a row whose
+  key differs from the last group of its slice needs three arena reads. No
+  target is set for this figure.
+- New group: 600 rows of one new 48-byte key at the start of a stream,
+  the first of which inserts the group, take 980 rows per 1,000 cycles.
+
+The collide run also prints the lone spill latency and the latency of the
+first alias spill (20 cycles), which ``make bench`` leaves out. The run
+fails if an alias spill takes no longer than a lone one, since that would
+show a fingerprint that matched no stored key.
+
+Not run
+-------
+
+These runs are on the RTL only, in a two-state simulator. The
+gate-level runs, coverage and mutants are sign-off's and were not run here.
+The testbench checks the ports and the counters. The monitor of the order
+of resolution within a pair, which several review scenarios call for, is
+not written yet, so that order is checked only through its outcome at the
+ports and by the tracker's assertions.
