@@ -368,12 +368,13 @@ register feeds the adder through the forwarding mux. Saturating SUM, the first
 late change, adds a third input to that mux, driven by a registered overflow
 flag. The design review estimated its cost at 65 to 125 ps at SS, with the
 select buffered for 64 bits. The base therefore keeps 150 ps of setup slack on
-the loop at SS, 25 ps above the worst estimate. The flow bounds the loop registers (``acc_sum``,
-``acc_count``) to 150 ps of slack for its own repairs, without a constraint
-that sign-off reads. At placement the loop had 174.3 ps (run record *Slice
-placement*, netlist of 27,711 cells). No run record gives the routed figure
-yet. A lower placement density around the adder was also planned, and the
-flow does not set one.
+the loop at SS, 25 ps above the worst estimate. The flow bounds the loop
+registers (``acc_sum``, ``acc_count``) to 150 ps of slack for its own
+repairs, without a constraint that sign-off reads. At placement the loop had 174.3 ps (run record *Slice
+placement*, netlist of 27,711 cells), and routed on 26,930 cells it has
+198.1 ps (run record *Slice clock tree and routing*, Accumulator loop). A
+lower placement density around the adder was also planned, and the flow
+does not set one.
 
 Partitions and their ports
 --------------------------

@@ -72,6 +72,44 @@ ports, which failed sign-off's structure check (drivers that can fight) and
 its equivalence check (23 outputs differ). Each of them now gets its own tie
 cell.
 
+Accumulator loop
+----------------
+
+The flow keeps 150 ps of setup slack on the one-cycle loop
+(``u_accumulate.acc_sum*``, ``acc_count*``) as the reserve for the
+saturating sum. The runs above bounded the loop at placement and in the
+tree's repair only. The global route repair and the repair after routing
+were free to spend that margin, and the last routed loop before the change
+had 143.7 ps, under the reserve. That figure is the one given with the
+change, and its database was not kept.
+
+The loop bound is now set around those two repairs as well, by the same
+procedures as in the tree's repair (``flow/common/loop_margin.tcl``). We
+then ran the whole flow again on the 26,930-cell netlist (run *loop bound
+through routing*), and read the loop from its routed database and parasitics
+at SS with the same report as ``flow/common/report_routed.tcl``:
+
+::
+
+   Startpoint: u_accumulate.acc_sum[4]$_DFF_P_
+   Endpoint: u_accumulate.acc_sum[63]$_DFF_P_
+    945.9 ^ _35663_/Y (XNOR2x2_ASAP7_75t_L)
+   1144.1   data required time
+    198.1   slack (MET)
+
+======================================= ================================ ========== ============
+run                                     repairs with the loop bound      loop (ps)  setup (ps)
+======================================= ================================ ========== ============
+last run before the change              placement, tree                  143.7      -
+loop bound through routing              placement, tree, global route,   198.1      +21.6
+                                        after routing
+======================================= ================================ ========== ============
+
+Setup is the flow's worst slack on extracted wires at SS, which was not
+kept for the run before the change. The loop now has 198.1 ps, 48 ps above
+the reserve, through 16 cells from the sum register to bit 63. Sign-off was
+not run on this database for this record.
+
 Sign-off
 --------
 
