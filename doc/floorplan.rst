@@ -102,6 +102,35 @@ ports                                        count  x (um)
 Within a group the ports are laid in the order of the script's list and by
 bit, west to east. ``clk`` is at x = 78.156 um, the middle of the edge.
 
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The plan asked for a lower placement density around the accumulator adder,
+to leave room for the saturating sum in the one-cycle loop. The flow does not
+set one. The slice is placed at one density of 0.62
+(``flow/gbe_slice/config.mk``), with no region, padding or blockage around
+the loop.
+
+The 150 ps reserve on the loop is held instead by a bound in the repairs.
+``flow/common/loop_margin.tcl`` defines two procedures:
+
+- ``bound_loop`` sets a maximum delay of the clock period less
+  ``LOOP_SETUP_SLACK``, 937 - 150 = 787 ps, on the paths between the
+  registers that ``LOOP_REGISTERS`` names (``u_accumulate.acc_sum*`` and
+  ``u_accumulate.acc_count*`` in the slice). A repair then works on the
+  loop until it has 150 ps of slack.
+- ``release_loop`` removes that exception again after the repair, so the
+  constraints that the flow writes, and that sign-off reads, never hold it.
+
+Both do nothing where ``LOOP_REGISTERS`` is not set, as in the hash
+partition. The bound is set for the setup repair at placement (with the same
+command written out in ``flow/common/placed.tcl``), for the setup and hold
+repairs after the tree, for the global route repair and for the repair after
+routing. Note that it acts on timing only. It steers the sizing and
+buffering of the loop's cells but keeps no free sites beside the adder, which
+the lower density would have left for the cells that the saturating sum
+adds.
+
 Hash partition
 --------------
 
@@ -218,7 +247,8 @@ Both partitions take the same stages after placement, set in
   that repair as at placement.
 - Global routing repairs slew, setup and hold again on its own estimates, and
   after detailed routing the design is extracted and repaired once more, and
-  the touched nets are routed again.
+  the touched nets are routed again. The loop stays bounded through both
+  repairs.
 - Fillers and decaps fill every row. The routed database is written as DEF
   and GDS for sign-off, and the abstracts (LEF, and Liberty for each corner
   from a session of its own) are written from it.
