@@ -42,12 +42,16 @@ rows needed, 6,076 / 0.52         11,685
 SRAMs, 4 x 16.72 x 84.0           5,618
 SRAM, 33.25 x 46.8                1,556
 rows cut around the SRAMs         794
-core                              19,682
+core needed, the sum of the above 19,653
+core built, 154.116 x 127.71      19,682
 ================================= ===================
 
-At the plan's aspect ratio of 1.2 this gives a core of 154.116 x 127.71 um
-and a die of **156.276 x 129.87 um** (2,894 sites by 481 rows). Its rows
-measure 11,714 um2, which puts the floorplan at 51.9%. A later netlist of
+The core needed is 153.6 x 128.0 um at the plan's aspect ratio of 1.2. The
+built core lies on the site and row grid at 154.116 x 127.71 um (2,854 sites
+by 473 rows), 29 um2 larger, and was reached by scaling a trial outline (run
+record *Slice placement*, Outline). The die is **156.276 x 129.87 um**
+(2,894 sites by 481 rows). The 29 um2 go to the rows, which measure
+11,714 um2 and put the floorplan at 51.9%. A later netlist of
 27,711 cells and 11,356 flops takes 5,997 um2 there (51.2%), and 52.0% once
 placed and repaired. The slice is 1.45 times the plan's 129.6 x 108 um, which
 moves the die height, the spine band and the hash strip with it.
