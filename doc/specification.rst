@@ -203,8 +203,8 @@ a cycle, as *Chives-GBE interface* states under Timing at the ports.
 The pipeline was first planned with the accumulator write at edge 15 at
 ``COMPARE_BYTES`` = 32 and at edge 16 at 16. The RTL gains one edge because
 the add writes the accumulator register directly, where the first plan
-counted a separate write. The models under Model check keep the planned edge
-numbers.
+counted a separate write. The pipeline model under Model check keeps the
+planned edge numbers, and that section compares them with the RTL's.
 
 SRAM reads
 ~~~~~~~~~~
@@ -259,7 +259,7 @@ Rows of one group back to back are not slowed, because they resolve on the
 last-group register without an arena read. The 8-row input queue absorbs the
 arena load of longer keys. The testbench's spread run measures the sustained
 throughput at this setting, and its clustered run the throughput of rows with
-48-byte keys. No run record keeps their figures yet.
+48-byte keys. Run record *Testbench runs* gives their figures.
 
 Sizes and margins
 -----------------
@@ -368,12 +368,13 @@ register feeds the adder through the forwarding mux. Saturating SUM, the first
 late change, adds a third input to that mux, driven by a registered overflow
 flag. The design review estimated its cost at 65 to 125 ps at SS, with the
 select buffered for 64 bits. The base therefore keeps 150 ps of setup slack on
-the loop at SS, 25 ps above the worst estimate. The flow bounds the loop registers (``acc_sum``,
-``acc_count``) to 150 ps of slack for its own repairs, without a constraint
-that sign-off reads. At placement the loop had 174.3 ps (run record *Slice
-placement*, netlist of 27,711 cells). No run record gives the routed figure
-yet. A lower placement density around the adder was also planned, and the
-flow does not set one.
+the loop at SS, 25 ps above the worst estimate. The flow bounds the loop
+registers (``acc_sum``, ``acc_count``) to 150 ps of slack for its own
+repairs, without a constraint that sign-off reads. At placement the loop had 174.3 ps (run record *Slice
+placement*, netlist of 27,711 cells), and routed on 26,930 cells it has
+198.1 ps (run record *Slice clock tree and routing*, Accumulator loop). A
+lower placement density around the adder was also planned, and the flow
+does not set one.
 
 Partitions and their ports
 --------------------------
@@ -534,9 +535,9 @@ new rows of the pair kept parking behind the replays. A run stops at a bounced
 entry because bounces come from insertions. When new keys collide in one
 bucket, each replayed key inserts and bounces the rows behind it, and a run
 that carried those rows would hold the next insertion until all of them had
-come back. In the testbench's collision run that raised the cost from 14.9 to
-16.5 cycles a row, past the bound of 16 given under Timing at the ports in the
-interface document.
+come back. In the testbench's collision run that raised the cost from 14.9
+(run record *Testbench runs*) to 16.5 cycles a row, past the bound of 16
+given under Timing at the ports in the interface document.
 
 The top must not depend on the order in which reports of one slice reach it,
 apart from three cases: a row's done and the ``insert_start`` of its insertion
@@ -568,14 +569,15 @@ barrier and the next stream's first rows are covered.
   behind it. No bucket fills at that size.
 - The pipeline model steps the top and one slice a clock at a time: hazard
   check and dispatch register, the slice input queue, directory read at
-  edge 8, last-group compare at edge 9, decision at edge 13, the whole-word
-  directory write from the row's own read at edge 14 with priority over the
-  read, the accumulator write and ``insert_done`` at edge 15, and the reports
-  registered on both sides. The accumulator port may hold the front end for
-  a cycle in any cycle with an accumulator write. When both pairs have a row
-  ready, either may be replayed first. Size: one slice, 2 buckets, 2 ways,
-  3 keys, 3 replay entries, key storage of 3 units and up to 5 rows a
-  stream.
+  edge 8, last-group compare at edge 9, decision at edge 13 with the reports
+  registered there, the whole-word directory write from the row's own read
+  at edge 14 with priority over the read, ``insert_done`` at edge 15, and an
+  accumulator write pending at edges 14 and 15. The top's tables take a
+  report at the edge after the slice registers it. The accumulator port may
+  hold the front end for a cycle in any cycle with an accumulator write.
+  When both pairs have a row ready, either may be replayed first. Size: one
+  slice, 2 buckets, 2 ways, 3 keys, 3 replay entries, key storage of 3 units
+  and up to 5 rows a stream.
 
 In both models a replay carries ``dispatch_replay`` exactly when nothing of
 its pair is in flight, as in the tracker. A run is open from its first row
@@ -680,4 +682,64 @@ fingerprints, and the key write lands with the directory write), the egress
 and result buses, ``dispatch_ready`` (three entries never fill the input
 queue), core reset, and the hash partition's hold after ``in_tlast``. Pairs
 of different slices share nothing in the rules, so one slice stands for
-four.
+four. Neither model has the part of rule 3 under which a row takes the
+outcome of the undecided row of its key just ahead of it. In the pipeline
+model such a row is bounced instead, as rule 3 would do without that part,
+so it is covered only by the testbench (``test=r1_stale_directory``).
+
+Model and RTL timing
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model keeps the edge numbers of the first plan, and they are
+not the RTL's. In the model the decision and its registered reports share
+edge 13, a fixed five edges after the directory read at edge 8. In the RTL
+the decision-stage register is loaded first and the reports are registered
+one edge later. For the row of the table under Pipeline and latency, a
+48-byte key at ``COMPARE_BYTES`` = 16, the reports leave at edge 14, the
+directory takes the insertion's write at edge 15 and ``insert_done`` leaves
+at edge 16 (``gbe_slice_decide``, ``gbe_slice_insert``). The distance from
+the directory read to the reports varies with the row:
+
+============================================== ========= ======== ========
+row, at ``COMPARE_BYTES`` = 16                 reports   write    done
+============================================== ========= ======== ========
+no arena read, or one (a new key without a     12        13       14
+fingerprint candidate, a last-group hit, a key
+of up to 16 bytes)
+two arena reads (a candidate of 17 to 32       13        14       15
+bytes)
+three arena reads (a candidate of 33 to 48     14        15       16
+bytes)
+pipeline model, every row                      13        14       15
+============================================== ========= ======== ========
+
+A row waiting at the decision for a later candidate or for the accumulator
+port adds to these. The RTL also takes the last-group match at edge 10, not
+at edge 9. The top registers every report at its boundary before its tables
+take it (``gbe_top_tracker``), one edge later than in the model. A replay is
+chosen a cycle before it is approved and reaches the dispatch register two
+edges after the approval, because the row is first read from the replay
+buffer. In the model a replay is loaded into the dispatch register at the
+edge that chooses it.
+
+We hold the model's results to apply to the RTL for three reasons:
+
+- The steps after the decision are the same in both. The directory write
+  comes one edge after the reports and ``insert_done`` two edges after them,
+  and a read in the cycle of the write waits.
+- The bounce window of rule 3 is built the same way in both, from the cycle
+  of the directory read to the cycle of the decision, so its length does not
+  enter the rule. Rows of one slice stay in order at every stage in both.
+- The message model makes no timing assumption. Every dispatch, read,
+  decision and report is a step of its own, in any order that the three
+  ordering cases above allow, so the top's extra report register and the
+  replay buffer's read latency fall within what it checks.
+
+What remains unchecked by either model is the RTL's own interleaving, cycle
+by cycle, of rows whose read-to-decision distances differ, with the top's
+latencies as built. The pipeline model checks one fixed distance, and the
+message model checks the rules without the slice's pipeline. The tracker's
+run successor, which sends a run out one row a cycle through a choice, an
+approval and a buffer read, is checked by its own assertions and the
+testbench only. These are weaknesses of the model check, and a pipeline
+model with the RTL's latencies would close them.
