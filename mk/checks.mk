@@ -1,0 +1,92 @@
+# OWN CHECKS
+# Scan shift through every chain, a four-state run after reset and the
+# latency from ingress to the accumulator. Each check ends on a line
+# 'CHECK PASS' or 'CHECK FAIL'. The simulator runs are in tools/simulate.mk.
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_SOURCE ?= $(BUILD)
+CHECK_THREADS ?= 4
+CHECK_CELLS := $(CHECKS_DIR)/asap7_cells.v
+CHECK_SRAMS := $(wildcard rtl/models/*.sv)
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+# The kit models RVT cells only, and the netlists also use LVT.
+$(CHECK_CELLS): scripts/kit_cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/kit_cell_models.py --vt R --vt L --vt SL --output $@ $(KIT_CELL_MODELS)
+
+# $(1) simulation log; fails unless the run ended with status 0
+check_status = test -f $(1).status && test "$$(cat $(1).status)" = 0 || \
+  { echo "simulation failed, status $$(cat $(1).status 2>/dev/null || echo missing): $(1)"; \
+    grep -m5 -i 'error' $(1) 2>/dev/null; false; }
+
+# SCAN SHIFT
+SCAN_LEVELS := gbe_slice gbe_hash chives_gbe
+SCAN_NETLISTS_gbe_slice ?= $(CHECK_SOURCE)/gbe_slice/final/gbe_slice.v
+SCAN_NETLISTS_gbe_hash ?= $(CHECK_SOURCE)/gbe_hash/final/gbe_hash.v
+SCAN_NETLISTS_chives_gbe ?= $(CHECK_SOURCE)/chives_gbe/flow/results/asap7/chives_gbe/base/6_final.v \
+  $(SCAN_NETLISTS_gbe_slice) $(SCAN_NETLISTS_gbe_hash)
+SCAN_SHIFT_gbe_slice := --clock clk
+SCAN_SHIFT_gbe_hash := --clock clk
+SCAN_SHIFT_chives_gbe := --clock clk --clock ring_clk --high rst_n --high ring_rst_n
+
+.PHONY: check-scan $(addprefix check-scan-,$(SCAN_LEVELS))
+check-scan: $(addprefix check-scan-,$(SCAN_LEVELS)) ## scan shift through every chain of every level
+
+$(addprefix check-scan-,$(SCAN_LEVELS)): check-scan-%: $(CHECK_CELLS) ## scan shift through every chain of one level
+	@rm -rf $(CHECKS_DIR)/scan/$*
+	@mkdir -p $(CHECKS_DIR)/scan/$*
+	@for netlist in $(SCAN_NETLISTS_$*); do test -f $$netlist || { echo "no netlist $$netlist"; echo "CHECK FAIL"; exit 1; }; done
+	@python3 scripts/scan_chains.py trace --top $* $(addprefix --netlist ,$(SCAN_NETLISTS_$*)) $(SCAN_SHIFT_$*) \
+	  --chains $(CHECKS_DIR)/scan/$*/chains.json --testbench $(CHECKS_DIR)/scan/$*/scan_shift_tb.sv \
+	  > $(CHECKS_DIR)/scan/$*/trace.txt || { cat $(CHECKS_DIR)/scan/$*/trace.txt; echo "CHECK FAIL"; exit 1; }
+	@$(MAKE) --no-print-directory $(CHECKS_DIR)/scan/$*/shift.log
+	@$(call check_status,$(CHECKS_DIR)/scan/$*/shift.log) || { echo "CHECK FAIL"; exit 1; }
+	@python3 scripts/scan_chains.py check --chains $(CHECKS_DIR)/scan/$*/chains.json \
+	  --log $(CHECKS_DIR)/scan/$*/shift.log | tee $(CHECKS_DIR)/scan/$*/report.txt; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "CHECK PASS"; else echo "CHECK FAIL"; exit 1; fi
+
+# FOUR-STATE RUN AFTER RESET
+# The same testbench runs on the RTL and on the routed top with its
+# partitions.
+XPROP_DIR := $(CHECKS_DIR)/xprop
+XPROP_NETLISTS ?= $(SCAN_NETLISTS_chives_gbe)
+
+.PHONY: check-xprop check-xprop-netlist check-reset-timing
+check-xprop: $(CHECK_CELLS) ## four-state run of the RTL: no control output unknown after reset
+	@rm -f $(XPROP_DIR)/rtl.log*
+	@$(MAKE) --no-print-directory $(XPROP_DIR)/rtl.log
+	@grep -E '^(XPROP|RESET)' $(XPROP_DIR)/rtl.log
+	@$(call check_status,$(XPROP_DIR)/rtl.log) && grep -q '^XPROP PASS' $(XPROP_DIR)/rtl.log \
+	  && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
+
+check-xprop-netlist: $(CHECK_CELLS) ## the same four-state run on the routed top
+	@rm -f $(XPROP_DIR)/netlist.log*
+	@for netlist in $(XPROP_NETLISTS); do test -f $$netlist || { echo "no netlist $$netlist"; echo "CHECK FAIL"; exit 1; }; done
+	@$(MAKE) --no-print-directory $(XPROP_DIR)/netlist.log
+	@grep -E '^(XPROP|RESET)' $(XPROP_DIR)/netlist.log
+	@$(call check_status,$(XPROP_DIR)/netlist.log) && grep -q '^XPROP PASS' $(XPROP_DIR)/netlist.log \
+	  && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
+
+# The RTL run also counts the edges from each reset pin to quiet ports.
+check-reset-timing: $(CHECK_CELLS) ## edges from each reset pin until its ports are quiet, against the bound
+	@rm -f $(XPROP_DIR)/rtl.log*
+	@$(MAKE) --no-print-directory $(XPROP_DIR)/rtl.log
+	@grep -E '^RESET' $(XPROP_DIR)/rtl.log
+	@$(call check_status,$(XPROP_DIR)/rtl.log) && grep -q '^RESET PASS' $(XPROP_DIR)/rtl.log \
+	  && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
+
+# LATENCY
+# The monitor is bound into the engine beside the testbench's spread run.
+# LATENCY_PLUSARGS passes +latency_bound=N to see the check fail.
+LATENCY_DIR := $(CHECKS_DIR)/latency
+LATENCY_PLUSARGS ?=
+
+.PHONY: check-latency
+check-latency: $(CHECK_CELLS) ## cycles from ingress beat to accumulator write in the spread run
+	@rm -f $(LATENCY_DIR)/spread.log*
+	@$(MAKE) --no-print-directory $(LATENCY_DIR)/spread.log
+	@grep -E '^(LATENCY|FIGURE ingress|BENCH)' $(LATENCY_DIR)/spread.log
+	@$(call check_status,$(LATENCY_DIR)/spread.log) && grep -q '^BENCH PASS' $(LATENCY_DIR)/spread.log \
+	  && grep -q '^LATENCY PASS' $(LATENCY_DIR)/spread.log && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }

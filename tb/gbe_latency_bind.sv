@@ -1,0 +1,22 @@
+bind chives_gbe gbe_latency_monitor u_latency_monitor (
+  .clk            (clk),
+  .reset          (core_reset),
+  .ingress_accept (in_tvalid && in_tready),
+  .hash_held      (hash_valid && !hash_ready),
+  .row_taken      (u_tracker.new_row),
+  .row_entry      (u_tracker.allocate_entry),
+  .row_dispatched (u_tracker.new_dispatch),
+  .dispatch_valid (dispatch_valid),
+  .dispatch_entry (dispatch_entry),
+  .decide         ({u_slice3.decide, u_slice2.decide, u_slice1.decide, u_slice0.decide}),
+  .decide_held    ({u_slice3.u_decide.e2_ready && u_slice3.u_decide.hold,
+                    u_slice2.u_decide.e2_ready && u_slice2.u_decide.hold,
+                    u_slice1.u_decide.e2_ready && u_slice1.u_decide.hold,
+                    u_slice0.u_decide.e2_ready && u_slice0.u_decide.hold}),
+  .decide_entry   ({u_slice3.u_decide.e2_entry, u_slice2.u_decide.e2_entry,
+                    u_slice1.u_decide.e2_entry, u_slice0.u_decide.e2_entry}),
+  .grouped        ({u_slice3.dec_grouped, u_slice2.dec_grouped, u_slice1.dec_grouped, u_slice0.dec_grouped}),
+  .spill          ({u_slice3.dec_spill, u_slice2.dec_spill, u_slice1.dec_spill, u_slice0.dec_spill}),
+  .add_valid      ({u_slice3.u_accumulate.x_valid, u_slice2.u_accumulate.x_valid,
+                    u_slice1.u_accumulate.x_valid, u_slice0.u_accumulate.x_valid})
+);

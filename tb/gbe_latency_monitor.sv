@@ -1,0 +1,215 @@
+// Cycles from each ingress beat to the accumulator write of its row.
+module gbe_latency_monitor (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            ingress_accept,
+  input  logic            hash_held,      // a hashed row waits for the tracker
+  input  logic            row_taken,      // the tracker writes a row into an entry
+  input  logic [5:0]      row_entry,
+  input  logic            row_dispatched, // sent straight to its slice, not parked
+  input  logic [3:0]      dispatch_valid,
+  input  logic [5:0]      dispatch_entry,
+  input  logic [3:0]      decide,
+  input  logic [3:0]      decide_held,    // the decision waits on an earlier row's write
+  input  logic [3:0][5:0] decide_entry,
+  input  logic [3:0]      grouped,
+  input  logic [3:0]      spill,
+  input  logic [3:0]      add_valid       // the accumulator register is written at this edge
+);
+
+  localparam int MAX_ROWS = 65536;
+  localparam int MAX_LATENCY = 256;
+
+  // CONTENTION CAUSES
+  localparam int PARKED = 0;
+  localparam int BOUNCED = 1;
+  localparam int UPSTREAM = 2;  // held in the hash partition by the tracker
+  localparam int QUEUED = 3;    // an earlier row of its slice was undecided
+  localparam int HELD = 4;      // decision held for an earlier row's write
+  localparam int CAUSES = 5;
+
+  int bound = 16;
+
+  initial begin
+    if (!$value$plusargs("latency_bound=%d", bound))
+      bound = 16;
+  end
+
+  // ROW RECORDS
+  longint               edge_count = 0;
+  longint               held_count = 0;
+  longint               accepted_at [MAX_ROWS];
+  longint               held_at     [MAX_ROWS];
+  logic [CAUSES-1:0]    contention  [MAX_ROWS];
+  int                   rows_accepted = 0;
+  int                   rows_taken = 0;
+  int                   rows_written = 0;
+  int                   rows_spilled = 0;
+  int                   rows_contended = 0;
+  int                   rows_over = 0;
+  int                   errors = 0;
+  int                   entry_row   [64];
+  bit                   entry_live  [64];
+  int                   outstanding [4];
+  bit                   pending     [4];
+  int                   pending_row [4];
+  int                   histogram   [MAX_LATENCY + 1];
+  int                   cause_count [CAUSES];
+  int                   worst = -1;
+  int                   worst_row = -1;
+  int                   worst_any = -1;
+
+  function automatic void fault(string message);
+    errors++;
+    if (errors <= 20)
+      $display("LATENCY ERROR edge %0d: %s", edge_count, message);
+  endfunction
+
+  function automatic void clear_all();
+    rows_taken = rows_accepted;
+    for (int e = 0; e < 64; e++)
+      entry_live[e] = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      pending[s] = 1'b0;
+      outstanding[s] = 0;
+    end
+  endfunction
+
+  initial clear_all();
+
+  function automatic void add_row(int row);
+    int latency;
+    latency = int'(edge_count - accepted_at[row]);
+    rows_written++;
+    if (latency > worst_any)
+      worst_any = latency;
+    if (contention[row] != '0) begin
+      rows_contended++;
+      for (int c = 0; c < CAUSES; c++)
+        if (contention[row][c])
+          cause_count[c]++;
+      return;
+    end
+    histogram[latency > MAX_LATENCY ? MAX_LATENCY : latency]++;
+    if (latency > worst) begin
+      worst = latency;
+      worst_row = row;
+    end
+    if (latency > bound) begin
+      rows_over++;
+      if (rows_over <= 10)
+        $display("LATENCY OVER row %0d: %0d cycles from ingress to accumulator, bound %0d", row, latency, bound);
+    end
+  endfunction
+
+  // Events of one edge are taken from the accumulator back to the ingress,
+  // so that a row never meets its own later stage.
+  always @(posedge clk) begin
+    edge_count++;
+    if (reset) begin
+      clear_all();
+    end else begin
+
+      // ACCUMULATOR WRITES
+      for (int s = 0; s < 4; s++) begin
+        if (add_valid[s] && !pending[s])
+          fault($sformatf("slice %0d writes its accumulator with no row decided", s));
+        else if (add_valid[s])
+          add_row(pending_row[s]);
+        else if (pending[s])
+          fault($sformatf("slice %0d decided row %0d into a group and did not add it", s, pending_row[s]));
+        pending[s] = 1'b0;
+      end
+
+      // DECISIONS
+      for (int s = 0; s < 4; s++) begin
+        int entry;
+        entry = int'(decide_entry[s]);
+        if (decide_held[s] && entry_live[entry])
+          contention[entry_row[entry]][HELD] = 1'b1;
+        if (decide[s]) begin
+          outstanding[s]--;
+          if (!entry_live[entry]) begin
+            fault($sformatf("slice %0d decides entry %0d, which holds no row", s, entry));
+          end else if (grouped[s]) begin
+            pending[s] = 1'b1;
+            pending_row[s] = entry_row[entry];
+            entry_live[entry] = 1'b0;
+          end else if (spill[s]) begin
+            rows_spilled++;
+            entry_live[entry] = 1'b0;
+          end else begin
+            contention[entry_row[entry]][BOUNCED] = 1'b1;
+          end
+        end
+      end
+
+      // DISPATCH
+      for (int s = 0; s < 4; s++) begin
+        if (dispatch_valid[s]) begin
+          if (!entry_live[dispatch_entry])
+            fault($sformatf("entry %0d is dispatched to slice %0d with no row", dispatch_entry, s));
+          else if (outstanding[s] > 0)
+            contention[entry_row[dispatch_entry]][QUEUED] = 1'b1;
+          outstanding[s]++;
+        end
+      end
+
+      // TRACKER
+      if (row_taken) begin
+        if (rows_taken >= rows_accepted) begin
+          fault("the tracker takes a row that never entered");
+        end else begin
+          if (entry_live[row_entry])
+            fault($sformatf("entry %0d is written while it holds row %0d", row_entry, entry_row[row_entry]));
+          entry_row[row_entry] = rows_taken;
+          entry_live[row_entry] = 1'b1;
+          contention[rows_taken][PARKED] = !row_dispatched;
+          contention[rows_taken][UPSTREAM] = held_count != held_at[rows_taken];
+          rows_taken++;
+        end
+      end
+      if (hash_held)
+        held_count++;
+
+      // INGRESS
+      if (ingress_accept) begin
+        if (rows_accepted >= MAX_ROWS) begin
+          fault("more rows than the monitor holds");
+        end else begin
+          accepted_at[rows_accepted] = edge_count;
+          held_at[rows_accepted] = held_count;
+          contention[rows_accepted] = '0;
+          rows_accepted++;
+        end
+      end
+    end
+  end
+
+  // VERDICT
+  final begin
+    int in_flight;
+    in_flight = rows_accepted - rows_written - rows_spilled;
+    $display("LATENCY rows: %0d accepted, %0d added, %0d spilled, %0d not resolved", rows_accepted, rows_written,
+             rows_spilled, in_flight);
+    $display("LATENCY added after contention: %0d (parked %0d, bounced %0d, held before the tracker %0d, queued behind a row of the slice %0d, decision held %0d)",
+             rows_contended, cause_count[PARKED], cause_count[BOUNCED], cause_count[UPSTREAM], cause_count[QUEUED],
+             cause_count[HELD]);
+    for (int latency = 0; latency <= MAX_LATENCY; latency++)
+      if (histogram[latency] != 0)
+        $display("LATENCY without contention, %0d cycles: %0d rows", latency, histogram[latency]);
+    $display("FIGURE ingress_to_accumulator_max_cycles %0d", worst);
+    $display("FIGURE ingress_to_accumulator_max_cycles_any_row %0d", worst_any);
+    if (worst_row >= 0)
+      $display("LATENCY worst row %0d, accepted at edge %0d", worst_row, accepted_at[worst_row]);
+    if (rows_written - rows_contended == 0)
+      fault("no row was added without contention");
+    if (in_flight != 0)
+      fault($sformatf("%0d rows were not resolved by the end of the run", in_flight));
+    if (errors == 0 && rows_over == 0)
+      $display("LATENCY PASS: every row without contention within %0d cycles", bound);
+    else
+      $display("LATENCY FAIL: %0d rows over %0d cycles, %0d monitor errors", rows_over, bound, errors);
+  end
+
+endmodule
