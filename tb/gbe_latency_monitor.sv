@@ -3,12 +3,12 @@ module gbe_latency_monitor (
   input  logic            clk,
   input  logic            reset,
   input  logic            ingress_accept,
-  input  logic            hash_held,      // a hashed row waits for the tracker
   input  logic            row_taken,      // the tracker writes a row into an entry
   input  logic [5:0]      row_entry,
   input  logic            row_dispatched, // sent straight to its slice, not parked
   input  logic [3:0]      dispatch_valid,
   input  logic [5:0]      dispatch_entry,
+  input  logic [5:0]      dispatch_len,
   input  logic [3:0]      decide,
   input  logic [3:0]      decide_held,    // the decision waits on an earlier row's write
   input  logic [3:0][5:0] decide_entry,
@@ -23,8 +23,8 @@ module gbe_latency_monitor (
   // CONTENTION CAUSES
   localparam int PARKED = 0;
   localparam int BOUNCED = 1;
-  localparam int UPSTREAM = 2;  // held in the hash partition by the tracker
-  localparam int QUEUED = 3;    // an earlier row of its slice was undecided
+  localparam int UPSTREAM = 2;  // longer than the fewest cycles from ingress to the tracker
+  localparam int QUEUED = 3;    // an earlier row of its slice was undecided at its dispatch
   localparam int HELD = 4;      // decision held for an earlier row's write
   localparam int CAUSES = 5;
 
@@ -36,28 +36,21 @@ module gbe_latency_monitor (
   end
 
   // ROW RECORDS
-  longint               edge_count = 0;
-  longint               held_count = 0;
-  longint               accepted_at [MAX_ROWS];
-  longint               held_at     [MAX_ROWS];
-  logic [CAUSES-1:0]    contention  [MAX_ROWS];
-  int                   rows_accepted = 0;
-  int                   rows_taken = 0;
-  int                   rows_written = 0;
-  int                   rows_spilled = 0;
-  int                   rows_contended = 0;
-  int                   rows_over = 0;
-  int                   errors = 0;
-  int                   entry_row   [64];
-  bit                   entry_live  [64];
-  int                   outstanding [4];
-  bit                   pending     [4];
-  int                   pending_row [4];
-  int                   histogram   [MAX_LATENCY + 1];
-  int                   cause_count [CAUSES];
-  int                   worst = -1;
-  int                   worst_row = -1;
-  int                   worst_any = -1;
+  longint            edge_count = 0;
+  longint            accepted_at [MAX_ROWS];
+  longint            taken_at    [MAX_ROWS];
+  longint            added_at    [MAX_ROWS];
+  logic [CAUSES-1:0] contention  [MAX_ROWS];
+  int                key_length  [MAX_ROWS];
+  int                rows_accepted = 0;
+  int                rows_taken = 0;
+  int                rows_spilled = 0;
+  int                errors = 0;
+  int                entry_row   [64];
+  bit                entry_live  [64];
+  int                outstanding [4];
+  bit                pending     [4];
+  int                pending_row [4];
 
   function automatic void fault(string message);
     errors++;
@@ -65,7 +58,10 @@ module gbe_latency_monitor (
       $display("LATENCY ERROR edge %0d: %s", edge_count, message);
   endfunction
 
+  // Rows still in the engine at a core reset are dropped with it.
   function automatic void clear_all();
+    for (int row = rows_taken; row < rows_accepted; row++)
+      taken_at[row] = -1;
     rows_taken = rows_accepted;
     for (int e = 0; e < 64; e++)
       entry_live[e] = 1'b0;
@@ -76,31 +72,6 @@ module gbe_latency_monitor (
   endfunction
 
   initial clear_all();
-
-  function automatic void add_row(int row);
-    int latency;
-    latency = int'(edge_count - accepted_at[row]);
-    rows_written++;
-    if (latency > worst_any)
-      worst_any = latency;
-    if (contention[row] != '0) begin
-      rows_contended++;
-      for (int c = 0; c < CAUSES; c++)
-        if (contention[row][c])
-          cause_count[c]++;
-      return;
-    end
-    histogram[latency > MAX_LATENCY ? MAX_LATENCY : latency]++;
-    if (latency > worst) begin
-      worst = latency;
-      worst_row = row;
-    end
-    if (latency > bound) begin
-      rows_over++;
-      if (rows_over <= 10)
-        $display("LATENCY OVER row %0d: %0d cycles from ingress to accumulator, bound %0d", row, latency, bound);
-    end
-  endfunction
 
   // Events of one edge are taken from the accumulator back to the ingress,
   // so that a row never meets its own later stage.
@@ -115,7 +86,7 @@ module gbe_latency_monitor (
         if (add_valid[s] && !pending[s])
           fault($sformatf("slice %0d writes its accumulator with no row decided", s));
         else if (add_valid[s])
-          add_row(pending_row[s]);
+          added_at[pending_row[s]] = edge_count;
         else if (pending[s])
           fault($sformatf("slice %0d decided row %0d into a group and did not add it", s, pending_row[s]));
         pending[s] = 1'b0;
@@ -147,10 +118,13 @@ module gbe_latency_monitor (
       // DISPATCH
       for (int s = 0; s < 4; s++) begin
         if (dispatch_valid[s]) begin
-          if (!entry_live[dispatch_entry])
+          if (!entry_live[dispatch_entry]) begin
             fault($sformatf("entry %0d is dispatched to slice %0d with no row", dispatch_entry, s));
-          else if (outstanding[s] > 0)
-            contention[entry_row[dispatch_entry]][QUEUED] = 1'b1;
+          end else begin
+            if (outstanding[s] > 0)
+              contention[entry_row[dispatch_entry]][QUEUED] = 1'b1;
+            key_length[entry_row[dispatch_entry]] = dispatch_len > 6'd48 ? 48 : int'(dispatch_len);
+          end
           outstanding[s]++;
         end
       end
@@ -164,13 +138,11 @@ module gbe_latency_monitor (
             fault($sformatf("entry %0d is written while it holds row %0d", row_entry, entry_row[row_entry]));
           entry_row[row_entry] = rows_taken;
           entry_live[row_entry] = 1'b1;
+          taken_at[rows_taken] = edge_count;
           contention[rows_taken][PARKED] = !row_dispatched;
-          contention[rows_taken][UPSTREAM] = held_count != held_at[rows_taken];
           rows_taken++;
         end
       end
-      if (hash_held)
-        held_count++;
 
       // INGRESS
       if (ingress_accept) begin
@@ -178,7 +150,8 @@ module gbe_latency_monitor (
           fault("more rows than the monitor holds");
         end else begin
           accepted_at[rows_accepted] = edge_count;
-          held_at[rows_accepted] = held_count;
+          taken_at[rows_accepted] = -1;
+          added_at[rows_accepted] = -1;
           contention[rows_accepted] = '0;
           rows_accepted++;
         end
@@ -187,25 +160,92 @@ module gbe_latency_monitor (
   end
 
   // VERDICT
+  // The hash partition has a fixed depth, so a row that took longer than the
+  // fewest cycles to reach the tracker waited behind a hold.
   final begin
-    int in_flight;
-    in_flight = rows_accepted - rows_written - rows_spilled;
-    $display("LATENCY rows: %0d accepted, %0d added, %0d spilled, %0d not resolved", rows_accepted, rows_written,
-             rows_spilled, in_flight);
-    $display("LATENCY added after contention: %0d (parked %0d, bounced %0d, held before the tracker %0d, queued behind a row of the slice %0d, decision held %0d)",
+    longint fewest_upstream;
+    int     rows_added;
+    int     rows_contended;
+    int     rows_dropped;
+    int     rows_over;
+    int     worst;
+    int     worst_row;
+    int     worst_any;
+    int     cause_count [CAUSES];
+    int     histogram [MAX_LATENCY + 1];
+    int     rows_by_length [49];
+    int     worst_by_length [49];
+
+    fewest_upstream = -1;
+    for (int row = 0; row < rows_accepted; row++)
+      if (taken_at[row] >= 0 && (fewest_upstream < 0 || taken_at[row] - accepted_at[row] < fewest_upstream))
+        fewest_upstream = taken_at[row] - accepted_at[row];
+
+    rows_added = 0;
+    rows_contended = 0;
+    rows_dropped = 0;
+    rows_over = 0;
+    worst = -1;
+    worst_row = -1;
+    worst_any = -1;
+    for (int row = 0; row < rows_accepted; row++) begin
+      int latency;
+      if (taken_at[row] < 0 && row < rows_taken) begin
+        rows_dropped++;
+        continue;
+      end
+      if (added_at[row] < 0)
+        continue;
+      rows_added++;
+      latency = int'(added_at[row] - accepted_at[row]);
+      if (latency > worst_any)
+        worst_any = latency;
+      if (taken_at[row] - accepted_at[row] > fewest_upstream)
+        contention[row][UPSTREAM] = 1'b1;
+      if (contention[row] != '0) begin
+        rows_contended++;
+        for (int c = 0; c < CAUSES; c++)
+          if (contention[row][c])
+            cause_count[c]++;
+        continue;
+      end
+      histogram[latency > MAX_LATENCY ? MAX_LATENCY : latency]++;
+      rows_by_length[key_length[row]]++;
+      if (latency > worst_by_length[key_length[row]])
+        worst_by_length[key_length[row]] = latency;
+      if (latency > worst) begin
+        worst = latency;
+        worst_row = row;
+      end
+      if (latency > bound) begin
+        rows_over++;
+        if (rows_over <= 10)
+          $display("LATENCY OVER row %0d: %0d cycles from ingress to accumulator, bound %0d", row, latency, bound);
+      end
+    end
+
+    $display("LATENCY rows: %0d accepted, %0d added, %0d spilled, %0d dropped by a reset, %0d not resolved",
+             rows_accepted, rows_added, rows_spilled, rows_dropped,
+             rows_accepted - rows_added - rows_spilled - rows_dropped);
+    $display("LATENCY fewest cycles from ingress to the tracker: %0d", fewest_upstream);
+    $display("LATENCY added after contention: %0d (parked %0d, bounced %0d, held before the tracker %0d, behind an undecided row of the slice %0d, decision held %0d)",
              rows_contended, cause_count[PARKED], cause_count[BOUNCED], cause_count[UPSTREAM], cause_count[QUEUED],
              cause_count[HELD]);
     for (int latency = 0; latency <= MAX_LATENCY; latency++)
       if (histogram[latency] != 0)
         $display("LATENCY without contention, %0d cycles: %0d rows", latency, histogram[latency]);
+    for (int length = 0; length <= 48; length++)
+      if (rows_by_length[length] != 0)
+        $display("LATENCY without contention, %0d-byte keys: %0d rows, at most %0d cycles", length,
+                 rows_by_length[length], worst_by_length[length]);
     $display("FIGURE ingress_to_accumulator_max_cycles %0d", worst);
     $display("FIGURE ingress_to_accumulator_max_cycles_any_row %0d", worst_any);
     if (worst_row >= 0)
       $display("LATENCY worst row %0d, accepted at edge %0d", worst_row, accepted_at[worst_row]);
-    if (rows_written - rows_contended == 0)
+    if (rows_added - rows_contended == 0)
       fault("no row was added without contention");
-    if (in_flight != 0)
-      fault($sformatf("%0d rows were not resolved by the end of the run", in_flight));
+    if (rows_accepted - rows_added - rows_spilled - rows_dropped != 0)
+      fault("rows were not resolved by the end of the run");
     if (errors == 0 && rows_over == 0)
       $display("LATENCY PASS: every row without contention within %0d cycles", bound);
     else
