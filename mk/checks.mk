@@ -78,15 +78,25 @@ check-reset-timing: $(CHECK_CELLS) ## edges from each reset pin until its ports 
 	  && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
 
 # LATENCY
-# The monitor is bound into the engine beside the testbench's spread run.
-# LATENCY_PLUSARGS passes +latency_bound=N to see the check fail.
+# The monitor is bound into the engine beside a testbench run: the spread
+# run for rows without contention, the alias run for the alias bound.
+# LATENCY_PLUSARGS passes +latency_bound=N or +alias_cycles=N to see the
+# check fail.
 LATENCY_DIR := $(CHECKS_DIR)/latency
 LATENCY_PLUSARGS ?=
 
-.PHONY: check-latency
+# $(1) testbench run
+define latency_check
+	@rm -f $(LATENCY_DIR)/$(1).log*
+	@$(MAKE) --no-print-directory $(LATENCY_DIR)/$(1).log
+	@grep -E '^(LATENCY|FIGURE ingress|BENCH)' $(LATENCY_DIR)/$(1).log
+	@$(call check_status,$(LATENCY_DIR)/$(1).log) && grep -q '^BENCH PASS' $(LATENCY_DIR)/$(1).log \
+	  && grep -q '^LATENCY PASS' $(LATENCY_DIR)/$(1).log && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
+endef
+
+.PHONY: check-latency check-latency-alias
 check-latency: $(CHECK_CELLS) ## cycles from ingress beat to accumulator write in the spread run
-	@rm -f $(LATENCY_DIR)/spread.log*
-	@$(MAKE) --no-print-directory $(LATENCY_DIR)/spread.log
-	@grep -E '^(LATENCY|FIGURE ingress|BENCH)' $(LATENCY_DIR)/spread.log
-	@$(call check_status,$(LATENCY_DIR)/spread.log) && grep -q '^BENCH PASS' $(LATENCY_DIR)/spread.log \
-	  && grep -q '^LATENCY PASS' $(LATENCY_DIR)/spread.log && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
+	$(call latency_check,spread)
+
+check-latency-alias: $(CHECK_CELLS) ## the same with fingerprint aliases, in the alias run
+	$(call latency_check,r9_alias)

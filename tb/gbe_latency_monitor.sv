@@ -9,6 +9,9 @@ module gbe_latency_monitor (
   input  logic [3:0]      dispatch_valid,
   input  logic [5:0]      dispatch_entry,
   input  logic [5:0]      dispatch_len,
+  input  logic [3:0]      pop,            // the queue head enters the compare stage
+  input  logic [3:0][5:0] pop_entry,
+  input  logic [3:0][3:0] pop_candidates, // ways that share its fingerprint and length
   input  logic [3:0]      decide,
   input  logic [3:0]      decide_held,    // the decision waits on an earlier row's write
   input  logic [3:0][5:0] decide_entry,
@@ -26,13 +29,19 @@ module gbe_latency_monitor (
   localparam int UPSTREAM = 2;  // longer than the fewest cycles from ingress to the tracker
   localparam int QUEUED = 3;    // an earlier row of its slice was undecided at its dispatch
   localparam int HELD = 4;      // decision held for an earlier row's write
-  localparam int CAUSES = 5;
+  localparam int ALIAS = 5;     // two candidate ways, checked against the alias bound
+  localparam int ALIASES = 6;   // three or more candidate ways, for which no bound is given
+  localparam int CAUSES = 7;
 
+  // An alias adds three cycles at 16 key bytes compared per cycle.
   int bound = 16;
+  int alias_cycles = 3;
 
   initial begin
     if (!$value$plusargs("latency_bound=%d", bound))
       bound = 16;
+    if (!$value$plusargs("alias_cycles=%d", alias_cycles))
+      alias_cycles = 3;
   end
 
   // ROW RECORDS
@@ -115,6 +124,16 @@ module gbe_latency_monitor (
         end
       end
 
+      // COMPARE STAGE
+      for (int s = 0; s < 4; s++) begin
+        if (pop[s] && entry_live[pop_entry[s]]) begin
+          if (pop_candidates[s] == 4'd2)
+            contention[entry_row[pop_entry[s]]][ALIAS] = 1'b1;
+          if (pop_candidates[s] > 4'd2)
+            contention[entry_row[pop_entry[s]]][ALIASES] = 1'b1;
+        end
+      end
+
       // DISPATCH
       for (int s = 0; s < 4; s++) begin
         if (dispatch_valid[s]) begin
@@ -171,6 +190,11 @@ module gbe_latency_monitor (
     int     worst;
     int     worst_row;
     int     worst_any;
+    int     alias_rows;
+    int     alias_over;
+    int     alias_worst;
+    int     aliases_rows;
+    int     aliases_worst;
     int     cause_count [CAUSES];
     int     histogram [MAX_LATENCY + 1];
     int     rows_by_length [49];
@@ -188,6 +212,11 @@ module gbe_latency_monitor (
     worst = -1;
     worst_row = -1;
     worst_any = -1;
+    alias_rows = 0;
+    alias_over = 0;
+    alias_worst = -1;
+    aliases_rows = 0;
+    aliases_worst = -1;
     for (int row = 0; row < rows_accepted; row++) begin
       int latency;
       if (taken_at[row] < 0 && row < rows_taken) begin
@@ -202,6 +231,23 @@ module gbe_latency_monitor (
         worst_any = latency;
       if (taken_at[row] - accepted_at[row] > fewest_upstream)
         contention[row][UPSTREAM] = 1'b1;
+      if (contention[row] == CAUSES'(1) << ALIAS) begin
+        alias_rows++;
+        if (latency > alias_worst)
+          alias_worst = latency;
+        if (latency > bound + alias_cycles) begin
+          alias_over++;
+          if (alias_over <= 10)
+            $display("LATENCY OVER row %0d with an alias of two ways: %0d cycles, bound %0d", row, latency,
+                     bound + alias_cycles);
+        end
+        continue;
+      end
+      if (contention[row] == CAUSES'(1) << ALIASES) begin
+        aliases_rows++;
+        if (latency > aliases_worst)
+          aliases_worst = latency;
+      end
       if (contention[row] != '0) begin
         rows_contended++;
         for (int c = 0; c < CAUSES; c++)
@@ -228,9 +274,13 @@ module gbe_latency_monitor (
              rows_accepted, rows_added, rows_spilled, rows_dropped,
              rows_accepted - rows_added - rows_spilled - rows_dropped);
     $display("LATENCY fewest cycles from ingress to the tracker: %0d", fewest_upstream);
-    $display("LATENCY added after contention: %0d (parked %0d, bounced %0d, held before the tracker %0d, behind an undecided row of the slice %0d, decision held %0d)",
+    $display("LATENCY added after contention: %0d (parked %0d, bounced %0d, held before the tracker %0d, behind an undecided row of the slice %0d, decision held %0d, alias of two ways among others %0d, three ways or more %0d)",
              rows_contended, cause_count[PARKED], cause_count[BOUNCED], cause_count[UPSTREAM], cause_count[QUEUED],
-             cause_count[HELD]);
+             cause_count[HELD], cause_count[ALIAS], cause_count[ALIASES]);
+    $display("LATENCY added with an alias of two ways alone: %0d rows, at most %0d cycles, bound %0d", alias_rows,
+             alias_worst, bound + alias_cycles);
+    $display("LATENCY added with three or more candidate ways alone: %0d rows, at most %0d cycles, no bound given",
+             aliases_rows, aliases_worst);
     for (int latency = 0; latency <= MAX_LATENCY; latency++)
       if (histogram[latency] != 0)
         $display("LATENCY without contention, %0d cycles: %0d rows", latency, histogram[latency]);
@@ -239,6 +289,7 @@ module gbe_latency_monitor (
         $display("LATENCY without contention, %0d-byte keys: %0d rows, at most %0d cycles", length,
                  rows_by_length[length], worst_by_length[length]);
     $display("FIGURE ingress_to_accumulator_max_cycles %0d", worst);
+    $display("FIGURE ingress_to_accumulator_max_cycles_alias %0d", alias_worst);
     $display("FIGURE ingress_to_accumulator_max_cycles_any_row %0d", worst_any);
     if (worst_row >= 0)
       $display("LATENCY worst row %0d, accepted at edge %0d", worst_row, accepted_at[worst_row]);
@@ -246,10 +297,12 @@ module gbe_latency_monitor (
       fault("no row was added without contention");
     if (rows_accepted - rows_added - rows_spilled - rows_dropped != 0)
       fault("rows were not resolved by the end of the run");
-    if (errors == 0 && rows_over == 0)
-      $display("LATENCY PASS: every row without contention within %0d cycles", bound);
+    if (errors == 0 && rows_over == 0 && alias_over == 0)
+      $display("LATENCY PASS: every row without contention within %0d cycles, with an alias of two ways alone within %0d",
+               bound, bound + alias_cycles);
     else
-      $display("LATENCY FAIL: %0d rows over %0d cycles, %0d monitor errors", rows_over, bound, errors);
+      $display("LATENCY FAIL: %0d rows over %0d cycles, %0d with an alias over %0d, %0d monitor errors", rows_over,
+               bound, alias_over, bound + alias_cycles, errors);
   end
 
 endmodule
