@@ -110,7 +110,7 @@ test=NAME``). Runs and checks marked planned do not exist yet.
      - No change to the pipeline. The interface names the alias as
        contention, with its bound of two more cycles at 32 bytes a cycle
        and three at 16.
-     - ``test=r9_alias``; latency script (planned)
+     - ``test=r9_alias``; ``make check-latency-alias``
    * - R10
      - Back-to-back rows of one group with keys over 32 bytes run at half a
        row a cycle (a third at 16 bytes a cycle), and at 16 bytes a cycle a
