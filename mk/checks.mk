@@ -22,6 +22,7 @@ check_status = test -f $(1).status && test "$$(cat $(1).status)" = 0 || \
     grep -m5 -i 'error' $(1) 2>/dev/null; false; }
 
 # SCAN SHIFT
+# The routed netlists are read from CHECK_SOURCE, by default this build.
 SCAN_LEVELS := gbe_slice gbe_hash chives_gbe
 SCAN_NETLISTS_gbe_slice ?= $(CHECK_SOURCE)/gbe_slice/final/gbe_slice.v
 SCAN_NETLISTS_gbe_hash ?= $(CHECK_SOURCE)/gbe_hash/final/gbe_hash.v
@@ -32,7 +33,7 @@ SCAN_SHIFT_gbe_hash := --clock clk
 SCAN_SHIFT_chives_gbe := --clock clk --clock ring_clk --high rst_n --high ring_rst_n
 
 .PHONY: check-scan $(addprefix check-scan-,$(SCAN_LEVELS))
-check-scan: $(addprefix check-scan-,$(SCAN_LEVELS)) ## scan shift through every chain of every level
+check-scan: $(addprefix check-scan-,$(SCAN_LEVELS)) ## scan shift through every chain of every level (check-scan-LEVEL for one)
 
 $(addprefix check-scan-,$(SCAN_LEVELS)): check-scan-%: $(CHECK_CELLS) ## scan shift through every chain of one level
 	@rm -rf $(CHECKS_DIR)/scan/$*
