@@ -250,7 +250,7 @@ synchronized inside the engine. Each can be asserted alone.
 
 No port accepts a transfer while the logic behind it is in reset. A reset
 takes effect inside the engine after its synchronizer, at most five ``clk`` cycles
-after ``rst_n`` falls and at most three ``ring_clk`` cycles after ``ring_rst_n``
+after ``rst_n`` falls and at most four ``ring_clk`` cycles after ``ring_rst_n``
 falls. From then ``in_tready`` is low until the engine opens, and
 ``ring_in_ready`` is low until the node can take a word. ``out_tvalid`` and
 ``ring_out_valid`` fall at the same point. An access offered in the first

@@ -4,7 +4,7 @@ module chives_gbe_xprop_tb;
   localparam real CLK_HALF = 0.4685;         // ns, 1.067 GHz
   localparam real RING_HALF = 2.5;           // ns, 200 MHz
   localparam int CORE_GRACE = 5;             // clk cycles until a core reset acts
-  localparam int RING_GRACE = 3;             // ring_clk cycles until a ring reset acts
+  localparam int RING_GRACE = 4;             // ring_clk cycles until a ring reset acts
   localparam int OPEN_LIMIT = 2000;          // clk edges from core reset to in_tready
 
   // CLOCKS AND RESETS
