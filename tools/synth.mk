@@ -31,6 +31,10 @@ synth_blackboxes_chives_gbe := gbe_hash gbe_slice
 synth_blackboxes_gbe_hash :=
 synth_blackboxes_gbe_slice :=
 
+# Registers of a one-cycle loop, whose paths back to themselves get a report
+# of their own (loop.txt). The names are those of the layout settings.
+synth_loop_gbe_slice := u_accumulate.acc_sum* u_accumulate.acc_count*
+
 define synth_level
 $(1)_SYNTH := $(BUILD)/$(1)/synth
 $(1)_SYNTH_FILES = $$(call design_files,$(1))
@@ -51,6 +55,7 @@ $$($(1)_SYNTH)/$(1).v: $$($(1)_SYNTH)/inputs.sha
 	SYNTH_TOP=$(1) SYNTH_OUT=$$($(1)_SYNTH) SYNTH_SDC=constraints/$(1)_func.sdc \
 	SYNTH_FILES="$$($(1)_SYNTH_FILES)" SYNTH_BLACKBOXES="$(synth_blackboxes_$(1))" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LOOP_REGISTERS="$(synth_loop_$(1))" \
 	$(GATESYN) tools/synth.tcl > $$($(1)_SYNTH)/synth.log 2>&1 \
 	  || { tail -30 $$($(1)_SYNTH)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $$($(1)_SYNTH)/synth.log || true

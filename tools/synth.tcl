@@ -41,4 +41,13 @@ report_checks -path_count 20 > $out/paths.txt
 report_wns > $out/wns.txt
 report_tns > $out/tns.txt
 
+# ONE-CYCLE LOOP
+if { $env(SYNTH_LOOP_REGISTERS) ne "" } {
+  set loop [get_cells -quiet $env(SYNTH_LOOP_REGISTERS)]
+  if { [llength $loop] == 0 } {
+    error "no register matches the loop: $env(SYNTH_LOOP_REGISTERS)"
+  }
+  report_checks -from $loop -to $loop -path_count 5 > $out/loop.txt
+}
+
 write_netlist $out/$top.v
