@@ -1,0 +1,206 @@
+--- a/tb/chives_gbe_tb.sv
++++ b/tb/chives_gbe_tb.sv
+@@ -644,12 +644,25 @@
+   // PER KEY STATE
+   int exp_count [MAX_KEYS];
+   logic [63:0] exp_sum [MAX_KEYS];
++  bit exp_saturated [MAX_KEYS];
+   int group_seen [MAX_KEYS];
+   logic [63:0] group_sum [MAX_KEYS];
++  bit group_saturated [MAX_KEYS];
+   logic [39:0] group_count [MAX_KEYS];
+   int spill_bucket [MAX_KEYS];
+   int spill_arena [MAX_KEYS];
+ 
++  // SUM saturates at each row, in ingress order, and the flag is sticky.
++  function automatic void add_saturating(int k, logic [63:0] value);
++    logic [63:0] total;
++    total = exp_sum[k] + value;
++    if (exp_sum[k][63] == value[63] && total[63] != value[63]) begin
++      total = value[63] ? 64'h8000_0000_0000_0000 : 64'h7FFF_FFFF_FFFF_FFFF;
++      exp_saturated[k] = 1'b1;
++    end
++    exp_sum[k] = total;
++  endfunction
++
+   function automatic string spill_name(int k, logic [63:0] value);
+     return $sformatf("%0d:%016h", k, value);
+   endfunction
+@@ -659,7 +672,7 @@
+     string name;
+     k = row_key(i);
+     exp_count[k]++;
+-    exp_sum[k] += row_value(i);
++    add_saturating(k, row_value(i));
+     accept_cycle[i] = cycle;
+     name = spill_name(k, row_value(i));
+     if (spill_avail.exists(name))
+@@ -830,6 +843,9 @@
+         if (group_count[k] != 40'(exp_count[k]) || group_sum[k] != exp_sum[k])
+           fail($sformatf("stream %0d key %0d: SUM %016h COUNT %0d, expected %016h COUNT %0d",
+                          s, k, group_sum[k], group_count[k], exp_sum[k], exp_count[k]));
++        if (group_saturated[k] != exp_saturated[k])
++          fail($sformatf("stream %0d key %0d: saturation flag %0d, expected %0d",
++                         s, k, group_saturated[k], exp_saturated[k]));
+         if (key_expect(k) != 15 && key_expect(k) != 0)
+           fail($sformatf("stream %0d key %0d: a group where the rows of its bucket in order spill", s, k));
+         continue;
+@@ -874,8 +890,8 @@
+         fail($sformatf("egress key length %0d", length));
+       else if (length < 48 && (key >> (8 * length)) != '0)
+         fail($sformatf("egress key of length %0d has bytes set past its length", length));
+-      if (kind == 0 && payload[127:104] != '0)
+-        fail("group word bits 127:104 not zero");
++      if (kind == 0 && payload[127:105] != '0)
++        fail("group word bits 127:105 not zero");
+       if (kind != 0 && payload[127:64] != '0)
+         fail("spill payload bits 127:64 not zero");
+       if (kind != 0 && last)
+@@ -897,6 +913,7 @@
+           group_seen[k]++;
+           group_sum[k] = payload[63:0];
+           group_count[k] = payload[103:64];
++          group_saturated[k] = payload[104];
+           groups_total++;
+         end else begin
+           name = spill_name(k, payload[63:0]);
+@@ -1221,8 +1238,10 @@
+     for (int k = 0; k < MAX_KEYS; k++) begin
+       exp_count[k] = 0;
+       exp_sum[k] = '0;
++      exp_saturated[k] = 1'b0;
+       group_seen[k] = 0;
+       group_sum[k] = '0;
++      group_saturated[k] = 1'b0;
+       group_count[k] = '0;
+       spill_bucket[k] = 0;
+       spill_arena[k] = 0;
+@@ -1234,7 +1253,8 @@
+       finish_run();
+     end
+     case (test)
+-      "spread", "collide", "r10_clustered_48", "r9_alias", "r1_stale_directory", "r4_stream_barrier": ;
++      "spread", "collide", "r10_clustered_48", "r9_alias", "r1_stale_directory", "r4_stream_barrier",
++      "sum_saturation": ;
+       "spill_storm_backpressure": begin
+         out_ready_pct = 40;
+         out_hold_pct = 8;
+--- a/tests/gen_cases.py
++++ b/tests/gen_cases.py
+@@ -710,6 +710,61 @@
+     s.add(case.rng.choice(pool))
+ 
+ 
++def sum_saturation(case):
++    top = ref.SUM_MAX & ref.MASK64
++    bottom = ref.SUM_MIN & ref.MASK64
++
++    def minus(v):
++        return -v & ref.MASK64
++
++    config = ref.Config.build(fixed=16)
++    s = case.stream(config)
++    used = set()
++
++    def new_key(sl):
++        key = case.key_at(16, sl, avoid=used)
++        used.add((16, key))
++        return key
++
++    # Rows of one group back to back take the forwarded sum: up to the
++    # largest value, past it, back into range and past it again.
++    forward = new_key(0)
++    for v in (top - 2, 1, 1, 1, minus(10), 20, bottom, 5):
++        case.row(s, forward, 16, value=v)
++
++    # Two groups of one slice in turn read their word back from the
++    # accumulator SRAM at every row, so the clamped sum and the flag go
++    # through the write-back.
++    low, cancel = new_key(1), new_key(1)
++    for a, b in ((bottom + 1, top), (minus(1), bottom), (minus(1), top), (5, bottom), (minus(7), top)):
++        case.row(s, low, 16, value=a)
++        case.row(s, cancel, 16, value=b)
++
++    # An overflow in the last row before the group changes, then a return
++    # to the group that reads the flag back and forwards it.
++    evicted, other = new_key(2), new_key(2)
++    for key, v in ((evicted, top), (evicted, 1), (other, 3), (evicted, minus(1)),
++                   (evicted, minus(1)), (other, bottom), (other, minus(4)), (evicted, 2)):
++        case.row(s, key, 16, value=v)
++
++    # Random walks near the bounds in every slice, forwarded and read back
++    walkers = [new_key(sl) for sl in range(ref.SLICES) for _ in range(3)]
++    for _ in range(250):
++        key = case.rng.choice(walkers)
++        v = case.rng.getrandbits(62) + (1 << 61)
++        if case.rng.getrandbits(1):
++            v = minus(v)
++        run = case.rng.choice([1, 1, 2, 4])
++        for _ in range(run):
++            case.row(s, key, 16, value=v, gap=case.rng.choice([0, 0, 0, 2]))
++
++    rows = [ref.Row(beat, config) for beat, _, _, _ in s.items]
++    engine, _ = ref.run_stream(rows)
++    flags = [g.saturated for sl in engine.slices for g in sl.groups()]
++    if all(flags) or not any(flags):
++        raise ValueError("sum_saturation: every group or none saturates")
++
++
+ RUNS = {
+     "spread": spread,
+     "collide": collide,
+@@ -723,6 +778,7 @@
+     "ring_reset": ring_reset,
+     "r5_ring_during_core_reset": ring_during_core_reset,
+     "ring_registers": ring_registers,
++    "sum_saturation": sum_saturation,
+ }
+ 
+ 
+--- a/mk/bench.mk
++++ b/mk/bench.mk
+@@ -2,7 +2,7 @@
+ BENCH_DIR  := $(BUILD)/bench
+ BENCH_RUNS := spread collide r10_clustered_48 spill_storm_backpressure r9_alias \
+               r1_stale_directory r2_bounce_after_done r4_stream_barrier core_reset \
+-              ring_reset r5_ring_during_core_reset ring_registers
++              ring_reset r5_ring_during_core_reset ring_registers sum_saturation
+ BENCH_PERIOD := 0.937
+ BENCH_JSON  = python3 -c 'import json,sys; d=json.load(open("design.json")); print(" ".join(eval(sys.argv[1])))'
+ BENCH_RTL   = $(shell $(BENCH_JSON) 'd["files"]')
+--- a/design.json
++++ b/design.json
+@@ -46,7 +46,8 @@
+                          "+test=core_reset",
+                          "+test=ring_reset",
+                          "+test=r5_ring_during_core_reset",
+-                         "+test=ring_registers"]},
++                         "+test=ring_registers",
++                         "+test=sum_saturation"]},
+   "spec": "doc/specification.rst",
+   "model": "model/gbe_ref.py",
+   "macros": ["fakeram7_64x256", "fakeram_256x128", "gbe_hash", "gbe_slice"],
+--- a/designs/gbe_hash.json
++++ b/designs/gbe_hash.json
+@@ -64,7 +64,8 @@
+       "+test=core_reset",
+       "+test=ring_reset",
+       "+test=r5_ring_during_core_reset",
+-      "+test=ring_registers"
++      "+test=ring_registers",
++      "+test=sum_saturation"
+     ],
+     "instance": "dut.u_hash"
+   },
+--- a/designs/gbe_slice.json
++++ b/designs/gbe_slice.json
+@@ -64,7 +64,8 @@
+       "+test=core_reset",
+       "+test=ring_reset",
+       "+test=r5_ring_during_core_reset",
+-      "+test=ring_registers"
++      "+test=ring_registers",
++      "+test=sum_saturation"
+     ],
+     "instance": "dut.u_slice0"
+   },

@@ -1,0 +1,57 @@
+# LATE CHANGES
+# make eco-NAME copies the checked-out files to build/eco/NAME/tree and
+# applies the patches of eco/NAME to that copy in name order. The frozen
+# sources are never patched. A patch that needs an offset or fuzz to apply
+# stops the target, so a patch that no longer matches the frozen RTL is
+# found at once. The copy's own build folder is kept between runs.
+ECO_DIR   := $(BUILD)/eco
+ECO_NAMES := $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard eco/*/*.patch)))))
+ECO_JOBS  ?= 4
+
+eco_tree = $(abspath $(ECO_DIR)/$(1)/tree)
+
+# Levels that each change touches, for its synthesis
+eco_levels_saturating_sum := gbe_slice
+eco_levels_spill_counter  := chives_gbe
+
+# Testbench runs that a change adds. Their cases are written in the copy by
+# its own generator, after the patches, and its model checks them there.
+eco_cases_saturating_sum := sum_saturation
+
+.PHONY: $(addprefix eco-,$(ECO_NAMES))
+$(addprefix eco-,$(ECO_NAMES)): eco-%: ## copy the sources and apply the patches of eco/NAME
+	@test -n "$(wildcard eco/$*/*.patch)" || { echo "eco/$* holds no patch"; exit 1; }
+	mkdir -p $(call eco_tree,$*)
+	find $(call eco_tree,$*) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+	git ls-files -z | tar -c --null -T - -f - | tar -x -C $(call eco_tree,$*) -f -
+	@for patch in $(sort $(wildcard eco/$*/*.patch)); do \
+	  log=$(ECO_DIR)/$*/$$(basename $$patch .patch).log; \
+	  if ! patch -d $(call eco_tree,$*) -p1 --dry-run --fuzz=0 --no-backup-if-mismatch < $$patch > $$log 2>&1; then \
+	    cat $$log; echo "$$patch: does not apply"; exit 1; \
+	  fi; \
+	  if grep -q -E 'offset|fuzz|Reversed|ignored' $$log; then \
+	    cat $$log; echo "$$patch: applies only with an offset or fuzz"; exit 1; \
+	  fi; \
+	  patch -d $(call eco_tree,$*) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	  echo "$$patch: applies cleanly"; \
+	done
+	cd $(call eco_tree,$*) && python3 model/gbe_ref.py
+	$(if $(eco_cases_$*),cd $(call eco_tree,$*) && python3 tests/gen_cases.py $(eco_cases_$*))
+
+# The copy is a whole checkout, so the project's own targets run in it
+# unchanged and write to the copy's build folder.
+eco_make = $(MAKE) --no-print-directory -C $(call eco_tree,$(1))
+
+.PHONY: $(addprefix eco-synth-,$(ECO_NAMES))
+$(addprefix eco-synth-,$(ECO_NAMES)): eco-synth-%: eco-% ## synthesize the levels that a change touches, from its patched copy
+	$(foreach level,$(eco_levels_$*),$(call eco_make,$*) synth-$(level) SYNTH_THREADS=$(ECO_JOBS) &&) true
+
+.PHONY: $(addprefix eco-bench-,$(ECO_NAMES))
+$(addprefix eco-bench-,$(ECO_NAMES)): eco-bench-%: eco-% ## run the patched testbench on the patched RTL
+	$(call eco_make,$*) bench THREADS=$(ECO_JOBS)
+
+.PHONY: $(addprefix eco-place-,$(ECO_NAMES))
+$(addprefix eco-place-,$(ECO_NAMES)): eco-place-%: eco-synth-% ## place each partition that a change touches and report its placed timing
+	$(foreach level,$(filter-out chives_gbe,$(eco_levels_$*)),\
+	  $(call eco_make,$*) place-$(level) NUM_CORES=$(ECO_JOBS) && \
+	  $(call eco_make,$*) timing-placed-$(level) NUM_CORES=$(ECO_JOBS) &&) true
