@@ -88,6 +88,12 @@ $(addprefix final-,$(PNR_LEVELS)): final-%: ## a routed partition's final databa
 $(addprefix pnr-step-,$(PNR_LEVELS)): pnr-step-%:
 	$(call pnr_make,$*) do-$(STEP)
 
+# Runs a script of one's own on the saved stages of a partition, for
+# example make pnr-run-gbe_slice RUN_TCL=eco/saturating_sum/placed_trial.tcl
+$(addprefix pnr-run-,$(PNR_LEVELS)): pnr-run-%:
+	@test -f "$(RUN_TCL)" || { echo "no script: $(RUN_TCL)"; exit 1; }
+	$(call pnr_make,$*) run RUN_SCRIPT=$(abspath $(RUN_TCL)) RUN_LOG_NAME_STEM=$(basename $(notdir $(RUN_TCL)))
+
 # CHECKS AND REPORTS
 # The floorplan check reads the newer of the two placed stages as DEF.
 pnr_stage_db = $(firstword $(shell ls -t $(call pnr_results,$(1))/3_5_place_dp.odb $(call pnr_results,$(1))/3_3_place_gp.odb 2>/dev/null))
