@@ -55,3 +55,10 @@ $(addprefix eco-place-,$(ECO_NAMES)): eco-place-%: eco-synth-% ## place each par
 	$(foreach level,$(filter-out chives_gbe,$(eco_levels_$*)),\
 	  $(call eco_make,$*) place-$(level) NUM_CORES=$(ECO_JOBS) && \
 	  $(call eco_make,$*) timing-placed-$(level) NUM_CORES=$(ECO_JOBS) &&) true
+
+# The saturating SUM edited into this checkout's own slice placement, timed
+# after each repair step (reports eco_trial_*.rpt beside the placed reports)
+.PHONY: eco-trial-saturating_sum
+eco-trial-saturating_sum: ## time the saturating SUM edited into the frozen slice placement
+	$(MAKE) --no-print-directory place-gbe_slice NUM_CORES=$(ECO_JOBS)
+	$(MAKE) --no-print-directory pnr-run-gbe_slice RUN_TCL=eco/saturating_sum/placed_trial.tcl NUM_CORES=$(ECO_JOBS)
