@@ -1,6 +1,7 @@
 # SATURATING SUM ON THE PLACED SLICE
 # The frozen placement takes the change as an ECO would: a hold gate on each
-# acc_sum output, the flags and their logic, and bit 104 of the write data.
+# acc_sum output, the sign and flag registers with their logic, and bit 104
+# of the write data.
 # Timing of the loop is reported on the edit alone, after design repair, and
 # after setup repair without and with the loop bound. The drain's own select for bit 104 is left out, since
 # it lies outside the loop.
@@ -86,31 +87,41 @@ set ram0 "g_acc\[0\].u_accumulator.u_ram"
 set ram1 "g_acc\[1\].u_accumulator.u_ram"
 set near [register 63]
 
-# FLAGS
+# SIGNS AND FLAGS
+# The signs of the last add and the sticky flag are new registers on the
+# accumulator's clock. The overflow of the last add is decoded from the
+# signs and the sum's own sign bit.
 set clock [net_of [register 0] CLK]
-set high_n [new_net u_accumulate.acc_sum_high_n]
-set low_n [new_net u_accumulate.acc_sum_low_n]
+set operand_sign_n [new_net u_accumulate.acc_sum_operand_sign_n]
+set value_sign_n [new_net u_accumulate.acc_sum_value_sign_n]
 set saturated_n [new_net u_accumulate.acc_sum_saturated_n]
-set overflow_high [new_net u_accumulate.overflow_high]
-set overflow_low [new_net u_accumulate.overflow_low]
-set saturated_next [new_net u_accumulate.saturated_next]
-new_cell {u_accumulate.acc_sum_high$_DFF_P_} DFFHQNx1_ASAP7_75t_R $near \
-  [list CLK $clock D $overflow_high QN $high_n]
-new_cell {u_accumulate.acc_sum_low$_DFF_P_} DFFHQNx1_ASAP7_75t_R $near \
-  [list CLK $clock D $overflow_low QN $low_n]
+set operand_63 [new_net u_accumulate.eco_operand_63]
+set value_63 [new_net u_accumulate.eco_value_63]
+set operand_saturated [new_net u_accumulate.eco_operand_saturated]
+new_cell {u_accumulate.acc_sum_operand_sign$_DFF_P_} DFFHQNx1_ASAP7_75t_R $near \
+  [list CLK $clock D $operand_63 QN $operand_sign_n]
+new_cell {u_accumulate.acc_sum_value_sign$_DFF_P_} DFFHQNx1_ASAP7_75t_R $near \
+  [list CLK $clock D $value_63 QN $value_sign_n]
 new_cell {u_accumulate.acc_sum_saturated$_DFF_P_} DFFHQNx1_ASAP7_75t_R $near \
-  [list CLK $clock D $saturated_next QN $saturated_n]
+  [list CLK $clock D $operand_saturated QN $saturated_n]
 
-set high [new_net u_accumulate.acc_sum_high]
-set low [new_net u_accumulate.acc_sum_low]
-set saturated [new_net u_accumulate.acc_sum_saturated]
-new_cell eco_high_inv INVx2_ASAP7_75t_R $near [list A $high_n Y $high]
-new_cell eco_low_inv INVx2_ASAP7_75t_R $near [list A $low_n Y $low]
-new_cell eco_saturated_inv INVx1_ASAP7_75t_R $near [list A $saturated_n Y $saturated]
+set sum_n_63 [net_of [register 63] QN]
+set sum_63 [new_net u_accumulate.eco_sum_63]
+set high [new_net u_accumulate.eco_sum_high]
+set high_n [new_net u_accumulate.eco_sum_high_n]
+set low [new_net u_accumulate.eco_sum_low]
+set low_n [new_net u_accumulate.eco_sum_low_n]
+new_cell eco_sum_inv INVx1_ASAP7_75t_R $near [list A $sum_n_63 Y $sum_63]
+new_cell eco_high NAND3x1_ASAP7_75t_R $near \
+  [list A $operand_sign_n B $value_sign_n C $sum_63 Y $high_n]
+new_cell eco_low NOR3x1_ASAP7_75t_R $near \
+  [list A $operand_sign_n B $value_sign_n C $sum_63 Y $low]
+new_cell eco_high_inv INVx1_ASAP7_75t_R $near [list A $high_n Y $high]
+new_cell eco_low_inv INVx1_ASAP7_75t_R $near [list A $low Y $low_n]
 
 # HOLD GATES
 # Every load of a sum register but the next flop's scan input moves to the
-# held value: the bound while a flag is set, else the register.
+# held value: the bound after an overflow, else the register.
 set held_n_63 ""
 for { set bit 0 } { $bit < 64 } { incr bit } {
   set q_net [net_of [register $bit] QN]
@@ -118,6 +129,7 @@ for { set bit 0 } { $bit < 64 } { incr bit } {
   foreach iterm [$q_net getITerms] {
     if { [$iterm isOutputSignal] } { continue }
     if { [[$iterm getMTerm] getName] eq "SI" } { continue }
+    if { [[$iterm getInst] getName] eq "eco_sum_inv" } { continue }
     $iterm disconnect
     $iterm connect $held_n
   }
@@ -130,31 +142,26 @@ for { set bit 0 } { $bit < 64 } { incr bit } {
   new_cell "eco_hold_$bit" OA21x2_ASAP7_75t_R [register $bit] $pins
 }
 
-# OVERFLOW
+# OPERAND SIGN AND FLAG
 set forward_n [net_of {u_accumulate.x_forward$_DFF_P_} QN]
 set insert_n [net_of {u_accumulate.x_insert$_DFF_P_} QN]
 set value_n [net_of {u_accumulate.x_value[63]$_DFF_P_} QN]
 set group0_n [net_of {u_accumulate.x_group[0]$_DFF_P_} QN]
 set group3_n [net_of {u_accumulate.x_group[3]$_DFF_P_} QN]
-set new_sum [net_of [register 63] D]
 
 set forward [new_net u_accumulate.eco_forward]
-set value [new_net u_accumulate.eco_value_63]
-set new_sum_n [new_net u_accumulate.eco_new_sum_n_63]
 set bank [new_net u_accumulate.eco_bank]
 set bank_n [new_net u_accumulate.eco_bank_n]
 set read_63 [new_net u_accumulate.eco_read_63]
 set read_104 [new_net u_accumulate.eco_read_104]
 set held_63 [new_net u_accumulate.eco_held_63]
-set operand_63 [new_net u_accumulate.eco_operand_63]
-set operand_n_63 [new_net u_accumulate.eco_operand_n_63]
-set flags_any [new_net u_accumulate.eco_flags_any]
-set operand_saturated [new_net u_accumulate.eco_operand_saturated]
+set saturated [new_net u_accumulate.eco_saturated]
+set held_saturated [new_net u_accumulate.eco_held_saturated]
 
 new_cell eco_forward_inv INVx1_ASAP7_75t_R $near [list A $forward_n Y $forward]
-new_cell eco_value_inv INVx1_ASAP7_75t_R $near [list A $value_n Y $value]
-new_cell eco_new_sum_inv INVx1_ASAP7_75t_R $near [list A $new_sum Y $new_sum_n]
+new_cell eco_value_inv INVx1_ASAP7_75t_R $near [list A $value_n Y $value_63]
 new_cell eco_held_inv INVx1_ASAP7_75t_R $near [list A $held_n_63 Y $held_63]
+new_cell eco_saturated_inv INVx1_ASAP7_75t_R $near [list A $saturated_n Y $saturated]
 new_cell eco_bank_xor XOR2x1_ASAP7_75t_R $near [list A $group0_n B $group3_n Y $bank]
 new_cell eco_bank_xnor XNOR2x1_ASAP7_75t_R $near [list A $group0_n B $group3_n Y $bank_n]
 new_cell eco_read_63 AO22x1_ASAP7_75t_R $near \
@@ -163,23 +170,16 @@ new_cell eco_read_104 AO22x1_ASAP7_75t_R $near \
   [list A1 $bank A2 [net_of $ram1 {rd_out[104]}] B1 $bank_n B2 [net_of $ram0 {rd_out[104]}] Y $read_104]
 new_cell eco_operand_63 AO32x1_ASAP7_75t_R $near \
   [list A1 $forward_n A2 $insert_n A3 $read_63 B1 $forward B2 $held_63 Y $operand_63]
-new_cell eco_operand_inv INVx1_ASAP7_75t_R $near [list A $operand_63 Y $operand_n_63]
-new_cell eco_overflow_high AND3x1_ASAP7_75t_R $near \
-  [list A $operand_n_63 B $value_n C $new_sum Y $overflow_high]
-new_cell eco_overflow_low AND3x1_ASAP7_75t_R $near \
-  [list A $operand_63 B $value C $new_sum_n Y $overflow_low]
-new_cell eco_flags_any OR3x1_ASAP7_75t_R $near \
-  [list A $saturated B $high C $low Y $flags_any]
+new_cell eco_held_saturated OR3x1_ASAP7_75t_R $near \
+  [list A $saturated B $high C $low Y $held_saturated]
 new_cell eco_operand_saturated AO32x1_ASAP7_75t_R $near \
-  [list A1 $forward_n A2 $insert_n A3 $read_104 B1 $forward B2 $flags_any Y $operand_saturated]
-new_cell eco_saturated_next OR3x1_ASAP7_75t_R $near \
-  [list A $operand_saturated B $overflow_high C $overflow_low Y $saturated_next]
+  [list A1 $forward_n A2 $insert_n A3 $read_104 B1 $forward B2 $held_saturated Y $operand_saturated]
 
 # WRITE DATA
 foreach ram [list $ram0 $ram1] {
   set iterm [[$block findInst $ram] findITerm {wd_in[104]}]
   $iterm disconnect
-  $iterm connect $saturated
+  $iterm connect $held_saturated
 }
 
 # EDIT ALONE

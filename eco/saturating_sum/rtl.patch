@@ -11,13 +11,13 @@
  
    // STATE FOR THE DECISION
    output logic         next_valid,
-@@ -66,37 +66,60 @@
+@@ -66,31 +66,52 @@
    logic        acc_valid;
    logic [8:0]  acc_group;
    logic [63:0] acc_sum;
-+  logic        acc_sum_high;        // acc_sum wrapped past the largest value
-+  logic        acc_sum_low;         // acc_sum wrapped past the smallest value
-+  logic        acc_sum_saturated;   // sticky, bit 104 of the word
++  logic        acc_sum_operand_sign;   // signs of the last add
++  logic        acc_sum_value_sign;
++  logic        acc_sum_saturated;      // sticky flag of the rows before it
    logic [39:0] acc_count;
    logic        acc_clk;
  
@@ -27,30 +27,32 @@
 -  // saturated value as one more input of this select.
 -  logic [103:0] read_word;
 +  // the SRAM is read only on a change of group. An overflow is not clamped
-+  // in the adder's own cycle: it is registered beside the wrapped sum, and
-+  // the bound is taken from this select and from the write-back instead.
++  // in the adder's own cycle. The signs of the add are registered beside the
++  // wrapped sum and decoded in the next cycle, so nothing follows the adder,
++  // and the bound is taken from this select and from the write-back.
 +  logic [104:0] read_word;
++  logic         sum_high;
++  logic         sum_low;
 +  logic [63:0]  saturated_sum;
    logic [63:0]  operand_sum;
    logic [39:0]  operand_count;
 +  logic         operand_saturated;
    logic [63:0]  new_sum;
    logic [39:0]  new_count;
-+  logic         overflow_high;
-+  logic         overflow_low;
  
 -  assign read_word = (x_group[3] ^ x_group[0]) ? rdata1[103:0] : rdata0[103:0];
 +  assign read_word = (x_group[3] ^ x_group[0]) ? rdata1[104:0] : rdata0[104:0];
 +
-+  // The bound comes from the two flags rather than from the sign of the
-+  // wrapped sum, to keep acc_sum[63] off 64 select inputs.
-+  assign saturated_sum = {acc_sum_low, {63{acc_sum_high}}};
++  // SIGNED OVERFLOW
++  assign sum_high      = !acc_sum_operand_sign && !acc_sum_value_sign && acc_sum[63];
++  assign sum_low       = acc_sum_operand_sign && acc_sum_value_sign && !acc_sum[63];
++  assign saturated_sum = {sum_low, {63{sum_high}}};
  
    always_comb begin
 -    if (x_forward) begin
 -      operand_sum   = acc_sum;
 -      operand_count = acc_count;
-+    if (x_forward && (acc_sum_high || acc_sum_low)) begin
++    if (x_forward && (sum_high || sum_low)) begin
 +      operand_sum       = saturated_sum;
 +      operand_count     = acc_count;
 +      operand_saturated = 1'b1;
@@ -73,43 +75,37 @@
      end
    end
  
-   assign new_sum   = operand_sum + x_value;
-   assign new_count = operand_count + 40'd1;
- 
-+  // SIGNED OVERFLOW
-+  assign overflow_high = !operand_sum[63] && !x_value[63] && new_sum[63];
-+  assign overflow_low  = operand_sum[63] && x_value[63] && !new_sum[63];
-+
-   gbe_icg u_icg_acc (
-     .clk     (clk),
-     .enable  (x_valid),
-@@ -105,9 +128,12 @@
+@@ -105,9 +126,12 @@
    );
  
    always_ff @(posedge acc_clk) begin
 -    acc_group <= x_group;
 -    acc_sum   <= new_sum;
 -    acc_count <= new_count;
-+    acc_group         <= x_group;
-+    acc_sum           <= new_sum;
-+    acc_sum_high      <= overflow_high;
-+    acc_sum_low       <= overflow_low;
-+    acc_sum_saturated <= operand_saturated || overflow_high || overflow_low;
-+    acc_count         <= new_count;
++    acc_group            <= x_group;
++    acc_sum              <= new_sum;
++    acc_sum_operand_sign <= operand_sum[63];
++    acc_sum_value_sign   <= x_value[63];
++    acc_sum_saturated    <= operand_saturated;
++    acc_count            <= new_count;
    end
  
    always_ff @(posedge clk) begin
-@@ -123,9 +149,12 @@
+@@ -123,9 +147,14 @@
    assign evict       = x_valid && !x_forward && acc_valid;
  
    // WRITE-BACK
-+  logic [63:0] held_sum;
-+
-+  assign held_sum   = (acc_sum_high || acc_sum_low) ? saturated_sum : acc_sum;
-   assign write_bank = acc_group[3] ^ acc_group[0];
-   assign write_addr = {acc_group[8:3], acc_group[2:1]};
+-  assign write_bank = acc_group[3] ^ acc_group[0];
+-  assign write_addr = {acc_group[8:3], acc_group[2:1]};
 -  assign write_data = {23'd0, 1'b0, acc_count, acc_sum};
-+  assign write_data = {23'd0, acc_sum_saturated, acc_count, held_sum};
++  logic [63:0] held_sum;
++  logic        held_saturated;
++
++  assign held_sum       = (sum_high || sum_low) ? saturated_sum : acc_sum;
++  assign held_saturated = acc_sum_saturated || sum_high || sum_low;
++  assign write_bank     = acc_group[3] ^ acc_group[0];
++  assign write_addr     = {acc_group[8:3], acc_group[2:1]};
++  assign write_data     = {23'd0, held_saturated, acc_count, held_sum};
  
    // DRAIN VIEW
    assign held_valid = acc_valid;
