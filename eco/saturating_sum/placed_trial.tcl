@@ -31,6 +31,7 @@ proc report_stage { file } {
     -fields {fanout cap slew} -digits 1 > $file
   report_checks -path_delay max -to $loop -group_path_count 8 -format end -digits 1 >> $file
   report_worst_slack -max -digits 1 >> $file
+  report_tns -max -digits 1 >> $file
   report_design_area >> $file
   set after [masters]
   set added 0
