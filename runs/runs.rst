@@ -35,4 +35,8 @@ gbe_slice  27,711 cells routed  GDS            +26.8   0       +5.9   6        0
 gbe_slice  26,930 cells routed  GDS            +26.3   0       +11.2  6        0     13964   ``slice_route.rst``
 gbe_hash   RVT tree routed      GDS            +53.5   0       -6.5   21       0     3110    ``hash_route.rst``
 gbe_hash   14,513 cells routed  GDS            +40.7   0       +7.4   22       0     3044    ``hash_route.rst``
+gbe_slice  SUM ECO synthesis    synthesis      -2      -       -      -        -     11916   ``saturating_sum_trial.rst``
+gbe_slice  SUM ECO placed       detailed place +20.4   0       -5.5   -        -     13187   ``saturating_sum_trial.rst``
+gbe_slice  SUM ECO on frozen    detailed place -37.7   -128.5  -      -        -     13189   ``saturating_sum_trial.rst``
+chives_gbe spill counter ECO    synthesis      +8      -       -      -        -     7049    ``saturating_sum_trial.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
