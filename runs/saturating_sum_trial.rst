@@ -177,7 +177,8 @@ and 7,049.0 um2 against 27,485, 6,447 and 7,011.0 frozen, and meets the layout
 estimate by 8 ps, as before. Its netlist was proved equal to the patched RTL.
 All 12 testbench runs pass on its copy, and ``spill_storm_backpressure``
 reads 154 arena spills on the ring. The patched testbench fails that run on
-the frozen RTL. That run is the only one with arena spills.
+the frozen RTL. That run is the only one with arena spills. With both sets of
+patches applied to one copy, the second with line offsets, all 13 runs pass.
 
 Not checked
 -----------
