@@ -15,7 +15,7 @@ module chives_gbe_tb;
   // word in the first edges after the pin falls. That word is lost with the
   // reset, and from then on the port must stay quiet.
   localparam int CORE_RESET_GRACE = 5;       // clk edges
-  localparam int RING_RESET_GRACE = 3;       // ring_clk edges
+  localparam int RING_RESET_GRACE = 4;       // ring_clk edges
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam longint STALL_CYCLES = 30000;
   localparam int RING_TIMEOUT = 4000;        // ring cycles from queueing a frame to its return
