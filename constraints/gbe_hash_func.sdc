@@ -26,10 +26,11 @@ set ingress_in [get_ports {in_tdata[*] in_tvalid in_tlast}]
 set_input_delay {*}$core -max 640 $ingress_in
 # The top's clock branch to this partition is mostly wire, so from SS to FF
 # it speeds up less than the partition's own tree. Balanced at SS, these
-# registers are clocked about 35 ps after the top's at FF, where the routed
+# registers are clocked up to 35 ps after the top's at FF, where the routed
 # top missed hold at the ingress pins by 19 ps. The ingress hold budget
-# allows for 40 ps of that skew.
-set_input_delay {*}$core -min -40 $ingress_in
+# allows for 25 ps of that skew. At 40 ps the hold cells took the whole
+# setup budget of the ingress registers at SS.
+set_input_delay {*}$core -min -25 $ingress_in
 set_output_delay {*}$core -max 640 [get_ports in_tready]
 set_output_delay {*}$core -min 0 [get_ports in_tready]
 

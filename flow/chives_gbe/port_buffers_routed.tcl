@@ -4,7 +4,8 @@
 # x2 cell under a 130 um net. Both broke the slew limit at sign-off. After
 # the last repair, every input port that does not abut a partition pin gets
 # a strong buffer beside it: a small one there is swapped for it, and a port
-# whose first cell is far away or no buffer gets a new one. The touched nets
+# whose first cell is far away or no buffer gets a new one, with a repeater
+# on the way to a far load. The touched nets
 # are routed again, with every other cell held in place.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -72,6 +73,27 @@ foreach bterm [$block getBTerms] {
   lappend changed_nets $net $output
   puts [format "Port %s: new buffer, its first cell %s was %.1f um away" \
     [$bterm getName] [$inst getName] [expr {double($distance) / $units}]]
+
+  # A load over 60 um away gets a repeater halfway, since the wire alone
+  # broke the slew limit at 160 um behind an x12 buffer.
+  if {$distance > 3 * $near} {
+    set repeater [odb::dbInst_create $block $strong "port_repeater_$index"]
+    set far [odb::dbNet_create $block "port_repeater_net_$index"]
+    foreach iterm $iterms {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $far
+      $load setDoNotTouch $kept
+    }
+    [$repeater findITerm A] connect $output
+    [$repeater findITerm Y] connect $far
+    $repeater setLocation [expr {($x + $inst_x) / 2}] [expr {($y + $inst_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    lappend changed_insts $repeater
+    lappend changed_nets $far
+  }
 }
 
 if {[llength $changed_insts] > 0} {
