@@ -12,8 +12,8 @@ pnr_sdc     = $(or $(PNR_SDC),$(ROOT)/constraints/$(1)_func.sdc)
 
 # The netlist and constraints stand in for the flow's own synthesis, which
 # make must then never rerun, so a new netlist or constraints file starts it
-# again from the start. The flow does not follow its own settings either, so a
-# change to them starts it again from the floorplan. Runs on one partition
+# again from the start. The flow does not follow its own settings or hooks
+# either, so a change to them starts it again from the floorplan. Runs on one partition
 # take turns on its build folder, and the flow's stages run one at a time,
 # since its make file is not safe under parallel jobs.
 # After detailed routing, timing is repaired once more on extracted wires.
@@ -37,7 +37,7 @@ define pnr_inputs
 	  || { rm -f $(call pnr_results,$(1))/[1-6]_*; \
 	       cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v; \
 	       cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; }
-	sha256sum $(ROOT)/flow/common/*.tcl $(ROOT)/flow/common/*.mk $(ROOT)/flow/$(1)/*.tcl $(ROOT)/flow/$(1)/*.mk > $(call pnr_results,$(1))/settings.sha.new
+	sha256sum $(ROOT)/flow/common/*.tcl $(ROOT)/flow/common/*.mk $(ROOT)/flow/$(1)/*.tcl $(ROOT)/flow/$(1)/*.mk $(ROOT)/tools/*.tcl > $(call pnr_results,$(1))/settings.sha.new
 	cmp -s $(call pnr_results,$(1))/settings.sha.new $(call pnr_results,$(1))/settings.sha \
 	  || rm -f $(call pnr_results,$(1))/2_* $(call pnr_results,$(1))/3_*
 	mv $(call pnr_results,$(1))/settings.sha.new $(call pnr_results,$(1))/settings.sha

@@ -56,12 +56,12 @@ TOP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # starts again from the netlist.
 .PHONY: top-pnr-netlist
 top-pnr-netlist:
-	@test -f $(TOP_PNR_NETLIST) || $(MAKE) --no-print-directory synth-chives_gbe
+	@$(MAKE) --no-print-directory synth-chives_gbe
 	@test -f $(TOP_VIEWS_DIR)/gbe_slice/gbe_slice.lef || $(MAKE) --no-print-directory views-chives_gbe
 	@mkdir -p $(TOP_PNR_RESULTS)
 	@cmp -s $(TOP_PNR_NETLIST) $(TOP_PNR_RESULTS)/1_2_yosys.v || cp $(TOP_PNR_NETLIST) $(TOP_PNR_RESULTS)/1_2_yosys.v
 	@cmp -s $(TOP_PNR_SDC) $(TOP_PNR_RESULTS)/1_2_yosys.sdc || cp $(TOP_PNR_SDC) $(TOP_PNR_RESULTS)/1_2_yosys.sdc
-	@sha256sum $(TOP_PNR_NETLIST) $(TOP_PNR_SDC) $(ROOT)/flow/chives_gbe/* $(TOP_PNR_VIEWS) \
+	@sha256sum $(TOP_PNR_NETLIST) $(TOP_PNR_SDC) $(ROOT)/flow/chives_gbe/* $(ROOT)/tools/*.tcl $(TOP_PNR_VIEWS) \
 	  > $(TOP_PNR_RESULTS)/settings.sha.new
 	@cmp -s $(TOP_PNR_RESULTS)/settings.sha.new $(TOP_PNR_RESULTS)/settings.sha \
 	  || rm -f $(TOP_PNR_RESULTS)/1_synth.* $(TOP_PNR_RESULTS)/2_* $(TOP_PNR_RESULTS)/3_*

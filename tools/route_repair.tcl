@@ -5,6 +5,16 @@
 # enable pins just over their slew limit, which only extraction shows.
 source $::env(COMMON_HOOKS)/loop_margin.tcl
 bound_loop
-repair_routed_timing -hold_margin 5 \
+set hold_margin 5
+if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
+  set hold_margin $::env(ROUTED_HOLD_MARGIN)
+}
+# The functional constraints hold scan_en at 0, so no repair sees the slew
+# of its nets, which sign-off judges in every mode. The hash partition's
+# skid registers read 0.327 ns at their enables against 0.32. The enable is
+# left free for this repair.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+set_case_analysis 0 [get_ports scan_en]
 release_loop
