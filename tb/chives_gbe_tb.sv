@@ -19,6 +19,8 @@ module chives_gbe_tb;
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam longint STALL_CYCLES = 30000;
   localparam int RING_TIMEOUT = 4000;        // ring cycles from queueing a frame to its return
+  localparam longint MIN_ROWS_PER_KCYCLE = 990;
+  localparam int MAX_COLLIDE_CYCLES = 16;    // a row, new keys of one bucket
 
   // REGISTER MAP
   localparam logic [7:0] REG_ID = 8'h00;
@@ -1129,14 +1131,22 @@ module chives_gbe_tb;
 
   task automatic print_figures();
     longint total;
+    longint rate;
     real per_row;
     real lone;
+    // Both windows must take one row a cycle, within 1%: rows spread over
+    // the slices, and one group back to back once its insertion has landed.
     if (window_rows > 1) begin
       total = window_last - window_first + 1;
+      rate = longint'(window_rows) * 1000 / total;
       if (test == "spread")
-        $display("FIGURE spread_rows_per_kcycle %0d", longint'(window_rows) * 1000 / total);
+        $display("FIGURE spread_rows_per_kcycle %0d", rate);
       else
-        $display("FIGURE same_group_rows_per_kcycle %0d", longint'(window_rows) * 1000 / total);
+        $display("FIGURE same_group_rows_per_kcycle %0d", rate);
+      if (rate < MIN_ROWS_PER_KCYCLE)
+        fail($sformatf("%0d rows in %0d cycles, below one row a cycle", window_rows, total));
+    end else if (test == "spread" || test == "r10_clustered_48") begin
+      fail("throughput window not measured");
     end
     if (cluster_rows > 1)
       $display("FIGURE clustered_rows_per_kcycle %0d",
@@ -1169,6 +1179,8 @@ module chives_gbe_tb;
         if (alias_latency.size() > 0)
           $display("FIGURE alias_spill_latency_cycles %0d", alias_latency[0]);
         $display("FIGURE collide_cycles_per_row %0.1f", per_row);
+        if (per_row > real'(MAX_COLLIDE_CYCLES))
+          fail($sformatf("colliding new keys took %0.1f cycles a row", per_row));
       end
     end
     $display("longest spill latency %0d cycles", spill_latency_max);
