@@ -1154,6 +1154,25 @@ module chives_gbe_tb;
     if (fresh_rows > 1)
       $display("FIGURE new_group_rows_per_kcycle %0d",
                longint'(fresh_rows) * 1000 / (fresh_last - fresh_first + 1));
+    // Only a fingerprint equal to a stored key's makes the slice compare
+    // it, so an alias spill that takes no longer than a lone one shows a
+    // fingerprint other than the CRC-16 of the key.
+    if (test == "collide" || test == "r9_alias") begin
+      if (lone_latency.size() == 0 || alias_latency.size() == 0) begin
+        fail("alias and lone spills not measured");
+      end else begin
+        lone = 0.0;
+        foreach (lone_latency[i])
+          lone += real'(lone_latency[i]);
+        lone = lone / real'(lone_latency.size());
+        $display("FIGURE lone_spill_latency_cycles %0.1f", lone);
+        foreach (alias_latency[i])
+          if (real'(alias_latency[i]) < lone + 1.0)
+            fail($sformatf("alias spill %0d took %0d cycles, a lone spill %0.1f: its fingerprint matched no stored key",
+                           i, alias_latency[i], lone));
+        $display("FIGURE alias_spill_latency_cycles %0d", alias_latency[0]);
+      end
+    end
     if (test == "collide") begin
       if (collide_start.size() == 0 || collide_end.size() != collide_start.size() || lone_latency.size() == 0) begin
         fail("collide bursts not measured");
@@ -1161,23 +1180,7 @@ module chives_gbe_tb;
         total = 0;
         foreach (collide_start[i])
           total += collide_end[i] - collide_start[i];
-        lone = 0.0;
-        foreach (lone_latency[i])
-          lone += real'(lone_latency[i]);
-        lone = lone / real'(lone_latency.size());
         per_row = (real'(total) / real'(collide_start.size()) - lone) / 8.0;
-        $display("FIGURE lone_spill_latency_cycles %0.1f", lone);
-        // Only a fingerprint equal to the stored keys' makes the slice
-        // compare them, so a spill that takes no longer than a lone one
-        // shows a fingerprint other than the CRC-16 of the key.
-        if (alias_latency.size() == 0)
-          fail("no alias spill measured");
-        foreach (alias_latency[i])
-          if (real'(alias_latency[i]) < lone + 1.0)
-            fail($sformatf("alias spill %0d took %0d cycles, a lone spill %0.1f: its fingerprint matched no stored key",
-                           i, alias_latency[i], lone));
-        if (alias_latency.size() > 0)
-          $display("FIGURE alias_spill_latency_cycles %0d", alias_latency[0]);
         $display("FIGURE collide_cycles_per_row %0.1f", per_row);
         if (per_row > real'(MAX_COLLIDE_CYCLES))
           fail($sformatf("colliding new keys took %0.1f cycles a row", per_row));

@@ -519,6 +519,41 @@ def alias(case):
     for key in (a, b, b, a, b):
         case.row(s, key, 20, gap=40)
 
+    # An alias along every basis vector of the differences confined to one
+    # key word, for each of the twelve words. A fault that moves any bit of
+    # a word out of the fingerprint splits at least one of them from its
+    # stored key, which then spills as fast as a lone spill. Each slice has
+    # one full bucket of keys with distinct fingerprints, and the probes
+    # take the slices in turn so that no probe waits for another.
+    s = case.stream()
+    stored = []
+    for sl in range(ref.SLICES):
+        fill = [case.key_at(48, sl)]
+        _, bucket, fingerprint = ref.place(fill[0])
+        fingerprints = {fingerprint}
+        while len(fill) < ref.WAYS:
+            key = case.key_at(48, sl, bucket)
+            if ref.place(key)[2] not in fingerprints:
+                fingerprints.add(ref.place(key)[2])
+                fill.append(key)
+        for key in fill:
+            case.row(s, key, 48, gap=30)
+        stored.append((fill, bucket, fingerprints))
+    deltas = []
+    for word in range(ref.KEY_BYTES // 4):
+        for vector in ref.null_space(ref.placement_matrix(4 * word, 4 * word + 4)):
+            deltas.append(vector << (32 * word))
+    for number, delta in enumerate(deltas):
+        fill = stored[number % ref.SLICES][0]
+        key = fill[(number // ref.SLICES) % ref.WAYS] ^ delta
+        case.row(s, key, 48, gap=60 if number == 0 else 10, flags=FLAG_ALIAS_SPILL)
+    for sl, (_, bucket, fingerprints) in enumerate(stored):
+        while True:
+            key = case.key_at(48, sl, bucket)
+            if ref.place(key)[2] not in fingerprints:
+                break
+        case.row(s, key, 48, gap=10, flags=FLAG_LONE_SPILL)
+
 
 def stale_directory(case, background=False):
     s = case.stream()
