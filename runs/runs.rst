@@ -35,4 +35,7 @@ gbe_slice  27,711 cells routed  GDS            +26.8   0       +5.9   6        0
 gbe_slice  26,930 cells routed  GDS            +26.3   0       +11.2  6        0     13964   ``slice_route.rst``
 gbe_hash   RVT tree routed      GDS            +53.5   0       -6.5   21       0     3110    ``hash_route.rst``
 gbe_hash   14,513 cells routed  GDS            +40.7   0       +7.4   22       0     3044    ``hash_route.rst``
+chives_gbe mutants 26 of 30     RTL bench      -       -       -      -        -     -       ``mutants.rst``
+gbe_slice  mutants 24 of 30     RTL bench      -       -       -      -        -     -       ``mutants.rst``
+gbe_hash   mutants 28 of 30     RTL bench      -       -       -      -        -     -       ``mutants.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
