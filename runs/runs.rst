@@ -40,4 +40,7 @@ gbe_slice  SUM ECO synthesis    synthesis      -2      -       -      -        -
 gbe_slice  SUM ECO placed       detailed place +20.4   0       -5.5   -        -     13187   ``saturating_sum_trial.rst``
 gbe_slice  SUM ECO on frozen    detailed place -37.7   -128.5  -      -        -     13189   ``saturating_sum_trial.rst``
 chives_gbe spill counter ECO    synthesis      +8      -       -      -        -     7049    ``saturating_sum_trial.rst``
+chives_gbe mutants 26 of 30     RTL bench      -       -       -      -        -     -       ``mutants.rst``
+gbe_slice  mutants 24 of 30     RTL bench      -       -       -      -        -     -       ``mutants.rst``
+gbe_hash   mutants 28 of 30     RTL bench      -       -       -      -        -     -       ``mutants.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
