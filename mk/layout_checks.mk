@@ -1,0 +1,34 @@
+# LAYOUT TARGETS
+# Utilization, Vt mix and channels of each routed level, from its final DEF.
+# LAYOUT_RESULTS_LEVEL names another run's results folder, read only.
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR := $(BUILD)/checks
+LAYOUT_LEVELS := gbe_slice gbe_hash chives_gbe
+$(foreach level,$(LAYOUT_LEVELS),\
+  $(eval LAYOUT_RESULTS_$(level) ?= $(ROOT)/build/$(level)/flow/results/asap7/$(level)/base))
+
+# Targets of the requirements: utilization at RTL freeze, which we read as
+# the least that a routed level may fill, SLVT at most 32% of cells, and top
+# channels no wider than 12 um. The top has no utilization target.
+TARGETS_SLVT_MAX := 0.32
+TARGETS_gbe_slice := --utilization 0.52
+TARGETS_gbe_hash := --utilization 0.50
+TARGETS_chives_gbe := --channel-masters gbe_hash gbe_slice --channel-max 12
+TARGETS_LEFS_chives_gbe := $(LAYOUT_RESULTS_gbe_slice) $(LAYOUT_RESULTS_gbe_hash)
+
+.PHONY: check-targets $(addprefix check-targets-,$(LAYOUT_LEVELS))
+check-targets: ## utilization, SLVT share and channels of every routed level
+	@status=0; for level in $(LAYOUT_LEVELS); do \
+	  $(MAKE) --no-print-directory check-targets-$$level || status=1; \
+	done; exit $$status
+
+$(addprefix check-targets-,$(LAYOUT_LEVELS)): check-targets-%:
+	@mkdir -p $(CHECKS_DIR)
+	python3 $(ROOT)/scripts/check_targets.py --level $* \
+	  --def $(LAYOUT_RESULTS_$*)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef $(TARGETS_LEFS_$*) \
+	  --config $(ROOT)/flow/$*/config.mk \
+	  --slvt-max $(TARGETS_SLVT_MAX) $(TARGETS_$*) \
+	  | tee $(CHECKS_DIR)/targets_$*.txt; exit $${PIPESTATUS[0]}
+
+SIGNOFF_OWN_CHECKS += check-targets

@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import DEF_ORIENTATIONS, read_lef_sizes, read_settings  # noqa: E402
+
+FILL = re.compile(r"^(FILLER|DECAP)")
+TAP = re.compile(r"^TAPCELL")
+SLVT = re.compile(r"_ASAP7_75t_SL$")
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
+
+
+class Unreadable(Exception):
+    pass
+
+
+# DEF READER
+# Only the header and the components are needed, so the file is read up to
+# the end of its components and the nets are never parsed.
+def read_placement(path):
+    design = {"rows": [], "components": {}}
+    scale = None
+    in_components = False
+    statement = ""
+    with open(path, errors="replace") as lines:
+        for line in lines:
+            if in_components:
+                if line.startswith("END COMPONENTS"):
+                    break
+                statement += line
+                if ";" not in line:
+                    continue
+                words = statement.split()
+                placed = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+                if len(words) < 3 or words[0] != "-":
+                    raise Unreadable(f"component not understood: {statement.strip()[:80]}")
+                location = None
+                if placed:
+                    location = (int(placed.group(2)) / scale, int(placed.group(3)) / scale,
+                                DEF_ORIENTATIONS.get(placed.group(4), placed.group(4)))
+                design["components"][words[1]] = (words[2], location)
+                statement = ""
+                continue
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                if len(numbers) != 4 or scale is None:
+                    raise Unreadable(f"die area not understood: {line.strip()}")
+                design["die"] = [value / scale for value in numbers]
+            elif line.startswith("ROW "):
+                match = re.match(r"ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", line)
+                if not match:
+                    raise Unreadable(f"row not understood: {line.strip()}")
+                site, x, y, count_x, count_y, step_x, step_y = match.groups()
+                design["rows"].append((site, int(count_x) * int(count_y)))
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+    if scale is None or "die" not in design or not design["components"]:
+        raise Unreadable("no units, die area or components")
+    if in_components and not line.startswith("END COMPONENTS"):
+        raise Unreadable("the components end early")
+    return design
+
+
+# GEOMETRY
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        area += covered * (right - left)
+    return area
+
+
+def clip(box, core):
+    return (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
+
+
+def block_boxes(design, sizes):
+    boxes = {}
+    for name, (master, location) in design["components"].items():
+        if sizes.get(master + ":class") != "BLOCK":
+            continue
+        if location is None:
+            raise Unreadable(f"macro {name} is not placed")
+        width, height = sizes[master]
+        x, y, orientation = location
+        if orientation in ("R90", "R270", "MXR90", "MYR90"):
+            width, height = height, width
+        boxes[name] = (master, x, y, x + width, y + height)
+    return boxes
+
+
+# CHECKS
+class Report:
+    def __init__(self, level):
+        self.level = level
+        self.failed = 0
+
+    def item(self, verdict, what, detail):
+        print(f"{verdict:4}  {self.level} {what}: {detail}")
+        if verdict == "FAIL":
+            self.failed += 1
+
+
+def check_utilization(design, sizes, settings, core, args, report):
+    cell_area = 0.0
+    tap_area = 0.0
+    for name, (master, location) in design["components"].items():
+        if master not in sizes:
+            raise Unreadable(f"no LEF size for {master} ({name})")
+        if sizes.get(master + ":class") != "CORE" or FILL.match(master):
+            continue
+        width, height = sizes[master]
+        if TAP.match(master):
+            tap_area += width * height
+        else:
+            cell_area += width * height
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    blocked = [clip((left - halo_x, bottom - halo_y, right + halo_x, top + halo_y), core)
+               for master, left, bottom, right, top in block_boxes(design, sizes).values()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    free_area = core_area - union_area(blocked)
+    row_area = 0.0
+    for site, count in design["rows"]:
+        if "site:" + site not in sizes:
+            raise Unreadable(f"no LEF size for site {site}")
+        site_width, site_height = sizes["site:" + site]
+        row_area += count * site_width * site_height
+    if free_area <= 0:
+        raise Unreadable("no free core area")
+    utilization = (cell_area + tap_area) / free_area
+    detail = (f"{cell_area:.0f} um2 of cells and {tap_area:.0f} of taps over {free_area:.0f} um2 "
+              f"(core {core_area:.0f} less {len(blocked)} macros with a {halo_x} x {halo_y} um halo) "
+              f"= {100 * utilization:.1f}%, {100 * (cell_area + tap_area) / row_area:.1f}% of the {row_area:.0f} um2 of rows")
+    if args.utilization is None:
+        report.item("INFO", "utilization", detail + ", no target")
+    else:
+        passed = utilization >= args.utilization
+        report.item("PASS" if passed else "FAIL", "utilization",
+                    detail + f", target at least {100 * args.utilization:.0f}%")
+
+
+def check_slvt(design, args, report):
+    counts = {}
+    total = 0
+    for name, (master, location) in design["components"].items():
+        if FILL.match(master) or TAP.match(master):
+            continue
+        suffix = VT_SUFFIX.search(master)
+        if not suffix:
+            continue
+        counts[suffix.group(1)] = counts.get(suffix.group(1), 0) + 1
+        total += 1
+    if not total:
+        raise Unreadable("no standard cell with a Vt in its name")
+    share = counts.get("SL", 0) / total
+    mix = ", ".join(f"{vt} {counts[vt]}" for vt in sorted(counts))
+    report.item("PASS" if share <= args.slvt_max else "FAIL", "SLVT share",
+                f"{counts.get('SL', 0)} of {total} cells = {100 * share:.2f}% ({mix}; fill and taps left out), "
+                f"at most {100 * args.slvt_max:.0f}%")
+
+
+def check_channels(design, sizes, args, report):
+    boxes = [box for box in block_boxes(design, sizes).values() if box[0] in args.channel_masters]
+    if not boxes:
+        raise Unreadable(f"no instance of {args.channel_masters}")
+    die = design["die"]
+    names = {box: name for name, box in block_boxes(design, sizes).items() if box in boxes}
+    gaps = []
+    for box in boxes:
+        master, left, bottom, right, top = box
+        facing_east = [other[1] - right for other in boxes if other is not box
+                       and other[1] >= right - 1e-3 and other[2] < top and other[4] > bottom]
+        facing_north = [other[2] - top for other in boxes if other is not box
+                        and other[2] >= top - 1e-3 and other[1] < right and other[3] > left]
+        facing_south = [bottom - other[4] for other in boxes if other is not box
+                        and other[4] <= bottom + 1e-3 and other[1] < right and other[3] > left]
+        facing_west = [left - other[3] for other in boxes if other is not box
+                       and other[3] <= left + 1e-3 and other[2] < top and other[4] > bottom]
+        if facing_east:
+            gaps.append((min(facing_east), f"{names[box]} to the partition east of it"))
+        else:
+            gaps.append((die[2] - right, f"{names[box]} to the east die edge"))
+        if not facing_west:
+            gaps.append((left - die[0], f"{names[box]} to the west die edge"))
+        # The gap between partitions stacked north and south is the spine,
+        # which holds the top's logic and is no channel.
+        if facing_north:
+            spine = min(facing_north)
+            print(f"INFO  {report.level} spine between {names[box]} and the partition north of it: {spine:.3f} um")
+        else:
+            gaps.append((die[3] - top, f"{names[box]} to the north die edge"))
+        if not facing_south:
+            gaps.append((bottom - die[1], f"{names[box]} to the south die edge"))
+    for width, where in sorted(gaps, key=lambda gap: -gap[0]):
+        # A partition against the die edge leaves no channel there.
+        if width < 1e-3:
+            continue
+        report.item("PASS" if width <= args.channel_max + 1e-3 else "FAIL", "channel",
+                    f"{width:.3f} um from {where}, at most {args.channel_max} um")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a routed level to the utilization, Vt mix and channel targets.")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", required=True, nargs="+", help="folders of the kit's and the partitions' LEF files")
+    parser.add_argument("--config", required=True, help="the level's flow settings, for the core and the macro halo")
+    parser.add_argument("--utilization", type=float, help="least utilization, as a fraction")
+    parser.add_argument("--slvt-max", type=float, required=True, help="largest share of SLVT cells, as a fraction")
+    parser.add_argument("--channel-masters", nargs="*", default=[])
+    parser.add_argument("--channel-max", type=float)
+    args = parser.parse_args()
+
+    report = Report(args.level)
+    try:
+        for folder in args.lef:
+            if not Path(folder).is_dir() or not list(Path(folder).glob("*.lef")):
+                raise Unreadable(f"no LEF in {folder}")
+        sizes = read_lef_sizes(args.lef)
+        design = read_placement(args.def_path)
+        settings = read_settings(args.config)
+        try:
+            core = [float(value) for value in settings.get("CORE_AREA", "").split()]
+        except ValueError:
+            core = []
+        # The top's core is its die, which its settings compute.
+        core = core if len(core) == 4 else design["die"]
+        check_utilization(design, sizes, settings, core, args, report)
+        check_slvt(design, args, report)
+        if args.channel_masters:
+            if args.channel_max is None:
+                raise Unreadable("channels named without a limit")
+            check_channels(design, sizes, args, report)
+    except (Unreadable, OSError, KeyError, ValueError) as error:
+        print(f"FAIL  {args.level} could not be read: {error}")
+        return 1
+    print(f"targets check {args.level}: {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
