@@ -31,4 +31,4 @@ $(addprefix check-targets-,$(LAYOUT_LEVELS)): check-targets-%:
 	  --slvt-max $(TARGETS_SLVT_MAX) $(TARGETS_$*) \
 	  | tee $(CHECKS_DIR)/targets_$*.txt; exit $${PIPESTATUS[0]}
 
-SIGNOFF_OWN_CHECKS += check-targets
+SIGNOFF_OWN_CHECKS += check-targets clock-report flat-timing
