@@ -40,4 +40,6 @@ gbe_slice  SUM ECO synthesis    synthesis      -2      -       -      -        -
 gbe_slice  SUM ECO placed       detailed place +20.4   0       -5.5   -        -     13187   ``saturating_sum_trial.rst``
 gbe_slice  SUM ECO on frozen    detailed place -37.7   -128.5  -      -        -     13189   ``saturating_sum_trial.rst``
 chives_gbe spill counter ECO    synthesis      +8      -       -      -        -     7049    ``saturating_sum_trial.rst``
+chives_gbe flat timing 01:45    routed, flat   -33.4   -2397.5 -8.6   -        -     -       ``own_checks_layout.rst``
+chives_gbe flat timing 02:34    routed, flat   -2.0    -23.6   +9.5   -        -     -       ``own_checks_layout.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================

@@ -153,10 +153,11 @@ foreach clock [all_clocks] {
   }
 }
 
-# LOCAL SKEW
-# The skew between registers joined by a path, as the timer reports it with
-# the partitions' own insertion delay added at their pins.
 close $summary
+
+# TIMER SKEW
+# The timer's own skew also counts the clock gates' enable checks, so it
+# shows each gate's lead over its flops more than the spread of the tree.
 report_clock_skew -setup -include_internal_latency -digits 1 > $report_dir/${level}_skew.rpt
 report_clock_skew -hold -include_internal_latency -digits 1 >> $report_dir/${level}_skew.rpt
 report_clock_latency -include_internal_latency -digits 1 >> $report_dir/${level}_skew.rpt
