@@ -28,6 +28,24 @@ proc read_text {path} {
   return $text
 }
 
+proc worst_of {paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if { $worst == "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc slack_text {slack} {
+  if { $slack == "" } {
+    return "-"
+  }
+  return [format %.1f $slack]
+}
+
 # LEVELS
 # The flat scope links the top's routed netlist with those of the partitions.
 # Each level is also timed alone for comparison, the top against the
@@ -225,24 +243,6 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
   -fields {fanout cap slew} -digits 1 > $stem.setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {fanout cap slew} -digits 1 > $stem.hold.rpt
-
-proc worst_of {paths} {
-  set worst ""
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if { $worst == "" || $slack < $worst } {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc slack_text {slack} {
-  if { $slack == "" } {
-    return "-"
-  }
-  return [format %.1f $slack]
-}
 
 # SLACK BY LEVEL
 # The worst slack of the endpoints in each instance, and of the top's own,
