@@ -1,11 +1,13 @@
 # LAYOUT TARGETS
 # Utilization, Vt mix and channels of each routed level, from its final DEF.
-# LAYOUT_RESULTS_LEVEL names another run's results folder, read only.
+# The final results are read under CHECK_SOURCE, as for the other own checks,
+# or from the folder that LAYOUT_RESULTS_LEVEL names.
 FLOW_HOME ?= /opt/orfs/flow
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_SOURCE ?= $(BUILD)
 LAYOUT_LEVELS := gbe_slice gbe_hash chives_gbe
 $(foreach level,$(LAYOUT_LEVELS),\
-  $(eval LAYOUT_RESULTS_$(level) ?= $(ROOT)/build/$(level)/flow/results/asap7/$(level)/base))
+  $(eval LAYOUT_RESULTS_$(level) ?= $(abspath $(CHECK_SOURCE))/$(level)/flow/results/asap7/$(level)/base))
 
 # Targets of the requirements: utilization at RTL freeze, which we read as
 # the least that a routed level may fill, SLVT at most 32% of cells, and top
