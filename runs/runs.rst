@@ -43,4 +43,6 @@ chives_gbe spill counter ECO    synthesis      +8      -       -      -        -
 chives_gbe mutants 26 of 30     RTL bench      -       -       -      -        -     -       ``mutants.rst``
 gbe_slice  mutants 24 of 30     RTL bench      -       -       -      -        -     -       ``mutants.rst``
 gbe_hash   mutants 28 of 30     RTL bench      -       -       -      -        -     -       ``mutants.rst``
+chives_gbe flat timing 01:45    routed, flat   -33.4   -2397.5 -8.6   -        -     -       ``own_checks_layout.rst``
+chives_gbe flat timing 02:34    routed, flat   -2.0    -23.6   +9.5   -        -     -       ``own_checks_layout.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
