@@ -7,7 +7,9 @@
 # a level whose failures all stand in signoff/pending ends open and passes.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LEVELS := gbe_slice gbe_hash chives_gbe
-SIGNOFF_OWN_CHECKS ?=
+SIGNOFF_OWN_CHECKS += check-scan check-xprop check-xprop-netlist check-reset-timing \
+  check-latency check-latency-alias check-ports-chives_gbe \
+  check-floorplan-gbe_slice check-floorplan-gbe_hash check-floorplan-chives_gbe
 
 .PHONY: layout signoff own-checks
 layout: ## every level from its netlist to GDS, and the hand-off views
