@@ -21,9 +21,10 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Ingress from the chip pins, 610 ps outside and 30 ps of the top's wire
+# Ingress from the chip pins, 610 ps outside and 5 ps of the top's wire,
+# since each ingress port stands on its partition pin at the die edge
 set ingress_in [get_ports {in_tdata[*] in_tvalid in_tlast}]
-set_input_delay {*}$core -max 640 $ingress_in
+set_input_delay {*}$core -max 615 $ingress_in
 # The top's clock branch to this partition is mostly wire, so from SS to FF
 # it speeds up less than the partition's own tree. Balanced at SS, these
 # registers are clocked up to 35 ps after the top's at FF, where the routed
@@ -31,7 +32,7 @@ set_input_delay {*}$core -max 640 $ingress_in
 # allows for 25 ps of that skew. At 40 ps the hold cells took the whole
 # setup budget of the ingress registers at SS.
 set_input_delay {*}$core -min -25 $ingress_in
-set_output_delay {*}$core -max 640 [get_ports in_tready]
+set_output_delay {*}$core -max 615 [get_ports in_tready]
 set_output_delay {*}$core -min 0 [get_ports in_tready]
 
 # Configuration and reset from the top's registers

@@ -98,18 +98,21 @@ The hash partition's ingress ports are the exception. ``in_tdata``,
 ``in_tvalid`` and ``in_tlast`` come straight from the top's pins, and
 ``in_tready`` goes straight to its pin, with no register in the top. The
 top's budget of 610 ps outside the block therefore passes through. The hash
-strip stands against the west edge beside the ingress pins, so we allow 30 ps
-for the top's port buffer and wire, and set 640 ps at the partition's
-``in_*`` ports. That leaves 937 - 640 - 30 = 267 ps inside the partition,
+strip stands against the west edge and each ingress port stands on its
+partition pin, so we allow 5 ps for the top's wire and set 615 ps at the
+partition's ``in_*`` ports. That leaves 937 - 615 - 30 = 292 ps inside the partition,
 which is why the first register rank and the ``in_tready`` register sit
 against the partition's west edge.
 
-The same inputs take a hold budget of -40 ps instead of 0. The top's clock
+The same inputs take a hold budget of -25 ps instead of 0. The top's clock
 branch to the hash partition is mostly wire, so from SS to FF it speeds up
 less than the partition's own tree. Balanced at SS, the partition's ingress
 registers are clocked about 35 ps after the top's at FF, and the routed top
-missed hold at the ingress pins by 19 ps with a budget of 0. The -40 ps
-allows for 40 ps of that skew.
+missed hold at the ingress pins by 19 ps with a budget of 0. The -25 ps
+allows for 25 ps of that skew. A budget of -40 ps, with the 640 ps of an
+earlier allowance of 30 ps for a top buffer that the abutted ports do not
+have, left the hold cells more than the ingress registers' setup budget
+(sign-off read -13.5 ps setup and -4.5 ps hold inside the partition).
 
 The slice's ``dispatch_ready`` is the other exception. The top's tracker
 decides a whole cycle of dispatch on the ready flags, so the flag must leave
@@ -120,7 +123,7 @@ With 550 ps the routed top missed setup by 35 ps from the ready of slice 2.
 ================================================ ========= ========= ======== ========
 ports                                            level     delay     inside   top side
 ================================================ ========= ========= ======== ========
-``in_tdata``, ``in_tvalid``, ``in_tlast``,       gbe_hash  640 ps    267 ps   30 ps
+``in_tdata``, ``in_tvalid``, ``in_tlast``,       gbe_hash  615 ps    292 ps   5 ps
 ``in_tready``
 ``cfg_*``, ``rst_sync``, ``hash_ready``          gbe_hash  550 ps    357 ps   550 ps
 ``hash_*`` outputs                               gbe_hash  550 ps    357 ps   550 ps
@@ -133,15 +136,15 @@ outputs, ``drain_done``
 ================================================ ========= ========= ======== ========
 
 The minimum delays are 0 on every port but the hash partition's
-``in_tdata``, ``in_tvalid`` and ``in_tlast``, which take -40 ps as described
+``in_tdata``, ``in_tvalid`` and ``in_tlast``, which take -25 ps as described
 above. Hold at any other partition port is therefore checked with the whole
 of the outside path taken as zero.
 
-Each partition's sign-off configuration holds the 550 ps and 640 ps budgets
+Each partition's sign-off configuration holds the 550 ps and 615 ps budgets
 as ``[[timing.port]]`` entries, against which a constraint file's maximum
 delay must be at least the budget and its minimum delay at most 0. The two
 exceptions meet them from the safe side: 700 ps on ``dispatch_ready`` is
-above its entry of 550 ps, and -40 ps on the ingress inputs is below 0.
+above its entry of 550 ps, and -25 ps on the ingress inputs is below 0.
 
 Shift mode
 ----------

@@ -327,7 +327,7 @@ boundary                        ports              port     inside   outside
 engine, west edge               ``in_*``           610 ps   297 ps   chip
 engine, east edge               ``out_*``          375 ps   532 ps   chip
 engine, north edge              ``ring_*``         2.5 ns   2.47 ns  chip
-hash partition, ingress         ``in_*``           640 ps   267 ps   30 ps
+hash partition, ingress         ``in_*``           615 ps   292 ps   5 ps
 hash partition, record and      ``hash_*``,        550 ps   357 ps   550 ps
 configuration                   ``cfg_*``
 slice, every functional port    ``dispatch_*``,    550 ps   357 ps   550 ps
@@ -338,10 +338,10 @@ partition scan ports            ``scan_*``         550 ps   357 ps   350 ps
 =============================== ================== ======== ======== ========
 
 The hash partition's ingress ports come straight from the engine's pins with
-no register in the top, so the chip's 610 ps passes through and we allow 30 ps
-for the top's port buffer and wire. That leaves 267 ps, which is why the
-ingress register and the ``in_tready`` register sit against the partition's
-west edge. The ingress inputs take a hold budget of -40 ps rather than 0,
+no register in the top, so the chip's 610 ps passes through. Each port stands
+on its partition pin, so we allow 5 ps for the top's wire. That leaves 292 ps,
+which is why the ingress register and the ``in_tready`` register sit against
+the partition's west edge. The ingress inputs take a hold budget of -25 ps rather than 0,
 because the top's clock branch to the strip is mostly wire and speeds up less
 than the partition's own tree from SS to FF. The tracker decides a whole cycle
 of dispatch on each slice's ``dispatch_ready``, so that flag leaves the slice

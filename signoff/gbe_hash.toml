@@ -27,8 +27,8 @@ model = ["rtl/models/fakeram_256x128.sv"]
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.0, 0.640]            # the top's 610 ps ingress budget and 30 ps of its wire
-output_ns = [0.0, 0.640]
+input_ns = [0.0, 0.615]            # the top's 610 ps ingress budget and 5 ps of its wire
+output_ns = [0.0, 0.615]
 
 [[timing.port]]
 name = "cfg_*"
