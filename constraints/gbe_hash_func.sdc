@@ -29,9 +29,10 @@ set_input_delay {*}$core -max 615 $ingress_in
 # it speeds up less than the partition's own tree. Balanced at SS, these
 # registers are clocked up to 35 ps after the top's at FF, where the routed
 # top missed hold at the ingress pins by 19 ps. The ingress hold budget
-# allows for 25 ps of that skew. At 40 ps the hold cells took the whole
-# setup budget of the ingress registers at SS.
-set_input_delay {*}$core -min -25 $ingress_in
+# allows for 20 ps of that skew. Each ps of it costs about two of setup at
+# SS in hold cells: at 40 ps the ingress registers missed setup by 13.5 ps,
+# and at 25 ps the top read -6.4 ps of setup and +8.1 ps of hold there.
+set_input_delay {*}$core -min -20 $ingress_in
 set_output_delay {*}$core -max 615 [get_ports in_tready]
 set_output_delay {*}$core -min 0 [get_ports in_tready]
 

@@ -104,12 +104,12 @@ partition's ``in_*`` ports. That leaves 937 - 615 - 30 = 292 ps inside the parti
 which is why the first register rank and the ``in_tready`` register sit
 against the partition's west edge.
 
-The same inputs take a hold budget of -25 ps instead of 0. The top's clock
+The same inputs take a hold budget of -20 ps instead of 0. The top's clock
 branch to the hash partition is mostly wire, so from SS to FF it speeds up
 less than the partition's own tree. Balanced at SS, the partition's ingress
 registers are clocked about 35 ps after the top's at FF, and the routed top
-missed hold at the ingress pins by 19 ps with a budget of 0. The -25 ps
-allows for 25 ps of that skew. A budget of -40 ps, with the 640 ps of an
+missed hold at the ingress pins by 19 ps with a budget of 0. The -20 ps
+allows for 20 ps of that skew. A budget of -40 ps, with the 640 ps of an
 earlier allowance of 30 ps for a top buffer that the abutted ports do not
 have, left the hold cells more than the ingress registers' setup budget
 (sign-off read -13.5 ps setup and -4.5 ps hold inside the partition).
@@ -136,7 +136,7 @@ outputs, ``drain_done``
 ================================================ ========= ========= ======== ========
 
 The minimum delays are 0 on every port but the hash partition's
-``in_tdata``, ``in_tvalid`` and ``in_tlast``, which take -25 ps as described
+``in_tdata``, ``in_tvalid`` and ``in_tlast``, which take -20 ps as described
 above. Hold at any other partition port is therefore checked with the whole
 of the outside path taken as zero.
 
@@ -144,7 +144,7 @@ Each partition's sign-off configuration holds the 550 ps and 615 ps budgets
 as ``[[timing.port]]`` entries, against which a constraint file's maximum
 delay must be at least the budget and its minimum delay at most 0. The two
 exceptions meet them from the safe side: 700 ps on ``dispatch_ready`` is
-above its entry of 550 ps, and -25 ps on the ingress inputs is below 0.
+above its entry of 550 ps, and -20 ps on the ingress inputs is below 0.
 
 Shift mode
 ----------

@@ -341,7 +341,7 @@ The hash partition's ingress ports come straight from the engine's pins with
 no register in the top, so the chip's 610 ps passes through. Each port stands
 on its partition pin, so we allow 5 ps for the top's wire. That leaves 292 ps,
 which is why the ingress register and the ``in_tready`` register sit against
-the partition's west edge. The ingress inputs take a hold budget of -25 ps rather than 0,
+the partition's west edge. The ingress inputs take a hold budget of -20 ps rather than 0,
 because the top's clock branch to the strip is mostly wire and speeds up less
 than the partition's own tree from SS to FF. The tracker decides a whole cycle
 of dispatch on each slice's ``dispatch_ready``, so that flag leaves the slice

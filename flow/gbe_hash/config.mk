@@ -19,7 +19,7 @@ export PLACE_DENSITY = 0.75
 export NUM_CORES    ?= 4
 
 # Hold after routing is aimed 20 ps past zero here. The ingress inputs'
-# hold budget reaches 25 ps before the clock, and sign-off, whose reference
+# hold budget reaches 20 ps before the clock, and sign-off, whose reference
 # register differs from the flow's, read those paths 12.6 ps worse than the
 # flow's repair had left them (20 ends at -4.5 ps).
 export ROUTED_HOLD_MARGIN = 20
