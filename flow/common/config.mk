@@ -41,7 +41,8 @@ export POST_PDN_TCL = $(COMMON_DIR)/check_grid.tcl
 # PLACEMENT
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/global_place_post.tcl
+export DONT_BUFFER_PORTS      = 1
 export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/placed.tcl
 
 # WIRE PARASITICS
