@@ -18,8 +18,8 @@ export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PLACE_DENSITY = 0.75
 export NUM_CORES    ?= 4
 
-# Hold after routing is aimed 20 ps past zero here. The ingress inputs'
-# hold budget reaches 20 ps before the clock, and sign-off, whose reference
-# register differs from the flow's, read those paths 12.6 ps worse than the
-# flow's repair had left them (20 ends at -4.5 ps).
-export ROUTED_HOLD_MARGIN = 20
+# Hold after routing is aimed 14 ps past zero here, and the ingress window
+# is split by it: aimed at 20 ps, the routed top read +10.8 ps of hold and
+# -7.5 ps of setup at the ingress pins, and each ps of hold cells costs about
+# two of setup at SS.
+export ROUTED_HOLD_MARGIN = 14
