@@ -120,6 +120,12 @@ the slice 150 ps inside the bus's budget. Its output delay is 700 ps, which
 leaves 937 - 700 - 30 = 207 ps inside the slice and gives the top 700 ps.
 With 550 ps the routed top missed setup by 35 ps from the ready of slice 2.
 
+The slice's ``result_ready`` goes the other way. It enables the clock gates
+of the result buffer, which lead their flops by about 170 ps, so the routed
+slice missed setup at a gate by 20 ps with 550 ps outside. The top's merge
+register drives it from beside the slice column, so we give the top 450 ps
+and the slice 457 ps.
+
 ================================================ ========= ========= ======== ========
 ports                                            level     delay     inside   top side
 ================================================ ========= ========= ======== ========
@@ -127,9 +133,10 @@ ports                                            level     delay     inside   to
 ``in_tready``
 ``cfg_*``, ``rst_sync``, ``hash_ready``          gbe_hash  550 ps    357 ps   550 ps
 ``hash_*`` outputs                               gbe_hash  550 ps    357 ps   550 ps
-``dispatch_*`` inputs, ``result_ready``,         gbe_slice 550 ps    357 ps   550 ps
-``drain_start``, ``rst_sync``
+``dispatch_*`` inputs, ``drain_start``,          gbe_slice 550 ps    357 ps   550 ps
+``rst_sync``
 ``dispatch_ready``                               gbe_slice 700 ps    207 ps   700 ps
+``result_ready``                                 gbe_slice 450 ps    457 ps   450 ps
 ``resolve_*``, ``insert_*``, ``result_*``        gbe_slice 550 ps    357 ps   550 ps
 outputs, ``drain_done``
 ``scan_in``, ``scan_out``                        both      550 ps    357 ps   350 ps

@@ -334,6 +334,7 @@ slice, every functional port    ``dispatch_*``,    550 ps   357 ps   550 ps
                                 ``result_*`` and
                                 the rest
 slice, ready flag               ``dispatch_ready`` 700 ps   207 ps   700 ps
+slice, result handshake         ``result_ready``   450 ps   457 ps   450 ps
 partition scan ports            ``scan_*``         550 ps   357 ps   350 ps
 =============================== ================== ======== ======== ========
 
@@ -351,7 +352,7 @@ Every data port is registered on the partition's side. A few control inputs
 (``dispatch_valid``, ``result_ready``, ``hash_ready``, ``cfg_load``) drive
 clock-gate enables directly, and ``result_ready`` into the result buffer's
 gates gives the slice's worst paths at sign-off (run record *Slice clock tree
-and routing*). The constraint files hold every budget, each exception with its
+and routing*), so the top delivers it 100 ps inside the bus's budget. The constraint files hold every budget, each exception with its
 reason beside it.
 
 The port registers of each interface must sit within 30 ps of their mean clock

@@ -37,7 +37,7 @@ output_ns = [0.0, 0.550]
 [[timing.port]]
 name = "result_*"
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.450]                # result_ready, the only input, 100 ps inside the bus's budget
 output_ns = [0.0, 0.550]
 
 [[timing.port]]
