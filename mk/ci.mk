@@ -7,7 +7,7 @@ CI_DIR := $(BUILD)/ci
 CI_RESULTS := $(CI_DIR)/results
 CI_JOBS ?= 3
 
-CI_CHECKS := bench early-chives_gbe \
+CI_CHECKS := bench xprop latency early-chives_gbe \
   place-gbe_slice constraints-gbe_slice equiv-gbe_slice early-gbe_slice floorplan-gbe_slice \
   place-gbe_hash constraints-gbe_hash early-gbe_hash
 
@@ -47,6 +47,14 @@ CI_BENCH_GROUPS := lock,design,bench,coverage,mutants
 # layout checks.
 $(eval $(call ci_check,bench,,\
   signoff run signoff/chives_gbe.toml --only $(CI_BENCH_GROUPS) --out $(CI_DIR)/bench))
+
+# The four-state run of the RTL with the reset timing, and the latency
+# monitor on the spread and alias runs, take seconds each.
+$(eval $(call ci_check,xprop,,\
+  $(CI_MAKE) check-xprop check-reset-timing))
+
+$(eval $(call ci_check,latency,,\
+  $(CI_MAKE) check-latency check-latency-alias))
 
 $(eval $(call ci_check,early-chives_gbe,,\
   $(CI_MAKE) synth-chives_gbe && \
