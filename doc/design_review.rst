@@ -89,7 +89,12 @@ in italics. Runs and checks marked planned do not exist yet.
        loop at SS, and the change's RTL is synthesized once before netlist
        freeze.
      - loop slack of the placed ``gbe_slice``, run record *Slice
-       placement*; trial synthesis of the saturating SUM (planned)
+       placement*; routed loop slack of 198.1 ps, run record *Slice clock
+       tree and routing*; trial synthesis and placement of the saturating
+       SUM, run record *Saturating SUM trial*: it meets with +173.8 ps when
+       the slice is placed again, but edited into the frozen placement it
+       takes about 207 ps of the loop (-37.7 ps), so the ECO does not fit
+       the reserve as an ECO. Open.
    * - R7
      - Replay SRAMs turned by 90 degrees put their 515 M4 pins on a
        horizontal edge, where M4 cannot carry them away and the V4 cuts
