@@ -18,8 +18,8 @@ export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PLACE_DENSITY = 0.75
 export NUM_CORES    ?= 4
 
-# Hold after routing is aimed 14 ps past zero here, and the ingress window
-# is split by it: aimed at 20 ps, the routed top read +10.8 ps of hold and
-# -7.5 ps of setup at the ingress pins, and each ps of hold cells costs about
-# two of setup at SS.
-export ROUTED_HOLD_MARGIN = 14
+# Hold after routing is aimed 9 ps past zero here, and the ingress window
+# is split by it: the hold cells cost two to four times their FF delay at SS.
+# Aimed at 20 ps, the routed top read +10.8 ps of hold and -7.5 ps of setup
+# at the ingress pins, and aimed at 14 ps, +9.8 and -7.2.
+export ROUTED_HOLD_MARGIN = 9
