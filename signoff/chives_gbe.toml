@@ -64,12 +64,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take scan data and the tester holds both resets high"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_config.request", "u_config.acknowledge", "u_status.request_toggle", "u_status.acknowledge_toggle"]
 reason = "configuration request and acknowledge, and the status snapshot toggles"

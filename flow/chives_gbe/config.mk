@@ -44,8 +44,14 @@ export TOP_CHANNEL_MAX     = 12.0
 # The spine is 290 rows high, above the 208 of the replay SRAM and its halos,
 # for the tracks that its east-west wiring needs.
 export TOP_SPINE_MIN      ?= 78.3
+# The hash strip stands 0.96 um (20 M5 pitches) inside the west edge, so
+# that each ingress port reaches its partition pin by a short wire. Standing
+# on the pins, the ports had nets without a wire, which the extraction left
+# without parasitics.
+export TOP_HASH_INSET     ?= 0.96
 export DIE_AREA           := $(shell python3 $(TOP_FLOW_DIR)/die_area.py --hash-lef $(HASH_LEF) \
-                               --slice-lef $(SLICE_LEF) --channel $(TOP_CHANNEL_MAX) --spine $(TOP_SPINE_MIN))
+                               --slice-lef $(SLICE_LEF) --channel $(TOP_CHANNEL_MAX) --spine $(TOP_SPINE_MIN) \
+                               --hash-inset $(TOP_HASH_INSET))
 export CORE_AREA          := $(DIE_AREA)
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl

@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--hash-lef", required=True)
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--channel", type=float, default=12.0)
+    parser.add_argument("--hash-inset", type=float, default=0.0, help="gap between the west edge and the hash strip in um")
     parser.add_argument("--spine", type=float, required=True, help="least spine height in um")
     args = parser.parse_args()
 
@@ -36,7 +37,7 @@ def main():
 
     # Hash strip, two slice columns and three channels, the last along the
     # east edge. The columns are rounded west as the macro placement does.
-    west = floor_to(hash_width + args.channel, STEP)
+    west = floor_to(args.hash_inset + hash_width + args.channel, STEP)
     east = floor_to(west + slice_width + args.channel, STEP)
     width = floor_to(east + slice_width + args.channel, SITE)
 

@@ -44,10 +44,11 @@ lassign [size_of [lindex $replay 0]] sram_w sram_h
 set step 0.048
 proc floor_to {value step} { expr {floor($value / $step + 1e-6) * $step} }
 set channel_max $::env(TOP_CHANNEL_MAX)
-set west_x [floor_to [expr {$hash_w + $channel_max}] $step]
+set hash_x $::env(TOP_HASH_INSET)
+set west_x [floor_to [expr {$hash_x + $hash_w + $channel_max}] $step]
 set east_x [floor_to [expr {$west_x + $slice_w + $channel_max}] $step]
 set spine [expr {$die_h - 2 * $slice_h}]
-set channels [list [expr {$west_x - $hash_w}] [expr {$east_x - $west_x - $slice_w}] \
+set channels [list [expr {$west_x - $hash_x - $hash_w}] [expr {$east_x - $west_x - $slice_w}] \
   [expr {$die_w - $east_x - $slice_w}]]
 puts "Top floorplan: die $die_w x $die_h, channels [join [lmap c $channels {format %.3f $c}] {, }], spine [format %.3f $spine]"
 foreach width $channels {
@@ -60,9 +61,9 @@ if {$hash_h > $die_h || $spine < $sram_h} {
   utl::error FLW 703 "partitions do not leave the spine ($spine um) room for the replay SRAMs ($sram_h um)"
 }
 
-# HASH STRIP AGAINST THE WEST EDGE
+# HASH STRIP JUST INSIDE THE WEST EDGE
 set hash_y [snap [expr {($die_h - $hash_h) / 2}] $row_h]
-place_macro -macro_name [$hash getName] -location [list 0 $hash_y] -orientation R0
+place_macro -macro_name [$hash getName] -location [list $hash_x $hash_y] -orientation R0
 
 # SLICES ABOVE AND BELOW THE SPINE
 # Slices 2 and 3 are the same master mirrored about the x axis, so that the
