@@ -89,3 +89,23 @@ with 22 ps of skew, and 11 ps of skew on the port registers. The flow took
 layout was built before the loop bound of the global route stage was added
 to the common hooks, which changes nothing in this partition, since it has
 no loop registers.
+
+Ingress budgets set by the routed top
+-------------------------------------
+
+The routed top missed hold at the ingress pins at FF, where the top's clock
+branch to the strip lags the partition's own tree. The partition's ingress
+inputs now take a hold budget of -20 ps and a setup budget of 615 ps, and
+its repair after routing aims hold 9 ps past zero; the steps that led there
+are in *Top clock tree and routing*. The whole sign-off run of the last
+layout, at ``d56cef2``, passed:
+
+::
+
+   figures: ... synth_cells=14513 die_area_um2=11429 cell_area_um2=3072.9 power_mw=11.183 setup_slack_ns=0.014948 hold_slack_ns=0.010689
+   SIGNOFF PASS gbe_hash: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +14.9 ps at SS and hold +10.7 ps at FF in both modes, on the
+ingress registers, and the mutant score is 28 of 30. The partition's
+utilization of 29.6% routed is under its target of 50%, which sign-off does
+not measure and the targets check reports as a miss.

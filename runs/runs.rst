@@ -45,4 +45,12 @@ gbe_slice  mutants 24 of 30     RTL bench      -       -       -      -        -
 gbe_hash   mutants 28 of 30     RTL bench      -       -       -      -        -     -       ``mutants.rst``
 chives_gbe flat timing 01:45    routed, flat   -33.4   -2397.5 -8.6   -        -     -       ``own_checks_layout.rst``
 chives_gbe flat timing 02:34    routed, flat   -2.0    -23.6   +9.5   -        -     -       ``own_checks_layout.rst``
+gbe_slice  dispatch_ready 700   GDS            +24.6   0       +10.9  -        0     -       ``slice_route.rst``
+gbe_slice  result_ready 450     GDS            +32.4   0       +6.6   85       0     13893   ``slice_route.rst``
+gbe_hash   ingress 640, -40     GDS            -13.5   -845    -4.5   -        0     -       ``top_route.rst``
+gbe_hash   ingress 615, -20     GDS            +14.9   0       +10.7  58       0     3073    ``top_route.rst``
+chives_gbe first routed top     GDS            -34.0   -2254   -18.8  -        0     -       ``top_route.rst``
+chives_gbe hash ingress -40     GDS            -4.6    -127    +9.5   -        0     -       ``top_route.rst``
+chives_gbe hash ingress -25     GDS            -6.4    -14     +8.1   -        0     -       ``top_route.rst``
+chives_gbe hash ingress -20     GDS            +1.2    0       +7.0   38       0     -       ``top_route.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================

@@ -154,3 +154,45 @@ and sign-off 31 min.
 
 Every path through an SRAM rests on its typical view with a 10% derate, and
 power and drop on 3 mW for each SRAM, so those figures are estimates.
+
+Budgets set by the routed top
+-----------------------------
+
+Two of the slice's port budgets changed once the top was routed, and the
+slice was laid out again with each (the runs ``dispatch_ready 700`` and
+``result_ready 450`` in *Runs*):
+
+- ``dispatch_ready`` leaves the slice within 207 ps (700 ps outside), since
+  the top's tracker decides a whole cycle of dispatch on it and the first
+  routed top missed setup by 34 ps from the ready of slice 2.
+- Sign-off then found ``dispatch_valid`` driving a clock gate's enable
+  straight from the port, because repair had taken its port buffer away:
+
+  ::
+
+     fail port_buffers: 1 ports meet logic with no buffer or pad between: dispatch_valid
+
+  Every port is now buffered after global placement and its port net kept
+  from then on. With the buffer kept, ``result_ready`` into the result
+  buffer's clock gates missed setup by 20 ps after routing (the gates lead
+  their flops by about 170 ps), so the top now delivers it 100 ps inside
+  the bus's budget, 450 ps outside.
+- The repair after routing also sees the scan enable's nets now, whose slew
+  sign-off judges in every mode while the functional constraints hold
+  ``scan_en`` at 0.
+
+The whole sign-off run of the last layout, at ``d56cef2``, passed every check
+but the mutant score, which stands open in ``signoff/pending``:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught
+   figures: ... cell_area_um2=6719.7 power_mw=36.444 setup_slack_ns=0.03243 hold_slack_ns=0.006575
+   SIGNOFF OPEN gbe_slice (not signed off): 26 passed; open: mutants
+
+Setup is +32.4 ps at SS and hold +6.6 ps at FF in both modes, the static
+drop is 0.33% on VDD and 0.40% on VSS, and the deck and the router report no
+violation. The repairs kept the accumulator loop's bound of 150 ps as
+before; the loop's own slack was not read in this run.
