@@ -112,4 +112,42 @@ That miss stands in ``signoff/pending``. Global routing left 38 gcell edges
 over the adjusted capacity, at most 101% of what detailed routing can fill,
 all of them with free tracks, at the spine's cut between the slice columns.
 
+Ingress nets without a wire
+---------------------------
+
+The whole sign-off run of that layout found two more faults:
+
+::
+
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 515 of 43334 loaded nets have no or partial parasitics (unrouted or open?): in_tdata[0], ...
+   FAIL  crossings    6 of 7 items passed
+           fail other/rst_n: rst_n, ring_rst_n: matches no crossing that an earlier entry has not taken
+
+Each ingress port stood on its partition pin, so its net had no wire and
+extraction gave it nothing. The hash strip now stands 0.96 um (20 M5
+pitches) inside the west edge, and each port reaches its pin by a short
+wire; the die grew to 385.614 x 338.04 um. The crossing entry for the resets
+in shift mode matched nothing, since the check does not search that mode,
+and was removed. The layout built so, at ``71bffd5``, reads +14.0 ps of setup
+and +9.8 ps of hold at the flow's last repair, and the flat engine -1.4 ps
+of setup at the ingress (2 ends) and +7.1 ps of hold.
+
+The same run stopped its ``power`` and ``ir`` checks on the locked limits'
+entry for ``fakeram_256x128``, which stands only inside the hardened slices:
+
+::
+
+   ERROR power        error run: power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero
+
+Both stand open as limits of the command. The partitions' own drop checks
+pass, and our own estimate on the routed top (``make ir-chives_gbe`` with
+``TOP_IR_STAGE=6_final``), which feeds the grid over its top straps and gives
+each replay SRAM 3 mW and each partition the plan's 2.5 W/mm2, reads:
+
+::
+
+   Percentage drop  : 1.23 %     (VDD)
+   Percentage drop  : 1.35 %     (VSS)
+
 WHOLE_RUN
