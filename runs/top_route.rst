@@ -55,21 +55,22 @@ The ingress window inside the hash partition is narrow: 937 ps less the
 chip's 610 ps, less uncertainty, against a hold budget that must cover the
 FF lag. Hold cells at SS cost about twice their delay at FF.
 
-============================== ================= ================= ==============
-hash ingress budget (max, min) hash alone          top at the ingress top, other
-============================== ================= ================= ==============
-640 ps, 0                      met               hold -18.8 ps     setup -34.0 ps
-640 ps, -40 ps                 setup -13.5 ps,   setup -4.6 ps,    met
-                               hold -4.5 ps      hold +9.5 ps
-615 ps, -25 ps                 setup +5.2 ps,    setup -6.4 ps,    met
-                               hold +3.8 ps      hold +8.1 ps
-615 ps, -20 ps,                setup +5.5 ps,    setup -7.2 ps,    met
-hold aimed 14 ps               hold +13.8 ps     hold +9.8 ps
-                               (flow)            (flow)
-615 ps, -20 ps,                setup +13.8 ps,   setup +1.2 ps,    met
-hold aimed 9 ps                hold +11.1 ps     hold +7.0 ps
-                               (flow)
-============================== ================= ================= ==============
+=================== ================== ================== ===============
+hash ingress budget hash partition     top at the         top elsewhere
+                    alone              ingress
+=================== ================== ================== ===============
+640 ps, 0           met                hold -18.8 ps      setup -34.0 ps
+640 ps, -40 ps      setup -13.5 ps,    setup -4.6 ps,     met
+                    hold -4.5 ps       hold +9.5 ps
+615 ps, -25 ps      setup +5.2 ps,     setup -6.4 ps,     met
+                    hold +3.8 ps       hold +8.1 ps
+615 ps, -20 ps,     setup +5.5 ps,     setup -7.2 ps,     met
+hold aimed 14 ps    hold +13.8 ps      hold +9.8 ps
+                    (flow)             (flow)
+615 ps, -20 ps,     setup +13.8 ps,    setup +1.2 ps,     met
+hold aimed 9 ps     hold +11.1 ps      hold +7.0 ps
+                    (flow)
+=================== ================== ================== ===============
 
 The 30 ps first kept for a top buffer at the ingress ports was dropped,
 since those ports stand on the partition's pins with no buffer of the top.
