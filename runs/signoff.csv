@@ -1,0 +1,61 @@
+name,figure,value
+chives_gbe,bench_alias_spill_latency_cycles,20
+chives_gbe,bench_clustered_rows_per_kcycle,760
+chives_gbe,bench_collide_cycles_per_row,14.9
+chives_gbe,bench_cycles,11202
+chives_gbe,bench_lone_spill_latency_cycles,15
+chives_gbe,bench_new_group_rows_per_kcycle,980
+chives_gbe,bench_same_group_rows_per_kcycle,1000
+chives_gbe,bench_spread_rows_per_kcycle,999
+chives_gbe,cell_area_um2,5795.27
+chives_gbe,core_area_um2,130353
+chives_gbe,die_area_um2,130353
+chives_gbe,excepted_endpoints,608
+chives_gbe,exceptions,16
+chives_gbe,hold_slack_ns,0.009535
+chives_gbe,max_delays_ns,15.937
+chives_gbe,period_ns,0.937
+chives_gbe,setup_slack_ns,0.009573
+chives_gbe,synth_cells,27478
+chives_gbe,timed_endpoints,33018
+chives_gbe,wire_length_um,815011
+gbe_hash,bench_alias_spill_latency_cycles,20
+gbe_hash,bench_clustered_rows_per_kcycle,760
+gbe_hash,bench_collide_cycles_per_row,14.9
+gbe_hash,bench_cycles,11202
+gbe_hash,bench_lone_spill_latency_cycles,15
+gbe_hash,bench_new_group_rows_per_kcycle,980
+gbe_hash,bench_same_group_rows_per_kcycle,1000
+gbe_hash,bench_spread_rows_per_kcycle,999
+gbe_hash,cell_area_um2,3072.9
+gbe_hash,core_area_um2,10673.4
+gbe_hash,die_area_um2,11429.3
+gbe_hash,excepted_endpoints,0
+gbe_hash,exceptions,2
+gbe_hash,hold_slack_ns,0.010689
+gbe_hash,period_ns,0.937
+gbe_hash,power_mw,11.1831
+gbe_hash,setup_slack_ns,0.014948
+gbe_hash,synth_cells,14513
+gbe_hash,timed_endpoints,17742
+gbe_hash,wire_length_um,158106
+gbe_slice,bench_alias_spill_latency_cycles,20
+gbe_slice,bench_clustered_rows_per_kcycle,760
+gbe_slice,bench_collide_cycles_per_row,14.9
+gbe_slice,bench_cycles,11202
+gbe_slice,bench_lone_spill_latency_cycles,15
+gbe_slice,bench_new_group_rows_per_kcycle,980
+gbe_slice,bench_same_group_rows_per_kcycle,1000
+gbe_slice,bench_spread_rows_per_kcycle,999
+gbe_slice,cell_area_um2,6719.72
+gbe_slice,core_area_um2,19682.2
+gbe_slice,die_area_um2,20295.6
+gbe_slice,excepted_endpoints,0
+gbe_slice,exceptions,2
+gbe_slice,hold_slack_ns,0.006575
+gbe_slice,period_ns,0.937
+gbe_slice,power_mw,36.4435
+gbe_slice,setup_slack_ns,0.03243
+gbe_slice,synth_cells,26922
+gbe_slice,timed_endpoints,47490
+gbe_slice,wire_length_um,335972
