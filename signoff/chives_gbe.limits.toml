@@ -10,7 +10,9 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw = { fakeram7_64x256 = 3.0, fakeram_256x128 = 3.0 }
+# The replay SRAMs are the top's own macros; each slice brings its own run's
+# power, which already counts 3 mW for each of its five SRAMs.
+macro_mw = { fakeram7_64x256 = 3.0 }
 
 [[timing.clock]]
 name = "clk"

@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz scan shift
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 6900                         # 50% at RTL freeze: 2,954 um2 of cells on 5,908 um2 of rows, a strip about 21.6 x 315.9 um

@@ -23,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz scan shift
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 20300                        # 52% at RTL freeze: 6,007 um2 of cells on 11,552 um2 of rows, five SRAMs and halos, 156.3 x 129.9 um
