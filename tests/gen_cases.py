@@ -382,6 +382,40 @@ def collide(case):
             used.add((16, key))
             case.row(s, key, 16, gap=4 if i >= ref.WAYS else 0)
 
+    # A held egress with every result entry of one slice taken. Spills of
+    # its merge partner fill the merge first, and five spills then fill the
+    # slice's own buffer. Rows of a bucket with four groups cannot spill and
+    # must still be resolved at once. Before the hold, one bucket takes its
+    # last way and then spills, and the new way is hit.
+    for target, partner in ((0, 2), (3, 1)):
+        s = case.stream(ref.Config.build(fixed=16))
+        buckets = case.rng.sample(range(ref.BUCKETS), 4)
+
+        def fresh(sl, bucket):
+            key = case.key_at(16, sl, bucket, used)
+            used.add((16, key))
+            return key
+
+        full = [fresh(target, buckets[0]) for _ in range(ref.WAYS)]
+        four = [fresh(target, buckets[1]) for _ in range(4)]
+        seven = [fresh(target, buckets[2]) for _ in range(ref.WAYS - 1)]
+        partner_full = [fresh(partner, buckets[3]) for _ in range(ref.WAYS)]
+        for key in full + four + seven + partner_full:
+            case.row(s, key, 16, gap=30)
+        last_way = fresh(target, buckets[2])
+        case.row(s, last_way, 16, gap=30)
+        case.row(s, fresh(target, buckets[2]), 16, gap=30)
+        for _ in range(3):
+            case.row(s, last_way, 16)
+        for i in range(12):
+            case.row(s, fresh(partner, buckets[3]), 16, gap=40 if i == 0 else 0,
+                     hold=500 if i == 0 else 0)
+        for i in range(5):
+            case.row(s, fresh(target, buckets[0]), 16, gap=40 if i == 0 else 0)
+        for i, key in enumerate(four + four):
+            case.row(s, key, 16, gap=30 if i == 0 else 2)
+        case.row(s, fresh(target, buckets[1]), 16, gap=2)
+
 
 def clustered_48(case):
     s = case.stream()
@@ -554,6 +588,17 @@ def alias(case):
                 break
         case.row(s, key, 48, gap=10, flags=FLAG_LONE_SPILL)
 
+    # Aliases of keys whose length ends inside a compare chunk, so the last
+    # chunk is compared past the key's length.
+    s = case.stream(ref.Config.build(mode=1, index=56, lane=6))
+    for length in (5, 9, 15, 17, 21, 31, 33, 40, 47):
+        base = case.random_key(length)
+        alias = ref.find_aliases(base, length, 1, case.rng)[0]
+        for key in (base, alias, alias, base, alias):
+            case.row(s, key, length, gap=40)
+        for key in (base, alias, base, alias):
+            case.row(s, key, length, gap=0)
+
 
 def stale_directory(case, background=False):
     s = case.stream()
@@ -627,6 +672,43 @@ def stale_directory(case, background=False):
         spill_noise()
 
 
+def zero_length_keys(case):
+    # The empty key always lands in slice 0, bucket 0, with fingerprint 0.
+    config = ref.Config.build(mode=1, index=56, lane=6)
+    used = set()
+
+    def fresh():
+        key = case.key_at(16, 0, 0, used)
+        used.add((16, key))
+        return key
+
+    # Rows of the empty key behind its own insertion, at every gap
+    for gap in range(9):
+        s = case.stream(config)
+        case.row(s, 0, 0)
+        case.row(s, 0, 0, gap=gap)
+        case.row(s, 0, 0)
+        case.row(s, fresh(), 16, gap=gap)
+        case.row(s, 0, 0)
+
+    # Behind an insertion of another key of its bucket, until the bucket
+    # fills and the later keys spill
+    s = case.stream(config)
+    for gap in range(9):
+        case.row(s, fresh(), 16, gap=40)
+        case.row(s, 0, 0, gap=gap)
+        case.row(s, 0, 0)
+
+    # Behind its own spill from a full bucket
+    s = case.stream(config)
+    for _ in range(ref.WAYS):
+        case.row(s, fresh(), 16, gap=30)
+    for gap in range(9):
+        case.row(s, 0, 0, gap=40)
+        case.row(s, 0, 0, gap=gap)
+        case.row(s, 0, 0)
+
+
 def stream_barrier(case):
     configs = [
         ref.DEFAULT_CONFIG,
@@ -675,6 +757,20 @@ def stream_barrier(case):
     case.row(s, k, 48)
     case.row(s, case.key_at(48, sl, bucket), 48)
     case.row(s, k, 48)
+
+    # Streams that end on an insertion in each slice: a new key alone, a new
+    # key bounced behind another insertion of its bucket and replayed, and a
+    # new key behind hits on the last group.
+    for sl in range(ref.SLICES):
+        bucket = case.rng.randrange(ref.BUCKETS)
+        first, second = case.key_at(48, sl, bucket), case.key_at(48, sl, bucket)
+        s = case.stream(configs[-1])
+        case.row(s, first, 48)
+        case.row(s, second, 48)
+        s = case.stream(configs[-1])
+        for _ in range(4):
+            case.row(s, first, 48)
+        case.row(s, second, 48)
 
 
 def core_reset(case):
@@ -751,7 +847,7 @@ RUNS = {
     "r10_clustered_48": clustered_48,
     "spill_storm_backpressure": spill_storm_backpressure,
     "r9_alias": alias,
-    "r1_stale_directory": lambda case: stale_directory(case, background=False),
+    "r1_stale_directory": lambda case: (stale_directory(case, background=False), zero_length_keys(case)),
     "r2_bounce_after_done": lambda case: stale_directory(case, background=True),
     "r4_stream_barrier": stream_barrier,
     "core_reset": core_reset,
