@@ -271,3 +271,103 @@ chains        domain
 20 to 22      core logic of the top
 23            ring node, on ``ring_clk``
 ============= =========================================
+
+Slice partition ports
+---------------------
+
+Each group slice (``gbe_slice``) is hardened on its own, so its ports are an
+interface of their own. They are listed under Partitions and their ports in
+*Chives-GBE specification*, and the rules at them are given here. The
+testbench checks every rule on all four slices in every run
+(``tb/gbe_slice_port_monitor.sv``), the rules that bind the top included.
+Cycles are ``clk`` cycles, and a signal is taken at the rising edge.
+
+Dispatch
+~~~~~~~~
+
+- The top drives one ``dispatch_valid`` and takes one ``drain_done`` for
+  each slice, and shares the rest of the dispatch bus between all four. The
+  slice's own number is added by the top's merge.
+- A slice takes every row offered and cannot refuse one. The top offers a
+  row only in the two cycles after a cycle with ``dispatch_ready`` high, and
+  the slice lowers ``dispatch_ready`` early enough to absorb those rows.
+
+Reports
+~~~~~~~
+
+- A slice reports its rows in the order of dispatch. Each ``resolve_valid``
+  carries the entry of the oldest row that has not been reported.
+- ``insert_start`` comes only with a report of a row done (``resolve_bounce``
+  low) and carries that row's bucket. ``insert_done`` follows exactly two
+  cycles later with the same bucket, and at no other time.
+- No ``insert_start`` names a bucket whose previous insertion has not yet
+  reported ``insert_done``.
+- Between two clears a bucket takes at most eight insertions, and all
+  insertions together take at most 512 key units, a key of ``L`` bytes
+  taking ``max(1, ceil(L/16))``.
+- ``resolve_entry``, ``resolve_bounce`` and ``insert_start_bucket`` are
+  loaded together for every report and hold their values until the next
+  ``resolve_valid``. ``insert_start_bucket`` therefore also changes with a
+  hit, a spill or a bounce, and it means something only with
+  ``insert_start``. ``insert_done_bucket`` changes only with
+  ``insert_done``.
+
+Result port
+~~~~~~~~~~~
+
+- A valid result holds until ``result_ready`` takes it, as on the egress.
+- ``result_key``, ``result_len``, ``result_kind`` and ``result_payload``
+  change only in a cycle with ``result_valid`` high, so they keep the last
+  result while ``result_valid`` is low.
+- ``result_kind`` is never 3, and ``result_len`` is at most 48.
+- Group results (kind 0) leave only between ``drain_start`` and
+  ``drain_done``.
+
+Drain and reset
+~~~~~~~~~~~~~~~
+
+- The top pulses ``drain_start`` for one cycle, and only when every row
+  dispatched to the slice has been reported and every insertion has
+  reported ``insert_done``, both in an earlier cycle.
+- From the third cycle after ``drain_start`` until ``drain_done``,
+  ``dispatch_ready`` is low. No report and no row crosses the ports in that
+  time.
+- Before ``drain_done`` the slice sends exactly one group result for each
+  insertion since the last ``drain_done`` or reset. ``drain_done`` is a
+  one-cycle pulse after each ``drain_start``.
+- ``rst_sync`` is registered at the port. From the third cycle of
+  ``rst_sync`` high until it falls, ``dispatch_ready``, ``resolve_valid``,
+  ``insert_start``, ``insert_done``, ``result_valid`` and ``drain_done`` are
+  low.
+- After ``rst_sync`` falls the slice clears its 64 directory words and then
+  pulses ``drain_done``, no sooner than 64 cycles later. ``dispatch_ready``
+  stays low until then.
+
+Waiting for the result port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result buffer holds five results, four behind the port register. A row
+that may spill enters the compare stage only when an entry is free for it
+and for every row ahead of it that may spill, so while the egress holds
+``result_ready`` low such rows wait. At most three undecided rows are ahead
+of a row entering the compare stage, and each takes at most one way and
+three units. A row can therefore spill only when its bucket already holds
+five groups or more, or more than 500 of the 512 key units are used.
+
+Every other row is independent of ``result_ready``. It is reported within
+40 cycles of the later of its dispatch and the report of the row ahead of
+it. The bound covers:
+
+=============================================================== ========
+step                                                            cycles
+=============================================================== ========
+dispatch to report of a 48-byte key with one candidate way      8
+seven more candidate ways, three arena reads each               21
+arena and directory ports held by the insertion ahead of it     3
+accumulator port held by a write-back                           1
+total                                                           33
+=============================================================== ========
+
+A row counts as unable to spill when, at the later of the two points above,
+its bucket holds at most four groups and at most 500 key units are used,
+counted from ``insert_start`` and the reported rows' lengths.

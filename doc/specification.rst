@@ -460,14 +460,8 @@ port                     dir   width  use
                                       after reset
 ======================== ===== ====== ==========================================
 
-The top drives one ``dispatch_valid`` and takes one ``drain_done`` per slice,
-and shares the rest of the dispatch bus between all four. A slice takes every
-row offered while its ``dispatch_ready`` is high and may not refuse one; the
-slice lowers ``dispatch_ready`` early enough to absorb the rows already on
-their way. The slice's own number is added by the top's merge.
-
-After ``rst_sync`` falls a slice clears its 64 directory words, then pulses
-``drain_done``. It keeps ``dispatch_ready`` low until then.
+The rules at the slice's ports, with their bounds, are given under Slice
+partition ports in *Chives-GBE interface*.
 
 Hazards and replay
 ------------------
