@@ -20,5 +20,6 @@ $(XPROP_DIR)/rtl.log: tb/chives_gbe_xprop_tb.sv $(CHECK_CELLS)
 $(XPROP_DIR)/netlist.log: tb/chives_gbe_xprop_tb.sv $(CHECK_CELLS)
 	$(call poppy_run,chives_gbe_xprop_tb,-nospecify $(XPROP_NETLISTS) $(CHECK_SRAMS) $(CHECK_CELLS) $<)
 
-$(LATENCY_DIR)/%.log: tb/chives_gbe_tb.sv tb/gbe_latency_monitor.sv tb/gbe_latency_bind.sv $(CHECK_CELLS)
+$(LATENCY_DIR)/%.log: tb/chives_gbe_tb.sv tb/gbe_slice_port_monitor.sv tb/gbe_slice_port_bind.sv \
+  tb/gbe_latency_monitor.sv tb/gbe_latency_bind.sv $(CHECK_CELLS)
 	$(call poppy_run,chives_gbe_tb,$(CHECK_RTL) $(CHECK_SRAMS) $(CHECK_CELLS) $(filter %.sv,$^) +test=$* +period_ns=0.937 $(LATENCY_PLUSARGS))
