@@ -33,7 +33,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "chives_gbe_tb", "files": ["tb/chives_gbe_tb.sv", "tb/gbe_slice_port_monitor.sv", "tb/gbe_slice_port_bind.sv"], "inc": [], "data": ["tests/cases"],
+  "bench": {"top": "chives_gbe_tb", "files": ["tb/chives_gbe_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 5, "timescale": "1ns/1ps",
             "plusargs": ["+test=spread",
                          "+test=collide",

@@ -44,7 +44,7 @@
       "rtl/top/gbe_top_status.sv",
       "rtl/top/gbe_top_ring_node.sv",
       "rtl/top/chives_gbe.sv",
-      "tb/chives_gbe_tb.sv", "tb/gbe_slice_port_monitor.sv", "tb/gbe_slice_port_bind.sv"
+      "tb/chives_gbe_tb.sv"
     ],
     "inc": [],
     "data": [

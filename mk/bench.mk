@@ -6,8 +6,13 @@ BENCH_RUNS := spread collide r10_clustered_48 spill_storm_backpressure r9_alias 
 BENCH_PERIOD := 0.937
 BENCH_JSON  = python3 -c 'import json,sys; d=json.load(open("design.json")); print(" ".join(eval(sys.argv[1])))'
 BENCH_RTL   = $(shell $(BENCH_JSON) 'd["files"]')
-BENCH_TB    = $(shell $(BENCH_JSON) 'd["bench"]["files"]')
+BENCH_TB    = $(shell $(BENCH_JSON) 'd["bench"]["files"]') $(BENCH_PORT_MONITOR)
 BENCH_BIN  := $(BENCH_DIR)/obj/chives_gbe_tb
+
+# The slice port monitor is bound inside the engine, which the sign-off bench
+# may not do, so only these runs carry it. The slice's own bench checks the
+# same rules at its ports under sign-off.
+BENCH_PORT_MONITOR := tb/gbe_slice_port_monitor.sv tb/gbe_slice_port_bind.sv
 
 # SRAM models stand outside design.json's files. The clock gate wrapper
 # instantiates a kit cell, so its model is read from the kit.
