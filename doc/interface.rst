@@ -277,10 +277,12 @@ Slice partition ports
 
 Each group slice (``gbe_slice``) is hardened on its own, so its ports are an
 interface of their own. They are listed under Partitions and their ports in
-*Chives-GBE specification*, and the rules at them are given here. The
-testbench checks every rule on all four slices in every run
-(``tb/gbe_slice_port_monitor.sv``), the rules that bind the top included.
-Cycles are ``clk`` cycles, and a signal is taken at the rising edge.
+*Chives-GBE specification*, and the rules at them are given here. One port
+monitor (``tb/gbe_slice_port_monitor.sv``) checks every rule, the rules that
+bind the top included. It stands in the slice's own testbench, which drives
+a slice alone under sign-off, and it is bound to all four slices in the
+engine's runs of ``make bench`` and the simulator's latency runs. Cycles are
+``clk`` cycles, and a signal is taken at the rising edge.
 
 Dispatch
 ~~~~~~~~

@@ -45,3 +45,23 @@ bench: ## run every testbench run in the simulator, outside sign-off
 	  grep -m1 '^ERROR' $(BENCH_DIR)/$$run.log | sed 's/^/    first: /'; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
+
+# SLICE BENCH
+SLICE_BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gbe_slice.json"))["files"]))')
+SLICE_BENCH_TB  := tb/gbe_slice_port_monitor.sv tb/gbe_slice_tb.sv
+SLICE_BENCH_BIN := $(BENCH_DIR)/slice/gbe_slice_tb
+
+$(SLICE_BENCH_BIN): $(SLICE_BENCH_RTL) $(SLICE_BENCH_TB) designs/gbe_slice.json
+	@mkdir -p $(BENCH_DIR)/slice
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module gbe_slice_tb \
+	  -j $(THREADS) --Mdir $(BENCH_DIR)/slice -o gbe_slice_tb $(SLICE_BENCH_RTL) $(BENCH_CELLS) $(SLICE_BENCH_TB) \
+	  > $(BENCH_DIR)/slice_build.log 2>&1 || { tail -30 $(BENCH_DIR)/slice_build.log; exit 1; }
+
+.PHONY: bench-slice
+bench-slice: ## run the slice's own bench at its partition ports
+	@$(MAKE) --no-print-directory $(SLICE_BENCH_BIN)
+	@timeout 120 $(SLICE_BENCH_BIN) +test=slice_ports +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/slice_ports.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/slice_ports.log | tail -1); \
+	  printf '%-28s %s\n' slice_ports "$${verdict:-BENCH FAIL (no verdict)}"; \
+	  grep -m1 -E '^ERROR|%Error' $(BENCH_DIR)/slice_ports.log | sed 's/^/    first: /'; \
+	  test "$$verdict" = "BENCH PASS"

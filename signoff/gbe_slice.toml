@@ -14,6 +14,13 @@ sdc = ["constraints/gbe_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/gbe_slice_shift.sdc"]
 
+# The slice's own bench drives its partition ports and checks their rules
+# there, which the engine's bench cannot do from outside the engine.
+[[extra_bench]]
+top = "gbe_slice_tb"
+files = ["tb/gbe_slice_port_monitor.sv", "tb/gbe_slice_tb.sv"]
+plusargs = ["+test=slice_ports"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
