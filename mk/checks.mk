@@ -101,3 +101,15 @@ check-latency: $(CHECK_CELLS) ## cycles from ingress beat to accumulator write i
 
 check-latency-alias: $(CHECK_CELLS) ## the same with fingerprint aliases, in the alias run
 	$(call latency_check,r9_alias)
+
+# SLICE BENCH IN FOUR STATES
+SLICE_CHECK_DIR := $(CHECKS_DIR)/slice
+SLICE_CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gbe_slice.json"))["files"]))')
+
+.PHONY: check-slice-bench
+check-slice-bench: $(CHECK_CELLS) ## the slice's own bench in the four-state simulator
+	@rm -f $(SLICE_CHECK_DIR)/slice_ports.log*
+	@$(MAKE) --no-print-directory $(SLICE_CHECK_DIR)/slice_ports.log
+	@grep -E '^BENCH|u_monitor' $(SLICE_CHECK_DIR)/slice_ports.log
+	@$(call check_status,$(SLICE_CHECK_DIR)/slice_ports.log) && grep -q '^BENCH PASS' $(SLICE_CHECK_DIR)/slice_ports.log \
+	  && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }

@@ -48,13 +48,13 @@ CI_BENCH_GROUPS := lock,design,bench,coverage,mutants
 $(eval $(call ci_check,bench,,\
   signoff run signoff/chives_gbe.toml --only $(CI_BENCH_GROUPS) --out $(CI_DIR)/bench))
 
-# The four-state run of the RTL with the reset timing, and the latency
-# monitor on the spread and alias runs, take seconds each.
+# The four-state run of the RTL with the reset timing, the latency monitor
+# on the spread and alias runs, and the slice's own bench take seconds each.
 $(eval $(call ci_check,xprop,,\
   $(CI_MAKE) check-xprop check-reset-timing))
 
 $(eval $(call ci_check,latency,,\
-  $(CI_MAKE) check-latency check-latency-alias))
+  $(CI_MAKE) check-latency check-latency-alias check-slice-bench))
 
 $(eval $(call ci_check,early-chives_gbe,,\
   $(CI_MAKE) synth-chives_gbe && \
