@@ -2,11 +2,13 @@ Testbench runs
 ==============
 
 We ran the twelve runs of the top-level testbench (``tb/chives_gbe_tb.sv``)
-on the RTL at commit 3b4e139, with ``COMPARE_BYTES`` = 16 and the project's
+on the RTL at commit d9a7c4e, with ``COMPARE_BYTES`` = 16 and the project's
 SRAM models, by ``make bench BENCH_DIR=build/bench THREADS=4``. Verilator
 5.046 compiled the bench on four threads, and each run was then simulated
-alone at the 937 ps clock. The whole command took 47 s, of which about 40 s
-was the compile. Every run passed.
+alone at the 937 ps clock. The whole command took 42 s, of which about 35 s
+was the compile. Every run passed. ``make bench`` also binds the slice port
+monitor to every slice (*Chives-GBE interface*, Slice partition ports),
+which sign-off's copy of this bench does not, and no run broke a rule.
 
 Runs
 ----
@@ -32,23 +34,25 @@ named below are those of *Chives-GBE design review*.
      - sustained workload, 256 keys of 8 to 48 bytes over the four slices
        (R10)
      - 8,272
-     - 11,191
+     - 11,202
      - 0.8 s
      - pass
    * - ``collide``
      - bursts of nine new keys in one bucket, replay order within a pair
        (R3, c, ``block_keeps_order``, ``park_behind_parked``,
        ``one_replay_per_pair``), the last ways of a bucket, alias spills,
-       every replay entry taken by one pair
-     - 1,591
-     - 35,696
+       every replay entry taken by one pair, a held egress with one slice's
+       result buffer full in front of a bucket of four groups, a bucket
+       taking its eighth way and then spilling
+     - 1,707
+     - 39,923
      - 1.2 s
      - pass
    * - ``r10_clustered_48``
      - one 48-byte group back to back, eight 48-byte keys at random, a
        new group repeated (R10)
      - 4,852
-     - 9,187
+     - 9,198
      - 0.5 s
      - pass
    * - ``spill_storm_backpressure``
@@ -57,50 +61,52 @@ named below are those of *Chives-GBE design review*.
        three-unit insertion (R3)
      - 2,620
      - 20,781
-     - 1.1 s
+     - 0.8 s
      - pass
    * - ``r9_alias``
-     - fingerprint aliases compared before the match (R9)
-     - 133
-     - 6,330
-     - 0.3 s
+     - fingerprint aliases compared before the match (R9), aliases whose
+       length ends inside a compare chunk
+     - 346
+     - 11,591
+     - 0.4 s
      - pass
    * - ``r1_stale_directory``
      - rows of one pair at gaps of 0 to 8 behind an insertion, the last
        way contested (R1, c, ``stale_read_gap``,
-       ``back_to_back_same_key``)
-     - 756
-     - 12,673
-     - 0.5 s
+       ``back_to_back_same_key``), the empty key at gaps of 0 to 8 behind
+       its own insertion, another insertion of its bucket and its own spill
+     - 863
+     - 20,770
+     - 0.6 s
      - pass
    * - ``r2_bounce_after_done``
      - bounces that reach the top after ``insert_done``, egress 30% ready
        (R2, ``bounce_after_insert_done``)
      - 952
-     - 17,066
-     - 0.6 s
+     - 16,239
+     - 0.8 s
      - pass
    * - ``r4_stream_barrier``
      - ten streams under changing configurations, one-row streams, a row
-       parked at ``in_tlast``, a stream reusing the last key (R4, a, b,
-       d, M1, ``last_row_inserts``, ``parked_at_last``,
-       ``next_stream_same_key``)
-     - 1,668
-     - 10,690
+       parked at ``in_tlast``, a stream reusing the last key, streams that
+       end on an insertion in each slice (R4, a, b, d, M1,
+       ``last_row_inserts``, ``parked_at_last``, ``next_stream_same_key``)
+     - 1,696
+     - 15,813
      - 0.6 s
      - pass
    * - ``core_reset``
      - a stream cut by a core reset, then two clean streams (R5)
      - 1,150
-     - 4,523
-     - 0.2 s
+     - 4,496
+     - 0.3 s
      - pass
    * - ``ring_reset``
      - a ring reset in the middle of a frame while rows flow, the core
        keeping its configuration (e)
      - 1,200
-     - 5,264
-     - 0.3 s
+     - 5,285
+     - 0.2 s
      - pass
    * - ``r5_ring_during_core_reset``
      - counter reads through spill storms, one cut by a core reset, and
@@ -113,8 +119,8 @@ named below are those of *Chives-GBE design review*.
      - every register written and read, frames for other nodes, broken
        frames, key lengths of 0 to 48 bytes
      - 721
-     - 14,901
-     - 0.5 s
+     - 14,949
+     - 0.3 s
      - pass
 
 Rows are those that the run offers at the ingress, cycles are the core
@@ -156,6 +162,17 @@ The collide run also prints the lone spill latency and the latency of the
 first alias spill (20 cycles), which ``make bench`` leaves out. The run
 fails if an alias spill takes no longer than a lone one, since that would
 show a fingerprint that matched no stored key.
+
+Slice bench
+-----------
+
+The slice's own bench (``tb/gbe_slice_tb.sv``) drives one slice at its
+partition ports by the top's protocol and predicts every result beat. Its
+one run, ``slice_ports``, passed under ``make bench-slice`` in 6,333 cycles
+with 246 results checked, and in the four-state simulator under ``make
+check-slice-bench`` in 6,358 cycles, where the random draws differ. The
+port monitor in it found no broken rule. Sign-off counts this bench for the
+slice's coverage and mutants only.
 
 Not run
 -------

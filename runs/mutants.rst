@@ -113,3 +113,212 @@ Not run
 
 For this record we ran the mutant check of each level and the top's
 design, bench and coverage checks, not the gate simulation.
+
+Slice partition ports
+=====================
+
+The slice still missed its bar by two after the changes above. We answered
+its survivors with checks at the slice's own ports, since the slice is a
+hardened partition with an interface of its own (*Chives-GBE interface*,
+Slice partition ports).
+
+Before
+------
+
+``signoff run signoff/gbe_slice.toml --only bench,mutants,coverage -j 4`` at
+``c25cd88``:
+
+::
+
+   OPEN  mutants      1 of 2 items passed, 264 s
+           fail all: 80 % (at least 85), 24 of 30 caught
+           note: survivor 12 (all): rtl/slice/gbe_slice_decide.sv:419:
+             u_decide.insert_start_bucket[0] stuck at 0 in 'if (decide) begin'
+           note: survivor 24 (all): rtl/slice/gbe_slice_decide.sv:401:
+             u_decide.head_valid[7] stuck at 1 in 'head_ways + 4'(head_valid[w])'
+
+The survivors were 8, 12, 21, 24, 26 and 29.
+
+Changes
+-------
+
+- The rules at the slice's ports were written down: order of reports,
+  ``insert_start`` and ``insert_done`` pairing, fields that hold between
+  reports, the result port's hold rule, drain and reset behaviour, and the
+  top's side of dispatch and ``drain_start``. The interface also gained one
+  bound that it had left open. A row that cannot spill (its bucket holds at
+  most four groups, at most 500 key units used) is reported within 40 cycles
+  of the later of its dispatch and the report of the row ahead, whatever
+  ``result_ready`` does.
+- A port monitor checks all of these. We first bound it to every slice in
+  the engine's bench, but sign-off's design check refuses that bench
+  (``fail bench/inside: 1 places where the bench reaches inside the design:
+  tb/gbe_slice_port_bind.sv:1 bind gbe_slice``). The bind therefore stays in
+  ``make bench`` and the simulator's latency runs only, and sign-off runs the
+  monitor in a new bench of the slice alone (``tb/gbe_slice_tb.sv``), listed
+  as an extra bench in the slice's configuration.
+- The slice bench drives one slice by the top's protocol, without bounces,
+  and predicts every result beat, spills in dispatch order and groups in
+  the drain's walk order. It has one run with five phases: mixed keys with
+  aliases and the empty key at 70% ``result_ready``, a bucket that takes
+  its last way and then spills, a held result port with five spills in
+  front of a bucket of four groups, a full arena, and a reset in
+  mid-traffic with a row in the first cycle that the slice opens. It takes
+  about 6,300 cycles.
+- The engine's cases gained directed streams for the survivors' corners:
+  a held egress with one slice's result buffer full in front of a bucket of
+  four groups, and a bucket's last way (``collide``), rows of the empty key
+  behind its own insertion, another insertion of its bucket and its own
+  spill (``r1_stale_directory``), aliases whose length ends inside a
+  compare chunk (``r9_alias``), and streams that end on an insertion in
+  each slice (``r4_stream_barrier``).
+
+Checks seen failing
+-------------------
+
+Each check was seen to fail once on a scratch copy of the RTL with a hand
+mutation, not committed. The engine runs had the monitor bound to every
+slice. The first failure of each is listed.
+
+============================== ============================================ ============================ =================================================
+check                          hand mutation                                run                          first failure
+============================== ============================================ ============================ =================================================
+quiet outputs in reset         ``dispatch_ready`` reset to 1                ``core_reset``               an output is active during the reset
+closed until ``drain_done``    ``open`` also in the clear after reset       ``spread``                   dispatch_ready high before drain_done
+closed during a drain          ``open`` also in the settle and scan states  ``spread``                   dispatch_ready high before drain_done
+row within two cycles of ready tracker ignores ``dispatch_ready``           ``spill_storm_backpressure`` row offered 3 cycles after dispatch_ready fell
+no row during a drain          hash partition stays open after ``in_tlast`` ``r9_alias``                 row offered during a drain
+report order                   ``resolve_entry`` bit 0 flipped on replays   ``collide``                  report of entry 0, the oldest row is entry 1
+report with a row outstanding  ``resolve_valid`` sticks high                ``spread``                   report of entry 0, the oldest row is entry 3
+no report during a drain       ``resolve_valid`` also at the drain's clear  ``spread``                   report during a drain
+``insert_start`` with a done   ``insert_start`` also on a bounce            ``r1_stale_directory``       insert_start with a bounce
+``insert_start`` with a report ``insert_start`` while the row waits         ``spread``                   insert_start without a report
+``insert_start`` bucket        bucket taken from the wait stage             ``spread``                   insert_start_bucket 56, the row's bucket is 45
+``insert_done`` two cycles on  ``insert_done`` one cycle early              ``spread``                   insert_done without an insert_start 2 cycles before
+``insert_done`` never missing  ``insert_done`` dropped for odd buckets      ``spread``                   no insert_done 2 cycles after insert_start
+one insertion a bucket         stale check dropped at the decision          ``collide``                  insert_start for bucket 54 before its previous insert_done
+eight ways                     bucket never full                            ``collide``                  bucket 54 holds 9 groups
+512 units                      arena full only past 520 units               ``spill_storm_backpressure`` 513 key units used
+report fields held             ``insert_start_bucket`` bit 0 cleared        ``spread``                   resolve_entry, resolve_bounce or insert_start_bucket
+                               between reports (survivor 12)                                             changed without a report
+``insert_done_bucket`` held    loaded every cycle from the first stage      ``spread``                   insert_done_bucket changed without insert_done
+result held until taken        port register reloaded while waiting         ``spill_storm_backpressure`` result withdrawn or changed before it was taken
+result fields held while idle  port register loaded every idle cycle        ``spill_storm_backpressure`` result fields changed while result_valid is low
+kind never 3                   arena spills of kind 3                       ``spill_storm_backpressure`` result of kind 3
+length at most 48              spill lengths ORed with 49                   ``spill_storm_backpressure`` result length 49
+groups only in a drain         spills sent as kind 0                        ``spill_storm_backpressure`` group result outside a drain
+one group each                 the drain skips group 0                      ``r1_stale_directory``       drain sent 53 groups, the slice held 54
+``drain_start`` when idle      the top drains without waiting for the rows  ``r4_stream_barrier``        drain_start with 5 rows not reported or an
+                                                                                                         insertion not landed, in an earlier cycle
+one ``drain_start``            ``drain_start`` pulses again while draining  ``spread``                   drain_start while the slice is closed
+``drain_done`` only when due   ``drain_done`` sticks high                   ``spread``                   drain_done without drain_start or reset
+clear after reset              directory clear of 32 words                  ``spread``                   drain_done 34 cycles after the reset
+row that cannot spill          way 7 counted as taken in the may-spill      ``collide``, slice bench     entry 2 of bucket 3 (4 groups, 20 units) not
+                               estimate (survivor 24)                                                    reported after 40 cycles
+============================== ============================================ ============================ =================================================
+
+The slice bench was also run on survivors 12 and 24 by hand, where the
+monitor failed as above, and on a SUM off by one on forwarded rows, where
+its own reference failed (``result kind 0 length 32 payload ...3585,
+expected ...3584``). Without a mutation the monitor reads, on the slice
+bench in Verilator, ``607 rows that cannot spill, longest wait for a report 9 cycles,
+drain_start 8 cycles after insert_done at the least``. In the engine runs
+the longest such wait is 14 cycles (``r9_alias``), and ``drain_start``
+comes at the least 3 cycles after the last ``insert_done``.
+
+Remaining survivors
+-------------------
+
+Four survivors remain. No stimulus that keeps to the slice's port rules
+reaches any of them:
+
+- 8 (``pipeline_idle`` waits only for the second insertion stage): the drain
+  starts without waiting for the queue, the compare, decision and add stages
+  and the first insertion stage. ``drain_start`` may come only after every
+  row is reported and every ``insert_done`` has arrived, and the slice
+  registers it, so the drain's walk begins at least three cycles after the
+  last report. By then the add stage has written the accumulator register,
+  and the compare stage's leftover reads of later alias candidates no longer
+  reach anything, because the drain takes the arena ports.
+- 21 (way 7's length bit 0 reads 1 in the wait stage's copy of the
+  directory word): the copy is written back only by an insertion, which
+  takes the lowest free way. Way 7 is then either free, so its field is
+  written with its valid bit clear and never compared, or it is the way
+  being written, whose field is replaced. A bucket with way 7 taken is
+  full and is never written back. The slice bench and ``collide`` take a
+  bucket from seven ways to eight and spill on it without a difference.
+- 26 (the hit no longer ignores the row's own directory match when it
+  follows the row ahead): that match exists only for the empty key, whose
+  compare needs no arena read. It differs from the row ahead's outcome only
+  when the row ahead was bounced or spilled. A spill means that the key was
+  not in the bucket at the row ahead's read, so a match in the later read
+  comes from an insertion between them, which bounces the row ahead. A
+  bounce blocks the bucket, so this row is bounced too, unless it carries
+  ``dispatch_replay``, which the top gives only when no row of its bucket is
+  in flight, so it has no row ahead of the same key. The empty key back to
+  back, behind its own insertion, behind another insertion of its bucket
+  and behind its own spill, shows no difference.
+- 29 (key byte 15 of each compare chunk compared past the key's length):
+  the hash partition forces key bytes past the length to zero, and an
+  insertion writes whole units of that key into the arena, so both sides
+  of a compare are zero there. Only keys of equal length are compared.
+  Aliases whose length ends inside a chunk (``r9_alias``) show no
+  difference.
+
+After
+-----
+
+``signoff run signoff/gbe_slice.toml --only design,bench,mutants,coverage -j 4``
+at ``1dabc79``:
+
+::
+
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        15 of 15 items passed, 112 s
+   PASS  coverage     3 of 3 items passed, 112 s
+   PASS  mutants      2 of 2 items passed, 266 s
+           note: all: 80.0% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PARTIAL gbe_slice (not signed off): 4 passed; ...
+
+The top (``signoff/chives_gbe.toml -D partitions=rtl``) and the hash
+partition were run again with ``--only design,bench,mutants -j 4`` on the
+same sources, since their benches gained the new streams:
+
+============ ========= ============= ============= ======
+level        draw      before        after         bar
+============ ========= ============= ============= ======
+chives_gbe   all       26 of 30      26 of 30      26
+chives_gbe   control   17 of 20      17 of 20      14
+gbe_slice    all       24 of 30      26 of 30      26
+gbe_slice    control   20 of 20      20 of 20      14
+gbe_hash     all       28 of 30      28 of 30      26
+gbe_hash     control   19 of 20      19 of 20      14
+============ ========= ============= ============= ======
+
+Every level passes its bars, and the design, bench and coverage checks
+pass. The slice's pending row is removed, since nothing fails under it. The
+top keeps the survivors 2, 8, 17 and 22 and the control survivors 92, 97
+and 101, and the hash partition keeps 9, 10 and 92, all as described
+above. The slice's coverage stays at 99.6% of lines and 98.8% of branches.
+
+Open and not run
+----------------
+
+- At a release sign-off counts only the design's own bench, and the note
+  reads ``all: 80.0% by the design's own bench alone, which is what binds at
+  a release``. The slice bench's two catches then drop out and the slice
+  stands at 24 of 30. Making the slice bench the slice's own bench would
+  also move its power figure to that bench, so we have left it as an extra
+  bench for now.
+- The engine's bench under sign-off cannot see survivors 12 and 24. It
+  exercises their corners, but a held egress delays a row of a bucket of
+  four groups by about 500 cycles without any effect at the engine's ports
+  in these runs, and ``insert_start_bucket`` is read only with
+  ``insert_start``.
+- ``insert_start_bucket`` changes with every report, not only with
+  ``insert_start``. A user of the slice could expect it to hold while
+  ``insert_start`` is low, which the RTL does not do, so the interface
+  states the rule that it meets instead.
+- Gate-level runs were not made for this record. The hand mutations were
+  run on the engine's bench with the monitor bound, in Verilator, and the
+  slice bench also runs in the four-state simulator.
