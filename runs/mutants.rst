@@ -218,9 +218,16 @@ row that cannot spill          way 7 counted as taken in the may-spill      ``co
 ============================== ============================================ ============================ =================================================
 
 The slice bench was also run on survivors 12 and 24 by hand, where the
-monitor failed as above, and on a SUM off by one on forwarded rows, where
-its own reference failed (``result kind 0 length 32 payload ...3585,
-expected ...3584``). Without a mutation the monitor reads, on the slice
+monitor failed as above. Its own checks were each seen failing too:
+
+- a SUM one too high on forwarded rows: ``result kind 0 length 32 payload
+  ...3585, expected ...3584``
+- entry 7 bounced without cause: ``entry 7 bounced, no insertion of its
+  bucket was unlanded``
+- an extra beat in the drain's last state: ``result of kind 0 with none
+  expected``
+- the groups of bucket 63 left out of the drain: ``2 results missing at
+  drain_done`` Without a mutation the monitor reads, on the slice
 bench in Verilator, ``607 rows that cannot spill, longest wait for a report 9 cycles,
 drain_start 8 cycles after insert_done at the least``. In the engine runs
 the longest such wait is 14 cycles (``r9_alias``), and ``drain_start``
