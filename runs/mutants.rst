@@ -227,8 +227,10 @@ monitor failed as above. Its own checks were each seen failing too:
 - an extra beat in the drain's last state: ``result of kind 0 with none
   expected``
 - the groups of bucket 63 left out of the drain: ``2 results missing at
-  drain_done`` Without a mutation the monitor reads, on the slice
-bench in Verilator, ``607 rows that cannot spill, longest wait for a report 9 cycles,
+  drain_done``
+
+Without a mutation the monitor reads, on the slice bench in Verilator,
+``607 rows that cannot spill, longest wait for a report 9 cycles,
 drain_start 8 cycles after insert_done at the least``. In the engine runs
 the longest such wait is 14 cycles (``r9_alias``), and ``drain_start``
 comes at the least 3 cycles after the last ``insert_done``.
