@@ -14,6 +14,10 @@ if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
 # skid registers read 0.327 ns at their enables against 0.32. The enable is
 # left free for this repair.
 unset_case_analysis [get_ports scan_en]
+if {[info exists ::env(HOLD_DONT_USE)] && $::env(HOLD_DONT_USE) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  set_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
+}
 repair_routed_timing -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 set_case_analysis 0 [get_ports scan_en]
