@@ -21,19 +21,18 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Ingress from the chip pins, 610 ps outside and 5 ps of the top's wire,
-# since each ingress port stands on its partition pin at the die edge
+# Ingress from the chip pins through the top's port buffer beside each pin.
+# The chip's 610 ps grows by that buffer (24 ps at SS) and by the derate on
+# the top's part of the clock tree, which this partition's own timing does
+# not see. The flat engine read the ingress 15 ps worse at SS than this
+# partition alone did with 655 ps. For hold the buffer gives 10 ps at FF, and
+# the same derate and this partition's clock, which the top's tree placed up
+# to 8 ps after the engine's mean arrival at FF, take 22 ps back: the flat
+# engine read the ingress 7 ps worse than this partition alone at -5 ps.
 set ingress_in [get_ports {in_tdata[*] in_tvalid in_tlast}]
-set_input_delay {*}$core -max 615 $ingress_in
-# The top's clock branch to this partition is mostly wire, so from SS to FF
-# it speeds up less than the partition's own tree. Balanced at SS, these
-# registers are clocked up to 35 ps after the top's at FF, where the routed
-# top missed hold at the ingress pins by 19 ps. The ingress hold budget
-# allows for 20 ps of that skew. Each ps of it costs about two of setup at
-# SS in hold cells: at 40 ps the ingress registers missed setup by 13.5 ps,
-# and at 25 ps the top read -6.4 ps of setup and +8.1 ps of hold there.
-set_input_delay {*}$core -min -20 $ingress_in
-set_output_delay {*}$core -max 615 [get_ports in_tready]
+set_input_delay {*}$core -max 670 $ingress_in
+set_input_delay {*}$core -min -12 $ingress_in
+set_output_delay {*}$core -max 670 [get_ports in_tready]
 set_output_delay {*}$core -min 0 [get_ports in_tready]
 
 # Configuration and reset from the top's registers

@@ -44,11 +44,10 @@ export TOP_CHANNEL_MAX     = 12.0
 # The spine is 290 rows high, above the 208 of the replay SRAM and its halos,
 # for the tracks that its east-west wiring needs.
 export TOP_SPINE_MIN      ?= 78.3
-# The hash strip stands 0.96 um (20 M5 pitches) inside the west edge, so
-# that each ingress port reaches its partition pin by a short wire. Standing
-# on the pins, the ports had nets without a wire, which the extraction left
-# without parasitics.
-export TOP_HASH_INSET     ?= 0.96
+# The hash strip stands 3.36 um (70 M5 pitches) inside the west edge. With
+# the rows' 2 um halo around it, that leaves rows 1.36 um wide along the edge
+# for the ingress ports' own buffers, each on its pin's row.
+export TOP_HASH_INSET     ?= 3.36
 export DIE_AREA           := $(shell python3 $(TOP_FLOW_DIR)/die_area.py --hash-lef $(HASH_LEF) \
                                --slice-lef $(SLICE_LEF) --channel $(TOP_CHANNEL_MAX) --spine $(TOP_SPINE_MIN) \
                                --hash-inset $(TOP_HASH_INSET))
@@ -112,6 +111,7 @@ export MAX_ROUTING_LAYER = M7
 # The router's early end left a few gcells at the slice corners one track
 # over, while more rounds still removed overflow. It runs its full 100.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 
 # FINISH
 export SKIP_REPORT_METRICS = 1

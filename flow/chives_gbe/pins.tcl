@@ -55,12 +55,14 @@ foreach port $ports {
   }
 }
 
-# PINS AGAINST PARTITION PINS ON THE DIE EDGE
-# A port wired to a single partition pin within 1 um of the die edge is placed
-# on that pin, at its position and on its layer, because the partition's
-# outline leaves no other way to it. The ingress ports meet the hash
-# partition so. A partition pin on the die edge with other loads on its net
-# cannot be reached at all and is reported.
+# PINS AGAINST PARTITION PINS NEAR THE DIE EDGE
+# A port wired to a single partition pin that lies within the hash strip's
+# inset of the die edge (and 1 um more) is placed on the die edge at that
+# pin's height and on its layer, so that its port buffer and wire run
+# straight to it. The ingress ports meet the hash partition so. A partition
+# pin there with other loads on its net cannot be reached at all and is
+# reported.
+set reach [expr {round(($::env(TOP_HASH_INSET) + 1.0) * $dbu)}]
 set abutted {}
 foreach port $ports {
   set net [[$block findBTerm $port] getNet]
@@ -71,8 +73,8 @@ foreach port $ports {
       continue
     }
     set box [$iterm getBBox]
-    if {[$box xMin] > [$die xMin] + $dbu && [$box yMin] > [$die yMin] + $dbu &&
-        [$box xMax] < [$die xMax] - $dbu && [$box yMax] < [$die yMax] - $dbu} {
+    if {[$box xMin] > [$die xMin] + $reach && [$box yMin] > [$die yMin] + $reach &&
+        [$box xMax] < [$die xMax] - $reach && [$box yMax] < [$die yMax] - $reach} {
       continue
     }
     if {[llength $iterms] > 1} {

@@ -1,45 +1,42 @@
 # PORT BUFFERS
-# Ports placed on a partition pin at the die edge (the ingress ports and the
-# hash partition's scan ports) run straight to that pin, so they keep no
-# buffer of the top. Every other port gets one.
+# Every port gets a buffer of its own, which sign-off asks for. The ports
+# placed on a partition pin (the ingress ports on the hash partition's west
+# pins) have theirs in the strip of rows between the die edge and the
+# partition, on the pin's own row. Their delay at SS and FF is part of the
+# narrow ingress window, so they are LVT cells, whose delay changes less
+# between the corners, and later repairs may not resize or move them.
 buffer_ports -inputs -outputs
 set block [ord::get_db_block]
+set edge_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set edge_buffers {}
+set edge_nets {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ni {FIRM FIXED LOCKED}} {
     continue
   }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    if {![$inst isBlock] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend edge_buffers [$inst getName]
+    if {[$inst isBlock] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst swapMaster $edge_master
+    $inst setLocation $pin_x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    lappend edge_buffers [$inst getName]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] || [$pin isOutputSignal]} {
+        lappend edge_nets [[$pin getNet] getName]
+      }
     }
   }
 }
 if {[llength $edge_buffers] > 0} {
-  remove_buffers [get_cells $edge_buffers]
+  set_dont_touch [get_cells $edge_buffers]
+  set_dont_touch [get_nets $edge_nets]
 }
-puts "Port buffers: [llength $edge_buffers] taken off the ports at partition pins"
-
-# These nets join a port to the partition pin under it and have no room for
-# a cell, since the partition covers the die edge there. Later repairs must
-# not buffer them: a hold buffer on an ingress pin had to stand in the
-# channel beyond the hash strip and cost its input 70 ps of setup.
-set abutted_nets {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ni {FIRM FIXED LOCKED}} {
-    continue
-  }
-  set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [[lindex $iterms 0] getInst] ne "NULL" && [[[lindex $iterms 0] getInst] isBlock]} {
-    lappend abutted_nets [$net getName]
-  }
-}
-if {[llength $abutted_nets] > 0} {
-  set_dont_touch [get_nets $abutted_nets]
-}
-puts "Port nets kept as wired: [llength $abutted_nets]"
+puts "Port buffers at partition pins: [llength $edge_buffers], on [llength $edge_nets] nets kept as wired"
+set abutted_nets $edge_nets
 
 # Every other port keeps its own buffer, which sign-off asks for. Setup
 # repair had taken the buffer off out_tready and hung a gate beside the

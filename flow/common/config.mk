@@ -78,5 +78,10 @@ export SLEW_MARGIN = 10
 # ps worse when the top is timed flat.
 export HOLD_SLACK_MARGIN = 10
 
+# Delay cells that hold repair may use, all of the kit's by default, and
+# cells that it may not use (none by default)
+export HOLD_CELLS ?= */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
+export HOLD_DONT_USE ?=
+
 # FINISH
 export SKIP_REPORT_METRICS = 1

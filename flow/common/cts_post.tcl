@@ -163,8 +163,17 @@ repair_timing_helper -setup
 # needs hold repair where neighbours in a chain sit on different branches.
 # The kit's delay cells take that with one cell where buffers need several,
 # and the buffer cap is raised so that the repair can finish.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+if {[info exists ::env(PRE_HOLD_TCL)]} {
+  source $::env(PRE_HOLD_TCL)
+}
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+if {$::env(HOLD_DONT_USE) ne ""} {
+  set_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
+}
 repair_timing_helper -hold -max_buffer_percent 50
+if {$::env(HOLD_DONT_USE) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DONT_USE)]
+}
 detailed_placement
 
 release_loop

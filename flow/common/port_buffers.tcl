@@ -20,4 +20,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 set_dont_touch [get_nets $port_nets]
+
+# A level whose port delays are part of a narrow window can ask for its own
+# port buffer cell.
+if {[info exists ::env(PORT_BUFFER_CELL)] && $::env(PORT_BUFFER_CELL) ne ""} {
+  set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+  set input_buffers {}
+  foreach net_name $port_nets {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      [$iterm getInst] swapMaster $port_master
+      if {[$iterm isInputSignal]} {
+        lappend input_buffers [[$iterm getInst] getName]
+      }
+    }
+  }
+  set_dont_touch [get_cells $input_buffers]
+}
 puts "Port nets kept with their buffers: [llength $port_nets]"

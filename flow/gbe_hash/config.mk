@@ -18,8 +18,25 @@ export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PLACE_DENSITY = 0.75
 export NUM_CORES    ?= 4
 
-# Hold after routing is aimed 9 ps past zero here, and the ingress window
-# is split by it: the hold cells cost two to four times their FF delay at SS.
-# Aimed at 20 ps, the routed top read +10.8 ps of hold and -7.5 ps of setup
-# at the ingress pins, and aimed at 14 ps, +9.8 and -7.2.
-export ROUTED_HOLD_MARGIN = 9
+# HOLD
+# The ingress window is set by the cells that hold repair puts behind each
+# ingress pin, which must cover the fast corner's clock skew and cost their
+# slow-corner delay in setup. With the kit's RVT buffers the routed top read
+# -3.9 ps of setup at SS against +28.2 ps of hold at FF there, and with LVT
+# buffers and delay cells +20.7 and +8.8 ps. SLVT buffers gain the least
+# speed from SS to FF (1.6 times, against 1.7 to 1.9 for LVT and 1.8 to 2.1
+# for RVT), so each ingress data port first gets a chain of them, aimed at
+# INGRESS_HOLD_TARGET at FF, and no repair may use SLVT. The general hold
+# repair then uses LVT cells alone, and the ingress ports keep an LVT buffer
+# that no repair may resize into a delay cell.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL
+export ASAP7_USE_VT = RVT LVT SLVT
+export PRE_HOLD_TCL = $(LEVEL_DIR)/ingress_hold.tcl
+export INGRESS_HOLD_TARGET = 22
+export HOLD_CELLS = */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L
+export HOLD_DONT_USE = */BUF*_ASAP7_75t_R */HB*_ASAP7_75t_R
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+
+# Hold after routing is aimed 14 ps past zero, which the ingress chains
+# already pass.
+export ROUTED_HOLD_MARGIN = 14
