@@ -1,6 +1,6 @@
 --- a/tb/chives_gbe_tb.sv
 +++ b/tb/chives_gbe_tb.sv
-@@ -644,12 +644,25 @@
+@@ -646,12 +646,25 @@
    // PER KEY STATE
    int exp_count [MAX_KEYS];
    logic [63:0] exp_sum [MAX_KEYS];
@@ -26,7 +26,7 @@
    function automatic string spill_name(int k, logic [63:0] value);
      return $sformatf("%0d:%016h", k, value);
    endfunction
-@@ -659,7 +672,7 @@
+@@ -661,7 +674,7 @@
      string name;
      k = row_key(i);
      exp_count[k]++;
@@ -35,7 +35,7 @@
      accept_cycle[i] = cycle;
      name = spill_name(k, row_value(i));
      if (spill_avail.exists(name))
-@@ -830,6 +843,9 @@
+@@ -832,6 +845,9 @@
          if (group_count[k] != 40'(exp_count[k]) || group_sum[k] != exp_sum[k])
            fail($sformatf("stream %0d key %0d: SUM %016h COUNT %0d, expected %016h COUNT %0d",
                           s, k, group_sum[k], group_count[k], exp_sum[k], exp_count[k]));
@@ -45,7 +45,7 @@
          if (key_expect(k) != 15 && key_expect(k) != 0)
            fail($sformatf("stream %0d key %0d: a group where the rows of its bucket in order spill", s, k));
          continue;
-@@ -874,8 +890,8 @@
+@@ -876,8 +892,8 @@
          fail($sformatf("egress key length %0d", length));
        else if (length < 48 && (key >> (8 * length)) != '0)
          fail($sformatf("egress key of length %0d has bytes set past its length", length));
@@ -56,7 +56,7 @@
        if (kind != 0 && payload[127:64] != '0)
          fail("spill payload bits 127:64 not zero");
        if (kind != 0 && last)
-@@ -897,6 +913,7 @@
+@@ -899,6 +915,7 @@
            group_seen[k]++;
            group_sum[k] = payload[63:0];
            group_count[k] = payload[103:64];
@@ -64,7 +64,7 @@
            groups_total++;
          end else begin
            name = spill_name(k, payload[63:0]);
-@@ -1221,8 +1238,10 @@
+@@ -1236,8 +1253,10 @@
      for (int k = 0; k < MAX_KEYS; k++) begin
        exp_count[k] = 0;
        exp_sum[k] = '0;
@@ -75,7 +75,7 @@
        group_count[k] = '0;
        spill_bucket[k] = 0;
        spill_arena[k] = 0;
-@@ -1234,7 +1253,8 @@
+@@ -1249,7 +1268,8 @@
        finish_run();
      end
      case (test)
@@ -87,7 +87,7 @@
          out_hold_pct = 8;
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -710,6 +710,61 @@
+@@ -745,6 +745,61 @@
      s.add(case.rng.choice(pool))
  
  
@@ -149,7 +149,7 @@
  RUNS = {
      "spread": spread,
      "collide": collide,
-@@ -723,6 +778,7 @@
+@@ -758,6 +813,7 @@
      "ring_reset": ring_reset,
      "r5_ring_during_core_reset": ring_during_core_reset,
      "ring_registers": ring_registers,
