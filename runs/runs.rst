@@ -53,4 +53,6 @@ chives_gbe first routed top     GDS            -34.0   -2254   -18.8  -        0
 chives_gbe hash ingress -40     GDS            -4.6    -127    +9.5   -        0     -       ``top_route.rst``
 chives_gbe hash ingress -25     GDS            -6.4    -14     +8.1   -        0     -       ``top_route.rst``
 chives_gbe hash ingress -20     GDS            +1.2    0       +7.0   38       0     -       ``top_route.rst``
+gbe_slice  port buffers moved   global route   +8.8    -       -      10       -     -       ``slice_congestion.rst``
+gbe_slice  pin escape strips    GDS            +32.2   0       +8.5   5        0     14025   ``slice_congestion.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================

@@ -16,6 +16,7 @@ export IO_CONSTRAINTS      = $(LEVEL_DIR)/pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_post.tcl
 export NUM_CORES    ?= 8
 
 # The accumulator loop keeps room for the saturating sum.

@@ -83,3 +83,39 @@ set middle_x1 $inner_east
 set directory_x [snap [expr { ($middle_x0 + $middle_x1 - $wide_width) / 2.0 }] $site_x down]
 set directory_y [snap $core_y0 $track_y up]
 put [lindex $directory 0] $directory_x $directory_y R0
+
+# PIN ESCAPE ROOM
+# Every SRAM has all its pins on one edge, on M4, and the port buffers of the
+# pins under the directory stand along its other three sides. Global
+# placement holds cells to 40% of the rows in a strip in front of each pin edge
+# that faces rows and all round the directory, so that the pin escapes and
+# the buffers' wires find tracks at global routing. The directory's pin edge,
+# with about 520 pins in 47 um, gets a strip half as deep again.
+set escape 4.0
+set escape_density 40
+
+proc escape_room { x0 y0 x1 y1 } {
+  log_cmd create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $::escape_density
+}
+
+# The inner SRAM of each pair faces the rows; the outer one faces its twin.
+foreach sram [list [lindex $arena 1] [lindex $accumulator 1]] {
+  set box [$sram getBBox]
+  set y0 [expr { double([$box yMin]) / $dbu }]
+  set y1 [expr { double([$box yMax]) / $dbu }]
+  if { [$sram getOrient] == "MY" } {
+    set x [expr { double([$box xMax]) / $dbu }]
+    escape_room $x $y0 [expr { $x + $escape }] $y1
+  } else {
+    set x [expr { double([$box xMin]) / $dbu }]
+    escape_room [expr { $x - $escape }] $y0 $x $y1
+  }
+}
+
+set box [[lindex $directory 0] getBBox]
+set x0 [expr { double([$box xMin]) / $dbu }]
+set x1 [expr { double([$box xMax]) / $dbu }]
+set y1 [expr { double([$box yMax]) / $dbu }]
+escape_room [expr { $x0 - 1.5 * $escape }] $core_y0 $x0 $y1
+escape_room $x1 $core_y0 [expr { $x1 + $escape }] $y1
+escape_room [expr { $x0 - $escape }] $y1 [expr { $x1 + $escape }] [expr { $y1 + $escape }]
