@@ -168,6 +168,68 @@ Does it fit
   spare select gates placed beside the accumulator before netlist freeze.
   Each changes the base's flow or netlist and needs the same review.
 
+The base made ready for the ECO
+-------------------------------
+
+The trial above judged the form that we then kept against the hand edit
+that it needed, and that edit was costly for two reasons that are not in the
+change itself. The overflow decode drove all 64 hold gates through one
+buffer, and each hold gate drove the adder's select, both SRAMs' write data
+and the drain at once. We changed the patch and the slice's flow so that the
+ECO can be taken from the synthesized netlist into the routed base, and ran
+the ECO stage itself (``make eco-layout-saturating_sum``, run record *ECO of
+the saturating SUM*) as the new trial.
+
+The patch now keeps the signs of each add in six copies, each copy as a
+pair of registers (``acc_sum_positive``, ``acc_sum_negative``) that say
+whether both operands were at or above zero, or both below. Copies 0 to 3
+decode the overflow for 16 bits of the forwarded sum each, and copies 4 and
+5 the write-back and the flag. The bound enters the forwarded sum by a gate
+of its own for each bit (``forward_sum``, kept by synthesis), which drives
+the adder's select and nothing else. The write-back takes the bound by
+separate gates, from the sum in its true polarity (``write_sum``), which
+the base already has for its write data, so the base keeps its inverters
+and the hold cells in front of the SRAMs. All 13 testbench runs pass on the
+patched RTL (``make eco-bench-saturating_sum``).
+
+In the slice's flow, global placement is taken on from its result with cells
+held to 45% of the rows over the loop registers and 3 um round them (a
+region of 33.6 x 45.3 um that the flow finds from ``LOOP_REGISTERS``),
+against 62% elsewhere (``flow/gbe_slice/accumulator_room.tcl``).
+
+============================== ========= ========= ========= ======== ========
+base                           loop,     loop,     cells     cells    cells
+                               taken in  repaired  added     resized  moved
+============================== ========= ========= ========= ======== ========
+pin escape strips (no room)    -130.4    +68.8     177       62       2
+room beside the accumulator    -100.3    +78.2     181       54       2
+============================== ========= ========= ========= ======== ========
+
+The loop is in ps at SS with placement estimates for the new wires, before
+and after the stage's repair. The repair sizes only the new cells and the
+cells of the base that drive them, and adds buffers. Without the room the
+legalizer moved three new cells up to 3.9 um because no site was free
+nearer; with it none moved that far. The worst loop path after the
+netlist is taken in starts at the sum's sign bit and its old inverter, now
+loaded by the decodes:
+
+::
+
+     180.7  470.2 ^ u_accumulate.acc_sum[63]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     142.8  613.0 v _32470_/Y (INVx1_ASAP7_75t_R)
+      72.8  685.7 v _41037__eco14818/Y (OR2x2_ASAP7_75t_L)
+      43.8  729.5 v _41115__eco14734/Y (AO21x1_ASAP7_75t_R)
+      58.5  788.0 v _35470_/Y (AO222x2_ASAP7_75t_L)
+                                   -100.3   slack (VIOLATED)
+
+The base with the room routes with setup +32.2 ps, hold +6.2 ps and the
+loop at +192.4 ps by the flow's own extraction, and global routing ends
+with 10 tracks over capacity on 10 edges (22 at the first route), against
+5 without the room (run record *Slice congestion*). Utilization stays at
+51.4% and the floorplan check passed on its placement. The loop paths now
+absorb the change within the 200 cells that an ECO may add or move, so the
+RTL of the base was left as it is.
+
 The arena spill counter
 -----------------------
 

@@ -1,4 +1,6 @@
 # AFTER GLOBAL PLACEMENT
+source [file join [file dirname [info script]] accumulator_room.tcl]
+
 # The partial blockages of the floorplan have guided global placement. The
 # detailed placer would take them for full ones, and the row ends and taps
 # under them for faults, so they are taken off here.
