@@ -157,7 +157,9 @@ estimate_parasitics -placement
 
 source $::env(COMMON_HOOKS)/loop_margin.tcl
 bound_loop
+slow_sram_reads
 repair_timing_helper -setup
+restore_sram_reads
 
 # Every flop is a scan flop, so each of the 11,000 scan inputs of a slice
 # needs hold repair where neighbours in a chain sit on different branches.

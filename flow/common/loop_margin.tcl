@@ -17,3 +17,20 @@ proc release_loop { } {
     unset_path_exceptions -from $loop -to $loop
   }
 }
+
+# SRAM READ MARGIN
+# Where SRAM_READ_DERATE is set, the setup repairs time every SRAM arc that
+# much slower than its typical view, and the constraints' 10% comes back
+# after them. Hold repair keeps the constraints' figure, since a slower read
+# only lengthens the paths that it pads.
+proc slow_sram_reads { } {
+  if { [info exists ::env(SRAM_READ_DERATE)] } {
+    set_timing_derate -late $::env(SRAM_READ_DERATE) -cell_delay [get_lib_cells {*/fakeram*}]
+  }
+}
+
+proc restore_sram_reads { } {
+  if { [info exists ::env(SRAM_READ_DERATE)] } {
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
+  }
+}

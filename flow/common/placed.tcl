@@ -5,17 +5,13 @@
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# LOOP MARGIN
-# A one-cycle loop named by LOOP_REGISTERS is repaired to LOOP_SETUP_SLACK ps
-# of slack, so that a later change in the loop finds room. The bound is set
-# for this repair only and is not written to the constraints.
-if { [info exists ::env(LOOP_REGISTERS)] } {
-  set loop [get_cells $::env(LOOP_REGISTERS)]
-  set period [get_property [get_clocks clk] period]
-  set_max_delay [expr { $period - $::env(LOOP_SETUP_SLACK) }] -from $loop -to $loop
-}
-
+# LOOP AND SRAM READ MARGINS
+source $::env(COMMON_HOOKS)/loop_margin.tcl
+bound_loop
+slow_sram_reads
 repair_timing_helper -setup
+restore_sram_reads
+release_loop
 detailed_placement
 estimate_parasitics -placement
 

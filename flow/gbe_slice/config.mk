@@ -22,3 +22,8 @@ export NUM_CORES    ?= 8
 # The accumulator loop keeps room for the saturating sum.
 export LOOP_REGISTERS   = u_accumulate.acc_sum* u_accumulate.acc_count*
 export LOOP_SETUP_SLACK = 150
+
+# Repairs time the SRAM reads at the plan's 300 ps at SS, 1.38 times the
+# view's 218 ps, since the directory read into the compare missed by 28 ps
+# there when it was only timed with the constraints' 10%.
+export SRAM_READ_DERATE = 1.38
