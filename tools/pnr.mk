@@ -19,6 +19,10 @@ pnr_sdc     = $(or $(PNR_SDC),$(ROOT)/constraints/$(1)_func.sdc)
 # After detailed routing, timing is repaired once more on extracted wires.
 PNR_ROUTE_REPAIR = $(ROOT)/tools/route_repair.tcl
 
+# A late change takes its resynthesized netlist into the routed database
+# with this hook (mk/eco.mk).
+PNR_ECO_NETLIST = $(ROOT)/tools/eco_netlist.tcl
+
 pnr_make = cd $(call pnr_work,$(1)) && flock $(call pnr_work,$(1))/.lock $(MAKE) -j1 --no-print-directory \
   -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
