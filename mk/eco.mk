@@ -62,3 +62,56 @@ $(addprefix eco-place-,$(ECO_NAMES)): eco-place-%: eco-synth-% ## place each par
 eco-trial-saturating_sum: ## time the saturating SUM edited into the frozen slice placement
 	$(MAKE) --no-print-directory place-gbe_slice NUM_CORES=$(ECO_JOBS)
 	$(MAKE) --no-print-directory pnr-run-gbe_slice RUN_TCL=eco/saturating_sum/placed_trial.tcl NUM_CORES=$(ECO_JOBS)
+
+# ECO REVISION OF THE SLICE
+# The saturating SUM is taken into the routed base of this checkout: the
+# patched copy's synthesized netlist gets the base's scan flops, chains and
+# buffer trees (scripts/eco_netlist.py), and eco/NAME/eco.tcl takes it into
+# the base's routed database as a flow variant of its own. The final report,
+# GDS and views of that variant follow, and the hand-off views are copied to
+# build/eco/NAME/gbe_slice:
+#   gbe_slice.lef, gbe_slice_slow.lib, gbe_slice_typical.lib,
+#   gbe_slice_fast.lib, gbe_slice.gds, gbe_slice.v, gbe_slice.spef,
+#   gbe_slice.def, gbe_slice.sdc
+eco_slice_names := saturating_sum
+eco_anchor_saturating_sum := u_accumulate.acc_sum[63]$$_DFF_P_
+
+eco_variant = eco_$(1)
+eco_results = $(ROOT)/$(BUILD)/gbe_slice/flow/results/asap7/gbe_slice/$(call eco_variant,$(1))
+eco_views = $(ROOT)/$(ECO_DIR)/$(1)/gbe_slice
+
+.PHONY: $(addprefix eco-layout-,$(eco_slice_names))
+$(addprefix eco-layout-,$(eco_slice_names)): eco-layout-%: eco-synth-% ## the routed ECO revision of the slice and its views
+	$(MAKE) --no-print-directory final-gbe_slice NUM_CORES=$(ECO_JOBS) SYNTH_THREADS=$(ECO_JOBS)
+	mkdir -p $(call eco_results,$*) $(ECO_DIR)/$*/reports
+	python3 scripts/eco_netlist.py --base $(BUILD)/gbe_slice/final/gbe_slice.v \
+	  --new $(call eco_tree,$*)/build/gbe_slice/synth/gbe_slice.v \
+	  --anchor '$(eco_anchor_$*)' --out $(ECO_DIR)/$*/gbe_slice_input.v
+	$(MAKE) --no-print-directory pnr-run-gbe_slice RUN_TCL=eco/$*/eco.tcl NUM_CORES=$(ECO_JOBS) \
+	  ECO_RESULTS=$(call eco_results,$*) ECO_REPORTS=$(ROOT)/$(ECO_DIR)/$*/reports \
+	  ECO_NETLIST=$(ROOT)/$(ECO_DIR)/$*/gbe_slice_input.v ECO_NETLIST_TCL=$(PNR_ECO_NETLIST)
+	$(MAKE) --no-print-directory pnr-step-gbe_slice STEP=6_report FLOW_VARIANT=$(call eco_variant,$*) NUM_CORES=$(ECO_JOBS)
+	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
+	$(MAKE) --no-print-directory pnr-step-gbe_slice STEP=gds FLOW_VARIANT=$(call eco_variant,$*) NUM_CORES=$(ECO_JOBS)
+	$(MAKE) --no-print-directory abstract-gbe_slice FLOW_VARIANT=$(call eco_variant,$*) NUM_CORES=$(ECO_JOBS)
+	mkdir -p $(call eco_views,$*)
+	for file in gbe_slice.lef gbe_slice_slow.lib gbe_slice_typical.lib gbe_slice_fast.lib; do \
+	  cp $(call eco_results,$*)/$$file $(call eco_views,$*)/$$file || exit 1; \
+	done
+	for kind in gds v spef def sdc; do \
+	  cp $(call eco_results,$*)/6_final.$$kind $(call eco_views,$*)/gbe_slice.$$kind || exit 1; \
+	done
+	python3 scripts/eco_design.py --copy $(ECO_DIR)/$*/tree --design designs/gbe_slice.json \
+	  --out $(ECO_DIR)/$*/gbe_slice.json
+
+# The routed ECO netlist against the patched RTL, and a shift through its
+# chains, both run in the patched copy.
+.PHONY: $(addprefix eco-equiv-,$(eco_slice_names)) $(addprefix eco-scan-,$(eco_slice_names))
+$(addprefix eco-equiv-,$(eco_slice_names)): eco-equiv-%: ## prove the routed ECO netlist equal to the patched RTL
+	@test -f $(call eco_views,$*)/gbe_slice.v || { echo "no ECO netlist: make eco-layout-$*"; exit 1; }
+	$(call eco_make,$*) equiv-gbe_slice PLACED_NETLIST_gbe_slice=$(call eco_views,$*)/gbe_slice.v \
+	  EQUIV_THREADS=$(ECO_JOBS)
+
+$(addprefix eco-scan-,$(eco_slice_names)): eco-scan-%: ## shift through every scan chain of the routed ECO netlist
+	@test -f $(call eco_views,$*)/gbe_slice.v || { echo "no ECO netlist: make eco-layout-$*"; exit 1; }
+	$(call eco_make,$*) check-scan-gbe_slice SCAN_NETLISTS_gbe_slice=$(call eco_views,$*)/gbe_slice.v

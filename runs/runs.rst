@@ -57,4 +57,5 @@ gbe_slice  port buffers moved   global route   +8.8    -       -      10       -
 gbe_slice  pin escape strips    GDS            +32.2   0       +8.5   5        0     14025   ``slice_congestion.rst``
 gbe_slice  accumulator room     GDS            +32.2   0       +6.2   10       0     13956   ``saturating_sum_trial.rst``
 gbe_slice  SRAM read 300 ps     GDS            +39.8   0       +9.1   6        0     14138   ``sram_read_budget.rst``
+gbe_slice  SUM ECO routed       GDS            +43.4   0       +8.7   5        0     14157   ``eco_saturating_sum.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================

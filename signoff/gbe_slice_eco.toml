@@ -1,0 +1,107 @@
+include = "signoff/gbe_slice.limits.toml"
+name = "gbe_slice_eco"
+design = "build/eco/saturating_sum/gbe_slice.json"
+
+# The saturating SUM as an ECO on the routed base: the netlist synthesized
+# from the patched copy, and the routed ECO revision.
+[files]
+synth = "build/eco/saturating_sum/tree/build/gbe_slice/synth/gbe_slice.v"
+def = "build/eco/saturating_sum/gbe_slice/gbe_slice.def"
+gds = "build/eco/saturating_sum/gbe_slice/gbe_slice.gds"
+
+[frozen]
+start = "build/gbe_slice/final/gbe_slice.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_accumulate.acc_sum_positive*", "u_accumulate.acc_sum_negative*", "u_accumulate.acc_sum_saturated*"]
+reason = "the sign copies and the saturation flag are the change's new flops; each joins the clock leaf of the nearest loop register, and the tree keeps its buffers"
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 200
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gbe_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gbe_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# Partition budgets, derived in the constraints note
+[[timing.port]]
+name = "rst_sync"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "dispatch_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]                # result_ready, the only input, 100 ps inside the bus's budget
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "resolve_*"
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "insert_*"
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "drain_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+# Shift budgets, 5 ns of the 10 ns shift cycle on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[allow]]
+what = "constant_output"
+names = ["result_payload[105]", "result_payload[106]", "result_payload[107]", "result_payload[108]", "result_payload[109]", "result_payload[11*]", "result_payload[12*]"]
+reason = "spare accumulator bits 127:105 read 0 in this revision too"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
