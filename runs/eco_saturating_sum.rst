@@ -103,21 +103,25 @@ cells added and 200 moved.
    SIGNOFF PARTIAL gbe_slice_eco (not signed off): 4 passed
 
 ==================================== ================ ================
-figure                               base (flow)      ECO revision
+figure                               base             ECO revision
 ==================================== ================ ================
-setup at SS (ps)                     +39.8            +43.4 (sign-off)
-hold at FF (ps)                      +9.1             +8.7 (sign-off)
-accumulator loop (ps)                +192.1           +77.9 (flow)
+setup at SS (ps), sign-off           +43.7            +43.4
+hold at FF (ps), sign-off            +8.7             +8.7
+accumulator loop (ps), flow          +192.1           +77.9
 cells added, moved (sign-off)        -                191, 3
 cells resized, removed (sign-off)    -                64, 30
 nets routed again                    -                756
 design area (um2)                    14,138           14,157
+setup at a 300 ps SRAM read, flow    +9.9             +8.8
 ==================================== ================ ================
 
-Ports, pins, pin order, outline and clock tree are unchanged; the 13 new
-flops are the only exception to the clock tree, each with the reason in the
-configuration. The equivalence check of sign-off compares the routed ECO
-netlist with the netlist synthesized from the patched RTL.
+The base's figures come from ``signoff run signoff/gbe_slice.toml --only
+slack,electrical -j 4`` on the same base, which passed both checks. Ports,
+pins, pin order, outline and clock tree are unchanged. The 13 new flops are
+the only exception to the clock tree, with the reason in the configuration. The equivalence check of sign-off compares the routed ECO
+netlist with the netlist synthesized from the patched RTL. The SRAM read
+what-if of *SRAM read budget* still meets on the ECO revision, its worst
+end an accumulator read into the loop.
 
 Own checks
 ----------

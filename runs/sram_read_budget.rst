@@ -58,7 +58,9 @@ hold delay cells                         5,863          7,857
 design area (um2)                        13,956         14,138
 ======================================== ============== ==============
 
-All figures are the flow's, on its own extraction. The worst end at 300 ps
+All figures are the flow's, on its own extraction. Sign-off's slack and
+electrical checks (``--only slack,electrical``) passed on the new layout, with
+setup +43.7 ps at SS and hold +8.7 ps at FF. The worst end at 300 ps
 is now an accumulator read into the loop (``acc_sum[39]``, +9.9 ps). The
 repairs made the compare faster at the cost of about 2,000 more hold delay
 cells and 1.3% of area, and the floorplan check reads 51.3% at
