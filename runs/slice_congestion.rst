@@ -114,5 +114,12 @@ directory, and edges in front of the directory's pin edge and in the
 compare area north of it. The figures move by several tracks from one
 setting to the next with no trend, so the last runs are within the noise
 of the router. Sign-off was not run on the kept layout for this record.
+The slice as it stands after the room beside the accumulator and the repairs
+at a 300 ps SRAM read (records *Saturating SUM trial* and *SRAM read
+budget*) starts detailed routing with 6 tracks on 6 edges (19 on 19 at the
+first route): three in the strip at the directory's lower corners, one at
+its north-west corner and two in the compare area north of it. A routing blockage on M2 and M4 in the strip under the directory,
+tried to send the crossing bits over it on M6, raised the overflow to 12 on
+12 and was dropped.
 The picture was drawn from the frozen flow's last congestion report by
 ``flow/chives_gbe/congestion_map.py``.
