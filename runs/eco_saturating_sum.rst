@@ -61,7 +61,7 @@ step                                added   resized moved    removed loop (ps)
 =================================== ======= ======= ======== ======= ==========
 new netlist taken in, legalized     176     0       0        22      -95.6
 repaired                            191     64      3        30      +76.4
-routed, sign-off's count            191     64      3        30      +77.9
+routed, sign-off's count            191     64      3        30      +72.9
 =================================== ======= ======= ======== ======= ==========
 
 The loop is the worst path from the loop registers back to themselves at SS,
@@ -96,10 +96,10 @@ cells added and 200 moved.
 
    PASS  frozen       6 of 6 items passed, 136 s
            note: clock_tree: frozen.except allows 13 changes
-   PASS  equiv        6 of 6 items passed, 210 s
-   PASS  electrical   13 of 13 items passed, 380 s
-   PASS  slack        36 of 36 items passed, 382 s
-   figures: period_ns=0.937 setup_slack_ns=0.043443 hold_slack_ns=0.008725
+   PASS  equiv        6 of 6 items passed, 218 s
+   PASS  electrical   13 of 13 items passed, 378 s
+   PASS  slack        36 of 36 items passed, 379 s
+   figures: period_ns=0.937 setup_slack_ns=0.043377 hold_slack_ns=0.008721
    SIGNOFF PARTIAL gbe_slice_eco (not signed off): 4 passed
 
 ==================================== ================ ================
@@ -107,12 +107,12 @@ figure                               base             ECO revision
 ==================================== ================ ================
 setup at SS (ps), sign-off           +43.7            +43.4
 hold at FF (ps), sign-off            +8.7             +8.7
-accumulator loop (ps), flow          +192.1           +77.9
+accumulator loop (ps), flow          +192.1           +72.9
 cells added, moved (sign-off)        -                191, 3
 cells resized, removed (sign-off)    -                64, 30
-nets routed again                    -                756
+nets routed again                    -                758
 design area (um2)                    14,138           14,157
-setup at a 300 ps SRAM read, flow    +9.9             +8.8
+setup at a 300 ps SRAM read, flow    +9.9             +9.3
 ==================================== ================ ================
 
 The base's figures come from ``signoff run signoff/gbe_slice.toml --only

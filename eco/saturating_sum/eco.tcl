@@ -263,8 +263,8 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells -quiet *]
 unset_dont_touch [get_cells [dict keys $changed]]
 repair_design
-repair_timing -setup -setup_margin 10 -skip_cell_moves -skip_gate_cloning
-repair_timing -hold -hold_margin 5 -skip_cell_moves
+repair_timing -setup -setup_margin 10 -skip_gate_cloning
+repair_timing -hold -hold_margin 5
 unset_dont_touch [get_cells -quiet *]
 legalize
 estimate_parasitics -placement
