@@ -17,6 +17,7 @@ eco_levels_spill_counter  := chives_gbe
 # Testbench runs that a change adds. Their cases are written in the copy by
 # its own generator, after the patches, and its model checks them there.
 eco_cases_saturating_sum := sum_saturation
+eco_cases_spill_counter  := wrap_arena_spills
 
 .PHONY: $(addprefix eco-,$(ECO_NAMES))
 $(addprefix eco-,$(ECO_NAMES)): eco-%: ## copy the sources and apply the patches of eco/NAME
@@ -37,6 +38,23 @@ $(addprefix eco-,$(ECO_NAMES)): eco-%: ## copy the sources and apply the patches
 	done
 	cd $(call eco_tree,$*) && python3 model/gbe_ref.py
 	$(if $(eco_cases_$*),cd $(call eco_tree,$*) && python3 tests/gen_cases.py $(eco_cases_$*))
+	python3 -c "$$eco_design_json" $(ECO_DIR)/$*/tree $(ECO_DIR)/$*/design.json
+
+# The sign-off configuration of a change reads its design from
+# build/eco/NAME/design.json, the copy's own with every path leading into
+# the copy, since sign-off reads paths from the project's root.
+define eco_design_json
+import json, sys
+tree, target = sys.argv[1], sys.argv[2]
+design = json.load(open(tree + "/design.json"))
+inside = lambda path: tree + "/" + path
+design["files"] = [inside(path) for path in design["files"]]
+design["bench"]["files"] = [inside(path) for path in design["bench"]["files"]]
+design["spec"] = inside(design["spec"])
+design["model"] = inside(design["model"])
+json.dump(design, open(target, "w"), indent=2)
+endef
+export eco_design_json
 
 # The copy is a whole checkout, so the project's own targets run in it
 # unchanged and write to the copy's build folder.
