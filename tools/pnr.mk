@@ -143,3 +143,27 @@ $(call pnr_results,$(1))/3_place.v: FORCE
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_placed_netlist,$(level))))
+
+# HAND-OFF VIEWS
+# A routed partition's GDS, DEF, netlist, LEF, timing view and SPEF of each
+# corner (each corner's written by laypnr in a session of its own) and the
+# constraints of each mode, gathered in build/handoff/base/LEVEL.
+pnr_objects = $(ROOT)/build/$(1)/flow/objects/asap7/$(1)/base
+pnr_handoff = $(ROOT)/build/handoff/base/$(1)
+
+$(addprefix handoff-,$(PNR_LEVELS)): handoff-%: ## hand-off views of a routed partition
+	@test -f $(call pnr_results,$*)/6_final.odb || { echo "no routed $* in $(call pnr_results,$*)"; exit 1; }
+	rm -rf $(call pnr_handoff,$*)
+	mkdir -p $(call pnr_handoff,$*)
+	$(MAKE) --no-print-directory abstract-$*
+	$(foreach corner,slow typical fast,\
+	  cp $(call pnr_results,$*)/$*_$(corner).lib $(call pnr_handoff,$*)/ && \
+	  cp $(call pnr_objects,$*)/abstract_$(corner).spef $(call pnr_handoff,$*)/$*_$(corner).spef &&) true
+	$(foreach mode,func shift,\
+	  $(call pnr_make,$*) run RUN_SCRIPT=$(ROOT)/scripts/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$(mode) \
+	    MODE_SDC=$(ROOT)/constraints/$*_$(mode).sdc MODE_SDC_OUT=$(call pnr_handoff,$*)/$*_$(mode).sdc &&) true
+	cp $(call pnr_results,$*)/6_final.gds $(call pnr_handoff,$*)/$*.gds
+	cp $(call pnr_results,$*)/6_final.def $(call pnr_handoff,$*)/$*.def
+	cp $(call pnr_results,$*)/6_final.v $(call pnr_handoff,$*)/$*.v
+	cp $(call pnr_results,$*)/$*.lef $(call pnr_handoff,$*)/
+	ls -l $(call pnr_handoff,$*)

@@ -143,22 +143,36 @@ report-chives_gbe: ## top: worst paths of TOP_STAGE at both corners
 
 # HAND-OFF VIEWS
 # The routed top's LEF and a timing view for each corner, each written by
-# laypnr in a session of its own, and with the GDS, DEF, netlist, SPEF and
-# constraints gathered in build/chives_gbe/handoff.
-TOP_HANDOFF_DIR := $(ROOT)/$(BUILD)/chives_gbe/handoff
+# laypnr in a session of its own, the constraints of each mode written from
+# the routed top, and with the GDS, DEF, netlist and each corner's SPEF
+# gathered in build/handoff/REVISION/chives_gbe. HANDOFF_REVISION=eco takes
+# the layout variant with the spill counter and the ECO revision's views.
+HANDOFF_REVISION ?= base
+HANDOFF_DIR      := $(ROOT)/$(BUILD)/handoff
+top_handoff_variant = $(if $(filter eco,$(HANDOFF_REVISION)),$(ECO_TOP_VARIANT),base)
+top_handoff_views   = $(if $(filter eco,$(HANDOFF_REVISION)),$(ECO_VIEWS_DIR),$(TOP_VIEWS_DIR))
+TOP_HANDOFF_MAKE    = $(TOP_PNR_MAKE) FLOW_VARIANT=$(top_handoff_variant) TOP_VIEWS_DIR=$(top_handoff_views)
+TOP_HANDOFF_RESULTS = $(TOP_PNR_WORK)/results/asap7/chives_gbe/$(top_handoff_variant)
+TOP_HANDOFF_OBJECTS = $(TOP_PNR_WORK)/objects/asap7/chives_gbe/$(top_handoff_variant)
+TOP_HANDOFF_DIR     = $(HANDOFF_DIR)/$(HANDOFF_REVISION)/chives_gbe
 
 .PHONY: handoff-chives_gbe
-handoff-chives_gbe: ## top: hand-off views of the routed top
-	$(foreach corner,slow typical fast,\
-	  $(TOP_PNR_MAKE) run RUN_SCRIPT=$(ROOT)/flow/chives_gbe/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
-	    CORNERS=$(corner) &&) true
+handoff-chives_gbe: ## top: hand-off views of the routed top (HANDOFF_REVISION=base or eco)
+	@test -f $(TOP_HANDOFF_RESULTS)/6_final.odb || { echo "no routed top in $(TOP_HANDOFF_RESULTS)"; exit 1; }
+	rm -rf $(TOP_HANDOFF_DIR)
 	mkdir -p $(TOP_HANDOFF_DIR)
-	cp $(TOP_PNR_RESULTS)/6_final.gds $(TOP_HANDOFF_DIR)/chives_gbe.gds
-	cp $(TOP_PNR_RESULTS)/6_final.def $(TOP_HANDOFF_DIR)/chives_gbe.def
-	cp $(TOP_PNR_RESULTS)/6_final.v $(TOP_HANDOFF_DIR)/chives_gbe.v
-	cp $(TOP_PNR_RESULTS)/6_final.spef $(TOP_HANDOFF_DIR)/chives_gbe.spef
-	cp $(TOP_PNR_RESULTS)/6_final.sdc $(TOP_HANDOFF_DIR)/chives_gbe.sdc
-	cp $(TOP_PNR_RESULTS)/chives_gbe.lef $(TOP_PNR_RESULTS)/chives_gbe_*.lib $(TOP_HANDOFF_DIR)/
+	$(foreach corner,slow typical fast,\
+	  $(TOP_HANDOFF_MAKE) run RUN_SCRIPT=$(ROOT)/flow/chives_gbe/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
+	    CORNERS=$(corner) && \
+	  cp $(TOP_HANDOFF_RESULTS)/chives_gbe_$(corner).lib $(TOP_HANDOFF_DIR)/ && \
+	  cp $(TOP_HANDOFF_OBJECTS)/abstract_$(corner).spef $(TOP_HANDOFF_DIR)/chives_gbe_$(corner).spef &&) true
+	$(foreach mode,func shift,\
+	  $(TOP_HANDOFF_MAKE) run RUN_SCRIPT=$(ROOT)/scripts/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$(mode) \
+	    MODE_SDC=$(ROOT)/constraints/chives_gbe_$(mode).sdc MODE_SDC_OUT=$(TOP_HANDOFF_DIR)/chives_gbe_$(mode).sdc &&) true
+	cp $(TOP_HANDOFF_RESULTS)/6_final.gds $(TOP_HANDOFF_DIR)/chives_gbe.gds
+	cp $(TOP_HANDOFF_RESULTS)/6_final.def $(TOP_HANDOFF_DIR)/chives_gbe.def
+	cp $(TOP_HANDOFF_RESULTS)/6_final.v $(TOP_HANDOFF_DIR)/chives_gbe.v
+	cp $(TOP_HANDOFF_RESULTS)/chives_gbe.lef $(TOP_HANDOFF_DIR)/
 	ls -l $(TOP_HANDOFF_DIR)
 
 # FLOORPLAN CHECK
