@@ -53,4 +53,7 @@ chives_gbe first routed top     GDS            -34.0   -2254   -18.8  -        0
 chives_gbe hash ingress -40     GDS            -4.6    -127    +9.5   -        0     -       ``top_route.rst``
 chives_gbe hash ingress -25     GDS            -6.4    -14     +8.1   -        0     -       ``top_route.rst``
 chives_gbe hash ingress -20     GDS            +1.2    0       +7.0   38       0     -       ``top_route.rst``
+chives_gbe spill ECO, centred   GDS            -1862.8 -       +8.9   -        0     -       ``eco_spill_counter.rst``
+chives_gbe spill ECO, mean pos. GDS            -740.8  -       +9.7   -        0     -       ``eco_spill_counter.rst``
+chives_gbe spill ECO, sized     GDS            +11.1   0       +7.1   -        0     -       ``eco_spill_counter.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================

@@ -1,0 +1,213 @@
+Hand-off
+========
+
+Chives-GBE goes to chip integration as one hard block, ``chives_gbe``, with
+the hash partition ``gbe_hash`` and four instances of the group slice
+``gbe_slice`` inside it. Each partition master is handed over as well, so
+that the chip team can time the block flat. We deliver two revisions of
+every level:
+
+- base, the frozen design, whose counters of arena spills read 0;
+- ECO, the same layout with the two late changes: the slice with the
+  saturating SUM, the hash partition as frozen, and the top with the arena
+  spill counter on the register ring.
+
+``make handoff`` builds the base set from the committed sources in
+``build/handoff/base/LEVEL/``, and ``make handoff-eco`` the ECO set in
+``build/handoff/eco/LEVEL/``. Nothing in these folders is committed.
+
+Views
+-----
+
+Every level has the same set of files, named after the level.
+
+====================== ==================================================
+file                   contents
+====================== ==================================================
+``LEVEL.gds``          merged layout: standard cells, SRAMs and, at the
+                       top, the partitions
+``LEVEL.lef``          abstract: outline, signal pins, supply pins and
+                       obstructions on every routing layer that the level
+                       uses
+``LEVEL_slow.lib``     timing model at SS (0.63 V, 100 C)
+``LEVEL_typical.lib``  timing model at TT (0.70 V, 25 C)
+``LEVEL_fast.lib``     timing model at FF (0.77 V, 0 C)
+``LEVEL.v``            routed netlist, without fill and tap cells; at the
+                       top the partitions and SRAMs are instances
+``LEVEL_CORNER.spef``  parasitics extracted from the routed layout, one
+                       file for each timing model
+``LEVEL_func.sdc``     functional mode, written from the routed level
+``LEVEL_shift.sdc``    scan shift mode, written from the routed level
+``LEVEL.def``          routed layout
+====================== ==================================================
+
+Each timing model and its SPEF come from a layout session of their own,
+with only that corner's libraries loaded, because a model written with
+several corners loaded takes the slow clock-to-output at every corner. The
+models are written from the functional constraints without their driving
+cells, so that a port's driver is not counted into every arc. The kit has
+one set of extraction rules, so the three SPEF files of a level differ only
+in their header.
+
+The SDC files are the constraints of *Constraints* as the timer holds them
+on the routed level. The port delays, which the sources place at the mean
+clock arrival of the port registers, stand in them as numbers with a
+reference pin.
+
+The SRAMs have a typical view only, derated by 10% at every corner, so
+every figure that passes through an SRAM read is an estimate.
+
+Corners and modes
+-----------------
+
+Setup is signed off at SS and hold at FF, each with 5% early and late
+derates on cells and nets. The modes are ``func`` and ``shift``.
+
+============ ============ ============ ================================
+clock        func         shift        domain
+============ ============ ============ ================================
+``clk``      937 ps       10 ns        everything but the ring node
+``ring_clk`` 5 ns         10 ns        ring node, scan chain 23
+============ ============ ============ ================================
+
+The uncertainty is 30 ps for setup and 10 ps for hold in both modes. The
+clocks are asynchronous to each other. The block's insertion delay is part
+of its timing model, so the chip balances its tree to the ``clk`` and
+``ring_clk`` pins.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each passes a
+two-flop synchronizer inside the block. A core reset takes effect at most
+five ``clk`` cycles after ``rst_n`` falls, a ring reset at most four
+``ring_clk`` cycles after ``ring_rst_n`` falls. *Chives-GBE interface*,
+Resets, gives what each reset does at the ports.
+
+Pins and budgets
+----------------
+
+The budgets count from the mean clock arrival at the port registers.
+
+============================================== ======= ======== ========= ========= ======
+ports                                          edge    clock    input     output    layer
+============================================== ======= ======== ========= ========= ======
+``in_tdata``, ``in_tvalid``, ``in_tlast``      west    clk      610 ps              M4
+``in_tready``                                  west    clk                610 ps    M4
+``out_tready``                                 east    clk      375 ps              M4
+``out_tdata``, ``out_tuser``, ``out_tvalid``,  east    clk                375 ps    M4
+``out_tlast``
+``ring_in_*``, ``ring_out_ready``              north   ring_clk 2.5 ns              M5
+``ring_out_*``, ``ring_in_ready``              north   ring_clk           2.5 ns    M5
+``clk``, ``ring_clk``, ``rst_n``,              north                                M5
+``ring_rst_n``
+``scan_in[22:0]``, ``scan_out[22:0]``          south   clk      200 ps    200 ps    M5
+``scan_in[23]``, ``scan_out[23]``              south   ring_clk 2.5 ns    2.5 ns    M5
+``scan_en``                                    south                                M5
+============================================== ======= ======== ========= ========= ======
+
+In scan shift every port has 3 ns of the 10 ns cycle. Each input is timed
+with a ``BUFx2_ASAP7_75t_R`` driving it and each output with 5 fF. The
+ingress ports reach the hash partition's pins 0.96 um inside the west edge
+with no buffer of the top, which is why the ingress budget leaves only
+937 - 610 - 30 = 297 ps inside the block. *Chives-GBE interface* specifies
+what is seen at the ports and registers, and *Integration notes* how the
+engines are chained on the ring.
+
+The partition masters' own budgets are those of *Constraints*, Partition
+budgets: 550 ps at most ports, 615 ps and a hold budget of -20 ps at the
+hash partition's ingress ports, 700 ps at the slice's ``dispatch_ready`` and
+450 ps at its ``result_ready``.
+
+Power and keep-outs
+-------------------
+
+The block is 385.614 x 338.04 um. Its supply pins ``VDD`` and ``VSS`` are
+the M9 straps (1.6 um wide, 10.8 um pitch, over the whole block), which the
+chip feeds at its bump pitch. The block's grid uses M8 and M9 and its
+signals M2 to M7, and the LEF carries obstructions on M1 to M9, so the chip
+routes nothing across the block. The static drop is shared as 2.0% of the
+supply for the top's grid and 1.0% for each partition, 3% in all. The
+partitions carry their supply pins on M6 and route on M1 to M6.
+
+Scan
+----
+
+There are 24 chains, each between ``scan_in[i]`` and ``scan_out[i]``, and
+each inverts its data because the kit's scan flop has only an inverted
+output. Chains 0 to 15 run through the slices, 16 to 19 through the hash
+partition, 20 to 22 through the top's core logic, and 23 through the ring
+node on ``ring_clk``. ``scan_en`` is high in shift.
+
+Base and ECO revisions
+----------------------
+
+Both revisions have the same outline, ports, pins, pin order and clock
+tree. The sign-off configuration of the ECO top holds it to the base layout
+in these respects (``[frozen]``), with only the new flops allowed on the
+clock leaves.
+
+=================== ===================================== =======================================
+level               base                                  ECO
+=================== ===================================== =======================================
+``chives_gbe``      ``SPILL_ARENA`` (0x0D) reads 0        ``SPILL_ARENA`` counts spill beats for a
+                                                          full arena, 16 bits, wraps to 0, cleared
+                                                          by a core reset; 196 cells added and 60
+                                                          removed by the ECO script
+``gbe_slice``       SUM wraps on signed overflow          SUM saturates and sets the sticky flag in
+                                                          bit 104 of the accumulator word
+``gbe_hash``        frozen                                the same files
+=================== ===================================== =======================================
+
+The ECO top adds 16 flops to scan chain 20 for the counter, 16 to chain 20
+for the counter's bits of the status snapshot, and 16 to chain 23 for their
+ring-side copy. Chain 20 grows from 2,058 to 2,090 flops and chain 23 from
+272 to 288 (``make check-scan-chives_gbe`` on each revision's netlist). The
+ECO top's figures are in the run record *Spill counter ECO on the routed
+top*.
+
+Known limits
+------------
+
+Neither revision is signed off. The figures below come from the whole
+sign-off run of each base level and from the project's own checks of the
+routed levels (run record *Own checks of the routed levels*), unless
+another run is named.
+
+- The flat timing of the whole engine misses setup by 1.4 ps at the hash
+  partition's ingress pins, where sign-off of the top reads +9.6 ps against
+  the partition's timing view (``make flat-timing``, run record *Top clock
+  tree and routing*).
+- Sign-off's ``power`` and ``ir`` checks of the top stop on the locked
+  limits' power entry for ``fakeram_256x128``, an SRAM that only the slices
+  hold. Our own estimate of the top's static drop reads 1.23% on ``VDD``
+  and 1.35% on ``VSS`` against 2.0% (``make ir-chives_gbe``, the same
+  record).
+- Sign-off's port-buffer item reads the 515 ports that stand on the hash
+  partition's pins as meeting logic, since it reads the partition as a
+  timing view. ``make check-ports-chives_gbe`` holds each of them to an
+  input buffer inside the partition.
+- The slice's testbench catches 24 of 30 drawn mutants against 26 (run
+  record *Mutant scores of the testbench*).
+- The hash partition is at 27.7% utilization at RTL freeze (29.6% routed)
+  against 50%, since its strip is sized by the wires of its CRC networks
+  (run record *RTL freeze*).
+- The slice's directory read meets timing with the derated typical SRAM
+  view and would miss by about 35 ps with a 300 ps read at SS (run record
+  *Slice placement*).
+- The saturating SUM takes about 207 ps of the accumulator loop on the
+  frozen slice placement against its 150 ps reserve (run record *Saturating
+  SUM trial*). Its ECO is the slice owner's, and the ECO set takes the slice
+  from that change's hand-off folder (``ECO_SLICE_HANDOFF``).
+
+Open items of the ECO revision
+------------------------------
+
+- The ECO top was built and checked against the frozen slice's views,
+  because the slice's ECO views did not exist yet. ``make
+  eco-layout-spill_counter`` takes them from
+  ``build/eco/saturating_sum/views/gbe_slice`` once they do, and the top's
+  ECO must then be run again.
+- The ECO top has been through sign-off's ``frozen``, ``slack`` and
+  ``equiv`` checks only, not a whole run. The figures are in *Spill counter
+  ECO on the routed top*.
+- The RTL of the ECO revision with both changes in one copy has not been
+  assembled, so no bench has run on the slice's and the top's changes
+  together in this revision.
