@@ -159,7 +159,8 @@ level               base                                  ECO
 The ECO top adds 16 flops to scan chain 20 for the counter, 16 to chain 20
 for the counter's bits of the status snapshot, and 16 to chain 23 for their
 ring-side copy. Chain 20 grows from 2,058 to 2,090 flops and chain 23 from
-272 to 288 (``make check-scan-chives_gbe`` on each revision's netlist). The
+272 to 288 (``make check-scan-chives_gbe`` and ``make
+eco-scan-spill_counter``). The
 ECO top's figures are in the run record *Spill counter ECO on the routed
 top*.
 
@@ -204,7 +205,9 @@ Open items of the ECO revision
   because the slice's ECO views did not exist yet. ``make
   eco-layout-spill_counter`` takes them from
   ``build/eco/saturating_sum/views/gbe_slice`` once they do, and the top's
-  ECO must then be run again.
+  ECO must then be run again. Until the slice's change also leaves its set
+  in ``build/eco/saturating_sum/handoff/gbe_slice``, ``make handoff-eco``
+  stops after the top and the hash partition.
 - The ECO top has been through sign-off's ``frozen``, ``slack`` and
   ``equiv`` checks only, not a whole run. The figures are in *Spill counter
   ECO on the routed top*.

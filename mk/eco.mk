@@ -80,3 +80,16 @@ $(addprefix eco-place-,$(ECO_NAMES)): eco-place-%: eco-synth-% ## place each par
 eco-trial-saturating_sum: ## time the saturating SUM edited into the frozen slice placement
 	$(MAKE) --no-print-directory place-gbe_slice NUM_CORES=$(ECO_JOBS)
 	$(MAKE) --no-print-directory pnr-run-gbe_slice RUN_TCL=eco/saturating_sum/placed_trial.tcl NUM_CORES=$(ECO_JOBS)
+
+# The ECO top's routed netlist against the patched RTL, by the copy's own
+# equivalence rules, and its scan chains shifted through.
+ECO_TOP_FINAL = $(ROOT)/$(BUILD)/chives_gbe/flow/results/asap7/chives_gbe/spill_counter/6_final.v
+
+.PHONY: eco-equiv-spill_counter eco-scan-spill_counter
+eco-equiv-spill_counter: ## prove the ECO top's routed netlist equal to the patched RTL
+	@test -f $(ECO_TOP_FINAL) || { echo "no ECO top: $(ECO_TOP_FINAL)"; exit 1; }
+	$(call eco_make,spill_counter) equiv-chives_gbe PLACED_NETLIST_chives_gbe=$(ECO_TOP_FINAL) EQUIV_THREADS=$(ECO_JOBS)
+
+eco-scan-spill_counter: ## shift through every scan chain of the ECO top
+	$(MAKE) --no-print-directory check-scan-chives_gbe CHECKS_DIR=$(BUILD)/eco/spill_counter/checks \
+	  SCAN_NETLISTS_chives_gbe="$(ECO_TOP_FINAL) $(SCAN_NETLISTS_gbe_slice) $(SCAN_NETLISTS_gbe_hash)"

@@ -18,9 +18,13 @@ flow on 4 threads:
      ECO_SLICE_VIEWS=$PWD/build/chives_gbe/views/gbe_slice
    signoff run signoff/chives_gbe_eco.toml --only frozen,slack,equiv -j 4 \
      --out build/so_top_eco -D slice_views=build/chives_gbe/views/gbe_slice
+   make eco-equiv-spill_counter ECO_JOBS=4
+   make eco-scan-spill_counter CHECK_THREADS=4
 
 The slice's own change had no views yet, so the ECO top was built and timed
-against the frozen slice's views, which the two overrides above select.
+against the frozen slice's views, which the two overrides above select. A
+second build of the ECO top by ``make handoff-eco`` wrote the same DEF and
+netlist, byte for byte.
 
 The edit
 --------
@@ -36,7 +40,8 @@ read select of each ``second_word`` bit, because synthesis had grouped the
 select's terms differently in the two netlists. The kept form finds the
 old select net that the new one equals while the new register is 0, and
 joins it with the register's output and an existing decode by one
-``OA21`` or ``OAI21``, which served 11 of the 16 bits.
+``OA21`` or ``OAI21``. That served 11 times, and the other bits keep a
+partial copy of their select.
 
 ============================== ======= ======== =========
 edit list                      gates   flops    removed
@@ -45,8 +50,9 @@ whole cones copied             183     48       85
 old nets joined by one gate    148     48       60
 ============================== ======= ======== =========
 
-The first row was measured against the synthesized base netlist, the second
-against the routed one. ``eco/spill_counter/eco.tcl`` then applied the list
+The first row was measured against the synthesized base netlist. Against
+that netlist the kept form copies the same 148 gates and removes 52, and
+against the routed netlist it removes 60. ``eco/spill_counter/eco.tcl`` then applied the list
 to ``6_final.odb``. Every placed cell was locked, each new register's flops
 joined the clock leaf of the sibling register whose leaf drove the fewest
 pins (no clock buffer was added) and were stitched into the scan chain just
@@ -142,12 +148,13 @@ takes the counter's output through one inverter.
 Equivalence, scan and testbench
 -------------------------------
 
-- ``make equiv-chives_gbe`` in the patched copy, with the ECO top's routed
-  netlist as its last netlist, proved it equal to the patched RTL (exit 0).
+- ``make eco-equiv-spill_counter`` runs ``make equiv-chives_gbe`` in the
+  patched copy with the ECO top's routed netlist as its last netlist, and
+  proved it equal to the patched RTL (exit 0).
   The same run on the base top's netlist ends not equivalent (exit 1) at
   ``ring_out_data[0]``, as it must.
-- ``make check-scan-chives_gbe`` on the ECO top's netlist shifted through
-  all 24 chains (SCAN PASS).
+- ``make eco-scan-spill_counter`` shifted through all 24 chains of the ECO
+  top's netlist with the frozen partitions' netlists (SCAN PASS).
 - All 13 testbench runs pass on the patched RTL (``make
   eco-bench-spill_counter``). ``spill_storm_backpressure`` reads 154 arena
   spills on the ring. ``wrap_arena_spills`` sends 65,535 arena spills in its
@@ -171,3 +178,6 @@ Not checked
 - The ECO top was timed against the frozen slice's views. It must be run
   again on the slice's ECO views, which may move the slack of the paths
   into and out of the slices.
+- ``make handoff-eco`` built the ECO top's and the hash partition's sets
+  and stopped at the slice's, since ``build/eco/saturating_sum/handoff``
+  did not exist.
