@@ -8,7 +8,6 @@ source $::env(LAYER_PARASITICS_FILE)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 remove_fillers
 
