@@ -208,9 +208,13 @@ Open items of the ECO revision
   ECO must then be run again. Until the slice's change also leaves its set
   in ``build/eco/saturating_sum/handoff/gbe_slice``, ``make handoff-eco``
   stops after the top and the hash partition.
-- The ECO top has been through sign-off's ``frozen``, ``slack`` and
-  ``equiv`` checks only, not a whole run. The figures are in *Spill counter
-  ECO on the routed top*.
+- The ECO top has been through sign-off's ``frozen``, ``slack``,
+  ``equiv``, ``clocks``, ``structure`` and ``electrical`` checks only, not
+  a whole run.
+  ``electrical`` fails on slew and load at three nets that the edit loaded
+  (worst 0.815 ns against 0.32 ns, and 36.3 fF against 23.04 fF on the
+  ring reset's inverter). The figures are in *Spill counter ECO on the
+  routed top*.
 - The RTL of the ECO revision with both changes in one copy has not been
   assembled, so no bench has run on the slice's and the top's changes
   together in this revision.

@@ -145,6 +145,42 @@ now a new path, ``u_status.spill_arena[4]`` to ``u_status.hold[86]``, at
 +7.1 ps at FF: the snapshot register is clocked behind its clock gate and
 takes the counter's output through one inverter.
 
+Electrical check
+----------------
+
+A run of sign-off's ``clocks``, ``electrical`` and ``structure`` on the
+same layout (``build/so_top_eco_elec``) passed ``clocks`` and
+``structure`` and failed ``electrical`` on slew and load at nets that the
+edit loaded.
+
+::
+
+   PASS  structure    6 of 6 items passed, 47 s
+   PASS  clocks       16 of 16 items passed, 1258 s
+   FAIL  electrical   0 of 13 items passed, 382 s
+           fail slew/func/SS: 66 pins over; worst eco_spill_cell_130/A 0.815 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst _31289_/Y 36.31 fF (at most 23.04)
+
+- The 16 ``NOR2`` gates that clear the ring-side copy's new bits all took
+  the ring reset from one net of the routed top, driven by an
+  ``INVxp67`` that had 4 loads and now has 20 (0.815 ns, 36.3 fF).
+- The counter's select of the arena kind loads ``u_egress.sent_kind[0]``
+  at the east end of the spine from the status unit at the west end, and
+  the flop's output slews at 0.376 ns.
+- A new net that feeds the ring node's patches reaches 0.334 ns at its
+  loads.
+
+Two fixes were tried and dropped. Spreading the new loads over every net
+that the solver proves equal (the ring reset's buffered copies) took the
+counter's reset from a copy far from the status unit, and the counter then
+missed setup by 350 ps. Letting design repair buffer the loaded nets added
+9 to 15 buffers, past the 200 cells, and with the loaded nets' drivers open
+to resizing the timing repair resized 155 cells and missed setup by 26 ps.
+The kept layout is the one above, and the electrical misses stand open.
+A fix within the limit would have to resize the few overloaded drivers of
+the routed top in place and choose, among equal nets, one near the new
+cells.
+
 Equivalence, scan and testbench
 -------------------------------
 
@@ -170,8 +206,9 @@ Equivalence, scan and testbench
 Not checked
 -----------
 
-- The rest of sign-off was not run on the ECO top: DRC, LVS, electrical,
-  clocks, gate-level runs, crossings, structure, power and drop. The goals
+- The rest of sign-off was not run on the ECO top: DRC, LVS, gate-level
+  runs, crossings, power and drop. ``electrical`` fails, as
+  described above. The goals
   of cells added and moved were judged by the second run alone.
 - The wrap run is too long for sign-off's bench, which allows twelve runs
   in 40 seconds, so it is a run of ``make bench`` only.
