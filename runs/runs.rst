@@ -58,4 +58,7 @@ gbe_slice  pin escape strips    GDS            +32.2   0       +8.5   5        0
 gbe_slice  accumulator room     GDS            +32.2   0       +6.2   10       0     13956   ``saturating_sum_trial.rst``
 gbe_slice  SRAM read 300 ps     GDS            +39.8   0       +9.1   6        0     14138   ``sram_read_budget.rst``
 gbe_slice  SUM ECO routed       GDS            +43.4   0       +8.7   5        0     14157   ``eco_saturating_sum.rst``
+chives_gbe spill ECO, centred   GDS            -1862.8 -       +8.9   -        0     -       ``eco_spill_counter.rst``
+chives_gbe spill ECO, mean pos. GDS            -740.8  -       +9.7   -        0     -       ``eco_spill_counter.rst``
+chives_gbe spill ECO, sized     GDS            +11.1   0       +7.1   -        0     -       ``eco_spill_counter.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
