@@ -50,6 +50,12 @@ module gbe_hash_crc (
     return columns;
   endfunction
 
+  localparam logic [32*24-1:0] COLUMNS [KEY_WORDS] = '{
+    word_columns(0), word_columns(1), word_columns(2), word_columns(3),
+    word_columns(4), word_columns(5), word_columns(6), word_columns(7),
+    word_columns(8), word_columns(9), word_columns(10), word_columns(11)
+  };
+
   // STAGE CONTROL
   logic partial_load;
 
@@ -65,9 +71,14 @@ module gbe_hash_crc (
   end
 
   // PARTIAL SUMS
-  // One register per key word, so each can be placed beside its word.
+  // The sums are split by byte lane, not by key word: lane k takes bits 8k to
+  // 8k+7 of every key word. The key select is the same for each bit of a
+  // word, so it can be laid out by bit, and a lane's sum then sits with its
+  // own bits. Only the 24-bit sums run along the strip to the combine.
+  localparam int LANES = 4;
+
   logic        partial_clk;
-  logic [23:0] partial_sum [KEY_WORDS];
+  logic [23:0] partial_sum [LANES];
 
   gbe_icg u_partial_icg (
     .clk     (clk),
@@ -76,20 +87,20 @@ module gbe_hash_crc (
     .gclk    (partial_clk)
   );
 
-  for (genvar word = 0; word < KEY_WORDS; word++) begin : g_word
-    localparam logic [32*24-1:0] COLUMNS = word_columns(word);
-
-    logic [23:0] word_sum;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [23:0] lane_sum;
 
     always_comb begin
-      word_sum = '0;
-      for (int bit_index = 0; bit_index < 32; bit_index++) begin
-        word_sum = word_sum ^ (COLUMNS[24 * bit_index +: 24] & {24{key_data[32 * word + bit_index]}});
+      lane_sum = '0;
+      for (int word = 0; word < KEY_WORDS; word++) begin
+        for (int bit_index = 8 * lane; bit_index < 8 * lane + 8; bit_index++) begin
+          lane_sum = lane_sum ^ (COLUMNS[word][24 * bit_index +: 24] & {24{key_data[32 * word + bit_index]}});
+        end
       end
     end
 
     always_ff @(posedge partial_clk) begin
-      partial_sum[word] <= word_sum;
+      partial_sum[lane] <= lane_sum;
     end
   end
 
@@ -105,8 +116,8 @@ module gbe_hash_crc (
 
   always_comb begin
     combined = '0;
-    for (int word = 0; word < KEY_WORDS; word++) begin
-      combined = combined ^ partial_sum[word];
+    for (int lane = 0; lane < LANES; lane++) begin
+      combined = combined ^ partial_sum[lane];
     end
   end
 
