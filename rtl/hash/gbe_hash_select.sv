@@ -26,6 +26,7 @@ module gbe_hash_select (
 
   localparam int KEY_WORDS = 12;
   localparam int KEY_BYTES = 48;
+  localparam int LANES     = 4;
 
   function automatic logic [5:0] byte_length(input logic [7:0] length_byte);
     return (length_byte > 8'(KEY_BYTES)) ? 6'(KEY_BYTES) : length_byte[5:0];
@@ -33,7 +34,7 @@ module gbe_hash_select (
 
   // CONFIGURATION
   logic        config_clk;
-  logic [47:0] key_map;
+  logic [47:0] key_map [LANES];   // one copy for each byte lane of the key words
   logic        len_mode;
   logic [5:0]  len_fixed;       // already limited to 48
   logic [5:0]  len_index;
@@ -47,7 +48,9 @@ module gbe_hash_select (
   );
 
   always_ff @(posedge config_clk) begin
-    key_map    <= cfg_key_map;
+    for (int lane = 0; lane < LANES; lane++) begin
+      key_map[lane] <= cfg_key_map;
+    end
     len_mode   <= cfg_len_mode;
     len_fixed  <= byte_length({2'b00, cfg_len_fixed});
     len_index  <= cfg_len_index;
@@ -103,7 +106,9 @@ module gbe_hash_select (
   always_ff @(posedge select_clk) begin
     for (int half = 0; half < 2; half++) begin
       for (int word = 0; word < KEY_WORDS; word++) begin
-        candidate[word][half] <= beat_data[32 * (8 * half + int'(key_map[4 * word +: 3])) +: 32];
+        for (int lane = 0; lane < LANES; lane++) begin
+          candidate[word][half][8 * lane +: 8] <= beat_data[32 * (8 * half + int'(key_map[lane][4 * word +: 3])) + 8 * lane +: 8];
+        end
       end
       value_candidate[half] <= beat_data[256 * half + 64 * int'(value_lane[1:0]) +: 64];
     end
@@ -129,7 +134,9 @@ module gbe_hash_select (
 
   always_comb begin
     for (int word = 0; word < KEY_WORDS; word++) begin
-      selected_key[32 * word +: 32] = candidate[word][key_map[4 * word + 3]];
+      for (int lane = 0; lane < LANES; lane++) begin
+        selected_key[32 * word + 8 * lane +: 8] = candidate[word][key_map[lane][4 * word + 3]][8 * lane +: 8];
+      end
     end
   end
 
