@@ -34,3 +34,16 @@ $(addprefix check-targets-,$(LAYOUT_LEVELS)): check-targets-%:
 	  | tee $(CHECKS_DIR)/targets_$*.txt; exit $${PIPESTATUS[0]}
 
 SIGNOFF_OWN_CHECKS += check-targets clock-report flat-timing
+
+# CONGESTION PICTURE
+# The placed partition beside the gcells that the global route of make
+# congestion-placed-LEVEL left over the router's derated capacity.
+CONGESTION_LEVELS := gbe_slice gbe_hash
+
+.PHONY: $(addprefix congestion-picture-,$(CONGESTION_LEVELS))
+$(addprefix congestion-picture-,$(CONGESTION_LEVELS)): congestion-picture-%: ## picture of a placed partition and its congestion
+	@test -f $(call pnr_reports,$*)/3_congestion.rpt || { echo "no congestion report of $*"; exit 1; }
+	STAGE_DB=$(call pnr_results,$*)/3_place.odb STAGE_DEF=$(call pnr_results,$*)/3_place.def \
+	  $(PNR_EXE) -exit -no_init -threads 4 $(ROOT)/flow/common/export_def.tcl
+	python3 $(ROOT)/scripts/congestion_picture.py --def $(call pnr_results,$*)/3_place.def \
+	  --report $(call pnr_reports,$*)/3_congestion.rpt --output $(BUILD)/$*/congestion.png
