@@ -146,16 +146,21 @@ The synthesized hash partition has 15,995 cells, 4,862 of them flops, and
 strip covers the full die height, which is two slices and the top's spine:
 2 x 129.87 + 56.16 = 315.9 um, so the core is 313.74 um high.
 
-At 50% the core would be 19.44 um wide (a 21.6 um die), but the strip is
-wire-bound. Only M3 and M5 run along it, and the key select crossbar draws
-every beat word towards the middle of the strip. At 21.6 um the global route
-of the placed design overflowed by 58,000 tracks with half the die over
-capacity. We widened the strip until the global route closed and took a die
-of **36.18 x 315.9 um** (a core of 34.02 um, 630 sites), placed at a density
-of 0.75. Its rows measure 10,673 um2, so the cells take 28.6% at the
-floorplan and 30.7% once placed. A later netlist of 14,512 cells and 4,188
-flops takes 25.8% and 27.6%, and at 31.32 um it still overflowed the global
-route with 12% of the die over capacity.
+At 50% the core is 19.44 um wide, a 21.6 um die, and the strip is built at
+that width: **21.6 x 315.9 um** (6,823 um2, a core of 19.44 um, 360 sites),
+placed at a density of 0.65. The netlist of 14,773 cells and 4,141 flops
+takes 48.0% of the 6,099 um2 of rows once placed and 51.9% routed.
+
+The strip is bound by its wires more than by its cells. Only M3 and M5 run
+along it, the beat enters along the whole west edge and the record leaves in
+the middle of the east edge, so about 250 beat bits cross the middle
+whatever the key map. With CRC partial sums by key word and one key map
+register, the placed design overflowed the global route by 41,000 to 58,000
+tracks at 21.6 um and the strip had to be 36.18 um wide. The partial sums by
+byte lane and the key map copies of the key select (below) bring the
+overflow at 21.6 um down to 6,222 tracks of derated capacity, with no gcell
+edge short of real tracks, and detailed routing closes (run record *Hash
+partition utilization*).
 
 Pins
 ~~~~
@@ -168,7 +173,7 @@ ports                                edge   layer  place (um)
 ``in_tlast``
 ``cfg_*``, ``clk``, ``rst_sync``,    east   M4     y = 130.38 to 185.532
 ``hash_*``
-``scan_*``                           south  M5     x = 15.948 to 20.268
+``scan_*``                           south  M5     x = 8.652 to 12.972
 ==================================== ====== ====== ========================
 
 Ingress bits run from bit 0 at the south end to bit 511 at the north end, so
@@ -176,11 +181,14 @@ each beat word has its own 19.6 um of edge. The handshake pins sit between
 words 7 and 8. The record, configuration, clock and reset pins lie within the
 top's spine band (129.87 to 186.03 um of the die).
 
-The key select is a crossbar: each of the 12 key words can take any of the
-16 beat words. Its registers therefore gather in the middle of the strip
-(y = 140 to 168 um) and the CRC partial sums of each key word land around
-them (y = 140 to 214 um), not beside the beat word of the default map. The
-placed design meets timing this way, so no region holds them.
+The key select takes each of the 12 key words from any of the 16 beat words,
+and bit j of every candidate and key word comes from bit j of the beat
+words alone. The CRC partial sums are therefore taken by byte lane, which
+draw on the same bits of the select, rather than by key word, which draw on
+all of them. Each lane has its own copy of the key map, loaded with the
+others at ``cfg_load``, so the select settings of one lane do not reach
+across the others. Registers set beforehand in slices by bit, or at their
+pins, routed worse than the free placement, so no region holds them.
 
 Power grid
 ----------

@@ -41,10 +41,10 @@ spine with the same edge.
    * - hash partition
      - ``gbe_hash``, one (``u_hash``)
      - ingress register and skid buffer, two-level key select with length
-       mask and value extract, CRC partial sums and combine, output
-       register
+       mask and value extract, CRC partial sums by byte lane and combine,
+       output register
      - 18,000
-     - 14,513
+     - 14,773
    * - group slice
      - ``gbe_slice``, four (``u_slice0`` to ``u_slice3``)
      - input register and 8-row queue, directory read, fingerprint compare,
@@ -164,7 +164,7 @@ edge   loaded                                                     level
 2      first key-select level (a candidate for each key word      hash
        from each half of the beat), value lane, length bytes
 3      second select level, length mask, value                    hash
-4      CRC partial sums, one for each key word                    hash
+4      CRC partial sums, one for each byte lane of the key        hash
 5      CRC combine, output register                               hash
 6      hazard check, replay buffer write, dispatch register       top
 7      slice input register                                       slice
@@ -278,8 +278,8 @@ slice            6,076 um2 of cells at 52% needs 11,685    129.6 x 108      156.
                  um2 of rows, plus 7,174 um2 of SRAMs and                   placement
                  794 um2 of rows cut around them, about
                  19,650 um2 of core at 1.2:1
-hash partition   its cells at 50% over the full die        about 20 x 272   36.18 x 315.9, 30.7% at
-                 height, 21.6 um wide                                       placement
+hash partition   its cells at 50% over the full die        about 20 x 272   21.6 x 315.9, 48.0% at
+                 height, 21.6 um wide                                       placement, 51.9% routed
 spine            upright replay SRAM (46.8 um) and halos   56.16 high       78.3 high
 top die          hash strip, two slice columns and three   about 314 x 272  384.642 x 338.04 (1.14:1)
                  channels wide, two slices and the spine   (1.15:1)
@@ -292,13 +292,16 @@ The built outlines differ from the planned ones for the reasons below.
 - Slice: after the scan swap its cells take 6,076 um2, twice the 2,960 um2
   estimated, so the outline was scaled until the rows held them at 52% (run record *Slice placement*, Outline). The die is
   156.276 x 129.87 um, with the core 1.08 um inside it on every side.
-- Hash partition: the strip is bound by its wires rather than its cells. At
-  21.6 um the global route overflowed by 57,928 tracks with 53% of the die over
-  capacity, because the key select is a crossbar that draws every beat word to
-  the middle of the strip. We widened it to 36.18 um, where the overflow fell
-  to 39 tracks (run record *Hash partition placement*, Width). The strip
-  therefore misses the 50% utilization target, and its floorplan check holds
-  it to the measured range instead.
+- Hash partition: the strip is bound by the wires that run along it, on M3
+  and M5 only. With CRC partial sums by key word and one key map register,
+  21.6 um overflowed the global route by 41,288 to 57,928 tracks and the
+  strip was built 36.18 um wide. The partial sums are now taken by byte lane
+  of the key (bits 8k to 8k+7 of every key word), since bit j of a key word
+  comes from bit j of the beat words alone, and each byte lane has its own
+  copy of the key map, so the select settings of a lane stay within it. At
+  21.6 um the placed design then overflows the router's derated capacity
+  by 6,222 tracks with no gcell edge short of real tracks, and detailed
+  routing closes (run record *Hash partition utilization*).
 - Spine and top die: the cut between the slice columns was planned for about
   1,030 signals but carries 2,155 to 2,333, because the tracker takes inputs
   from all four slices and spreads over both halves of the spine. At 56.16 um
