@@ -53,4 +53,10 @@ chives_gbe first routed top     GDS            -34.0   -2254   -18.8  -        0
 chives_gbe hash ingress -40     GDS            -4.6    -127    +9.5   -        0     -       ``top_route.rst``
 chives_gbe hash ingress -25     GDS            -6.4    -14     +8.1   -        0     -       ``top_route.rst``
 chives_gbe hash ingress -20     GDS            +1.2    0       +7.0   38       0     -       ``top_route.rst``
+gbe_hash   frozen RTL 21.6 um   detailed place +44.9   0       -      41288    -     2960    ``hash_utilization.rst``
+gbe_hash   CRC by byte lane     detailed place +48.1   0       -      23785    -     2861    ``hash_utilization.rst``
+gbe_hash   one select level     detailed place +53.6   0       -      40098    -     2715    ``hash_utilization.rst``
+gbe_hash   registers by bit     detailed place +62.1   0       -      43268    -     2952    ``hash_utilization.rst``
+gbe_hash   key map by lane      detailed place +17.6   0       -      6222     -     2930    ``hash_utilization.rst``
+gbe_hash   key map by lane      GDS            +22.5   0       +4.6   10048    0     3096    ``hash_utilization.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
