@@ -61,4 +61,10 @@ gbe_slice  SUM ECO routed       GDS            +43.4   0       +8.7   5        0
 chives_gbe spill ECO, centred   GDS            -1862.8 -       +8.9   -        0     -       ``eco_spill_counter.rst``
 chives_gbe spill ECO, mean pos. GDS            -740.8  -       +9.7   -        0     -       ``eco_spill_counter.rst``
 chives_gbe spill ECO, sized     GDS            +11.1   0       +7.1   -        0     -       ``eco_spill_counter.rst``
+gbe_hash   frozen RTL 21.6 um   detailed place +44.9   0       -      41288    -     2960    ``hash_utilization.rst``
+gbe_hash   CRC by byte lane     detailed place +48.1   0       -      23785    -     2861    ``hash_utilization.rst``
+gbe_hash   one select level     detailed place +53.6   0       -      40098    -     2715    ``hash_utilization.rst``
+gbe_hash   registers by bit     detailed place +62.1   0       -      43268    -     2952    ``hash_utilization.rst``
+gbe_hash   key map by lane      detailed place +17.6   0       -      6222     -     2930    ``hash_utilization.rst``
+gbe_hash   key map by lane      GDS            +22.5   0       +4.6   10048    0     3096    ``hash_utilization.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
