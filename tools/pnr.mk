@@ -13,7 +13,11 @@ pnr_sdc     = $(or $(PNR_SDC),$(ROOT)/constraints/$(1)_func.sdc)
 # The netlist and constraints stand in for the flow's own synthesis, which
 # make must then never rerun, so a new netlist or constraints file starts it
 # again from the start. The flow does not follow its own settings or hooks
-# either, so a change to them starts it again from the floorplan. Runs on one partition
+# either, so a change to them starts it again from the netlist's database,
+# which holds the cell views, and makes the GDS merge's technology file
+# again, which names the cell views' LEFs: a hash partition that took SLVT
+# cells on kept the old file and merged those cells flipped in the wrong
+# place. Runs on one partition
 # take turns on its build folder, and the flow's stages run one at a time,
 # since its make file is not safe under parallel jobs.
 # After detailed routing, timing is repaired once more on extracted wires.
@@ -43,7 +47,8 @@ define pnr_inputs
 	       cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; }
 	sha256sum $(ROOT)/flow/common/*.tcl $(ROOT)/flow/common/*.mk $(ROOT)/flow/$(1)/*.tcl $(ROOT)/flow/$(1)/*.mk $(ROOT)/tools/*.tcl > $(call pnr_results,$(1))/settings.sha.new
 	cmp -s $(call pnr_results,$(1))/settings.sha.new $(call pnr_results,$(1))/settings.sha \
-	  || rm -f $(call pnr_results,$(1))/2_* $(call pnr_results,$(1))/3_*
+	  || rm -f $(call pnr_results,$(1))/1_synth.* $(call pnr_results,$(1))/2_* $(call pnr_results,$(1))/3_* \
+	       $(ROOT)/build/$(1)/flow/objects/asap7/$(1)/base/klayout*.lyt
 	mv $(call pnr_results,$(1))/settings.sha.new $(call pnr_results,$(1))/settings.sha
 endef
 

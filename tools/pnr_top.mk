@@ -48,6 +48,7 @@ TOP_PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_repair_top.tcl \
   TOP_CLOCK_BALANCE=$(ROOT)/flow/chives_gbe/balance_partitions.tcl \
   TOP_PORT_BUFFERS_ROUTED=$(ROOT)/flow/chives_gbe/port_buffers_routed.tcl \
+  TOP_INGRESS_HOLD=$(ROOT)/flow/chives_gbe/ingress_hold_routed.tcl \
   DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
   -o $(TOP_PNR_RESULTS)/1_2_yosys.v -o $(TOP_PNR_RESULTS)/1_2_yosys.sdc
 
@@ -64,7 +65,8 @@ top-pnr-netlist:
 	@sha256sum $(TOP_PNR_NETLIST) $(TOP_PNR_SDC) $(ROOT)/flow/chives_gbe/* $(ROOT)/tools/*.tcl $(TOP_PNR_VIEWS) \
 	  > $(TOP_PNR_RESULTS)/settings.sha.new
 	@cmp -s $(TOP_PNR_RESULTS)/settings.sha.new $(TOP_PNR_RESULTS)/settings.sha \
-	  || rm -f $(TOP_PNR_RESULTS)/1_synth.* $(TOP_PNR_RESULTS)/2_* $(TOP_PNR_RESULTS)/3_*
+	  || rm -f $(TOP_PNR_RESULTS)/1_synth.* $(TOP_PNR_RESULTS)/2_* $(TOP_PNR_RESULTS)/3_* \
+	       $(ROOT)/build/chives_gbe/flow/objects/asap7/chives_gbe/base/klayout*.lyt
 	@mv $(TOP_PNR_RESULTS)/settings.sha.new $(TOP_PNR_RESULTS)/settings.sha
 
 .PHONY: floorplan-chives_gbe place-chives_gbe cts-chives_gbe route-chives_gbe final-chives_gbe

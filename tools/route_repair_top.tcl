@@ -9,6 +9,9 @@ source [file join [file dirname [info script]] repair_effort_top.tcl]
 if {[info exists ::env(TOP_CLOCK_BALANCE)]} {
   source $::env(TOP_CLOCK_BALANCE)
 }
+if {[info exists ::env(TOP_INGRESS_HOLD)]} {
+  source $::env(TOP_INGRESS_HOLD)
+}
 repair_routed_timing -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 if {[info exists ::env(TOP_PORT_BUFFERS_ROUTED)]} {
