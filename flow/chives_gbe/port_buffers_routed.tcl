@@ -27,15 +27,10 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] isBlock]} {
     continue
   }
-  # The ingress buffers keep their LVT x2 cell, whose delay the ingress
-  # window counts on.
-  set first_inst [[lindex $iterms 0] getInst]
-  set first_output [$first_inst findITerm Y]
-  if {$first_output ne "NULL" && [[$first_output getNet] getITerms] ne ""} {
-    set loads [lsearch -all -inline -not -exact [[$first_output getNet] getITerms] $first_output]
-    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] isBlock]} {
-      continue
-    }
+  # The ingress buffers, on the ports placed at partition pins, keep their
+  # LVT x2 cell, whose delay the ingress window counts on.
+  if {[$bterm getFirstPinPlacementStatus] in {FIRM FIXED LOCKED}} {
+    continue
   }
   lassign [$bterm getFirstPinLocation] found port_x port_y
   set first [lindex $iterms 0]
