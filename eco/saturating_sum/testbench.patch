@@ -75,22 +75,17 @@
        group_count[k] = '0;
        spill_bucket[k] = 0;
        spill_arena[k] = 0;
-@@ -1249,7 +1268,8 @@
-       finish_run();
-     end
-     case (test)
--      "spread", "collide", "r10_clustered_48", "r9_alias", "r1_stale_directory", "r4_stream_barrier": ;
-+      "spread", "collide", "r10_clustered_48", "r9_alias", "r1_stale_directory", "r4_stream_barrier",
-+      "sum_saturation": ;
-       "spill_storm_backpressure": begin
-         out_ready_pct = 40;
-         out_hold_pct = 8;
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -745,6 +745,61 @@
-     s.add(case.rng.choice(pool))
+@@ -772,6 +772,65 @@
+             case.row(s, first, 48)
+         case.row(s, second, 48)
  
- 
++    # The saturating SUM's streams close this run, so that the sign-off
++    # bench keeps its twelve runs.
++    sum_saturation(case)
++
++
 +def sum_saturation(case):
 +    top = ref.SUM_MAX & ref.MASK64
 +    bottom = ref.SUM_MIN & ref.MASK64
@@ -145,62 +140,6 @@
 +    if all(flags) or not any(flags):
 +        raise ValueError("sum_saturation: every group or none saturates")
 +
-+
- RUNS = {
-     "spread": spread,
-     "collide": collide,
-@@ -758,6 +813,7 @@
-     "ring_reset": ring_reset,
-     "r5_ring_during_core_reset": ring_during_core_reset,
-     "ring_registers": ring_registers,
-+    "sum_saturation": sum_saturation,
- }
  
- 
---- a/mk/bench.mk
-+++ b/mk/bench.mk
-@@ -2,7 +2,7 @@
- BENCH_DIR  := $(BUILD)/bench
- BENCH_RUNS := spread collide r10_clustered_48 spill_storm_backpressure r9_alias \
-               r1_stale_directory r2_bounce_after_done r4_stream_barrier core_reset \
--              ring_reset r5_ring_during_core_reset ring_registers
-+              ring_reset r5_ring_during_core_reset ring_registers sum_saturation
- BENCH_PERIOD := 0.937
- BENCH_JSON  = python3 -c 'import json,sys; d=json.load(open("design.json")); print(" ".join(eval(sys.argv[1])))'
- BENCH_RTL   = $(shell $(BENCH_JSON) 'd["files"]')
---- a/design.json
-+++ b/design.json
-@@ -46,7 +46,8 @@
-                          "+test=core_reset",
-                          "+test=ring_reset",
-                          "+test=r5_ring_during_core_reset",
--                         "+test=ring_registers"]},
-+                         "+test=ring_registers",
-+                         "+test=sum_saturation"]},
-   "spec": "doc/specification.rst",
-   "model": "model/gbe_ref.py",
-   "macros": ["fakeram7_64x256", "fakeram_256x128", "gbe_hash", "gbe_slice"],
---- a/designs/gbe_hash.json
-+++ b/designs/gbe_hash.json
-@@ -64,7 +64,8 @@
-       "+test=core_reset",
-       "+test=ring_reset",
-       "+test=r5_ring_during_core_reset",
--      "+test=ring_registers"
-+      "+test=ring_registers",
-+      "+test=sum_saturation"
-     ],
-     "instance": "dut.u_hash"
-   },
---- a/designs/gbe_slice.json
-+++ b/designs/gbe_slice.json
-@@ -64,7 +64,8 @@
-       "+test=core_reset",
-       "+test=ring_reset",
-       "+test=r5_ring_during_core_reset",
--      "+test=ring_registers"
-+      "+test=ring_registers",
-+      "+test=sum_saturation"
-     ],
-     "instance": "dut.u_slice0"
-   },
+ def core_reset(case):
+     s = spill_storm(case, rows=500, hot_pairs=2)

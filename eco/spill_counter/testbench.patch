@@ -188,7 +188,7 @@
      return word
  
  
-@@ -745,6 +747,54 @@
+@@ -841,6 +843,54 @@
      s.add(case.rng.choice(pool))
  
  
@@ -243,7 +243,7 @@
  RUNS = {
      "spread": spread,
      "collide": collide,
-@@ -758,6 +808,7 @@
+@@ -854,6 +904,7 @@
      "ring_reset": ring_reset,
      "r5_ring_during_core_reset": ring_during_core_reset,
      "ring_registers": ring_registers,
