@@ -5,32 +5,46 @@
 # stops the target, so a patch that no longer matches the frozen RTL is
 # found at once. The copy's own build folder is kept between runs.
 ECO_DIR   := $(BUILD)/eco
-ECO_NAMES := $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard eco/*/*.patch)))))
+ECO_SETS  := $(sort $(notdir $(patsubst %/,%,$(dir $(wildcard eco/*/*.patch)))))
+ECO_NAMES := $(ECO_SETS) revision
 ECO_JOBS  ?= 4
 
 eco_tree = $(abspath $(ECO_DIR)/$(1)/tree)
 
+# The ECO revision's copy holds both changes, each change's patches applied
+# in turn. A patch of the second change may then apply at an offset, since
+# the first has added lines to a file that both touch, but never with fuzz.
+eco_sets_revision := saturating_sum spill_counter
+eco_patches = $(foreach set,$(or $(eco_sets_$(1)),$(1)),$(sort $(wildcard eco/$(set)/*.patch)))
+eco_slips_revision := fuzz|Reversed|ignored
+eco_slips = $(or $(eco_slips_$(1)),offset|fuzz|Reversed|ignored)
+
 # Levels that each change touches, for its synthesis
 eco_levels_saturating_sum := gbe_slice
 eco_levels_spill_counter  := chives_gbe
+eco_levels_revision       := gbe_slice chives_gbe
 
-# Testbench runs that a change adds. Their cases are written in the copy by
-# its own generator, after the patches, and its model checks them there.
-eco_cases_saturating_sum := sum_saturation
+# Testbench runs that a change adds or extends. Their cases are written in
+# the copy by its own generator, after the patches, and its model checks
+# them there. The saturating SUM's streams close r4_stream_barrier, since
+# sign-off's bench takes at most twelve runs, and the wrap of the arena
+# spill counter is a run of make bench alone, too long for sign-off's.
+eco_cases_saturating_sum := r4_stream_barrier
 eco_cases_spill_counter  := wrap_arena_spills
+eco_cases_revision       := r4_stream_barrier wrap_arena_spills
 
 .PHONY: $(addprefix eco-,$(ECO_NAMES))
-$(addprefix eco-,$(ECO_NAMES)): eco-%: ## copy the sources and apply the patches of eco/NAME
-	@test -n "$(wildcard eco/$*/*.patch)" || { echo "eco/$* holds no patch"; exit 1; }
+$(addprefix eco-,$(ECO_NAMES)): eco-%: ## copy the sources and apply the patches of eco/NAME (revision: both changes)
+	@test -n "$(call eco_patches,$*)" || { echo "eco/$* holds no patch"; exit 1; }
 	mkdir -p $(call eco_tree,$*)
 	find $(call eco_tree,$*) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	git ls-files -z | tar -c --null -T - -f - | tar -x -C $(call eco_tree,$*) -f -
-	@for patch in $(sort $(wildcard eco/$*/*.patch)); do \
-	  log=$(ECO_DIR)/$*/$$(basename $$patch .patch).log; \
+	@for patch in $(call eco_patches,$*); do \
+	  log=$(ECO_DIR)/$*/$$(basename $$(dirname $$patch))_$$(basename $$patch .patch).log; \
 	  if ! patch -d $(call eco_tree,$*) -p1 --dry-run --fuzz=0 --no-backup-if-mismatch < $$patch > $$log 2>&1; then \
 	    cat $$log; echo "$$patch: does not apply"; exit 1; \
 	  fi; \
-	  if grep -q -E 'offset|fuzz|Reversed|ignored' $$log; then \
+	  if grep -q -E '$(call eco_slips,$*)' $$log; then \
 	    cat $$log; echo "$$patch: applies only with an offset or fuzz"; exit 1; \
 	  fi; \
 	  patch -d $(call eco_tree,$*) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$patch || exit 1; \
@@ -146,3 +160,55 @@ eco-equiv-spill_counter: ## prove the ECO top's routed netlist equal to the patc
 eco-scan-spill_counter: ## shift through every scan chain of the ECO top
 	$(MAKE) --no-print-directory check-scan-chives_gbe CHECKS_DIR=$(BUILD)/eco/spill_counter/checks \
 	  SCAN_NETLISTS_chives_gbe="$(ECO_TOP_FINAL) $(SCAN_NETLISTS_gbe_slice) $(SCAN_NETLISTS_gbe_hash)"
+
+# Hand-off set of the slice's ECO revision, in the base set's form, written
+# to build/eco/NAME/handoff/gbe_slice: the timing view and SPEF of each
+# corner from the views' own sessions, and the constraints of each mode
+# written from the routed variant.
+eco_handoff = $(ROOT)/$(ECO_DIR)/$(1)/handoff/gbe_slice
+eco_objects = $(ROOT)/$(BUILD)/gbe_slice/flow/objects/asap7/gbe_slice/$(call eco_variant,$(1))
+
+.PHONY: $(addprefix eco-handoff-,$(eco_slice_names))
+$(addprefix eco-handoff-,$(eco_slice_names)): eco-handoff-%: ## hand-off views of the slice's ECO revision
+	@test -f $(call eco_results,$*)/6_final.odb || { echo "no ECO slice: make eco-layout-$*"; exit 1; }
+	rm -rf $(call eco_handoff,$*)
+	mkdir -p $(call eco_handoff,$*)
+	for corner in slow typical fast; do \
+	  cp $(call eco_results,$*)/gbe_slice_$$corner.lib $(call eco_handoff,$*)/ && \
+	  cp $(call eco_objects,$*)/abstract_$$corner.spef $(call eco_handoff,$*)/gbe_slice_$$corner.spef || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(MAKE) --no-print-directory pnr-run-gbe_slice RUN_TCL=scripts/mode_sdc.tcl FLOW_VARIANT=$(call eco_variant,$*) \
+	    NUM_CORES=$(ECO_JOBS) MODE_SDC=$(ROOT)/constraints/gbe_slice_$$mode.sdc \
+	    MODE_SDC_OUT=$(call eco_handoff,$*)/gbe_slice_$$mode.sdc || exit 1; \
+	done
+	for kind in gds def v; do \
+	  cp $(call eco_results,$*)/6_final.$$kind $(call eco_handoff,$*)/gbe_slice.$$kind || exit 1; \
+	done
+	cp $(call eco_results,$*)/gbe_slice.lef $(call eco_handoff,$*)/
+	ls -l $(call eco_handoff,$*)
+
+# The floorplan and scan targets held on the routed ECO revision's DEF, with
+# the base's own targets, chain balance among them. The check reads placed
+# designs, so the routed DEF's filler and decap cells, which fill every row,
+# are left out of its copy.
+.PHONY: $(addprefix eco-floorplan-,$(eco_slice_names))
+$(addprefix eco-floorplan-,$(eco_slice_names)): eco-floorplan-%: ## floorplan and scan targets of the routed ECO slice
+	@test -f $(call eco_views,$*)/gbe_slice.def || { echo "no ECO slice: make eco-layout-$*"; exit 1; }
+	grep -v -E '^ *- FILLER_[0-9_]+ (FILLER|DECAP)' $(call eco_views,$*)/gbe_slice.def > $(ECO_DIR)/$*/placed.def
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/$*/placed.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef --config flow/gbe_slice/config.mk \
+	  --targets flow/gbe_slice/floorplan.toml
+
+# WHOLE ECO REVISION
+# The slice's change first, since the top's takes the slice's new views
+# (ECO_SLICE_VIEWS), then the copy with both changes for the bench.
+.PHONY: eco-layout
+eco-layout: ## the ECO revision: the slice's change, the top's on its views, and the copy with both
+	$(MAKE) --no-print-directory eco-layout-saturating_sum
+	$(MAKE) --no-print-directory eco-layout-spill_counter
+	$(MAKE) --no-print-directory eco-revision
+
+# Checks of the ECO revision beside its two sign-off configurations
+ECO_CHECKS := eco-equiv-saturating_sum eco-scan-saturating_sum eco-floorplan-saturating_sum \
+  eco-equiv-spill_counter eco-scan-spill_counter eco-bench-revision
