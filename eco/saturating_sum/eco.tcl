@@ -226,6 +226,197 @@ foreach flop $new_flops {
 }
 puts "eco: new flops on the clock leaves of the loop registers: [llength $new_flops]"
 
+# SCAN CHAINS
+# The netlist puts every new flop into the anchor's chain. Each is taken out
+# and stitched in just ahead of the nearest flop of the chain that it joins,
+# so the chains stay within one flop of each other, and a flop goes to the
+# chain whose nearest flop lies closest while the others can still be made
+# even. Repair may have put buffers, delay cells and inverter pairs on a
+# scan path, so a link is followed through them.
+proc scan_hop { net } {
+  set front {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend front [list $iterm $iterm]
+    }
+  }
+  for { set depth 0 } { $depth < 8 && [llength $front] > 0 } { incr depth } {
+    set next {}
+    foreach item $front {
+      lassign $item hop iterm
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if { $pin eq "SI" && [string match SDF* [[$inst getMaster] getName]] } {
+        return [list $hop $inst]
+      }
+      if { $pin ne "A" || ![regexp {^(BUF|HB\d|INV)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output == "NULL" } {
+        continue
+      }
+      foreach load [$output getITerms] {
+        if { [$load isInputSignal] } {
+          lappend next [list $hop $load]
+        }
+      }
+    }
+    set front $next
+  }
+  return {}
+}
+
+proc scan_chains { } {
+  set chains {}
+  for { set index 0 } { [set port [$::block findBTerm "scan_in\[$index\]"]] != "NULL" } { incr index } {
+    set flops {}
+    set net [$port getNet]
+    while { [set link [scan_hop $net]] ne {} } {
+      set flop [lindex $link 1]
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+set chains [scan_chains]
+set is_new [dict create]
+foreach flop $new_flops {
+  dict set is_new [$flop getName] 1
+}
+set lengths {}
+set host -1
+set total [llength $new_flops]
+foreach flops $chains {
+  set count 0
+  foreach flop $flops {
+    if { ![dict exists $is_new [$flop getName]] } {
+      incr count
+    } elseif { $host < 0 } {
+      set host [llength $lengths]
+    }
+  }
+  lappend lengths $count
+  incr total $count
+}
+puts "eco: scan chains before the new flops are spread: [lmap flops $chains { llength $flops }]"
+
+set rerouted_scan {}
+if { $host >= 0 } {
+  # The new flops stand as one run in the host chain. The flop or port
+  # behind the run is joined to the net ahead of it.
+  set run {}
+  foreach flop [lindex $chains $host] {
+    if { [dict exists $is_new [$flop getName]] } {
+      lappend run $flop
+    }
+  }
+  set ahead [[[lindex $run 0] findITerm SI] getNet]
+  set link [scan_hop [[[lindex $run end] findITerm QN] getNet]]
+  if { $link eq {} } {
+    utl::error ECO 11 "the new flops end their scan chain"
+  }
+  set hop [lindex $link 0]
+  lappend rerouted_scan [$hop getNet] $ahead
+  $hop disconnect
+  $hop connect $ahead
+
+  # Every chain ends with its even share, and the spare flops go to the
+  # chains nearest the new flops. New flops then fill the shares, the
+  # shortest distances first.
+  set centre_x 0
+  set centre_y 0
+  foreach flop $new_flops {
+    lassign [$flop getLocation] x y
+    incr centre_x $x
+    incr centre_y $y
+  }
+  set centre_x [expr { $centre_x / [llength $new_flops] }]
+  set centre_y [expr { $centre_y / [llength $new_flops] }]
+  proc nearest { flops x y } {
+    set best {}
+    foreach flop $flops {
+      if { [dict exists $::is_new [$flop getName]] } {
+        continue
+      }
+      lassign [$flop getLocation] flop_x flop_y
+      set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
+      if { $best eq {} || $distance < [lindex $best 1] } {
+        set best [list $flop $distance]
+      }
+    }
+    return $best
+  }
+  set count [llength $lengths]
+  set low [expr { $total / $count }]
+  set spare [expr { $total % $count }]
+  set order [lsort -integer -index 1 [lmap index [lsearch -all $lengths *] {
+    list $index [lindex [nearest [lindex $chains $index] $centre_x $centre_y] 1]
+  }]]
+  set share [lrepeat $count 0]
+  foreach item $order {
+    set index [lindex $item 0]
+    set target [expr { $low + ($spare > 0 ? 1 : 0) }]
+    incr spare -1
+    lset share $index [expr { max(0, $target - [lindex $lengths $index]) }]
+  }
+  set pairs {}
+  foreach flop $new_flops {
+    lassign [$flop getLocation] x y
+    for { set index 0 } { $index < $count } { incr index } {
+      lappend pairs [list $flop $index [lindex [nearest [lindex $chains $index] $x $y] 1]]
+    }
+  }
+  set joins [dict create]
+  set placed [dict create]
+  foreach pair [lsort -integer -index 2 $pairs] {
+    lassign $pair flop index distance
+    if { [dict exists $placed $flop] || [lindex $share $index] == 0 } {
+      continue
+    }
+    dict set placed $flop 1
+    dict lappend joins $index $flop
+    lset share $index [expr { [lindex $share $index] - 1 }]
+  }
+  if { [dict size $placed] != [llength $new_flops] } {
+    utl::error ECO 12 "the chains' shares take [dict size $placed] of [llength $new_flops] new flops"
+  }
+
+  # The flops that join one chain go in as one run, ahead of the chain's
+  # flop nearest to them.
+  dict for { index run } $joins {
+    set x 0
+    set y 0
+    foreach flop $run {
+      lassign [$flop getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    lassign [nearest [lindex $chains $index] [expr { $x / [llength $run] }] [expr { $y / [llength $run] }]] behind distance
+    set scan_in [$behind findITerm SI]
+    foreach flop [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $run] {
+      set input [$scan_in getNet]
+      set output [[$flop findITerm QN] getNet]
+      lappend rerouted_scan $input $output [[$flop findITerm SI] getNet]
+      [$flop findITerm SI] disconnect
+      [$flop findITerm SI] connect $input
+      $scan_in disconnect
+      $scan_in connect $output
+      lset lengths $index [expr { [lindex $lengths $index] + 1 }]
+    }
+    puts "eco: [llength $run] new flops join scan chain $index ahead of [$behind getName], [expr { $distance / 1000.0 }] um from their centre"
+  }
+  foreach net [lsort -unique $rerouted_scan] {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: scan chains: [lmap flops [scan_chains] { llength $flops }]"
+
 proc report_stage { file } {
   set loop [get_cells $::env(LOOP_REGISTERS)]
   report_checks -path_delay max -from $loop -to $loop -group_path_count 5 \
@@ -263,7 +454,7 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells -quiet *]
 unset_dont_touch [get_cells [dict keys $changed]]
 repair_design
-repair_timing -setup -setup_margin 10 -skip_gate_cloning
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin 5
 unset_dont_touch [get_cells -quiet *]
 legalize
