@@ -12,9 +12,9 @@ ECO_TOP_NETLIST := $(call eco_tree,$(ECO_TOP_VARIANT))/build/chives_gbe/synth/ch
 
 # PARTITION VIEWS OF THE ECO REVISION
 # The ECO revision holds the slice with the saturating SUM, whose layout
-# views its own change writes to build/eco/saturating_sum/views/gbe_slice,
-# and the hash partition as frozen.
-ECO_SLICE_VIEWS ?= $(ROOT)/$(BUILD)/eco/saturating_sum/views/gbe_slice
+# views make eco-layout-saturating_sum writes to
+# build/eco/saturating_sum/gbe_slice, and the hash partition as frozen.
+ECO_SLICE_VIEWS ?= $(call eco_views,saturating_sum)
 ECO_HASH_VIEWS  ?= $(TOP_VIEWS_DIR)/gbe_hash
 ECO_VIEWS_DIR   := $(ROOT)/$(BUILD)/eco/views
 
