@@ -4,7 +4,7 @@
 # in build/handoff/eco/LEVEL: the top with the spill counter, the slice with
 # the saturating SUM from its own change's hand-off folder, and the hash
 # partition as frozen.
-ECO_SLICE_HANDOFF ?= $(BUILD)/eco/saturating_sum/handoff/gbe_slice
+ECO_SLICE_HANDOFF ?= $(call eco_handoff,saturating_sum)
 HANDOFF_FILES_gbe_slice = gbe_slice.gds gbe_slice.def gbe_slice.v gbe_slice.lef \
   $(foreach corner,slow typical fast,gbe_slice_$(corner).lib gbe_slice_$(corner).spef) \
   gbe_slice_func.sdc gbe_slice_shift.sdc
@@ -20,7 +20,8 @@ handoff: ## hand-off views of every level, base revision
 	$(MAKE) --no-print-directory handoff-chives_gbe HANDOFF_REVISION=base
 
 handoff-eco: handoff ## hand-off views of every level, ECO revision
-	$(MAKE) --no-print-directory eco-layout-spill_counter
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-handoff-saturating_sum
 	$(MAKE) --no-print-directory handoff-chives_gbe HANDOFF_REVISION=eco
 	rm -rf $(BUILD)/handoff/eco/gbe_hash $(BUILD)/handoff/eco/gbe_slice
 	cp -r $(BUILD)/handoff/base/gbe_hash $(BUILD)/handoff/eco/gbe_hash

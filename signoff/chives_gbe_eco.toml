@@ -1,12 +1,12 @@
 include = ["signoff/chives_gbe.limits.toml", "signoff/chives_gbe_eco_views.toml"]
 name = "chives_gbe-eco"
-design = "build/eco/spill_counter/design.json"
+design = "build/eco/revision/design.json"
 
-# The ECO revision's slice comes from its own change. Before that change has
-# views, -D slice_views=build/chives_gbe/views/gbe_slice runs the top
-# against the frozen slice.
+# The ECO revision's slice comes from its own change (make eco-layout-saturating_sum).
+# -D slice_views=build/chives_gbe/views/gbe_slice runs the top against the
+# frozen slice instead.
 [vars]
-slice_views = "build/eco/saturating_sum/views/gbe_slice"
+slice_views = "build/eco/saturating_sum/gbe_slice"
 
 [files]
 synth = "build/eco/spill_counter/tree/build/chives_gbe/synth/chives_gbe.v"
