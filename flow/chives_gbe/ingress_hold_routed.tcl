@@ -9,20 +9,24 @@
 set block [ord::get_db_block]
 set opened {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] ni {FIRM FIXED LOCKED}} {
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL" || [$bterm getFirstPinPlacementStatus] ni {FIRM FIXED LOCKED}} {
     continue
   }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set buffer [$iterm getInst]
-    if {[$buffer isBlock]} {
+  set iterms [$port_net getITerms]
+  if {[llength $iterms] != 1 || [[lindex $iterms 0] getInst] eq "NULL" || [[[lindex $iterms 0] getInst] isBlock]} {
+    continue
+  }
+  foreach pin [[[lindex $iterms 0] getInst] getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || $net eq $port_net || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    foreach pin [$buffer getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || $net eq [$bterm getNet] || [$net getSigType] ne "SIGNAL"} {
-        continue
+    foreach load [$net getITerms] {
+      if {[[$load getInst] isBlock]} {
+        lappend opened [$net getName]
+        break
       }
-      lappend opened [$net getName]
     }
   }
 }
