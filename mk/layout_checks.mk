@@ -15,11 +15,11 @@ $(foreach level,$(LAYOUT_LEVELS),\
 TARGETS_SLVT_MAX := 0.32
 TARGETS_gbe_slice := --utilization 0.52
 TARGETS_gbe_hash := --utilization 0.50
-TARGETS_chives_gbe := --channel-masters gbe_hash gbe_slice --channel-max 12
+TARGETS_chives_gbe := --channel-masters gbe_hash gbe_slice --channel-max 12 --aspect 1.2
 TARGETS_LEFS_chives_gbe := $(LAYOUT_RESULTS_gbe_slice) $(LAYOUT_RESULTS_gbe_hash)
 
 .PHONY: check-targets $(addprefix check-targets-,$(LAYOUT_LEVELS))
-check-targets: ## utilization, SLVT share and channels of every routed level
+check-targets: ## utilization, SLVT share, channels and the top's outline of every routed level
 	@status=0; for level in $(LAYOUT_LEVELS); do \
 	  $(MAKE) --no-print-directory check-targets-$$level || status=1; \
 	done; exit $$status

@@ -215,8 +215,20 @@ def check_channels(design, sizes, args, report):
                     f"{width:.3f} um from {where}, at most {args.channel_max} um")
 
 
+# "About 1.2:1" is read as within 5% of the ratio, width over height.
+def check_aspect(design, args, report):
+    die = design["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    ratio = width / height
+    low = args.aspect * (1 - args.aspect_tolerance)
+    high = args.aspect * (1 + args.aspect_tolerance)
+    report.item("PASS" if low <= ratio <= high else "FAIL", "outline",
+                f"{width:.3f} x {height:.3f} um = {ratio:.3f}:1, about {args.aspect}:1 ({low:.3f} to {high:.3f})")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Holds a routed level to the utilization, Vt mix and channel targets.")
+    parser = argparse.ArgumentParser(description="Holds a routed level to the utilization, Vt mix, channel and outline targets.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True, nargs="+", help="folders of the kit's and the partitions' LEF files")
@@ -225,6 +237,8 @@ def main():
     parser.add_argument("--slvt-max", type=float, required=True, help="largest share of SLVT cells, as a fraction")
     parser.add_argument("--channel-masters", nargs="*", default=[])
     parser.add_argument("--channel-max", type=float)
+    parser.add_argument("--aspect", type=float, help="die width over height")
+    parser.add_argument("--aspect-tolerance", type=float, default=0.05)
     args = parser.parse_args()
 
     report = Report(args.level)
@@ -247,6 +261,8 @@ def main():
             if args.channel_max is None:
                 raise Unreadable("channels named without a limit")
             check_channels(design, sizes, args, report)
+        if args.aspect:
+            check_aspect(design, args, report)
     except (Unreadable, OSError, KeyError, ValueError) as error:
         print(f"FAIL  {args.level} could not be read: {error}")
         return 1
