@@ -157,9 +157,10 @@ eco-equiv-spill_counter: ## prove the ECO top's routed netlist equal to the patc
 	@test -f $(ECO_TOP_FINAL) || { echo "no ECO top: $(ECO_TOP_FINAL)"; exit 1; }
 	$(call eco_make,spill_counter) equiv-chives_gbe PLACED_NETLIST_chives_gbe=$(ECO_TOP_FINAL) EQUIV_THREADS=$(ECO_JOBS)
 
-eco-scan-spill_counter: ## shift through every scan chain of the ECO top
+eco-scan-spill_counter: ## shift through every scan chain of the ECO top with the ECO slice
+	@test -f $(call eco_views,saturating_sum)/gbe_slice.v || { echo "no ECO slice: make eco-layout-saturating_sum"; exit 1; }
 	$(MAKE) --no-print-directory check-scan-chives_gbe CHECKS_DIR=$(BUILD)/eco/spill_counter/checks \
-	  SCAN_NETLISTS_chives_gbe="$(ECO_TOP_FINAL) $(SCAN_NETLISTS_gbe_slice) $(SCAN_NETLISTS_gbe_hash)"
+	  SCAN_NETLISTS_chives_gbe="$(ECO_TOP_FINAL) $(call eco_views,saturating_sum)/gbe_slice.v $(SCAN_NETLISTS_gbe_hash)"
 
 # Hand-off set of the slice's ECO revision, in the base set's form, written
 # to build/eco/NAME/handoff/gbe_slice: the timing view and SPEF of each

@@ -362,6 +362,7 @@ class Patch:
         self.rectified = 0
         self.proved = 0
         self.refused = 0
+        self.equals = {}
 
     def name(self, kind):
         self.counter += 1
@@ -503,9 +504,12 @@ class Patch:
         value = self.eco.value(net)
         for inverted, candidates in ((False, self.signatures.get(value, [])),
                                      (True, self.signatures.get(~value & self.eco.mask, []))):
-            for candidate in candidates[:8]:
+            for index, candidate in enumerate(candidates[:8]):
                 if self.prover.equal(self.eco, net, self.base, candidate, inverted):
                     self.proved += 1
+                    if not inverted and candidate not in self.equals:
+                        self.equals[candidate] = [other for other in candidates[index + 1:400]
+                                                  if self.prover.equal(self.eco, net, self.base, other)]
                     return candidate, inverted
                 self.refused += 1
         return None, False
@@ -677,6 +681,13 @@ def main():
     for name in removed_cells:
         patch.edits.append(("remove", name))
     prover.close()
+
+    # Other base nets that carry a matched net's signal, such as the copies
+    # of a buffered reset, so that the layout can take the nearest of them.
+    used = {edit[3] for edit in patch.edits if edit[0] == "connect"}
+    for net in sorted(patch.equals):
+        if net in used and patch.equals[net]:
+            patch.edits.append(("equal", net, ",".join(plain(other) for other in patch.equals[net])))
 
     with open(arguments.edits, "w") as handle:
         for edit in patch.edits:
