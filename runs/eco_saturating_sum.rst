@@ -10,7 +10,8 @@ builds the ECO revision from the committed files:
    there with the project's own script.
 #. The routed base is brought up to date (``make final-gbe_slice``).
 #. ``scripts/eco_netlist.py`` gives the new netlist the base's scan flops and
-   chains. The new flops join chain 3 behind ``acc_sum[63]``.
+   chains. The new flops first join chain 3 behind ``acc_sum[63]``, and
+   ``eco.tcl`` spreads them over the four chains once they are placed.
 #. ``eco/saturating_sum/eco.tcl`` takes the new netlist into the base's
    routed database as the flow variant ``eco_saturating_sum``: the cones of
    the changed registers and SRAM inputs come from the new netlist, cells of
@@ -43,11 +44,12 @@ The step that takes a netlist into the routed database is named in
 What changed
 ------------
 
-The base is the slice at ``c1afbc0`` (run *SRAM read 300 ps* in *Runs*),
-with the room beside the accumulator and the repairs at a 300 ps SRAM read.
-The ECO netlist has 27,221 cells and 11,226 registers, 13 more than the base:
-the sign copies ``acc_sum_positive[5:0]`` and ``acc_sum_negative[5:0]`` and
-the flag ``acc_sum_saturated``.
+The base is the slice of the frozen layout, rebuilt by ``make layout`` in
+this checkout at ``a7d3f4f`` (the slice has not changed since). The ECO
+netlist has 27,221 cells and 11,226 registers, 13 more than the base: the
+sign copies ``acc_sum_positive[5:0]`` and ``acc_sum_negative[5:0]`` and the
+flag ``acc_sum_saturated``. The netlist step reads as it did on the earlier
+base:
 
 ::
 
@@ -56,91 +58,114 @@ the flag ``acc_sum_saturated``.
    [INFO ECO-0023] Of 44784 cells 191 go and 176 come; 313 pins of cells that stay change nets.
    eco: buffers put back in front of register and SRAM pins: 169
 
-=================================== ======= ======= ======== ======= ==========
-step                                added   resized moved    removed loop (ps)
-=================================== ======= ======= ======== ======= ==========
-new netlist taken in, legalized     176     0       0        22      -95.6
-repaired                            191     64      3        30      +76.4
-routed, sign-off's count            191     64      3        30      +72.9
-=================================== ======= ======= ======== ======= ==========
+Scan chains
+-----------
 
-The loop is the worst path from the loop registers back to themselves at SS,
-on placement estimates before routing and on the flow's extraction after.
-The repair added 15 cells, most of them buffers, and resized 64 cells of
-the base that drive the new ones, most of them the sum registers. The 30
-cells removed are inverters and buffers of the base whose signal is gone. Before the repair
-the loop started at the sum's sign bit, whose inverter then drove the
-decodes as well:
+The floorplan's scan target holds the four chains within one flop of each
+other. With the 13 new flops behind ``acc_sum[63]``, chain 3 had 2,817 flops
+against 2,803 on the others. ``eco.tcl`` now takes the new flops out of that
+run once they are placed and gives each chain its even share, the spare
+flops to the chains nearest the accumulator. The flops of one chain go in as
+one run ahead of that chain's flop nearest to them:
 
 ::
 
-     177.9  468.6 ^ u_accumulate.acc_sum[63]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
-     142.1  610.7 v _32470_/Y (INVx1_ASAP7_75t_R)
-      72.0  682.7 v _41037__eco17696/Y (OR2x2_ASAP7_75t_L)
-      45.7  728.4 v _41102__eco17615/Y (AO21x1_ASAP7_75t_R)
-      67.0  795.4 v _32610_/Y (AO222x2_ASAP7_75t_R)
-                                  -95.6   slack (VIOLATED)
+   eco: scan chains before the new flops are spread: 2803 2803 2803 2817
+   eco: 3 new flops join scan chain 3 ahead of u_drain.payload\[76\]$_DFF_P_, 7.506 um from their centre
+   eco: 4 new flops join scan chain 2 ahead of u_result.g_entry\[2\].entry_key\[199\]$_DFF_P_, 14.35 um from their centre
+   eco: 3 new flops join scan chain 1 ahead of u_queue.in_key\[366\]$_DFF_P_, 59.706 um from their centre
+   eco: 3 new flops join scan chain 0 ahead of u_queue.g_entry\[3\].key\[280\]$_DFF_P_, 81.486 um from their centre
+   eco: scan chains: 2806 2806 2807 2807
 
-Global routing of the changed nets ended with the base's 5 tracks over
-capacity on 5 edges, and the router finished with no violation.
+The first form put each new flop ahead of its own nearest flop of the chain
+that it joined. Chains 0 and 1 then took six long scan wires, design repair
+buffered five of them, and setup repair rebuilt nine cones of logic and
+moved cells off the sagging rails. That revision added 203 cells and moved
+5, past the 200 of the specification. With one run a chain only two long
+wires reach chains 0 and 1, and setup repair now swaps no pins, so it
+rebuilds no logic:
+
+=================================== ======= ======= ======== ======= ===========
+step                                added   resized moved    removed loop (ps)
+=================================== ======= ======= ======== ======= ===========
+new netlist taken in, legalized     176     0       0        22      -98.5
+repaired, flops one by one          203     64      5        33      -
+repaired, flops in runs (kept)      194     64      4        26      +45.3
+=================================== ======= ======= ======== ======= ===========
+
+The loop is the worst path from the loop registers back to themselves at
+SS on placement estimates. Global routing and the router finished with no
+violation.
 
 Sign-off
 --------
 
-``signoff run signoff/gbe_slice_eco.toml --only frozen,slack,equiv,electrical
--j 4``. The configuration includes the slice's locked limits and adds the
-frozen table, whose start is the base's routed DEF, and goals of at most 200
-cells added and 200 moved.
+``signoff run signoff/gbe_slice_eco.toml --only
+frozen,slack,equiv,electrical,goals -j 4 --out build/so_slice_eco``. The
+configuration includes the slice's locked limits and adds the frozen table,
+whose start is the base's routed DEF, and goals of at most 200 cells added
+and 200 moved.
 
 ::
 
-   PASS  frozen       6 of 6 items passed, 136 s
+   PASS  frozen       6 of 6 items passed, 142 s
            note: clock_tree: frozen.except allows 13 changes
-   PASS  equiv        6 of 6 items passed, 218 s
-   PASS  electrical   13 of 13 items passed, 378 s
-   PASS  slack        36 of 36 items passed, 379 s
-   figures: period_ns=0.937 setup_slack_ns=0.043377 hold_slack_ns=0.008721
-   SIGNOFF PARTIAL gbe_slice_eco (not signed off): 4 passed
+   PASS  equiv        6 of 6 items passed, 214 s
+   PASS  electrical   13 of 13 items passed, 370 s
+   PASS  slack        36 of 36 items passed, 372 s
+   ERROR goals        2 of 3 items passed, 0 s
+           error die_area_um2: this run measured no figure die_area_um2; ...
+   SIGNOFF FAIL gbe_slice_eco (not signed off): 4 passed; failed: goals
+
+``goals`` passes ``cells_added`` (194, at most 200) and ``cells_moved`` (4).
+Its third item is the locked limits' ``die_area_um2``, which only the
+``placement`` check measures, so this selection of checks ends in that
+error. The outline is the base's, which ``frozen`` holds.
 
 ==================================== ================ ================
-figure                               base             ECO revision
+figure                               earlier base     frozen base
 ==================================== ================ ================
-setup at SS (ps), sign-off           +43.7            +43.4
-hold at FF (ps), sign-off            +8.7             +8.7
-accumulator loop (ps), flow          +192.1           +72.9
-cells added, moved (sign-off)        -                191, 3
-cells resized, removed (sign-off)    -                64, 30
-nets routed again                    -                758
-design area (um2)                    14,138           14,157
-setup at a 300 ps SRAM read, flow    +9.9             +9.3
+setup, func, SS (ps)                 +43.4            +43.2
+hold, func, FF (ps)                  +8.7             +8.7
+setup, shift, SS (ps)                -                +4,570
+cells added, moved                   191, 3           194, 4
+cells resized, removed               64, 30           64, 26
+nets routed again                    758              762
+scan chains (flops)                  2,803 to 2,817   2,806 to 2,807
 ==================================== ================ ================
 
-The base's figures come from ``signoff run signoff/gbe_slice.toml --only
-slack,electrical -j 4`` on the same base, which passed both checks. Ports,
-pins, pin order, outline and clock tree are unchanged. The 13 new flops are
-the only exception to the clock tree, with the reason in the configuration. The equivalence check of sign-off compares the routed ECO
-netlist with the netlist synthesized from the patched RTL. The SRAM read
-what-if of *SRAM read budget* still meets on the ECO revision, its worst
-end an accumulator read into the loop.
+Both columns are the ECO revision in sign-off. The earlier base is the run
+at ``943f278`` recorded before. Ports, pins, pin order, outline and clock
+tree are unchanged, with the 13 new flops the only exception to the clock
+tree. The equivalence check of sign-off compares the routed ECO netlist
+with the netlist synthesized from the patched RTL.
 
 Own checks
 ----------
 
 - ``make eco-equiv-saturating_sum`` proves the routed ECO netlist equal to
-  the patched RTL with the project's equivalence target, run in the copy:
-  ``Verdict: EQUIVALENT (exit 0)``, with ``scan_en`` held at 0.
+  the patched RTL in the copy: ``Verdict: EQUIVALENT (exit 0)``, with
+  ``scan_en`` held at 0.
 - ``make eco-scan-saturating_sum`` shifts through every chain of the routed
-  ECO netlist: four chains of 2,803, 2,803, 2,803 and 2,817 flops pass.
-- ``make eco-bench-saturating_sum``: all 13 testbench runs pass on the
-  patched RTL, among them ``sum_saturation``.
+  ECO netlist: chains of 2,806, 2,806, 2,807 and 2,807 flops pass.
+- ``make eco-floorplan-saturating_sum`` holds the routed ECO slice to the
+  floorplan and scan targets. Scan balance (longest minus shortest 1),
+  pins, macros, keep-outs and layers pass. Utilization fails at 0.596
+  against 0.49 to 0.56, because the target is for the placed design and
+  the check here reads the routed one, repair and hold cells included. The
+  base's routed DEF reads 0.595 in the same check.
+- The saturating SUM's streams now close the run ``r4_stream_barrier``
+  (19 streams, 2,252 rows), because sign-off's bench takes at most twelve
+  runs and ``sum_saturation`` made a thirteenth. ``make eco-bench-revision``
+  passes all 13 runs of ``make bench`` with both changes, ``r4_stream_barrier``
+  among them.
 
 Not run
 -------
 
 The whole sign-off of the ECO revision was not run, so bench, gate
 simulation, coverage, mutants, structure, crossings, placement, routing,
-power, drop, DRC and LVS and the goals stand unchecked here, and the verdict
-is partial. The chain that the new flops join is 14 flops longer than the
-others, which the floorplan check's balance of one flop does not allow; that
-check was not run on the ECO revision. Hold at FF is the thinnest margin,
-+8.7 ps, and every path through an SRAM rests on its typical view.
+power, drop, DRC and LVS stand unchecked here, and the verdict is partial.
+Hold at FF is the thinnest margin, +8.7 ps, and every path through an SRAM
+rests on its typical view. The accumulator loop was not read on the routed
+revision, nor the 300 ps SRAM read what-if.
