@@ -57,7 +57,11 @@ in italics. Runs and checks marked planned do not exist yet.
        access a cycle (rule 7). First-level merges sit beside each slice
        column, so about 1,030 signals cross the cut.
      - global route of the placed top, run record *Top placement* (the cut
-       carries about 2,150 nets, and the spine grew to 78.3 um);
+       carries about 2,150 nets, and the spine grew to 78.3 um); the
+       tracker and the west merge fenced into the spine's west half did not
+       fit there, and with all nets routed again after the repairs the
+       global route ends 3 tracks over on 3 edges, none short of tracks,
+       run record *Top congestion and outline*;
        ``test=collide``, ``test=spill_storm_backpressure``
    * - R4
      - Without a barrier between streams, rows of the next stream are
@@ -89,12 +93,13 @@ in italics. Runs and checks marked planned do not exist yet.
        loop at SS, and the change's RTL is synthesized once before netlist
        freeze.
      - loop slack of the placed ``gbe_slice``, run record *Slice
-       placement*; routed loop slack of 198.1 ps, run record *Slice clock
-       tree and routing*; trial synthesis and placement of the saturating
-       SUM, run record *Saturating SUM trial*: it meets with +173.8 ps when
-       the slice is placed again, but edited into the frozen placement it
-       takes about 207 ps of the loop (-37.7 ps), so the ECO does not fit
-       the reserve as an ECO. Open.
+       placement*; trial synthesis and placement of the saturating SUM, run
+       record *Saturating SUM trial*: edited into the first frozen placement
+       it took about 207 ps of the loop. The base now keeps the rows over the
+       loop registers at 45% density, and the ECO netlist decodes the
+       overflow from six copies of the sign registers, each driving 16 bits.
+       The ECO on the routed base adds 191 cells and moves 3 and the loop
+       keeps +72.9 ps, run record *ECO of the saturating SUM*.
    * - R7
      - Replay SRAMs turned by 90 degrees put their 515 M4 pins on a
        horizontal edge, where M4 cannot carry them away and the V4 cuts
@@ -139,12 +144,13 @@ in italics. Runs and checks marked planned do not exist yet.
        registers, which the block's timing model presents and the chip
        balances at the clock pin. The port registers of each interface are
        held within 30 ps of their mean arrival.
-     - sign-off ``sdc`` and ``clocks`` checks of ``gbe_slice`` and
-       ``gbe_hash``, run records *Slice timing sign-off*, *Slice clock tree
-       and routing* and *Hash partition clock tree and routing*; of
-       ``chives_gbe`` (planned). The ``clocks`` check holds the port
-       registers near their mean arrival, so no script of our own is
-       needed.
+     - sign-off ``sdc`` and ``clocks`` checks of ``gbe_slice``,
+       ``gbe_hash`` and ``chives_gbe``, run records *Slice timing
+       sign-off*, *Slice clock tree and routing*, *Hash partition clock tree
+       and routing* and *Whole sign-off* (in ``runs/signoff.csv``). The
+       ingress window that these budgets leave, once the derates on the
+       whole insertion delay are counted, is measured flat in run record
+       *Ingress window*.
    * - R12
      - An SRAM read at SS may take nearer 300 ps than the typical 218 ps
        with a 10% derate.
@@ -152,8 +158,10 @@ in italics. Runs and checks marked planned do not exist yet.
      - Budgets use 300 ps for SRAM reads. Sign-off uses the derated view,
        and figures that rest on it are marked as estimates.
      - directory read path of the placed ``gbe_slice``, run record *Slice
-       placement* (met with the derated typical read, about 35 ps short
-       with a 300 ps read)
+       placement* (about 35 ps short with a 300 ps read); the slice's setup
+       repairs now time every SRAM read at 300 ps and then restore the
+       derated view, and a what-if timing of the routed slice with 300 ps
+       reads meets with +9.9 ps, run record *SRAM read budget*
    * - a
      - The first rows of a stream are packed and hashed with the previous
        stream's configuration.

@@ -67,4 +67,12 @@ gbe_hash   one select level     detailed place +53.6   0       -      40098    -
 gbe_hash   registers by bit     detailed place +62.1   0       -      43268    -     2952    ``hash_utilization.rst``
 gbe_hash   key map by lane      detailed place +17.6   0       -      6222     -     2930    ``hash_utilization.rst``
 gbe_hash   key map by lane      GDS            +22.5   0       +4.6   10048    0     3096    ``hash_utilization.rst``
+chives_gbe ingress RVT cells    flat, routed   -1.4    -2.6    +15.5  -        -     -       ``ingress_window.rst``
+chives_gbe ingress LVT, no RVT  flat, routed   +20.7   0       +8.8   -        -     -       ``ingress_window.rst``
+chives_gbe ingress SLVT chains  flat, routed   +23.1   0       +21.7  -        -     -       ``ingress_window.rst``
+chives_gbe cut at 40% density   GDS            -47.5   -5634.6 +10.2  28       0     -       ``top_congestion.rst``
+chives_gbe cut and SRAM strips  GDS            +1.2    0       +11.5  58       0     -       ``top_congestion.rst``
+chives_gbe routed again, 21.6   GDS            +46.0   0       +0.2   3        0     -       ``top_congestion.rst``
+chives_gbe base of record       GDS            +27.7   0       +5.0   3        0     -       ``netlist_freeze.rst``
+chives_gbe flat, base of record flat, routed   +8.2    0       +9.1   -        -     -       ``netlist_freeze.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================

@@ -27,18 +27,18 @@ gbe_hash,bench_lone_spill_latency_cycles,15
 gbe_hash,bench_new_group_rows_per_kcycle,980
 gbe_hash,bench_same_group_rows_per_kcycle,1000
 gbe_hash,bench_spread_rows_per_kcycle,999
-gbe_hash,cell_area_um2,3072.9
-gbe_hash,core_area_um2,10673.4
-gbe_hash,die_area_um2,11429.3
+gbe_hash,cell_area_um2,3319.05
+gbe_hash,core_area_um2,6099.11
+gbe_hash,die_area_um2,6823.44
 gbe_hash,excepted_endpoints,0
 gbe_hash,exceptions,2
-gbe_hash,hold_slack_ns,0.010689
+gbe_hash,hold_slack_ns,0.011158
 gbe_hash,period_ns,0.937
-gbe_hash,power_mw,11.1831
-gbe_hash,setup_slack_ns,0.014948
-gbe_hash,synth_cells,14513
-gbe_hash,timed_endpoints,17742
-gbe_hash,wire_length_um,158106
+gbe_hash,power_mw,13.0273
+gbe_hash,setup_slack_ns,0.004278
+gbe_hash,synth_cells,14773
+gbe_hash,timed_endpoints,17550
+gbe_hash,wire_length_um,208141
 gbe_slice,bench_alias_spill_latency_cycles,20
 gbe_slice,bench_clustered_rows_per_kcycle,760
 gbe_slice,bench_collide_cycles_per_row,14.9
@@ -47,15 +47,15 @@ gbe_slice,bench_lone_spill_latency_cycles,15
 gbe_slice,bench_new_group_rows_per_kcycle,980
 gbe_slice,bench_same_group_rows_per_kcycle,1000
 gbe_slice,bench_spread_rows_per_kcycle,999
-gbe_slice,cell_area_um2,6719.72
+gbe_slice,cell_area_um2,6904.1
 gbe_slice,core_area_um2,19682.2
 gbe_slice,die_area_um2,20295.6
 gbe_slice,excepted_endpoints,0
 gbe_slice,exceptions,2
-gbe_slice,hold_slack_ns,0.006575
+gbe_slice,hold_slack_ns,0.008717
 gbe_slice,period_ns,0.937
-gbe_slice,power_mw,36.4435
-gbe_slice,setup_slack_ns,0.03243
+gbe_slice,power_mw,36.4936
+gbe_slice,setup_slack_ns,0.043741
 gbe_slice,synth_cells,26922
 gbe_slice,timed_endpoints,47490
-gbe_slice,wire_length_um,335972
+gbe_slice,wire_length_um,344577
