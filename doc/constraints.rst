@@ -95,24 +95,20 @@ about 250 um of buffered M4 and M6 with a fanout of four, which fits within
 550 ps after the 90 ps of its own flop.
 
 The hash partition's ingress ports are the exception. ``in_tdata``,
-``in_tvalid`` and ``in_tlast`` come straight from the top's pins, and
-``in_tready`` goes straight to its pin, with no register in the top. The
-top's budget of 610 ps outside the block therefore passes through. The hash
-strip stands against the west edge and each ingress port stands on its
-partition pin, so we allow 5 ps for the top's wire and set 615 ps at the
-partition's ``in_*`` ports. That leaves 937 - 615 - 30 = 292 ps inside the partition,
-which is why the first register rank and the ``in_tready`` register sit
-against the partition's west edge.
+``in_tvalid`` and ``in_tlast`` come from the top's pins through one port
+buffer of the top each, and ``in_tready`` goes to its pin the same way, with
+no register in the top, so the chip's 610 ps passes through. We set 670 ps
+at the partition's ``in_*`` ports: the top's buffer (about 24 ps at SS), the
+5% derate on the top's part of the clock tree, which the partition alone does
+not see, and what the flat engine read worse than the partition alone at
+655 ps (15 ps). That leaves 937 - 670 - 30 = 237 ps inside the partition.
 
-The same inputs take a hold budget of -20 ps instead of 0. The top's clock
-branch to the hash partition is mostly wire, so from SS to FF it speeds up
-less than the partition's own tree. Balanced at SS, the partition's ingress
-registers are clocked about 35 ps after the top's at FF, and the routed top
-missed hold at the ingress pins by 19 ps with a budget of 0. The -20 ps
-allows for 20 ps of that skew. A budget of -40 ps, with the 640 ps of an
-earlier allowance of 30 ps for a top buffer that the abutted ports do not
-have, left the hold cells more than the ingress registers' setup budget
-(sign-off read -13.5 ps setup and -4.5 ps hold inside the partition).
+The same inputs take a hold budget of -12 ps instead of 0. The top's buffer
+gives 10 ps at FF, and the derate and the partition's clock, which the top's
+tree placed up to 8 ps after the engine's mean arrival at FF, take 22 ps back.
+The window between the two is filled by a chain of SLVT buffers behind each
+ingress data port, whose delay changes least between the corners (run record
+*Ingress window*).
 
 The slice's ``dispatch_ready`` is the other exception. The top's tracker
 decides a whole cycle of dispatch on the ready flags, so the flag must leave
@@ -129,7 +125,7 @@ and the slice 457 ps.
 ================================================ ========= ========= ======== ========
 ports                                            level     delay     inside   top side
 ================================================ ========= ========= ======== ========
-``in_tdata``, ``in_tvalid``, ``in_tlast``,       gbe_hash  615 ps    292 ps   5 ps
+``in_tdata``, ``in_tvalid``, ``in_tlast``,       gbe_hash  670 ps    237 ps   60 ps
 ``in_tready``
 ``cfg_*``, ``rst_sync``, ``hash_ready``          gbe_hash  550 ps    357 ps   550 ps
 ``hash_*`` outputs                               gbe_hash  550 ps    357 ps   550 ps
@@ -143,7 +139,7 @@ outputs, ``drain_done``
 ================================================ ========= ========= ======== ========
 
 The minimum delays are 0 on every port but the hash partition's
-``in_tdata``, ``in_tvalid`` and ``in_tlast``, which take -20 ps as described
+``in_tdata``, ``in_tvalid`` and ``in_tlast``, which take -12 ps as described
 above. Hold at any other partition port is therefore checked with the whole
 of the outside path taken as zero.
 
@@ -151,7 +147,8 @@ Each partition's sign-off configuration holds the 550 ps and 615 ps budgets
 as ``[[timing.port]]`` entries, against which a constraint file's maximum
 delay must be at least the budget and its minimum delay at most 0. The two
 exceptions meet them from the safe side: 700 ps on ``dispatch_ready`` is
-above its entry of 550 ps, and -20 ps on the ingress inputs is below 0.
+above its entry of 550 ps, 670 ps on the ingress inputs above 615 ps, and
+-12 ps on them is below 0.
 
 Shift mode
 ----------

@@ -13,29 +13,32 @@ follow the outlines of the current abstracts and move with them.
 Die
 ---
 
-The width is the hash strip, two slice columns and three channels, the last
-one along the east edge for the egress. The height is two slices and the
-spine, or the hash strip where that is taller. Every channel is kept at 12 um
-or less.
+The width is the ingress buffer rows, the hash strip, two slice columns
+and three channels, the last one along the east edge for the egress. The
+height is two slices and the spine, or the hash strip where that is taller.
+Every channel is kept at 12 um or less.
 
 =================== ============ =========================================
 item                size (um)    origin
 =================== ============ =========================================
-hash strip          36.18        partition abstract
+ingress rows        3.36         the hash strip's inset from the west edge
+hash strip          21.6         partition abstract
 slice               156.276 x    partition abstract
                     129.87
 channel             at most 12   requirement, three across the die
 spine               78.3         tracks across the cut, 290 rows
-die width           384.642      36.18 + 2 x 156.276 + channels, 7123 sites
+die width           373.464      3.36 + 21.6 + 2 x 156.276 + channels
 die height          338.04       2 x 129.87 + 78.3, 1252 rows
 =================== ============ =========================================
 
-The die is 130,024 um2 with an aspect ratio of 1.14:1, against the
-requirement's 1.2:1. The plan's spine of 56.16 um (the upright replay SRAM
-and its halos) would give 1.22:1, but its cut between the slice columns
-cannot carry the top's wiring, as the next section shows. The hash strip
-must be as tall as the die, 338.04 um. Until it is, it stands centred on the
-west edge.
+The die is 126,246 um2 with an aspect ratio of 1.10:1, against the
+requirement's 1.2:1, which stands open (run record *Top congestion and
+outline*). The plan's spine of 56.16 um (the upright replay SRAM and its
+halos) would give 1.18:1, but its cut between the slice columns cannot carry
+the top's wiring, as the next section shows. The hash strip is 315.9 um tall
+and stands centred on the west edge, 3.36 um inside it. The rows between it
+and the edge (1.36 um once the 2 um halo is taken off) hold one buffer for
+each ingress port, on the port's own row (run record *Ingress window*).
 
 Core and die are the same rectangle. The slices reach the north and south
 die edges, so only the channels, the spine and the east strip carry the
@@ -74,19 +77,19 @@ Partitions and SRAMs
 Partition corners lie on multiples of the M5 pitch (0.048 um), which keeps
 the partitions' pins on the top's tracks. Both slice columns are rounded
 towards the west so that no channel grows past 12 um. The channels are
-11.964 um (hash to west column), 11.964 um (between the columns) and
-11.982 um (east column to the east edge).
+12.0 um (hash to west column), 11.964 um (between the columns) and
+11.988 um (east column to the east edge).
 
 ============= ================= ====== ==================== =====================
 instance      master            orient lower left (um)      upper right (um)
 ============= ================= ====== ==================== =====================
-``u_hash``    gbe_hash          R0     0, 11.088            36.18, 326.988
-``u_slice0``  gbe_slice         R0     48.144, 208.17       204.42, 338.04
-``u_slice1``  gbe_slice         R0     216.384, 208.17      372.66, 338.04
-``u_slice2``  gbe_slice         MX     48.144, 0            204.42, 129.87
-``u_slice3``  gbe_slice         MX     216.384, 0           372.66, 129.87
-replay, west  fakeram7_64x256   MY     48.144, 145.536      81.394, 192.336
-replay, east  fakeram7_64x256   R0     105.408, 145.536     138.658, 192.336
+``u_hash``    gbe_hash          R0     3.36, 11.088         24.96, 326.988
+``u_slice0``  gbe_slice         R0     36.96, 208.17        193.236, 338.04
+``u_slice1``  gbe_slice         R0     205.2, 208.17        361.476, 338.04
+``u_slice2``  gbe_slice         MX     36.96, 0             193.236, 129.87
+``u_slice3``  gbe_slice         MX     205.2, 0             361.476, 129.87
+replay, west  fakeram7_64x256   MY     36.96, 145.536       70.21, 192.336
+replay, east  fakeram7_64x256   R0     94.23, 145.536       127.48, 192.336
 ============= ================= ====== ==================== =====================
 
 Slices 2 and 3 are the slice master mirrored about the x axis, so the edge

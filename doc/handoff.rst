@@ -104,22 +104,23 @@ ports                                          edge    clock    input     output
 ============================================== ======= ======== ========= ========= ======
 
 In scan shift every port has 3 ns of the 10 ns cycle. Each input is timed
-with a ``BUFx2_ASAP7_75t_R`` driving it and each output with 5 fF. The
-ingress ports reach the hash partition's pins 0.96 um inside the west edge
-with no buffer of the top, which is why the ingress budget leaves only
-937 - 610 - 30 = 297 ps inside the block. *Chives-GBE interface* specifies
+with a ``BUFx2_ASAP7_75t_R`` driving it and each output with 5 fF. Each
+ingress port has a buffer of its own in a strip of rows between the west
+edge and the hash partition, which stands 3.36 um inside the edge, and the
+ingress budget leaves 937 - 610 - 30 = 297 ps inside the block for that
+buffer, the hash partition's hold chain and the skid register. *Chives-GBE interface* specifies
 what is seen at the ports and registers, and *Integration notes* how the
 engines are chained on the ring.
 
 The partition masters' own budgets are those of *Constraints*, Partition
-budgets: 550 ps at most ports, 615 ps and a hold budget of -20 ps at the
+budgets: 550 ps at most ports, 670 ps and a hold budget of -12 ps at the
 hash partition's ingress ports, 700 ps at the slice's ``dispatch_ready`` and
 450 ps at its ``result_ready``.
 
 Power and keep-outs
 -------------------
 
-The block is 385.614 x 338.04 um. Its supply pins ``VDD`` and ``VSS`` are
+The block is 373.464 x 338.04 um. Its supply pins ``VDD`` and ``VSS`` are
 the M9 straps (1.6 um wide, 10.8 um pitch, over the whole block), which the
 chip feeds at its bump pitch. The block's grid uses M8 and M9 and its
 signals M2 to M7, and the LEF carries obstructions on M1 to M9, so the chip
@@ -168,35 +169,23 @@ Known limits
 ------------
 
 Neither revision is signed off. The figures below come from the whole
-sign-off run of each base level and from the project's own checks of the
-routed levels (run record *Own checks of the routed levels*), unless
-another run is named.
+sign-off run of each base level on the layout of record (commit
+``849136c``, run record *Netlist freeze*) and from the project's own checks
+of the routed levels, unless another run is named.
 
-- The flat timing of the whole engine misses setup by 1.4 ps at the hash
-  partition's ingress pins, where sign-off of the top reads +9.6 ps against
-  the partition's timing view (``make flat-timing``, run record *Top clock
-  tree and routing*).
-- Sign-off's ``power`` and ``ir`` checks of the top stop on the locked
-  limits' power entry for ``fakeram_256x128``, an SRAM that only the slices
-  hold. Our own estimate of the top's static drop reads 1.23% on ``VDD``
-  and 1.35% on ``VSS`` against 2.0% (``make ir-chives_gbe``, the same
-  record).
-- Sign-off's port-buffer item reads the 515 ports that stand on the hash
-  partition's pins as meeting logic, since it reads the partition as a
-  timing view. ``make check-ports-chives_gbe`` holds each of them to an
-  input buffer inside the partition.
-- The slice's testbench catches 24 of 30 drawn mutants against 26 (run
-  record *Mutant scores of the testbench*).
-- The hash partition is at 27.7% utilization at RTL freeze (29.6% routed)
-  against 50%, since its strip is sized by the wires of its CRC networks
-  (run record *RTL freeze*).
-- The slice's directory read meets timing with the derated typical SRAM
-  view and would miss by about 35 ps with a 300 ps read at SS (run record
-  *Slice placement*).
-- The saturating SUM takes about 207 ps of the accumulator loop on the
-  frozen slice placement against its 150 ps reserve (run record *Saturating
-  SUM trial*). Its ECO is the slice owner's, and the ECO set takes the slice
-  from that change's hand-off folder (``ECO_SLICE_HANDOFF``).
+- The top's mutant score is 25 of 30 against 26. The hash partition's CRC
+  sums by byte lane brought a mutant that inverts one fingerprint bit of
+  every key alike, which no port shows (run record *Mutant scores of the
+  testbench*). At a release the slice would also read 24 of 30, since its
+  own bench then does not count.
+- The block is 373.464 x 338.04 um, 1.10:1 against the specification's
+  about 1.2:1 (run record *Top congestion and outline*).
+- The ingress window meets timing at every port, flat and at the top, but
+  ``in_tvalid`` keeps only +8.2 ps of setup at SS and ``in_tdata`` +16.0 ps
+  of hold at FF in the flat engine (run record *Ingress window*).
+- Every figure that rests on an SRAM's timing view is an estimate, since the
+  views are typical only; the slice's repairs time its SRAM reads at 300 ps
+  (run record *SRAM read budget*).
 
 Open items of the ECO revision
 ------------------------------

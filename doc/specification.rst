@@ -330,7 +330,7 @@ boundary                        ports              port     inside   outside
 engine, west edge               ``in_*``           610 ps   297 ps   chip
 engine, east edge               ``out_*``          375 ps   532 ps   chip
 engine, north edge              ``ring_*``         2.5 ns   2.47 ns  chip
-hash partition, ingress         ``in_*``           615 ps   292 ps   5 ps
+hash partition, ingress         ``in_*``           670 ps   237 ps   60 ps
 hash partition, record and      ``hash_*``,        550 ps   357 ps   550 ps
 configuration                   ``cfg_*``
 slice, every functional port    ``dispatch_*``,    550 ps   357 ps   550 ps
@@ -341,13 +341,12 @@ slice, result handshake         ``result_ready``   450 ps   457 ps   450 ps
 partition scan ports            ``scan_*``         550 ps   357 ps   350 ps
 =============================== ================== ======== ======== ========
 
-The hash partition's ingress ports come straight from the engine's pins with
-no register in the top, so the chip's 610 ps passes through. Each port stands
-on its partition pin, so we allow 5 ps for the top's wire. That leaves 292 ps,
-which is why the ingress register and the ``in_tready`` register sit against
-the partition's west edge. The ingress inputs take a hold budget of -20 ps rather than 0,
-because the top's clock branch to the strip is mostly wire and speeds up less
-than the partition's own tree from SS to FF. The tracker decides a whole cycle
+The hash partition's ingress ports come from the engine's pins through one
+buffer of the top each, with no register in the top, so the chip's 610 ps
+passes through. The partition's budget of 670 ps and -12 ps counts the top's
+buffer, the derate on the top's part of the clock tree and the partition's
+offset from the engine's mean clock arrival (*Constraints*, Partition
+budgets). The tracker decides a whole cycle
 of dispatch on each slice's ``dispatch_ready``, so that flag leaves the slice
 within 207 ps and gives the top 700 ps.
 

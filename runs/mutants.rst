@@ -331,3 +331,28 @@ Open and not run
 - Gate-level runs were not made for this record. The hand mutations were
   run on the engine's bench with the monitor bound, in Verilator, and the
   slice bench also runs in the four-state simulator.
+
+After the hash partition's new CRC structure
+---------------------------------------------
+
+The draw takes each mutant from an expression's own text, so the hash
+partition's CRC sums by byte lane (run record *Hash partition
+utilization*) changed the mutants drawn there. The whole sign-off of the
+top on the layout of record reads:
+
+::
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The new survivor is mutant 6, which inverts a constant bit in one term of
+lane 2's partial sum, so one fingerprint bit of every key is inverted alike.
+Fingerprints are compared only with each other inside a slice, and no port
+carries one, so every group, spill and beat at the engine's ports is the
+same. The hash partition's own draw keeps a survivor of the same kind. The
+other survivors (2, 9, 17 and 22) are those of the earlier draw, 9 being the
+slice's zero-length-key survivor under its new number. Survivor 17 writes
+the directory during the slice's reset, and the drain's clear after reset
+(``state <= CLEAR``) erases it. The top's mutant score stands open in
+``signoff/pending`` with this reason. The hash partition scores 28 of 30
+and the slice 26 of 30 on their own whole sign-off runs.
