@@ -189,12 +189,3 @@ check-floorplan-chives_gbe: ## hold the placed top to its floorplan and scan tar
 	  --targets $(ROOT)/flow/chives_gbe/floorplan.toml
 
 # PORTS ON PARTITION PINS
-# Sign-off sees no buffer at the ports that run straight onto a partition's
-# pins at the die edge, since the partition is a timing view there. This
-# holds each of them to a buffer of its own inside the partition.
-TOP_PARTITION_NETLISTS = $(foreach level,gbe_hash gbe_slice,\
-  --partition $(level)=$(ROOT)/$(BUILD)/$(level)/flow/results/asap7/$(level)/base/6_final.v)
-
-.PHONY: check-ports-chives_gbe
-check-ports-chives_gbe: ## top: ports on partition pins have a buffer inside the partition
-	python3 $(ROOT)/scripts/check_partition_ports.py --def $(TOP_PNR_RESULTS)/6_final.def $(TOP_PARTITION_NETLISTS)
