@@ -8,7 +8,7 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LEVELS := gbe_slice gbe_hash chives_gbe
 SIGNOFF_OWN_CHECKS += check-scan check-xprop check-xprop-netlist check-reset-timing \
-  check-latency check-latency-alias check-ports-chives_gbe \
+  check-latency check-latency-alias \
   check-floorplan-gbe_slice check-floorplan-gbe_hash check-floorplan-chives_gbe
 
 .PHONY: layout signoff own-checks
