@@ -6,25 +6,25 @@ count of the spill beats for a full arena. The count wraps to 0 after
 0xFFFF and a core reset clears it, as *Chives-GBE interface*, Register ring,
 now states. The patches in ``eco/spill_counter`` add the counter to the
 status unit, widen the status snapshot and its ring-side copy by 16 bits
-each, and add the address to the ring node's read select. We edited the
-change into the routed top of the base layout, built by ``make layout`` at
-``c25cd88``, and ran it as the layout variant ``spill_counter`` of the top's
-flow on 4 threads:
+each, and add the address to the ring node's read select. The change is
+edited into the routed top of the frozen base, built by ``make layout`` in
+this checkout at ``a7d3f4f`` with the top built again at ``5016bb2`` (the
+ingress delay cells), as the layout variant ``spill_counter`` of the top's
+flow. The top now takes the slice's ECO views by default, so the ECO top is
+timed against the slice with the saturating SUM. Every run used 4 threads:
 
 ::
 
-   make eco-bench-spill_counter ECO_JOBS=4
-   make eco-layout-spill_counter TOP_PNR_THREADS=4 ECO_JOBS=4 \
-     ECO_SLICE_VIEWS=$PWD/build/chives_gbe/views/gbe_slice
-   signoff run signoff/chives_gbe_eco.toml --only frozen,slack,equiv -j 4 \
-     --out build/so_top_eco -D slice_views=build/chives_gbe/views/gbe_slice
+   make eco-layout-saturating_sum ECO_JOBS=4 NUM_CORES=4 SYNTH_THREADS=4
+   make eco-layout-spill_counter ECO_JOBS=4 TOP_PNR_THREADS=4 NUM_CORES=4 SYNTH_THREADS=4
+   signoff run signoff/chives_gbe_eco.toml \
+     --only frozen,slack,equiv,electrical,clocks,goals -j 4 --out build/so_top_eco
    make eco-equiv-spill_counter ECO_JOBS=4
    make eco-scan-spill_counter CHECK_THREADS=4
+   make eco-bench-revision ECO_JOBS=4
 
-The slice's own change had no views yet, so the ECO top was built and timed
-against the frozen slice's views, which the two overrides above select. A
-second build of the ECO top by ``make handoff-eco`` wrote the same DEF and
-netlist, byte for byte.
+These are the steps of ``make eco-layout``, which was not run as one
+command.
 
 The edit
 --------
@@ -52,169 +52,161 @@ old nets joined by one gate    148     48       60
 
 The first row was measured against the synthesized base netlist. Against
 that netlist the kept form copies the same 148 gates and removes 52, and
-against the routed netlist it removes 60. ``eco/spill_counter/eco.tcl`` then applied the list
-to ``6_final.odb``. Every placed cell was locked, each new register's flops
-joined the clock leaf of the sibling register whose leaf drove the fewest
-pins (no clock buffer was added) and were stitched into the scan chain just
-ahead of it, and the 60 dead gates were removed.
+against the routed netlist of the earlier base it removed 60, and 58 on
+the frozen base. ``eco/spill_counter/eco.tcl`` then applies the list to
+``6_final.odb``. Every placed cell is locked, each new register's flops
+join the clock leaf of the sibling register whose leaf drives the fewest
+pins (no clock buffer is added) and are stitched into the scan chain just
+ahead of it, and the dead gates are removed.
 
-Placement and timing of the new cells
--------------------------------------
+For each base net that a new cell takes, the script also keeps the other
+base nets that the solver proves equal to it, such as the buffered copies
+of the core and ring resets, and writes them to the edit list. Once the new
+cells are placed, each new load takes the copy whose driver stands nearest.
+On the frozen base this moved 84 loads, among them the 16 ``NOR2`` gates
+that clear the ring-side copy, which had all hung on the one ``INVxp33``
+of the ring reset.
 
-The counter's increment is a ripple of 15 two-input gates, as synthesis
-wrote it for ideal wires. The first placements left its gates spread over
-the spine, and its paths failed by far at the script's own extraction:
+Placement of the new cells
+--------------------------
 
-=============================================== ============ ===========
-placement of the new cells                      counter (ps) hold (ps)
-=============================================== ============ ===========
-centre of the cells each gate connects to       -1,862.8     +8.9
-flops beside their sibling on one leaf          -1,418.3     +9.4
-mean of all neighbours, 30 rounds               -740.8       +9.7
-the same, new cells sized and Vt swapped        +24.4        +8.6
-=============================================== ============ ===========
+Each new flop starts on its clock sibling, and each new gate moves to the
+median of the centres of its nets, each centre taken over the net's other
+cells, for 30 rounds before legalization. The earlier form took the mean of
+all neighbouring pins, so a gate's output loads outweighed its inputs. On
+the frozen base, where the die is narrower, that left the counter's select
+of the arena kind (``eco_spill_cell_188``, an ``AO32``) beside the status
+unit at x = 120 um, with three inputs from the egress at x = 286 um. The
+median puts it by the egress, so one wire crosses the spine in place of
+three.
 
-In the first form a flop took the place of its scan neighbour, which lay
-anywhere in the top, and a gate whose sources lay at the far ends of the
-spine stayed there, so the nets of the ripple carried 25 to 30 fF. With the
-flops of each register on one leaf beside their sibling and the gates
-settled between their sources and flops, the nets fell to 6 to 8 fF, but
-the x1 RVT cells still took 55 to 85 ps a stage:
+Slew and load
+-------------
 
-::
+On the earlier base, ``electrical`` failed at three nets that the edit
+loaded (0.815 ns on the ring reset's weak inverter with 20 loads, 0.376 ns
+on ``u_egress.sent_kind[0]`` and 0.334 ns on one new net). The script now
+checks every net that the edit loads or adds against 80% of its slew limit
+and 90% of its load limit on placement estimates, before the setup repair
+and again after it:
 
-     3   16.9  268.1  200.3  617.2 ^ u_status.spill_arena[2]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
-     4   15.3  215.3  179.5  810.0 v eco_spill_cell_158/Y (INVx1_ASAP7_75t_R)
-     2    6.5   49.0   98.1  912.2 v eco_spill_cell_214/Y (AND2x2_ASAP7_75t_R)
-     ...
-     1   13.5  219.9  151.6 1981.6 ^ eco_spill_cell_238/Y (AO32x1_ASAP7_75t_R)
-                            -740.8   slack (VIOLATED)
+- A driver over them takes the next drive of its own kind and threshold
+  voltage in place. A base cell grows only into free sites of its row (up
+  to four times the unit drive), so no cell of the routed top moves and no
+  flop leaves its place on the clock tree.
+- A net still over them gets one ``BUFx4`` beside its driver, sized up
+  while each size gains at least 3%.
+- A register input that a new cell drives and that misses hold by less than
+  6 ps on placement estimates gets one buffer. This found none in the kept
+  layout, where the setup repair's own hold step added one buffer.
 
-The script now sizes the new cells and swaps their Vt with the timing
-repair, restricted to those two moves, while every cell of the routed top
-is ``dont_touch``. It resized 8 new cells, among them three of the
-counter's flops to ``SDFHx2`` and ``SDFHx3``, and the router finished with
-no violation and no antenna fault.
+Four layouts were made on the frozen base. The figures are the script's own
+extraction, and the last row's sign-off is below.
+
+============================================ ======= ===== ======= ======= ============
+layout                                       added   moved setup   hold    slew misses
+============================================ ======= ===== ======= ======= ============
+mean positions, drivers grown without bound  196     0     -199.3  +4.6    5 pins, 0.537 ns
+median positions, cells grown and moved,     205     4     +27.6   +5.0    0
+full hold repair
+grown only within rows, buffers, full hold   209     0     +27.6   +5.0    0
+repair
+nearest equal copies (kept)                  199     0     +27.6   +5.0    0
+============================================ ======= ===== ======= ======= ============
+
+In the first layout the select's three long wires kept slewing at 0.52 ns
+even with an ``INVx13`` on two of them, and the counter missed setup by
+199 ps. The second moved ``u_reset.core_reset`` to grow it, which the clock
+tree's frozen places do not allow, and the full hold repair spread eight
+buffers over the two ring-node ends that missed hold (``second_word[6]``
+and ``second_word[14]``, -0.5 ps). The third kept every cell in place but
+needed five buffers beside weak drivers of the resets and the egress. Its
+sign-off ``frozen``, ``equiv``, ``electrical`` (13 of 13) and ``slack`` (36
+of 36) passed before the run was stopped to free the layout folder, so the
+electrical fix holds in sign-off, but 209 cells break the limit. Taking the
+nearest copy of each reset removed three of those buffers and the hold
+repair's eight.
+
+The kept layout grows three base cells, each within its row: ``_32251_``
+(``INVx1`` to ``INVx2``) and ``_45885_`` (``INVxp33`` to ``INVx1``) at the
+egress, and the flop ``u_egress.sent_kind[0]`` (``SDFHx1`` to ``SDFHx2``).
+``eco_spill_cell_188`` drives the wire across the spine through
+``eco_spill_drive33736`` (``BUFx5``), and ``_24816_`` takes a ``BUFx4``.
 
 Sign-off
 --------
 
+``signoff run signoff/chives_gbe_eco.toml --only
+frozen,slack,equiv,electrical,clocks,goals -j 4 --out build/so_top_eco``, on
+the ECO top with the ECO slice's views:
+
 ::
 
-   PASS  frozen       6 of 6 items passed, 147 s
+   PASS  frozen       6 of 6 items passed, 176 s
            note: clock_tree: frozen.except allows 48 changes
-   PASS  equiv        6 of 6 items passed, 246 s
-   PASS  slack        36 of 36 items passed, 427 s
-   figures: period_ns=0.937 setup_slack_ns=0.01106 hold_slack_ns=0.007085
-   SIGNOFF PARTIAL chives_gbe-eco (not signed off): 3 passed
+   PASS  equiv        6 of 6 items passed, 265 s
+   PASS  electrical   13 of 13 items passed, 503 s
+   PASS  slack        36 of 36 items passed, 505 s
+   PASS  clocks       16 of 16 items passed, 1641 s
+   ERROR goals        2 of 4 items passed, 0 s
+           error bench_spread_rows_per_kcycle: this run measured no figure ...
+           error bench_collide_cycles_per_row: this run measured no figure ...
+   figures: period_ns=0.937 setup_slack_ns=0.028775 hold_slack_ns=0.004388
+   SIGNOFF FAIL chives_gbe-eco (not signed off): 5 passed; failed: goals
 
-``frozen`` found no change of ports, pins, pin order, outline or clock tree
-other than the 48 new flops on existing leaves, and every name of its
-``except`` list matched one of them. A second run with ``--only
-frozen,goals`` (``build/so_top_eco_goals``) judged the ECO goals:
-
-::
-
-   pass cells_added 196 (at most 200)
-   pass cells_moved 0 (at most 200)
-   error bench_spread_rows_per_kcycle: this run measured no figure bench_spread_rows_per_kcycle
-
-The locked limits' two testbench goals end in an error there, because that
-run has no testbench. They are judged on the testbench, which this change
-does not touch in its twelve sign-off runs.
+``goals`` passes ``cells_added`` (199, at most 200) and ``cells_moved``
+(0). The locked limits' two testbench goals end in an error, because this
+selection runs no testbench. The worst slew of the whole top is now a pin
+of the edit, ``eco_spill_cell_260/B3`` at 0.250 ns against 0.32 ns.
 
 =============================== ============== =============
-figure                          base           ECO
+figure                          earlier base   frozen base
 =============================== ============== =============
-cells added / removed           -              196 / 60
-cells resized / moved           -              0 / 0
-nets rerouted                   -              431
-setup, func, SS (ps)            +9.6           +11.1
-hold, func, FF (ps)             +9.5           +7.1
-scan chain 20 / 23 (flops)      2,058 / 272    2,090 / 288
-router violations, antennas     0, 0           0, 0
+cells added / removed           196 / 60       199 / 58
+cells resized / moved           0 / 0          3 / 0
+nets rerouted                   431            407
+setup, func, SS (ps)            +11.1          +28.8
+hold, func, FF (ps)             +7.1           +4.4
+setup, shift, SS (ps)           -              +6,256
+electrical                      FAIL, 0 of 13  PASS, 13 of 13
+clocks                          PASS           PASS
+slice views                     frozen         ECO
 =============================== ============== =============
 
-The base figures are sign-off's ``slack`` on the same base layout
-(``build/so_top_base``), equal to those of the top's last whole sign-off
-run. The worst setup path of both is the ingress, ``in_tdata[24]`` to the
-hash partition's pin. It gains 1.5 ps in the ECO top because the port
-budgets count from the mean clock arrival of the registers, which the 48
-new flops move. Its worst hold is
-now a new path, ``u_status.spill_arena[4]`` to ``u_status.hold[86]``, at
-+7.1 ps at FF: the snapshot register is clocked behind its clock gate and
-takes the counter's output through one inverter.
-
-Electrical check
-----------------
-
-A run of sign-off's ``clocks``, ``electrical`` and ``structure`` on the
-same layout (``build/so_top_eco_elec``) passed ``clocks`` and
-``structure`` and failed ``electrical`` on slew and load at nets that the
-edit loaded.
-
-::
-
-   PASS  structure    6 of 6 items passed, 47 s
-   PASS  clocks       16 of 16 items passed, 1258 s
-   FAIL  electrical   0 of 13 items passed, 382 s
-           fail slew/func/SS: 66 pins over; worst eco_spill_cell_130/A 0.815 ns (at most 0.32)
-           fail capacitance/func/SS: 1 pins over; worst _31289_/Y 36.31 fF (at most 23.04)
-
-- The 16 ``NOR2`` gates that clear the ring-side copy's new bits all took
-  the ring reset from one net of the routed top, driven by an
-  ``INVxp67`` that had 4 loads and now has 20 (0.815 ns, 36.3 fF).
-- The counter's select of the arena kind loads ``u_egress.sent_kind[0]``
-  at the east end of the spine from the status unit at the west end, and
-  the flop's output slews at 0.376 ns.
-- A new net that feeds the ring node's patches reaches 0.334 ns at its
-  loads.
-
-Two fixes were tried and dropped. Spreading the new loads over every net
-that the solver proves equal (the ring reset's buffered copies) took the
-counter's reset from a copy far from the status unit, and the counter then
-missed setup by 350 ps. Letting design repair buffer the loaded nets added
-9 to 15 buffers, past the 200 cells, and with the loaded nets' drivers open
-to resizing the timing repair resized 155 cells and missed setup by 26 ps.
-The kept layout is the one above, and the electrical misses stand open.
-A fix within the limit would have to resize the few overloaded drivers of
-the routed top in place and choose, among equal nets, one near the new
-cells.
+The earlier base is the record's run at ``c25cd88``. The worst setup and
+hold ends of the kept layout are those of the base top, the crossing
+and the ingress pins (``in_tdata[154]`` into the hash partition, +4.4 ps at
+FF, where the top alone reads +4.8 ps in the base).
 
 Equivalence, scan and testbench
 -------------------------------
 
 - ``make eco-equiv-spill_counter`` runs ``make equiv-chives_gbe`` in the
-  patched copy with the ECO top's routed netlist as its last netlist, and
-  proved it equal to the patched RTL (exit 0).
-  The same run on the base top's netlist ends not equivalent (exit 1) at
-  ``ring_out_data[0]``, as it must.
-- ``make eco-scan-spill_counter`` shifted through all 24 chains of the ECO
-  top's netlist with the frozen partitions' netlists (SCAN PASS).
-- All 13 testbench runs pass on the patched RTL (``make
-  eco-bench-spill_counter``). ``spill_storm_backpressure`` reads 154 arena
-  spills on the ring. ``wrap_arena_spills`` sends 65,535 arena spills in its
-  first stream, reads ``SPILL_ARENA`` at 0xFFFF between the streams, and
-  ends at 65,735 spills with the register reading 199, while the ring is
-  polled throughout. Both runs fail on the frozen RTL, where 0x0D reads 0.
-- The counter's testbench run needs 67,095 rows, more than the 16-bit row
-  fields of the case files held, so the patch adds the upper bits of a
-  stream's first row and row count to its record. It also lets a 16-bit
-  counter step back past 0xFFFF without a fault, which the bench had
-  reported as a counter going back.
+  patched copy with the ECO top's routed netlist as its last netlist:
+  ``Verdict: EQUIVALENT (exit 0)`` with ``scan_en`` held at 0, on the kept
+  layout.
+- ``make eco-scan-spill_counter`` now shifts through the ECO top with the
+  ECO slice's netlist (it took the frozen slice's before). All 24 chains
+  pass: 2,806 and 2,807 flops through the slices, 2,090 on chain 20 and 288
+  on chain 23 (SCAN PASS).
+- ``make eco-bench-revision`` runs ``make bench`` in the copy with both
+  changes: all 13 runs pass, ``wrap_arena_spills`` with 65,735 arena spills
+  counted. The patched bench on the frozen slice RTL fails
+  ``r4_stream_barrier`` (66 errors) and ``spread`` (512), since both carry
+  sums that overflow.
 
 Not checked
 -----------
 
-- The rest of sign-off was not run on the ECO top: DRC, LVS, gate-level
-  runs, crossings, power and drop. ``electrical`` fails, as
-  described above. The goals
-  of cells added and moved were judged by the second run alone.
+- The rest of sign-off was not run on the ECO top: bench, gate-level runs,
+  coverage, mutants, structure, crossings, placement, routing, power, drop,
+  DRC and LVS.
 - The wrap run is too long for sign-off's bench, which allows twelve runs
   in 40 seconds, so it is a run of ``make bench`` only.
-- The ECO top was timed against the frozen slice's views. It must be run
-  again on the slice's ECO views, which may move the slack of the paths
-  into and out of the slices.
-- ``make handoff-eco`` built the ECO top's and the hash partition's sets
-  and stopped at the slice's, since ``build/eco/saturating_sum/handoff``
-  did not exist.
+- ``make handoff-eco`` and ``make eco-layout`` were not run as whole
+  targets. Their steps were run one by one as listed above, and ``make
+  eco-handoff-saturating_sum`` wrote the slice's set.
+- The margins of 80% and 90% are on placement estimates. They held in
+  sign-off for the third and the kept layout.
+- The ECO top leaves one cell of the 200. A later change to the same top
+  would have to take cells out of this edit first.

@@ -75,4 +75,9 @@ chives_gbe cut and SRAM strips  GDS            +1.2    0       +11.5  58       0
 chives_gbe routed again, 21.6   GDS            +46.0   0       +0.2   3        0     -       ``top_congestion.rst``
 chives_gbe base of record       GDS            +27.7   0       +5.0   3        0     -       ``netlist_freeze.rst``
 chives_gbe flat, base of record flat, routed   +8.2    0       +9.1   -        -     -       ``netlist_freeze.rst``
+gbe_slice  SUM ECO frozen base  GDS            +43.2   0       +8.7   -        0     -       ``eco_saturating_sum.rst``
+chives_gbe spill ECO, grown     GDS            -199.3  -       +4.6   -        0     -       ``eco_spill_counter.rst``
+chives_gbe spill ECO, moved     GDS            +27.6   -       +5.0   -        0     -       ``eco_spill_counter.rst``
+chives_gbe spill ECO, in rows   GDS            +27.6   -       +5.0   -        0     -       ``eco_spill_counter.rst``
+chives_gbe spill ECO, copies    GDS            +28.8   0       +4.4   -        0     -       ``eco_spill_counter.rst``
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
