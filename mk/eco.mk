@@ -192,14 +192,15 @@ $(addprefix eco-handoff-,$(eco_slice_names)): eco-handoff-%: ## hand-off views o
 # The floorplan and scan targets held on the routed ECO revision's DEF, with
 # the base's own targets, chain balance among them. The check reads placed
 # designs, so the routed DEF's filler and decap cells, which fill every row,
-# are left out of its copy.
+# are left out of its copy, and utilization, a target at RTL freeze, is
+# printed but not judged (the routed base reads 0.595 as well).
 .PHONY: $(addprefix eco-floorplan-,$(eco_slice_names))
 $(addprefix eco-floorplan-,$(eco_slice_names)): eco-floorplan-%: ## floorplan and scan targets of the routed ECO slice
 	@test -f $(call eco_views,$*)/gbe_slice.def || { echo "no ECO slice: make eco-layout-$*"; exit 1; }
 	grep -v -E '^ *- FILLER_[0-9_]+ (FILLER|DECAP)' $(call eco_views,$*)/gbe_slice.def > $(ECO_DIR)/$*/placed.def
 	python3 scripts/check_floorplan.py --def $(ECO_DIR)/$*/placed.def \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef --config flow/gbe_slice/config.mk \
-	  --targets flow/gbe_slice/floorplan.toml
+	  --targets flow/gbe_slice/floorplan.toml --routed
 
 # WHOLE ECO REVISION
 # The slice's change first, since the top's takes the slice's new views

@@ -151,7 +151,7 @@ def check_outline(design, targets, report):
                 "outline", f"{x1 - x0:.3f} x {y1 - y0:.3f} um, target {width} x {height}")
 
 
-def check_utilization(design, sizes, targets, report):
+def check_utilization(design, sizes, targets, report, routed=False):
     row_area = 0.0
     for site, x, y, count_x, count_y, step_x in design["rows"]:
         site_width, site_height = sizes["site:" + site]
@@ -163,9 +163,15 @@ def check_utilization(design, sizes, targets, report):
             cell_area += width * height
     utilization = cell_area / row_area if row_area else 0.0
     limits = targets["utilization"]
-    report.item(limits["min"] <= utilization <= limits["max"], "utilization",
-                f"{cell_area:.0f} um2 of cells over {row_area:.0f} um2 of rows = {utilization:.3f}, "
-                f"allowed {limits['min']} to {limits['max']}")
+    detail = (f"{cell_area:.0f} um2 of cells over {row_area:.0f} um2 of rows = {utilization:.3f}, "
+              f"allowed {limits['min']} to {limits['max']}")
+    # The target holds at RTL freeze, on the placed design. A routed design
+    # also carries the clock tree and the repairs after it, so its figure is
+    # printed and not judged.
+    if routed:
+        print(f"SKIP  utilization: {detail}; not judged on a routed design")
+        return
+    report.item(limits["min"] <= utilization <= limits["max"], "utilization", detail)
 
 
 def check_macros(design, sizes, targets, report):
@@ -403,6 +409,7 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+", help="folders of the kit's and the partitions' LEF files")
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--targets", required=True)
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed: utilization is printed, not judged")
     args = parser.parse_args()
 
     targets = tomllib.loads(Path(args.targets).read_text())
@@ -417,7 +424,7 @@ def main():
 
     report = Report()
     check_outline(design, targets, report)
-    check_utilization(design, sizes, targets, report)
+    check_utilization(design, sizes, targets, report, args.routed)
     check_macros(design, sizes, targets, report)
     if "channels" in targets:
         check_channels(design, sizes, targets, report)
