@@ -150,10 +150,11 @@ level               base                                  ECO
 =================== ===================================== =======================================
 ``chives_gbe``      ``SPILL_ARENA`` (0x0D) reads 0        ``SPILL_ARENA`` counts spill beats for a
                                                           full arena, 16 bits, wraps to 0, cleared
-                                                          by a core reset; 196 cells added and 60
+                                                          by a core reset; 199 cells added and 58
                                                           removed by the ECO script
 ``gbe_slice``       SUM wraps on signed overflow          SUM saturates and sets the sticky flag in
-                                                          bit 104 of the accumulator word
+                                                          bit 104 of the accumulator word; 194
+                                                          cells added and 4 moved
 ``gbe_hash``        frozen                                the same files
 =================== ===================================== =======================================
 
@@ -190,20 +191,10 @@ of the routed levels, unless another run is named.
 Open items of the ECO revision
 ------------------------------
 
-- The ECO top was built and checked against the frozen slice's views,
-  because the slice's ECO views did not exist yet. ``make
-  eco-layout-spill_counter`` takes them from
-  ``build/eco/saturating_sum/views/gbe_slice`` once they do, and the top's
-  ECO must then be run again. Until the slice's change also leaves its set
-  in ``build/eco/saturating_sum/handoff/gbe_slice``, ``make handoff-eco``
-  stops after the top and the hash partition.
-- The ECO top has been through sign-off's ``frozen``, ``slack``,
-  ``equiv``, ``clocks``, ``structure`` and ``electrical`` checks only, not
-  a whole run.
-  ``electrical`` fails on slew and load at three nets that the edit loaded
-  (worst 0.815 ns against 0.32 ns, and 36.3 fF against 23.04 fF on the
-  ring reset's inverter). The figures are in *Spill counter ECO on the
-  routed top*.
-- The RTL of the ECO revision with both changes in one copy has not been
-  assembled, so no bench has run on the slice's and the top's changes
-  together in this revision.
+- The ECO revision has been through sign-off's ``frozen``, ``slack``,
+  ``equiv`` and ``electrical`` checks (and ``clocks`` at the top), all of
+  which pass, but not through a whole run. The figures are in the run
+  records *ECO of the saturating SUM* and *Spill counter ECO on the routed
+  top*.
+- The top's ECO adds 199 cells against the limit of 200, so a later change
+  to it has no room.
