@@ -7,18 +7,19 @@ chives_gbe,bench_lone_spill_latency_cycles,15
 chives_gbe,bench_new_group_rows_per_kcycle,980
 chives_gbe,bench_same_group_rows_per_kcycle,1000
 chives_gbe,bench_spread_rows_per_kcycle,999
-chives_gbe,cell_area_um2,5795.27
-chives_gbe,core_area_um2,130353
-chives_gbe,die_area_um2,130353
+chives_gbe,cell_area_um2,5697.22
+chives_gbe,core_area_um2,126246
+chives_gbe,die_area_um2,126246
 chives_gbe,excepted_endpoints,608
 chives_gbe,exceptions,16
-chives_gbe,hold_slack_ns,0.009535
+chives_gbe,hold_slack_ns,0.004389
 chives_gbe,max_delays_ns,15.937
 chives_gbe,period_ns,0.937
-chives_gbe,setup_slack_ns,0.009573
+chives_gbe,power_mw,181.781
+chives_gbe,setup_slack_ns,0.028839
 chives_gbe,synth_cells,27478
 chives_gbe,timed_endpoints,33018
-chives_gbe,wire_length_um,815011
+chives_gbe,wire_length_um,814870
 gbe_hash,bench_alias_spill_latency_cycles,20
 gbe_hash,bench_clustered_rows_per_kcycle,760
 gbe_hash,bench_collide_cycles_per_row,14.9
