@@ -71,5 +71,6 @@ The saturating SUM on this database
 The slice's base keeps the rows over the accumulator loop at 45% density and
 its ECO netlist decodes the overflow from six copies of the sign registers.
 The trial on the previous base took 191 added and 3 moved cells with the
-loop at +72.9 ps (run record *ECO of the saturating SUM*); the run on this
-database is recorded there.
+loop at +72.9 ps. On this database the ECO adds 194 cells and moves 4, with
+setup at +43.2 ps at SS and hold at +8.7 ps at FF (run record *ECO of the
+saturating SUM*); the loop's own slack was not measured again.
