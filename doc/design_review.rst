@@ -98,8 +98,9 @@ in italics. Runs and checks marked planned do not exist yet.
        it took about 207 ps of the loop. The base now keeps the rows over the
        loop registers at 45% density, and the ECO netlist decodes the
        overflow from six copies of the sign registers, each driving 16 bits.
-       The ECO on the routed base adds 191 cells and moves 3 and the loop
-       keeps +72.9 ps, run record *ECO of the saturating SUM*.
+       On an earlier routed base the ECO added 191 cells and moved 3 with
+       the loop at +72.9 ps; on the frozen base it adds 194 and moves 4,
+       run record *ECO of the saturating SUM*.
    * - R7
      - Replay SRAMs turned by 90 degrees put their 515 M4 pins on a
        horizontal edge, where M4 cannot carry them away and the V4 cuts
