@@ -33,7 +33,7 @@ $(addprefix check-targets-,$(LAYOUT_LEVELS)): check-targets-%:
 	  --slvt-max $(TARGETS_SLVT_MAX) $(TARGETS_$*) \
 	  | tee $(CHECKS_DIR)/targets_$*.txt; exit $${PIPESTATUS[0]}
 
-SIGNOFF_OWN_CHECKS += check-targets clock-report flat-timing
+SIGNOFF_OWN_CHECKS += $(addprefix check-targets-,$(LAYOUT_LEVELS)) clock-report flat-timing
 
 # CONGESTION PICTURE
 # The placed partition beside the gcells that the global route of make
