@@ -15,6 +15,13 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_accumulate.acc_sum_positive*", "u_accumulate.acc_sum_negative*", "u_accumulate.acc_sum_saturated*"]
 reason = "the sign copies and the saturation flag are the change's new flops; each joins the clock leaf of the nearest loop register, and the tree keeps its buffers"
 
+# The slice's own bench at its partition ports, as in the base's
+# configuration, taken from the patched copy.
+[[extra_bench]]
+top = "gbe_slice_tb"
+files = ["build/eco/saturating_sum/tree/tb/gbe_slice_port_monitor.sv", "build/eco/saturating_sum/tree/tb/gbe_slice_tb.sv"]
+plusargs = ["+test=slice_ports"]
+
 [[goal]]
 figure = "cells_added"
 max = 200
