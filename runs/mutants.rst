@@ -356,3 +356,45 @@ the directory during the slice's reset, and the drain's clear after reset
 (``state <= CLEAR``) erases it. The top's mutant score stands open in
 ``signoff/pending`` with this reason. The hash partition scores 28 of 30
 and the slice 26 of 30 on their own whole sign-off runs.
+
+ECO revision
+------------
+
+The ECO revision's two configurations draw their mutants from the patched
+copies (the slice with the saturating SUM, the top with both changes). We
+ran ``signoff run CONFIG --only design,bench,mutants,coverage -j 3`` on
+each at ``9efb84f``, before the whole runs.
+
+The ECO slice's configuration had no extra bench, so only the engine's
+bench ran against it, and it caught 25 of 30. The slice's own bench was
+then added as an extra bench, as in the base's configuration, and it
+failed at once on the ECO slice with no mutant on:
+
+::
+
+   error run: with no mutant on, run test=slice_ports of gbe_slice_tb does not
+     pass ...: ERROR cycle 1296: result kind 0 length 0 payload
+     000001000000000f7fffffffffffffff, expected kind 0 length 0 payload
+     000000000000000f85f0b0e72e40fb7c
+
+Its random 64-bit values overflow SUM, and its prediction wrapped. The
+change's patches now include the bench's prediction (``eco/saturating_sum``,
+the slice bench patch): SUM clamps at each row in dispatch order and the
+flag in bit 104 is sticky, as in the reference model of the revision. With
+it, at ``068abcb``:
+
+============== ========= ============= ======
+level          draw      caught        bar
+============== ========= ============= ======
+gbe_slice_eco  all       27 of 30      26
+gbe_slice_eco  control   20 of 20      14
+chives_gbe-eco all       25 of 30      26
+chives_gbe-eco control   17 of 20      14
+============== ========= ============= ======
+
+The ECO slice keeps 8, 22 and 29, the base slice's survivors 8, 21 and 26
+under the draw's new numbers. By the engine's bench alone, as at a
+release, it reads 25 of 30 (83.3%). The ECO top keeps the base top's
+survivors 2, 6, 9, 17 and 22, with the same causes as above, and its
+control survivors 92, 97 and 101; its score stands in ``signoff/pending``
+as the base top's does.
