@@ -32,8 +32,23 @@ proc master_of {name} {
   return $master
 }
 
+# The database keeps the brackets of a flattened register's name escaped
+# (u_status.copy\[82\]$_DFF_P_), as the flow's netlist reader stores them,
+# while the edits name registers as the netlist prints them. A new cell takes
+# the database's form, so that its pins match the extracted parasitics and
+# the routed netlist, and a lookup tries both forms.
+proc db_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc iterm_of {inst_name pin} {
   set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [db_name $inst_name]]
+  }
   if {$inst eq "NULL"} {
     utl::error ECO 1 "edit names a missing instance $inst_name"
   }
@@ -65,11 +80,11 @@ while {[gets $edits line] >= 0} {
     }
     inst {
       lassign $fields - name master
-      lappend added [odb::dbInst_create $block [master_of $master] $name]
+      lappend added [odb::dbInst_create $block [master_of $master] [db_name $name]]
     }
     flop {
       lassign $fields - name master output siblings
-      set flop [odb::dbInst_create $block [master_of $master] $name]
+      set flop [odb::dbInst_create $block [master_of $master] [db_name $name]]
       lappend added $flop
       [$flop findITerm QN] connect [net_of $output]
 
