@@ -211,6 +211,18 @@ eco-layout: ## the ECO revision: the slice's change, the top's on its views, and
 	$(MAKE) --no-print-directory eco-layout-spill_counter
 	$(MAKE) --no-print-directory eco-revision
 
+# FLAT TIMING OF THE ECO REVISION
+# The base's flat timing run on the ECO top with the ECO slice's netlist and
+# parasitics in all four instances and the hash partition as frozen, both
+# modes at SS and FF, with its reports in build/eco/checks/timing.
+.PHONY: eco-flat-timing
+eco-flat-timing: ## flat timing of the routed ECO revision
+	@test -f $(call eco_results,saturating_sum)/6_final.spef || { echo "no ECO slice: make eco-layout"; exit 1; }
+	@test -f $(ECO_TOP_RESULTS)/6_final.spef || { echo "no ECO top: make eco-layout"; exit 1; }
+	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(ECO_DIR)/checks \
+	  LAYOUT_RESULTS_chives_gbe=$(ECO_TOP_RESULTS) \
+	  LAYOUT_RESULTS_gbe_slice=$(call eco_results,saturating_sum)
+
 # Checks of the ECO revision beside its two sign-off configurations
 ECO_CHECKS := eco-equiv-saturating_sum eco-scan-saturating_sum eco-floorplan-saturating_sum \
-  eco-equiv-spill_counter eco-scan-spill_counter eco-bench-revision
+  eco-equiv-spill_counter eco-scan-spill_counter eco-flat-timing eco-bench-revision
