@@ -150,8 +150,8 @@ level               base                                  ECO
 =================== ===================================== =======================================
 ``chives_gbe``      ``SPILL_ARENA`` (0x0D) reads 0        ``SPILL_ARENA`` counts spill beats for a
                                                           full arena, 16 bits, wraps to 0, cleared
-                                                          by a core reset; 199 cells added and 58
-                                                          removed by the ECO script
+                                                          by a core reset; 199 cells added, 3
+                                                          resized and 58 removed
 ``gbe_slice``       SUM wraps on signed overflow          SUM saturates and sets the sticky flag in
                                                           bit 104 of the accumulator word; 194
                                                           cells added and 4 moved
@@ -169,32 +169,27 @@ top*.
 Known limits
 ------------
 
-Neither revision is signed off. The figures below come from the whole
-sign-off run of each base level on the layout of record (commit
-``849136c``, run record *Netlist freeze*) and from the project's own checks
-of the routed levels, unless another run is named.
+Neither revision is signed off in full. ``make signoff`` from a clean
+checkout (run record *Release sign-off*) gives SIGNOFF PASS for the slice
+and the hash partition, and for the ECO slice, and SIGNOFF OPEN for the
+base top and SIGNOFF OPEN for the ECO top, where every check passes but the
+items that stand in ``signoff/pending``. The figures below come from that
+run and from the project's own checks in it.
 
-- The top's mutant score is 25 of 30 against 26. The hash partition's CRC
-  sums by byte lane brought a mutant that inverts one fingerprint bit of
-  every key alike, which no port shows (run record *Mutant scores of the
-  testbench*). At a release the slice would also read 24 of 30, since its
-  own bench then does not count.
-- The block is 373.464 x 338.04 um, 1.10:1 against the specification's
+- The top's mutant score is 25 of 30 against 26 in both revisions. The
+  hash partition's CRC sums by byte lane brought a mutant that inverts one
+  fingerprint bit of every key alike, which no port shows (run record
+  *Mutant scores of the testbench*). At a release, when only the engine's
+  bench counts, the slice reads 24 of 30 and the ECO slice 25 of 30.
+- The block is 373.464 x 338.04 um, 1.105:1 against the specification's
   about 1.2:1 (run record *Top congestion and outline*).
 - The ingress window meets timing at every port, flat and at the top, but
   ``in_tvalid`` keeps only +8.2 ps of setup at SS and ``in_tdata`` +16.0 ps
-  of hold at FF in the flat engine (run record *Ingress window*).
+  of hold at FF in the flat engine (run record *Ingress window*); the ECO
+  revision's flat timing reads +7.8 ps of setup and +9.1 ps of hold over
+  the whole engine.
 - Every figure that rests on an SRAM's timing view is an estimate, since the
   views are typical only; the slice's repairs time its SRAM reads at 300 ps
   (run record *SRAM read budget*).
-
-Open items of the ECO revision
-------------------------------
-
-- The ECO revision has been through sign-off's ``frozen``, ``slack``,
-  ``equiv`` and ``electrical`` checks (and ``clocks`` at the top), all of
-  which pass, but not through a whole run. The figures are in the run
-  records *ECO of the saturating SUM* and *Spill counter ECO on the routed
-  top*.
-- The top's ECO adds 199 cells against the limit of 200, so a later change
-  to it has no room.
+- The top's ECO adds 199 cells against the limit of 200, so a later
+  change to the same top has no room.

@@ -195,17 +195,42 @@ Equivalence, scan and testbench
   ``r4_stream_barrier`` (66 errors) and ``spread`` (512), since both carry
   sums that overflow.
 
+Whole sign-off
+--------------
+
+The ECO top's whole run came later, in the release's ``make signoff``
+from a clean checkout (run record *Release sign-off*). Its first run there
+failed ``parasitics``, ``power`` and ``ir``: the script had named its 48
+new flops in the netlist's plain form (``u_status.copy[82]$_DFF_P_``), not
+in the database's escaped form that every base flop has, so the extracted
+parasitics named pins that the netlist lacked. The script now uses the
+escaped form (the same 198 cells by its own count, the same slack at its
+own extraction), and the whole run then read:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 306 s
+           note: clock_tree: frozen.except allows 48 changes
+   PASS  parasitics   3 of 3 items passed
+   PASS  drc          3 of 3 items passed, 7433 s
+   OPEN  mutants      1 of 2 items passed, 4360 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN chives_gbe-eco (not signed off): 28 passed; open: mutants; ...
+
+Its figures: 199 cells added, 0 moved, 3 resized and 58 removed, 407 nets
+rerouted; setup +30.5 ps at SS, hold +3.0 ps at FF; drop 1.66%; mutants 25
+of 30 (open, the base top's survivors) and 17 of 20. The ECO revision's
+flat timing (``make eco-flat-timing``) reads +7.8 ps of setup at SS and
++9.1 ps of hold at FF. The worst hold path is the base's, from the ingress
+port ``in_tdata[154]`` into the hash partition, at +3.0 ps against +4.4 ps
+in the base and in the partial runs above; we have not traced the 1.4 ps
+to its cause.
+
 Not checked
 -----------
 
-- The rest of sign-off was not run on the ECO top: bench, gate-level runs,
-  coverage, mutants, structure, crossings, placement, routing, power, drop,
-  DRC and LVS.
 - The wrap run is too long for sign-off's bench, which allows twelve runs
   in 40 seconds, so it is a run of ``make bench`` only.
-- ``make handoff-eco`` and ``make eco-layout`` were not run as whole
-  targets. Their steps were run one by one as listed above, and ``make
-  eco-handoff-saturating_sum`` wrote the slice's set.
 - The margins of 80% and 90% are on placement estimates. They held in
   sign-off for the third and the kept layout.
 - The ECO top leaves one cell of the 200. A later change to the same top

@@ -20,6 +20,28 @@ chives_gbe,setup_slack_ns,0.028839
 chives_gbe,synth_cells,27478
 chives_gbe,timed_endpoints,33018
 chives_gbe,wire_length_um,814870
+chives_gbe-eco,bench_alias_spill_latency_cycles,20
+chives_gbe-eco,bench_arena_spills,0
+chives_gbe-eco,bench_clustered_rows_per_kcycle,760
+chives_gbe-eco,bench_collide_cycles_per_row,14.9
+chives_gbe-eco,bench_cycles,11202
+chives_gbe-eco,bench_lone_spill_latency_cycles,15
+chives_gbe-eco,bench_new_group_rows_per_kcycle,980
+chives_gbe-eco,bench_same_group_rows_per_kcycle,1000
+chives_gbe-eco,bench_spread_rows_per_kcycle,999
+chives_gbe-eco,cell_area_um2,5724.09
+chives_gbe-eco,core_area_um2,126246
+chives_gbe-eco,die_area_um2,126246
+chives_gbe-eco,excepted_endpoints,672
+chives_gbe-eco,exceptions,16
+chives_gbe-eco,hold_slack_ns,0.003006
+chives_gbe-eco,max_delays_ns,15.937
+chives_gbe-eco,period_ns,0.937
+chives_gbe-eco,power_mw,181.974
+chives_gbe-eco,setup_slack_ns,0.030456
+chives_gbe-eco,synth_cells,28087
+chives_gbe-eco,timed_endpoints,33210
+chives_gbe-eco,wire_length_um,816962
 gbe_hash,bench_alias_spill_latency_cycles,20
 gbe_hash,bench_clustered_rows_per_kcycle,760
 gbe_hash,bench_collide_cycles_per_row,14.9
@@ -60,3 +82,23 @@ gbe_slice,setup_slack_ns,0.043741
 gbe_slice,synth_cells,26922
 gbe_slice,timed_endpoints,47490
 gbe_slice,wire_length_um,344577
+gbe_slice_eco,bench_alias_spill_latency_cycles,20
+gbe_slice_eco,bench_clustered_rows_per_kcycle,760
+gbe_slice_eco,bench_collide_cycles_per_row,14.9
+gbe_slice_eco,bench_cycles,11202
+gbe_slice_eco,bench_lone_spill_latency_cycles,15
+gbe_slice_eco,bench_new_group_rows_per_kcycle,980
+gbe_slice_eco,bench_same_group_rows_per_kcycle,1000
+gbe_slice_eco,bench_spread_rows_per_kcycle,999
+gbe_slice_eco,cell_area_um2,6923.42
+gbe_slice_eco,core_area_um2,19682.2
+gbe_slice_eco,die_area_um2,20295.6
+gbe_slice_eco,excepted_endpoints,0
+gbe_slice_eco,exceptions,2
+gbe_slice_eco,hold_slack_ns,0.008717
+gbe_slice_eco,period_ns,0.937
+gbe_slice_eco,power_mw,36.5343
+gbe_slice_eco,setup_slack_ns,0.043222
+gbe_slice_eco,synth_cells,27216
+gbe_slice_eco,timed_endpoints,47546
+gbe_slice_eco,wire_length_um,349133
