@@ -23,8 +23,10 @@ timed against the slice with the saturating SUM. Every run used 4 threads:
    make eco-scan-spill_counter CHECK_THREADS=4
    make eco-bench-revision ECO_JOBS=4
 
-These are the steps of ``make eco-layout``, which was not run as one
-command.
+These are the steps of ``make eco-layout``. For this record they were run
+one by one; ``make eco-layout`` later ran as one command in the release's
+``make signoff`` and in ``make handoff-eco`` (run record *Release
+sign-off*).
 
 The edit
 --------
