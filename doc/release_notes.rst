@@ -4,9 +4,9 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the first delivery of Chives-GBE to chip integration: the
-hard block ``chives_gbe`` with its partitions ``gbe_hash`` and
-``gbe_slice``, in two revisions.
+Release 1.0, tagged ``v1.0``, is the first delivery of Chives-GBE to chip
+integration: the hard block ``chives_gbe`` with its partitions
+``gbe_hash`` and ``gbe_slice``, in two revisions.
 
 - Base: the frozen design of the run record *Netlist freeze*.
 - ECO: the base layout with the two late changes, the saturating SUM in
