@@ -225,8 +225,14 @@ of 30 (open, the base top's survivors) and 17 of 20. The ECO revision's
 flat timing (``make eco-flat-timing``) reads +7.8 ps of setup at SS and
 +9.1 ps of hold at FF. The worst hold path is the base's, from the ingress
 port ``in_tdata[154]`` into the hash partition, at +3.0 ps against +4.4 ps
-in the base and in the partial runs above; we have not traced the 1.4 ps
-to its cause.
+in the base and in the partial runs above. Both paths are the same cells
+and wires; the input delay counts from the mean clock arrival at the
+registers, which the constraints take from a register at that arrival, and
+that reference reads 224.7 ps at FF in the base and 223.3 ps in the ECO top
+(``u_tracker.rank[63][1]`` and ``u_merge_right.entry1[12]``), so the data
+arrives 1.4 ps earlier against the same capture clock. The tree is frozen; the
+mean moves with the 48 new flops on its leaves and with the ECO slice's
+timing view, and we have not split the 1.4 ps between the two.
 
 Not checked
 -----------
