@@ -398,3 +398,28 @@ release, it reads 25 of 30 (83.3%). The ECO top keeps the base top's
 survivors 2, 6, 9, 17 and 22, with the same causes as above, and its
 control survivors 92, 97 and 101; its score stands in ``signoff/pending``
 as the base top's does.
+
+Top survivors against the bench's budget
+-----------------------------------------
+
+We read the top's survivors again in the release sign-off run's mutant
+files (``mutants.csv`` and the run logs beside it). The check runs each
+mutant in the flattened, mutated engine, built by Verilator, so a check
+bound inside a slice has no slice to bind to there, and the bench may not
+reach inside the engine.
+
+- 2 holds bit 26 of ``rows + 1`` at 0, which shows once 67,108,864 rows
+  have been taken. The ``collide`` run of survivor 2 simulated 37 us in
+  2.8 s, about 22,000 cycles a second, so one row a cycle would take about
+  50 minutes, against the 40 seconds that all twelve runs may take
+  together.
+- 6 inverts one bit of lane 2's partial sum for every key alike. Its
+  equivalence proof did not end within the check's time on the flattened
+  engine, so it stays a survivor rather than being replaced.
+- 9, 17 and 22 change no output, as described above: a replayed empty key
+  takes the hit that its replay would take, a directory write during slice
+  1's reset is erased by the clear after reset, and the configuration copy
+  is loaded one ring cycle early with the same reset value.
+
+No test was added for them, and the score stays 25 of 30 in both
+revisions.
