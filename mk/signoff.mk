@@ -8,10 +8,17 @@
 # stand in signoff/pending ends open and passes.
 #
 # The runs overlap in three lanes so that the whole target ends within about
-# four hours on 15 cores; each run keeps a fixed job count, so its results
-# repeat. Lane one: the slice's and the hash partition's sign-off beside the
-# ECO revision's layout, then the ECO slice's sign-off and the own checks.
-# Lanes two and three: the base top and the ECO top, side by side.
+# four hours on 15 cores. Each run keeps a fixed job count, so its results
+# repeat.
+#   lane one:   slice (4 jobs), then the base top (5)
+#   lane two:   hash partition (4), then the own checks
+#   lane three: ECO revision's layout, ECO slice (4), then the ECO top (5)
+# A top starts only once the runs of its partitions have ended with PASS or
+# OPEN: the base top after the slice and the hash partition, the ECO top
+# after the ECO slice and the hash partition. A top's levels check reads
+# their verdicts and its power takes their figures, so a top started beside
+# them fails levels and reads the slices' power from Liberty alone. The own
+# checks start once the ECO slice has ended, beside the two tops.
 SIGNOFF_PENDING ?= signoff/pending
 SIGNOFF_JOBS_PARTITION ?= 4
 SIGNOFF_JOBS_TOP ?= 5
@@ -57,14 +64,27 @@ signoff-level-%:
 	exit $$status
 
 signoff: layout ## every level to GDS, then the sign-off command and the own checks on each, base and ECO revision
-	@failed=0; \
+	@failed=0; top=; eco_top=; \
 	$(MAKE) --no-print-directory signoff-level-gbe_slice SIGNOFF_JOBS=$(SIGNOFF_JOBS_PARTITION) & slice=$$!; \
 	$(MAKE) --no-print-directory signoff-level-gbe_hash SIGNOFF_JOBS=$(SIGNOFF_JOBS_PARTITION) & hash=$$!; \
-	$(MAKE) --no-print-directory eco-layout > $(BUILD)/eco-layout.log 2>&1 || { tail -20 $(BUILD)/eco-layout.log; failed=1; }; \
-	wait $$slice || failed=1; wait $$hash || failed=1; \
-	$(MAKE) --no-print-directory signoff-level-chives_gbe SIGNOFF_JOBS=$(SIGNOFF_JOBS_TOP) & top=$$!; \
-	$(MAKE) --no-print-directory signoff-level-chives_gbe_eco SIGNOFF_JOBS=$(SIGNOFF_JOBS_TOP) & top_eco=$$!; \
-	$(MAKE) --no-print-directory signoff-level-gbe_slice_eco SIGNOFF_JOBS=$(SIGNOFF_JOBS_PARTITION) || failed=1; \
+	if $(MAKE) --no-print-directory eco-layout > $(BUILD)/eco-layout.log 2>&1; then \
+	  $(MAKE) --no-print-directory signoff-level-gbe_slice_eco SIGNOFF_JOBS=$(SIGNOFF_JOBS_PARTITION) & eco_slice=$$!; \
+	else \
+	  tail -20 $(BUILD)/eco-layout.log; echo "eco-layout failed, see $(BUILD)/eco-layout.log"; failed=1; eco_slice=; \
+	fi; \
+	wait $$hash; hash_status=$$?; wait $$slice; slice_status=$$?; \
+	if [ $$slice_status -eq 0 ] && [ $$hash_status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory signoff-level-chives_gbe SIGNOFF_JOBS=$(SIGNOFF_JOBS_TOP) & top=$$!; \
+	else \
+	  echo "sign-off of chives_gbe not started: gbe_slice or gbe_hash did not pass"; failed=1; \
+	fi; \
+	eco_slice_status=1; if [ -n "$$eco_slice" ]; then wait $$eco_slice; eco_slice_status=$$?; fi; \
+	if [ $$eco_slice_status -eq 0 ] && [ $$hash_status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory signoff-level-chives_gbe_eco SIGNOFF_JOBS=$(SIGNOFF_JOBS_TOP) & eco_top=$$!; \
+	else \
+	  echo "sign-off of chives_gbe_eco not started: gbe_slice_eco or gbe_hash did not pass"; failed=1; \
+	fi; \
 	$(MAKE) --no-print-directory own-checks SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) $(ECO_CHECKS)" || failed=1; \
-	wait $$top || failed=1; wait $$top_eco || failed=1; \
+	if [ -n "$$top" ]; then wait $$top || failed=1; fi; \
+	if [ -n "$$eco_top" ]; then wait $$eco_top || failed=1; fi; \
 	test $$failed -eq 0
