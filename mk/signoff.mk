@@ -28,7 +28,7 @@ SIGNOFF_OWN_CHECKS += check-scan check-xprop check-xprop-netlist check-reset-tim
   check-latency check-latency-alias \
   check-floorplan-gbe_slice check-floorplan-gbe_hash check-floorplan-chives_gbe
 
-.PHONY: layout signoff own-checks signoff-level-%
+.PHONY: layout signoff signoff-record own-checks signoff-level-%
 layout: ## every level from its netlist to GDS, and the hand-off views
 	$(MAKE) --no-print-directory final-gbe_slice
 	$(MAKE) --no-print-directory abstract-gbe_slice
@@ -53,11 +53,18 @@ own-checks: ## the project's own checks on the routed levels
 	done; \
 	test $$failed -eq 0
 
-# One level's sign-off run, its output kept beside its reports.
+# One level's sign-off run, its output kept beside its reports. Its record
+# check compares the main figures with runs/signoff.csv, and a level without
+# rows there fails it. SIGNOFF_RECORD=1 (or make signoff-record for every
+# level) writes the run's figures to that file instead, after a change that
+# moves them, and the file is then committed.
+SIGNOFF_RECORD ?=
+signoff_record_option = $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+
 signoff-level-%:
 	@mkdir -p $(BUILD)/signoff
 	@echo "sign-off of $* started $$(date -u +%H:%M:%S)"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$* --record \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$* $(signoff_record_option) \
 	  > $(BUILD)/signoff/$*.log 2>&1; status=$$?; \
 	grep -E '^SIGNOFF ' $(BUILD)/signoff/$*.log || tail -5 $(BUILD)/signoff/$*.log; \
 	echo "sign-off of $* ended $$(date -u +%H:%M:%S), status $$status"; \
@@ -88,3 +95,6 @@ signoff: layout ## every level to GDS, then the sign-off command and the own che
 	if [ -n "$$top" ]; then wait $$top || failed=1; fi; \
 	if [ -n "$$eco_top" ]; then wait $$eco_top || failed=1; fi; \
 	test $$failed -eq 0
+
+signoff-record: ## make signoff, writing each level's main figures to runs/signoff.csv instead of comparing them
+	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=1
