@@ -162,6 +162,62 @@ its own extraction (+27.58 ps setup, +5.02 ps hold); a partial run of the
 fixed ECO top (``--only frozen,parasitics``) then passed both checks before
 the whole run ended.
 
+One command from a clean checkout
+---------------------------------
+
+``make signoff`` was later run as one command from a clean checkout of
+``391d0cd`` with an empty ``build/``. The slice, the hash partition, the
+ECO slice and the base top ended with the verdicts above. The ECO top ended
+SIGNOFF FAIL on ``levels`` alone, and make exited with status 2. The check
+read:
+
+::
+
+   gbe_slice: no run of its own has judged this GDS
+
+The same run's ``power`` read 35.84 mW, against the 181.97 mW recorded for
+the ECO top in ``runs/signoff.csv``, because each slice then counted with
+its Liberty power alone. Its ``ir`` passed, but on an estimate that leaves
+out the slices. ``record`` did not flag the power, since the target passed
+``--record`` to every level and the figures were written instead of
+compared.
+
+Cause: at ``391d0cd`` the target started the ECO top's run beside the ECO
+slice's run. The ECO top's ``levels`` and ``power`` read the ECO slice's
+report in ``build/signoff/gbe_slice_eco``, which that run writes only when
+it ends, so the ECO top found no result to read. The release's OPEN for the
+ECO top came from its second run, which started alone at 15:13, after the
+ECO slice's run had ended at 15:08. With the ECO slice's run finished,
+``signoff run signoff/chives_gbe_eco.toml --only levels`` passes.
+
+============ ===================================== ===================================
+ECO top      release, second run alone             one command at ``391d0cd``
+============ ===================================== ===================================
+levels       pass (``gbe_hash`` and                FAIL (``gbe_slice``: no run of its
+             ``gbe_slice_eco`` say PASS)           own has judged this GDS)
+power        182 mW, each slice with the 36.53 mW  35.84 mW, the slices from Liberty
+             of its own run                        alone
+ir           pass, 1.66% VDD and 1.62% VSS         pass, on the estimate without the
+                                                   slices
+record       not applicable (``--record``)         not applicable (``--record``)
+verdict      SIGNOFF OPEN                          SIGNOFF FAIL, make status 2
+============ ===================================== ===================================
+
+Fix:
+
+- ``f2fa813``: a top's run starts only once its partitions' runs have ended
+  with PASS or OPEN, the base top after the slice and the hash partition,
+  the ECO top after the ECO slice and the hash partition. The ECO slice's
+  run now starts as soon as ``make eco-layout`` is done, beside the slice
+  and the hash partition, so the ECO top waits for a run that overlaps
+  theirs. The job counts are those of the release.
+- ``6830e02``: ``make signoff`` compares each level's figures with
+  ``runs/signoff.csv``, so a power figure like the 35.84 mW above falls
+  outside the record's 2% and fails. ``make signoff-record`` writes the
+  figures, after a change that moves them.
+
+``make signoff`` has not been run whole since these two commits.
+
 Not run
 -------
 
