@@ -1,18 +1,22 @@
 # SIGN-OFF
 # make signoff rebuilds every level from the committed sources to GDS, the
 # partitions first and their views taken afresh for the top, then the ECO
-# revision on the base just routed, and runs the sign-off command on each
-# level of both revisions and the project's own checks. A level's reports go
-# to build/signoff/LEVEL and its output to build/signoff/LEVEL.log. The
-# target fails when any level or own check fails; a level whose failures all
-# stand in signoff/pending ends open and passes.
+# revision on the base just routed, with the hand-off views of both
+# revisions, and runs the sign-off command on each level of both revisions
+# and the project's own checks. Each level's rebuilt check holds the
+# committed views in views/ to the hand-off views just built. A level's
+# reports go to build/signoff/LEVEL and its output to
+# build/signoff/LEVEL.log. The target fails when any level or own check
+# fails, and a level whose failures all stand in signoff/pending ends open
+# and passes.
 #
 # The runs overlap in three lanes so that the whole target ends within about
 # four hours on 15 cores. Each run keeps a fixed job count, so its results
 # repeat.
 #   lane one:   slice (4 jobs), then the base top (5)
 #   lane two:   hash partition (4), then the own checks
-#   lane three: ECO revision's layout, ECO slice (4), then the ECO top (5)
+#   lane three: ECO revision's layout and hand-off views, ECO slice (4),
+#               then the ECO top (5)
 # A top starts only once the runs of its partitions have ended with PASS or
 # OPEN: the base top after the slice and the hash partition, the ECO top
 # after the ECO slice and the hash partition. A top's levels check reads
@@ -31,12 +35,13 @@ SIGNOFF_OWN_CHECKS += check-scan check-xprop check-xprop-netlist check-reset-tim
 .PHONY: layout signoff signoff-record own-checks signoff-level-%
 layout: ## every level from its netlist to GDS, and the hand-off views
 	$(MAKE) --no-print-directory final-gbe_slice
-	$(MAKE) --no-print-directory abstract-gbe_slice
+	$(MAKE) --no-print-directory handoff-gbe_slice
 	$(MAKE) --no-print-directory final-gbe_hash
-	$(MAKE) --no-print-directory abstract-gbe_hash
+	$(MAKE) --no-print-directory handoff-gbe_hash
 	$(MAKE) --no-print-directory views-chives_gbe
 	$(MAKE) --no-print-directory final-chives_gbe
 	$(MAKE) --no-print-directory handoff-chives_gbe
+	$(MAKE) --no-print-directory handoff-notes-base
 
 # A check that fails while signoff/pending lists it by name (its first
 # field) is reported open, as a listed miss, and does not fail the target.
@@ -74,10 +79,11 @@ signoff: layout ## every level to GDS, then the sign-off command and the own che
 	@failed=0; top=; eco_top=; \
 	$(MAKE) --no-print-directory signoff-level-gbe_slice SIGNOFF_JOBS=$(SIGNOFF_JOBS_PARTITION) & slice=$$!; \
 	$(MAKE) --no-print-directory signoff-level-gbe_hash SIGNOFF_JOBS=$(SIGNOFF_JOBS_PARTITION) & hash=$$!; \
-	if $(MAKE) --no-print-directory eco-layout > $(BUILD)/eco-layout.log 2>&1; then \
+	if { $(MAKE) --no-print-directory eco-layout && $(MAKE) --no-print-directory handoff-eco-revision; } \
+	  > $(BUILD)/eco-layout.log 2>&1; then \
 	  $(MAKE) --no-print-directory signoff-level-gbe_slice_eco SIGNOFF_JOBS=$(SIGNOFF_JOBS_PARTITION) & eco_slice=$$!; \
 	else \
-	  tail -20 $(BUILD)/eco-layout.log; echo "eco-layout failed, see $(BUILD)/eco-layout.log"; failed=1; eco_slice=; \
+	  tail -20 $(BUILD)/eco-layout.log; echo "ECO layout or its hand-off views failed, see $(BUILD)/eco-layout.log"; failed=1; eco_slice=; \
 	fi; \
 	wait $$hash; hash_status=$$?; wait $$slice; slice_status=$$?; \
 	if [ $$slice_status -eq 0 ] && [ $$hash_status -eq 0 ]; then \

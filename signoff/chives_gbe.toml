@@ -83,3 +83,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
+
+# Committed views against the hand-off views just built
+[[rebuilt]]
+committed = "views/base/chives_gbe/chives_gbe.lef"
+built = "build/handoff/base/chives_gbe/chives_gbe.lef"
+
+[[rebuilt]]
+committed = "views/base/chives_gbe/chives_gbe_*.lib"
+built = "build/handoff/base/chives_gbe/chives_gbe_*.lib"

@@ -73,3 +73,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
+
+# Committed views against the hand-off views just built
+[[rebuilt]]
+committed = "views/base/gbe_hash/gbe_hash.lef"
+built = "build/handoff/base/gbe_hash/gbe_hash.lef"
+
+[[rebuilt]]
+committed = "views/base/gbe_hash/gbe_hash_*.lib"
+built = "build/handoff/base/gbe_hash/gbe_hash_*.lib"
+
+# The ECO revision takes the frozen partition, so its committed views are
+# held to the base's build, which this run finds before the ECO revision's
+# hand-off views exist.
+[[rebuilt]]
+committed = "views/eco/gbe_hash/gbe_hash.lef"
+built = "build/handoff/base/gbe_hash/gbe_hash.lef"
+
+[[rebuilt]]
+committed = "views/eco/gbe_hash/gbe_hash_*.lib"
+built = "build/handoff/base/gbe_hash/gbe_hash_*.lib"

@@ -112,3 +112,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
+
+# Committed views against the hand-off views just built
+[[rebuilt]]
+committed = "views/eco/gbe_slice/gbe_slice.lef"
+built = "build/handoff/eco/gbe_slice/gbe_slice.lef"
+
+[[rebuilt]]
+committed = "views/eco/gbe_slice/gbe_slice_*.lib"
+built = "build/handoff/eco/gbe_slice/gbe_slice_*.lib"
