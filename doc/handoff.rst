@@ -14,7 +14,9 @@ every level:
 
 ``make handoff`` builds the base set from the committed sources in
 ``build/handoff/base/LEVEL/``, and ``make handoff-eco`` the ECO set in
-``build/handoff/eco/LEVEL/``. Nothing in these folders is committed.
+``build/handoff/eco/LEVEL/``. The abstract and the timing models of every
+level are also committed in ``views/`` (below). The other views are taken
+from a build.
 
 Views
 -----
@@ -56,6 +58,79 @@ reference pin.
 
 The SRAMs have a typical view only, derated by 10% at every corner, so
 every figure that passes through an SRAM read is an estimate.
+
+Committed views
+---------------
+
+The chip team takes the LEF and the three Liberty models of each level from
+the repository:
+
+========================== ========================================= ======================
+folder                     level                                     built by
+========================== ========================================= ======================
+``views/base/gbe_slice``   slice, SUM wraps                          ``make handoff``
+``views/base/gbe_hash``    hash partition                            ``make handoff``
+``views/base/chives_gbe``  top                                       ``make handoff``
+``views/eco/gbe_slice``    slice with the saturating SUM             ``make handoff-eco``
+``views/eco/gbe_hash``     hash partition as frozen, the base's      ``make handoff-eco``
+                           files
+``views/eco/chives_gbe``   top with the spill counter                ``make handoff-eco``
+========================== ========================================= ======================
+
+Each folder holds ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typical.lib``
+and ``LEVEL_fast.lib``. The top's two folders are not committed yet. The
+top is being laid out again on a new floorplan, and its views will be
+committed from that layout.
+
+The views are generated and must not be edited. ``make handoff`` and ``make
+handoff-eco`` replace the first line of each LEF and Liberty file in
+``build/handoff``, the layout tool's own header, by a note that names the
+make targets:
+
+::
+
+   # generated-by: make handoff (base) or make handoff-eco (ECO revision), committed in views/ by make views or make views-eco. Do not edit.
+
+The Liberty files carry the same note between ``/*`` and ``*/``. ``make
+views`` then copies the base revision's files into ``views/base`` as they
+are, and ``make views-eco`` the ECO revision's into ``views/eco``. After a
+change that touches a level's layout, both are run and the result is
+committed. The note is placed in the built files rather than added to the
+committed copies because the check below compares LEF text with its
+comments, so a committed LEF with an extra line fails it. The notes were
+read back without error by OpenROAD's LEF and Liberty readers.
+
+Each level's sign-off configuration lists its committed views under
+``[[rebuilt]]`` beside the hand-off views built in the same ``make
+signoff``, and its ``rebuilt`` check fails when they differ. A LEF must
+match the built one line for line (spacing aside), and a Liberty model
+figure for figure within 1% or 0.5 ps. The hash partition's configuration
+also holds ``views/eco/gbe_hash`` to the base's build, since its run starts
+before the ECO revision's hand-off folder is written.
+
+We ran ``signoff run signoff/LEVEL.toml --only rebuilt --out
+build/signoff-rebuilt/LEVEL`` for the three partition levels against hand-off
+views built from the release's layouts. Every item passed (4 of 4 for the
+slice and the ECO slice, 8 of 8 for the hash partition). With one figure of
+``views/base/gbe_slice/gbe_slice_slow.lib`` raised by 5% (the rising
+minimum pulse width of ``clk``, 94.49 to 99.21 ps), the slice's run failed:
+
+::
+
+   FAIL  rebuilt      3 of 4 items passed, 7 s
+           fail views/base/gbe_slice/gbe_slice_slow.lib: 1 entries differ from
+           build/handoff/base/gbe_slice/gbe_slice_slow.lib:
+           gbe_slice/clk/timing/rise_constraint/values (99.21 against 94.49)
+
+A LEF whose first line differed from the built one failed in the same way
+("differs from"). While the tops' views are not committed, the base top's
+entry reads as below, and the ECO top's names
+``views/eco/chives_gbe/chives_gbe.lef``:
+
+::
+
+   ERROR rebuilt      0 of 1 items passed, 0 s
+           error run: rebuilt.committed: there is no file views/base/chives_gbe/chives_gbe.lef
 
 Corners and modes
 -----------------
@@ -173,7 +248,8 @@ Neither revision is signed off in full. ``make signoff`` from a clean
 checkout (run record *Release sign-off*) gives SIGNOFF PASS for the slice
 and the hash partition, and for the ECO slice, and SIGNOFF OPEN for the
 base top and SIGNOFF OPEN for the ECO top, where every check passes but the
-items that stand in ``signoff/pending``. The figures below come from that
+items that stand in ``signoff/pending``. The ECO top's verdict comes from
+its second run, started alone after the ECO slice's run had ended. The figures below come from that
 run and from the project's own checks in it.
 
 - The top's mutant score is 25 of 30 against 26 in both revisions. The
