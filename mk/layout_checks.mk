@@ -11,11 +11,13 @@ $(foreach level,$(LAYOUT_LEVELS),\
 
 # Targets of the requirements: utilization at RTL freeze, which we read as
 # the least that a routed level may fill, SLVT at most 32% of cells, and top
-# channels no wider than 12 um. The top has no utilization target.
+# channels no wider than 12 um. The top has no utilization target. Its
+# floorplan targets declare the spine arms, the gaps that may be wider.
 TARGETS_SLVT_MAX := 0.32
 TARGETS_gbe_slice := --utilization 0.52
 TARGETS_gbe_hash := --utilization 0.50
-TARGETS_chives_gbe := --channel-masters gbe_hash gbe_slice --channel-max 12 --aspect 1.2
+TARGETS_chives_gbe := --channel-masters gbe_hash gbe_slice --channel-max 12 --aspect 1.2 \
+  --floorplan $(ROOT)/flow/chives_gbe/floorplan.toml
 TARGETS_LEFS_chives_gbe := $(LAYOUT_RESULTS_gbe_slice) $(LAYOUT_RESULTS_gbe_hash)
 
 .PHONY: check-targets $(addprefix check-targets-,$(LAYOUT_LEVELS))

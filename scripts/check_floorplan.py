@@ -6,6 +6,9 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from channels import judge_channels, read_spine, unescape  # noqa: E402
+
 DEF_ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
                     "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -102,10 +105,6 @@ def read_settings(config_path):
             if match and match.group(1) not in settings:
                 settings[match.group(1)] = match.group(2).strip()
     return settings
-
-
-def unescape(name):
-    return name.replace("\\", "")
 
 
 def matches(name, pattern):
@@ -206,20 +205,25 @@ def check_macros(design, sizes, targets, report):
 
 def check_channels(design, sizes, targets, report):
     rule = targets["channels"]
+    blocks = {unescape(name): box[2:] for name, box in macro_boxes(design, sizes).items()}
+    partitions = {unescape(name): box[2:] for name, box in macro_boxes(design, sizes).items()
+                  if box[0] in rule["masters"]}
     boxes = [box for box in macro_boxes(design, sizes).values() if box[0] in rule["masters"]]
-    x0, y0, x1, y1 = design["die"]
-    widest = 0.0
-    faults = []
-    for master, orientation, left, bottom, right, top in boxes:
-        # Nearest neighbour to the east that shares some height, else the die edge.
-        gaps = [other[2] - right for other in boxes
-                if other[2] >= right - 1e-3 and other[3] < top and other[5] > bottom]
-        gap = min(gaps) if gaps else x1 - right
-        widest = max(widest, gap)
-        if gap > rule["max_um"] + 1e-3:
-            faults.append(f"{gap:.3f} um east of the {master} at ({left:.2f}, {bottom:.2f})")
-    report.item(bool(boxes) and not faults, f"channels at most {rule['max_um']} um",
-                f"widest {widest:.3f} um" + (f"; {faults[:3]}" if faults else ""))
+    if not partitions:
+        report.item(False, "channels", f"no instance of {rule['masters']}")
+        return
+    try:
+        spine = read_spine(targets)
+    except ValueError as error:
+        report.item(False, "spine", f"cannot be read: {error}")
+        spine = None
+    cells = [(name, master, x, y) for name, (master, x, y, orientation) in design["components"].items()]
+    for verdict, what, detail in judge_channels(blocks, partitions, design["die"], cells, sizes,
+                                                spine, rule["max_um"]):
+        if verdict == "INFO":
+            print(f"INFO  {what}: {detail}")
+        else:
+            report.item(verdict == "PASS", what, detail)
 
     inset = rule["blockage_inset_um"]
     for layer in rule["blocked_layers"]:

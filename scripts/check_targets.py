@@ -2,9 +2,11 @@
 import argparse
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from channels import judge_channels, read_spine, union_area, unescape  # noqa: E402
 from check_floorplan import DEF_ORIENTATIONS, read_lef_sizes, read_settings  # noqa: E402
 
 FILL = re.compile(r"^(FILLER|DECAP)")
@@ -67,24 +69,6 @@ def read_placement(path):
 
 
 # GEOMETRY
-def union_area(boxes):
-    xs = sorted({x for box in boxes for x in (box[0], box[2])})
-    area = 0.0
-    for left, right in zip(xs, xs[1:]):
-        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
-        covered = 0.0
-        top = None
-        for bottom, upper in spans:
-            if top is None or bottom > top:
-                covered += upper - bottom
-                top = upper
-            elif upper > top:
-                covered += upper - top
-                top = upper
-        area += covered * (right - left)
-    return area
-
-
 def clip(box, core):
     return (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
 
@@ -176,43 +160,22 @@ def check_slvt(design, args, report):
 
 
 def check_channels(design, sizes, args, report):
-    boxes = [box for box in block_boxes(design, sizes).values() if box[0] in args.channel_masters]
-    if not boxes:
+    blocks = {unescape(name): box[1:] for name, box in block_boxes(design, sizes).items()}
+    partitions = {unescape(name): box[1:] for name, box in block_boxes(design, sizes).items()
+                  if box[0] in args.channel_masters}
+    if not partitions:
         raise Unreadable(f"no instance of {args.channel_masters}")
-    die = design["die"]
-    names = {box: name for name, box in block_boxes(design, sizes).items() if box in boxes}
-    gaps = []
-    for box in boxes:
-        master, left, bottom, right, top = box
-        facing_east = [other[1] - right for other in boxes if other is not box
-                       and other[1] >= right - 1e-3 and other[2] < top and other[4] > bottom]
-        facing_north = [other[2] - top for other in boxes if other is not box
-                        and other[2] >= top - 1e-3 and other[1] < right and other[3] > left]
-        facing_south = [bottom - other[4] for other in boxes if other is not box
-                        and other[4] <= bottom + 1e-3 and other[1] < right and other[3] > left]
-        facing_west = [left - other[3] for other in boxes if other is not box
-                       and other[3] <= left + 1e-3 and other[2] < top and other[4] > bottom]
-        if facing_east:
-            gaps.append((min(facing_east), f"{names[box]} to the partition east of it"))
-        else:
-            gaps.append((die[2] - right, f"{names[box]} to the east die edge"))
-        if not facing_west:
-            gaps.append((left - die[0], f"{names[box]} to the west die edge"))
-        # The gap between partitions stacked north and south is the spine,
-        # which holds the top's logic and is no channel.
-        if facing_north:
-            spine = min(facing_north)
-            print(f"INFO  {report.level} spine between {names[box]} and the partition north of it: {spine:.3f} um")
-        else:
-            gaps.append((die[3] - top, f"{names[box]} to the north die edge"))
-        if not facing_south:
-            gaps.append((bottom - die[1], f"{names[box]} to the south die edge"))
-    for width, where in sorted(gaps, key=lambda gap: -gap[0]):
-        # A partition against the die edge leaves no channel there.
-        if width < 1e-3:
-            continue
-        report.item("PASS" if width <= args.channel_max + 1e-3 else "FAIL", "channel",
-                    f"{width:.3f} um from {where}, at most {args.channel_max} um")
+    spine = None
+    if args.floorplan:
+        try:
+            spine = read_spine(tomllib.loads(Path(args.floorplan).read_text()))
+        except tomllib.TOMLDecodeError as error:
+            raise Unreadable(f"{args.floorplan}: {error}")
+    cells = [(name, master, *(location[:2] if location else (None, None)))
+             for name, (master, location) in design["components"].items()]
+    for verdict, what, detail in judge_channels(blocks, partitions, design["die"], cells, sizes,
+                                                spine, args.channel_max):
+        report.item(verdict, what, detail)
 
 
 # "About 1.2:1" is read as within 5% of the ratio, width over height.
@@ -237,6 +200,7 @@ def main():
     parser.add_argument("--slvt-max", type=float, required=True, help="largest share of SLVT cells, as a fraction")
     parser.add_argument("--channel-masters", nargs="*", default=[])
     parser.add_argument("--channel-max", type=float)
+    parser.add_argument("--floorplan", help="the level's floorplan targets, whose [spine] table declares the arms")
     parser.add_argument("--aspect", type=float, help="die width over height")
     parser.add_argument("--aspect-tolerance", type=float, default=0.05)
     args = parser.parse_args()
