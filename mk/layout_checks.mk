@@ -37,6 +37,37 @@ $(addprefix check-targets-,$(LAYOUT_LEVELS)): check-targets-%:
 
 SIGNOFF_OWN_CHECKS += $(addprefix check-targets-,$(LAYOUT_LEVELS)) clock-report flat-timing
 
+# BAD INPUTS OF THE CHANNEL CHECK
+# Two tops derived from the routed top, on which the targets check must fail:
+# an empty vertical arm about 44 um wide and a 12.5 um channel along the east
+# edge. The routed top itself must pass its arms and channels. The routed top
+# is not built in CI, so this runs by hand after make layout.
+TARGETS_BAD_DIR := $(CHECKS_DIR)/targets_bad_inputs
+TARGETS_BAD_CASES := empty_arm:'^FAIL  chives_gbe spine arm vertical: ' \
+  wide_channel:'^FAIL  chives_gbe channel: 12.500 um from u_slice[13] to the east die edge'
+targets_top_check = python3 $(ROOT)/scripts/check_targets.py --level chives_gbe \
+  --lef $(FLOW_HOME)/platforms/asap7/lef $(TARGETS_LEFS_chives_gbe) \
+  --config $(ROOT)/flow/chives_gbe/config.mk --slvt-max $(TARGETS_SLVT_MAX) $(TARGETS_chives_gbe)
+
+.PHONY: check-targets-bad-inputs
+check-targets-bad-inputs: ## the targets check seen to fail on an empty vertical arm and a 12.5 um channel
+	@mkdir -p $(TARGETS_BAD_DIR)
+	python3 $(ROOT)/scripts/targets_bad_inputs.py --def $(LAYOUT_RESULTS_chives_gbe)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef $(TARGETS_LEFS_chives_gbe) \
+	  --floorplan $(ROOT)/flow/chives_gbe/floorplan.toml --out $(TARGETS_BAD_DIR)
+	@status=0; \
+	$(targets_top_check) --def $(LAYOUT_RESULTS_chives_gbe)/6_final.def > $(TARGETS_BAD_DIR)/routed.txt; \
+	if grep -E '^FAIL  chives_gbe (spine|channel|could not)' $(TARGETS_BAD_DIR)/routed.txt; then \
+	  echo "routed top: arms or channels fail"; status=1; \
+	else grep -E '^PASS  chives_gbe spine arm' $(TARGETS_BAD_DIR)/routed.txt; echo "routed top: arms and channels pass"; fi; \
+	for case in $(TARGETS_BAD_CASES); do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  $(targets_top_check) --def $(TARGETS_BAD_DIR)/$$name.def > $(TARGETS_BAD_DIR)/$$name.txt; verdict=$$?; \
+	  if [ $$verdict -ne 0 ] && grep -E "$$expected" $(TARGETS_BAD_DIR)/$$name.txt; then \
+	    echo "$$name: the check fails, as it must"; \
+	  else echo "$$name: the check did not fail (exit $$verdict), see $(TARGETS_BAD_DIR)/$$name.txt"; status=1; fi; \
+	done; exit $$status
+
 # CONGESTION PICTURE
 # The placed partition beside the gcells that the global route of make
 # congestion-placed-LEVEL left over the router's derated capacity.
