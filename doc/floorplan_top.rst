@@ -106,6 +106,18 @@ M7 and through the 15.7 um above and below it.
 Channels
 --------
 
+A gap between two partitions, or between a partition and the die edge, is
+spine only where the floorplan targets declare an arm of the spine (their
+``[spine]`` table) and the arm's rows hold the top's own logic at least at
+the least density, 5% of the arm's area. Fill, taps, port buffers and the
+clock tree's cells are not counted, nor is the crossing of two arms. Every
+other gap is a channel, which carries only wires, port buffers and clock
+buffers and is at most 12 um wide. An arm below the density is judged as a
+channel. The gap between the slice columns is declared as the vertical arm
+but holds 0.4% logic, so it is a channel of 11.964 um.
+
+The channels carry:
+
 - Hash strip to west column: the ring pins on the north edge and their wires
   down to the ring node at the west end of the spine.
 - Between the columns: the clock and resets from the north edge centre down
