@@ -132,6 +132,94 @@ slice at ``--utilization 0.60``, a slice DEF with every RVT logic cell renamed
 to its SLVT twin (``34519 of 39996 cells = 86.31%``) and a LEF folder that
 does not exist (``could not be read``).
 
+Spine arms and channels
+-----------------------
+
+The channel check first took every gap between partitions stacked north and
+south as spine and every other gap as a channel. A spine arm between the
+slice columns, which the next floorplan adds, would then fail as a 44 um
+channel, and an empty gap between the slice rows would pass as spine
+however wide. The floorplan targets of the top now declare the arms in a
+``[spine]`` table, and ``scripts/channels.py`` holds the rule for both the
+targets check and the floorplan check:
+
+- Every gap between facing partitions, and between a partition and the die
+  edge, is measured in both directions.
+- A gap inside a declared arm is spine when the arm holds the top's logic at
+  least at ``least_logic_density`` (5%). Fill, decap, taps, endcaps, port
+  buffers (``inputN``, ``outputN``, ``port_buffer_N``) and the clock tree's
+  cells (``clkbuf_*``) are not logic. Repair buffers are.
+- The crossing of two arms counts for neither arm.
+- Any other gap, and an arm below the density, is a channel of at most 12 um.
+  An arm whose partitions are not found fails.
+
+The crossing rule is needed on the routed top of release 1.0 (``6_final.def``,
+sha256 ``63ac621b2b79``). With the crossing counted, the 11.964 um gap between
+the columns holds 258.4 um2 of logic in 4,044 um2 (6.4%), almost all of it
+spine cells at the crossing, and it would pass as an arm. Without the crossing
+it holds 13.6 um2 in 3,108 um2 (0.4%).
+
+``make check-targets-chives_gbe`` on that top, before and after:
+
+=================================== ==================== ===========================
+gap                                 before               after
+=================================== ==================== ===========================
+78.300 um, slice rows               spine, not judged    horizontal arm, 18.0%
+                                                         logic, pass
+11.964 um, slice columns            channel, pass        vertical arm, 0.4% logic,
+                                                         so a channel, pass
+12.000 um, hash strip to columns    channel, pass        channel, pass
+11.988 um, east column to edge      channel, pass        channel, pass
+11.088 and 11.052 um, hash strip    channel, pass        channel, pass
+to the south and north edges
+3.360 um, hash strip to west edge   channel, pass        channel, pass
+=================================== ==================== ===========================
+
+::
+
+   PASS  chives_gbe spine arm horizontal: 78.300 um high holds 18.0% logic
+     (4408.7 um2 of logic in 24472.8 um2, crossing left out), at least 5%
+   PASS  chives_gbe spine arm vertical: 11.964 um wide holds 0.4% logic
+     (13.6 um2 of logic in 3107.5 um2, crossing left out), below 5%: a channel, at most 12 um
+
+The floorplan check of the placed top of the same release gives the same
+verdicts (horizontal arm 17.1%, vertical arm 0.3%, every channel at most
+12 um). It used to look only at each partition's gap to the east.
+
+Failures seen on bad input: ``make check-targets-bad-inputs``, with
+``CHECK_SOURCE`` pointing at the release build, runs
+``scripts/targets_bad_inputs.py`` on the routed top and the targets check on
+the two tops that it derives. The target fails unless the check fails on each
+with the line expected and passes the arms and channels of the routed top
+itself.
+
+==================== ============================================= ================================
+input                made from the routed top by                   the check printed
+==================== ============================================= ================================
+``empty_arm.def``    moving the east column and everything east    ``FAIL  chives_gbe spine arm
+                     of x = 205.2 um 32.4 um east (gap 44.364 um,  vertical: 44.364 um wide holds
+                     die 405.864 um wide) and taking the 2,145     0.0% logic (0.0 um2 of logic in
+                     logic cells (271.7 um2) out of the gap        11523.1 um2, crossing left
+                                                                   out), below 5%: a channel, at
+                                                                   most 12 um``
+``wide_channel.def`` moving ``u_slice1`` and ``u_slice3`` 0.512    ``FAIL  chives_gbe channel:
+                     um west, 12.5 um from the east die edge       12.500 um from u_slice1 to the
+                                                                   east die edge, at most 12 um``,
+                                                                   and the same for ``u_slice3``
+==================== ============================================= ================================
+
+The empty arm's die is 1.201:1, so the arm is its only failure there. The
+floorplan check gives the same two failures on both inputs. We also saw the
+targets check fail on a ``[spine]`` arm naming ``u_slice9`` (``spine arm
+vertical: cannot be read: u_slice9 not found``) and on a density of 5
+(``could not be read``), and the bad-input target fail when the channel
+limit was raised to 50 um.
+
+The bad inputs need the routed top, which CI does not build, so
+``check-targets-bad-inputs`` is run by hand. The derived DEFs end after
+their components, so the floorplan check's other items (pins, scan) fail on
+them and only its channel lines count.
+
 Clock insertion and skew
 ------------------------
 
