@@ -39,22 +39,25 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(REPLAY_LIB) $(HASH_TYPICAL_LIB
 
 # FLOORPLAN
 # The die follows the partitions' outlines by the rule of the top floorplan
-# document.
+# document. The horizontal arm of the spine is 260 rows high, above the 208
+# of the replay SRAM and its halos, for the tracks that its east-west wiring
+# needs. The width is what a ratio of 1.2:1 asks at that height, and the
+# vertical arm between the slice columns takes what is left.
 export TOP_CHANNEL_MAX     = 12.0
-# The spine is 290 rows high, above the 208 of the replay SRAM and its halos,
-# for the tracks that its east-west wiring needs.
-export TOP_SPINE_MIN      ?= 78.3
+export TOP_SPINE_MIN      ?= 70.0
+export TOP_ASPECT         ?= 1.2
 # The hash strip stands 3.36 um (70 M5 pitches) inside the west edge. With
 # the rows' 2 um halo around it, that leaves rows 1.36 um wide along the edge
 # for the ingress ports' own buffers, each on its pin's row.
 export TOP_HASH_INSET     ?= 3.36
 export DIE_AREA           := $(shell python3 $(TOP_FLOW_DIR)/die_area.py --hash-lef $(HASH_LEF) \
                                --slice-lef $(SLICE_LEF) --channel $(TOP_CHANNEL_MAX) --spine $(TOP_SPINE_MIN) \
-                               --hash-inset $(TOP_HASH_INSET))
+                               --hash-inset $(TOP_HASH_INSET) --aspect $(TOP_ASPECT))
 export CORE_AREA          := $(DIE_AREA)
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export TOP_TRACKER_GAP     = 24.0
+export TOP_EAST_COLUMN_MIRROR ?= 0
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 4.32
 export MACRO_PLACE_HALO    = 1 4

@@ -29,21 +29,27 @@ def main():
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--channel", type=float, default=12.0)
     parser.add_argument("--hash-inset", type=float, default=0.0, help="gap between the west edge and the hash strip in um")
-    parser.add_argument("--spine", type=float, required=True, help="least spine height in um")
+    parser.add_argument("--spine", type=float, required=True, help="least height of the horizontal arm in um")
+    parser.add_argument("--aspect", type=float, required=True, help="die width over height")
     args = parser.parse_args()
 
     hash_width, hash_height = outline(args.hash_lef, "gbe_hash")
     slice_width, slice_height = outline(args.slice_lef, "gbe_slice")
 
-    # Hash strip, two slice columns and three channels, the last along the
-    # east edge. The columns are rounded west as the macro placement does.
-    west = floor_to(args.hash_inset + hash_width + args.channel, STEP)
-    east = floor_to(west + slice_width + args.channel, STEP)
-    width = floor_to(east + slice_width + args.channel, SITE)
-
-    # Two slices and the spine, or the hash strip where that is taller.
+    # Two slices and the horizontal arm, or the hash strip where that is
+    # taller.
     height = max(hash_height, 2 * slice_height + args.spine)
     height = math.ceil(height / ROW - 1e-6) * ROW
+
+    # Hash strip, west column, vertical arm, east column and the channel
+    # along the east edge. The width is what the ratio asks at that height,
+    # and the vertical arm takes what the other parts leave. Both columns
+    # are rounded west as the macro placement does.
+    west = floor_to(args.hash_inset + hash_width + args.channel, STEP)
+    east = floor_to(args.aspect * height - args.channel - slice_width, STEP)
+    if east < west + slice_width:
+        raise SystemExit(f"a ratio of {args.aspect} leaves no vertical arm at {height:.3f} um")
+    width = floor_to(east + slice_width + args.channel, SITE)
     print(f"0 0 {width:.3f} {height:.3f}")
 
 

@@ -37,25 +37,32 @@ lassign [size_of $hash] hash_w hash_h
 lassign [size_of [lindex $slices 0]] slice_w slice_h
 lassign [size_of [lindex $replay 0]] sram_w sram_h
 
-# COLUMNS AND CHANNELS
+# COLUMNS, ARMS AND CHANNELS
 # Partition corners lie on multiples of the M5 pitch, which keeps the
-# partitions' pins on the top's tracks. Both columns are rounded towards the
-# west, so that neither channel outgrows its limit.
+# partitions' pins on the top's tracks. The west column is rounded towards
+# the west and the east column towards the east, so that neither channel
+# outgrows its limit. The vertical arm between the columns takes what the
+# die's width leaves.
 set step 0.048
 proc floor_to {value step} { expr {floor($value / $step + 1e-6) * $step} }
+proc ceil_to {value step} { expr {ceil($value / $step - 1e-6) * $step} }
 set channel_max $::env(TOP_CHANNEL_MAX)
 set hash_x $::env(TOP_HASH_INSET)
 set west_x [floor_to [expr {$hash_x + $hash_w + $channel_max}] $step]
-set east_x [floor_to [expr {$west_x + $slice_w + $channel_max}] $step]
+set east_x [ceil_to [expr {$die_w - $channel_max - $slice_w}] $step]
 set spine [expr {$die_h - 2 * $slice_h}]
-set channels [list [expr {$west_x - $hash_x - $hash_w}] [expr {$east_x - $west_x - $slice_w}] \
-  [expr {$die_w - $east_x - $slice_w}]]
-puts "Top floorplan: die $die_w x $die_h, channels [join [lmap c $channels {format %.3f $c}] {, }], spine [format %.3f $spine]"
+set arm [expr {$east_x - $west_x - $slice_w}]
+set channels [list [expr {$west_x - $hash_x - $hash_w}] [expr {$die_w - $east_x - $slice_w}]]
+puts "Top floorplan: die $die_w x $die_h, channels [join [lmap c $channels {format %.3f $c}] {, }],\
+  horizontal arm [format %.3f $spine], vertical arm [format %.3f $arm]"
 foreach width $channels {
   if {$width < 0 || $width > $channel_max + 1e-6} {
     utl::error FLW 702 "partitions of $hash_w x $hash_h and $slice_w x $slice_h leave a channel of $width um,\
       outside 0 to $channel_max um: the die in config.mk must follow their outlines"
   }
+}
+if {$arm < 0} {
+  utl::error FLW 704 "the die leaves no vertical arm between the slice columns"
 }
 if {$hash_h > $die_h || $spine < $sram_h} {
   utl::error FLW 703 "partitions do not leave the spine ($spine um) room for the replay SRAMs ($sram_h um)"
@@ -65,13 +72,22 @@ if {$hash_h > $die_h || $spine < $sram_h} {
 set hash_y [snap [expr {($die_h - $hash_h) / 2}] $row_h]
 place_macro -macro_name [$hash getName] -location [list $hash_x $hash_y] -orientation R0
 
-# SLICES ABOVE AND BELOW THE SPINE
-# Slices 2 and 3 are the same master mirrored about the x axis, so that the
-# edge carrying the dispatch and result pins faces the spine in all four.
+# SLICES ABOVE AND BELOW THE HORIZONTAL ARM
+# Slices 2 and 3 are mirrored about the x axis, so that the edge carrying
+# the dispatch and result pins faces the horizontal arm in all four. With
+# TOP_EAST_COLUMN_MIRROR the east column is mirrored about the y axis too,
+# so that its result pins face the vertical arm as the west column's do.
 set north_y [expr {$die_h - $slice_h}]
+if {[info exists ::env(TOP_EAST_COLUMN_MIRROR)] && $::env(TOP_EAST_COLUMN_MIRROR)} {
+  set east_north MY
+  set east_south R180
+} else {
+  set east_north R0
+  set east_south MX
+}
 set places [list \
-  [list $west_x $north_y R0] [list $east_x $north_y R0] \
-  [list $west_x 0 MX] [list $east_x 0 MX]]
+  [list $west_x $north_y R0] [list $east_x $north_y $east_north] \
+  [list $west_x 0 MX] [list $east_x 0 $east_south]]
 foreach inst $slices place $places {
   lassign $place x y orient
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
@@ -107,19 +123,4 @@ foreach inst [concat $hash $slices] {
       [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
       [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
   }
-}
-
-# CHANNEL BETWEEN THE COLUMNS
-# The placer spread spine logic into the rows of this channel, and the wires
-# to it crowded the channel's mouths at the spine, where the global route
-# then overflowed. Soft blockages keep the placer out of both halves of the
-# channel. The clock tree and the port buffers of the clock, reset and scan
-# pins may still be legalized there.
-set gap_low [expr {round(($west_x + $slice_w) * $dbu)}]
-set gap_high [expr {round($east_x * $dbu)}]
-set spine_low [expr {round($slice_h * $dbu)}]
-set spine_high [expr {round(($die_h - $slice_h) * $dbu)}]
-foreach {y_low y_high} [list 0 $spine_low $spine_high [$die yMax]] {
-  set blockage [odb::dbBlockage_create $block $gap_low $y_low $gap_high $y_high]
-  $blockage setSoft
 }

@@ -14,11 +14,11 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.675
-# No M6 strap may run along the spine edge of slices 0 and 1 (y = 208.17),
+# No M6 strap may run along the spine edge of slices 0 and 1 (y = 200.07),
 # under the pins of their M5 pin fields. At an offset of 2.7 um one did, and
 # the router had no way onto about 120 of those pins but through the slices'
-# M6 obstruction. At 1.62 um the nearest strap stands 1.06 um off either
-# spine edge.
+# M6 obstruction. At 1.62 um the nearest strap stands 1.35 um off the north
+# spine edge and 1.06 um off the south one.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.62
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.35
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.35

@@ -26,7 +26,7 @@ foreach inst $slices {
   } else {
     set column_gap_high [expr {min($column_gap_high, [um [$box xMin]])}]
   }
-  if {[$inst getOrient] eq "MX"} {
+  if {[$box yMin] < [$die yMax] / 2} {
     set spine_low [expr {max($spine_low, [um [$box yMax]])}]
   } else {
     set spine_high [expr {min($spine_high, [um [$box yMin]])}]
@@ -120,12 +120,13 @@ set_io_pin_constraint -pin_names $egress -region right:$low-$high
 set_io_pin_constraint -pin_names $ring \
   -region top:[expr {$hash_east + 1}]-[expr {$west_column - 1}]
 
-# CLOCKS AND RESETS AT THE NORTH EDGE CENTRE
-# They enter the channel between the slice columns, which the clock follows
-# down to the spine.
+# CLOCKS AND RESETS AT THE NORTH END OF THE VERTICAL ARM
+# They enter within 5 um of the arm's centre line, which the clock follows
+# down to the centre of the spine.
+set arm_middle [expr {($column_gap_low + $column_gap_high) / 2}]
 set_io_pin_constraint -pin_names $clocks \
-  -region top:[expr {$column_gap_low + 1}]-[expr {$column_gap_high - 1}]
+  -region top:[expr {$arm_middle - 5}]-[expr {$arm_middle + 5}]
 
-# SCAN ON THE SOUTH EDGE
+# SCAN AT THE SOUTH END OF THE VERTICAL ARM
 set_io_pin_constraint -pin_names $scan \
-  -region bottom:[expr {$column_gap_low + 1}]-[expr {$column_gap_high - 1}]
+  -region bottom:[expr {$arm_middle - 5}]-[expr {$arm_middle + 5}]

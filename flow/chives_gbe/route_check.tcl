@@ -20,8 +20,9 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack \
   > $::env(REPORTS_DIR)/3_grt_paths.rpt
 report_checks -path_delay min -group_path_count 3 >> $::env(REPORTS_DIR)/3_grt_paths.rpt
 
-# SPINE CUT
-# The cut runs down the middle of the channel between the slice columns.
+# SPINE CUTS
+# The horizontal arm meets the vertical arm at the columns' inner edges,
+# and every wire between the arm's west and east parts crosses both.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set middle [expr {[[$block getDieArea] xMax] / 2}]
@@ -39,16 +40,19 @@ foreach inst [$block getInsts] {
   } else {
     set gap_high [expr {min($gap_high, [$box xMin])}]
   }
-  if {[$inst getOrient] eq "MX"} {
+  if {[$box yMin] < [[$block getDieArea] yMax] / 2} {
     set spine_low [expr {max($spine_low, [$box yMax])}]
   } else {
     set spine_high [expr {min($spine_high, [$box yMin])}]
   }
 }
-set report [exec python3 [file dirname [info script]]/spine_congestion.py \
-  --guide $::env(RESULTS_DIR)/3_route.guide --tech-lef $::env(TECH_LEF) --dbu $dbu \
-  --cut [expr {($gap_low + $gap_high) / 2.0 / $dbu}] \
-  --low [expr {$spine_low / double($dbu)}] --high [expr {$spine_high / double($dbu)}]]
+set report ""
+foreach cut [list [expr {$gap_low + $dbu}] [expr {($gap_low + $gap_high) / 2}] [expr {$gap_high - $dbu}]] {
+  append report [exec python3 [file dirname [info script]]/spine_congestion.py \
+    --guide $::env(RESULTS_DIR)/3_route.guide --tech-lef $::env(TECH_LEF) --dbu $dbu \
+    --cut [expr {$cut / double($dbu)}] \
+    --low [expr {$spine_low / double($dbu)}] --high [expr {$spine_high / double($dbu)}]] "\n"
+}
 puts $report
 set out [open $::env(REPORTS_DIR)/3_spine_cut.rpt w]
 puts $out $report
