@@ -205,13 +205,13 @@ verdict      SIGNOFF OPEN                          SIGNOFF FAIL, make status 2
 
 Fix:
 
-- ``f2fa813``: a top's run starts only once its partitions' runs have ended
+- ``561a245``: a top's run starts only once its partitions' runs have ended
   with PASS or OPEN, the base top after the slice and the hash partition,
   the ECO top after the ECO slice and the hash partition. The ECO slice's
   run now starts as soon as ``make eco-layout`` is done, beside the slice
   and the hash partition, so the ECO top waits for a run that overlaps
   theirs. The job counts are those of the release.
-- ``6830e02``: ``make signoff`` compares each level's figures with
+- ``b80ff3d``: ``make signoff`` compares each level's figures with
   ``runs/signoff.csv``, so a power figure like the 35.84 mW above falls
   outside the record's 2% and fails. ``make signoff-record`` writes the
   figures, after a change that moves them.
