@@ -114,6 +114,53 @@ foreach inst [$block getInsts] {
     [$inst getName] $insertion $arrival $target [$best_net getName]]
 }
 
+# INGRESS CLOCK LEAD
+# The hash partition's clock pin sets the ingress window: the port budgets
+# count from the top's mean arrival, and the hash registers capture the
+# ingress ports. The window is centred with the hash pin TOP_HASH_CLOCK_LEAD
+# ps behind its balanced aim. Where the tree has no net that late, one
+# buffer is put in front of the pin, beside it in the channel.
+set dbu [$block getDbUnitsPerMicron]
+set hash_lead [expr {[info exists ::env(TOP_HASH_CLOCK_LEAD)] ? $::env(TOP_HASH_CLOCK_LEAD) : 0}]
+set delayed 0
+foreach inst [$block getInsts] {
+  if {$hash_lead <= 0 || [[$inst getMaster] getName] ne "gbe_hash"} {
+    continue
+  }
+  set insertion [view_insertion $::env(TOP_VIEWS_DIR)/gbe_hash/gbe_hash_slow.lib]
+  set clock_pin [$inst findITerm clk]
+  set tree_net [$clock_pin getNet]
+  set arrival [pin_arrival [$inst getName]/clk]
+  set aim [expr {$flop_mean - $insertion + $hash_lead}]
+  if {$aim - $arrival < $hash_lead / 2.0} {
+    continue
+  }
+  if {$moved == 0} {
+    global_route -start_incremental
+  }
+  incr moved
+  if {[$tree_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$tree_net getWire]
+  }
+  set master [[ord::get_db] findMaster $::env(TOP_CLOCK_DELAY_CELL)]
+  set buffer [odb::dbInst_create $block $master clkbuf_hash_lead]
+  set lead_net [odb::dbNet_create $block clknet_hash_lead]
+  $lead_net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $lead_net
+  [$buffer findITerm A] connect $tree_net
+  [$buffer findITerm Y] connect $lead_net
+  set pin_box [$clock_pin getBBox]
+  $buffer setLocation [expr {[[$inst getBBox] xMax] + round(2.5 * $dbu)}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr delayed
+  puts [format "%s: pin at %.1f ps, aimed at %.1f ps with a lead of %.1f ps, %s put in front" \
+    [$inst getName] $arrival $aim $hash_lead $::env(TOP_CLOCK_DELAY_CELL)]
+}
+if {$delayed > 0} {
+  detailed_placement
+}
+
 # Buffers whose output lost its last load
 set removed 0
 while {[llength $moved_from] > 0} {

@@ -96,6 +96,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export TOP_FUNCTIONAL_SDC     = $(SDC_FILE)
+# The ingress window lies between the ports' budget, counted from the mean
+# arrival at the top's flops, and the hash registers behind their pins. Left
+# balanced, the hash pin gave the routed top -0.8 fs of setup and +19.4 ps
+# of hold there, so it is clocked 14 ps later than balance asks. The tree's
+# own buffer in front of the pin adds about 21 ps, an x2 buffer 28 ps.
+export TOP_HASH_CLOCK_LEAD    = 14
+export TOP_CLOCK_DELAY_CELL   = BUFx12_ASAP7_75t_L
 
 # TIMING REPAIR
 # Slew is repaired 10% inside the limits. Sign-off's extraction read three
