@@ -87,4 +87,12 @@ chives_gbe flat, release        flat, routed   +8.2    0       +9.1   -        -
 gbe_slice  ECO release sign-off GDS            +43.2   0       +8.7   -        0     14097   *Release sign-off*
 chives_gbe ECO release sign-off GDS            +30.5   0       +3.0   -        0     -       *Release sign-off*
 chives_gbe flat, ECO release    flat, routed   +7.8    0       +9.1   -        -     -       *Release sign-off*
+chives_gbe cross, 78.3 um arm   global route   +6.0    -       +11.2  8        -     8757    *Top outline of release 1.1*
+chives_gbe east column MY       global route   -12.9   -       +10.9  7        -     8784    *Top outline of release 1.1*
+chives_gbe cross, 74.25 um arm  global route   -6.3    -       +11.2  8        -     8685    *Top outline of release 1.1*
+chives_gbe cross, 70.2 um arm   global route   +8.3    0       +11.4  6        -     8691    *Top outline of release 1.1*
+chives_gbe hash pin balanced    flat, routed   +3.4    0       +8.5   4        0     -       *Top outline of release 1.1*
+chives_gbe hash pin, x2 buffer  flat, routed   +8.2    0       +3.2   4        0     -       *Top outline of release 1.1*
+chives_gbe hash pin, x12 buffer flat, routed   +20.6   0       +4.4   4        0     -       *Top outline of release 1.1*
+chives_gbe ECO on two arms      flat, routed   +20.5   0       +2.5   -        0     -       *Top outline of release 1.1*
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
