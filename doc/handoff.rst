@@ -195,7 +195,7 @@ hash partition's ingress ports, 700 ps at the slice's ``dispatch_ready`` and
 Power and keep-outs
 -------------------
 
-The block is 373.464 x 338.04 um. Its supply pins ``VDD`` and ``VSS`` are
+The block is 395.874 x 329.94 um. Its supply pins ``VDD`` and ``VSS`` are
 the M9 straps (1.6 um wide, 10.8 um pitch, over the whole block), which the
 chip feeds at its bump pitch. The block's grid uses M8 and M9 and its
 signals M2 to M7, and the LEF carries obstructions on M1 to M9, so the chip
@@ -257,8 +257,6 @@ run and from the project's own checks in it.
   fingerprint bit of every key alike, which no port shows (run record
   *Mutant scores of the testbench*). At a release, when only the engine's
   bench counts, the slice reads 24 of 30 and the ECO slice 25 of 30.
-- The block is 373.464 x 338.04 um, 1.105:1 against the specification's
-  about 1.2:1 (run record *Top congestion and outline*).
 - The ingress window meets timing at every port, flat and at the top, but
   ``in_tvalid`` keeps only +8.2 ps of setup at SS and ``in_tdata`` +16.0 ps
   of hold at FF in the flat engine (run record *Ingress window*); the ECO

@@ -280,11 +280,12 @@ slice            6,076 um2 of cells at 52% needs 11,685    129.6 x 108      156.
                  19,650 um2 of core at 1.2:1
 hash partition   its cells at 50% over the full die        about 20 x 272   21.6 x 315.9, 48.0% at
                  height, 21.6 um wide                                       placement, 51.9% routed
-spine            upright replay SRAM (46.8 um) and halos   56.16 high       78.3 high
-top die          hash strip, two slice columns and three   about 314 x 272  384.642 x 338.04 (1.14:1)
+spine            upright replay SRAM (46.8 um) and halos   56.16 high       horizontal arm 70.2 high,
+                                                                            vertical arm 34.38 wide
+top die          hash strip, two slice columns and three   about 314 x 272  395.874 x 329.94 (1.200:1)
                  channels wide, two slices and the spine   (1.15:1)
                  high
-channels         at most 12 um                             12               11.964, 11.964 and 11.982
+channels         at most 12 um                             12               12.0 and 11.982
 ================ ========================================= ================ ===============================
 
 The built outlines differ from the planned ones for the reasons below.
@@ -303,14 +304,17 @@ The built outlines differ from the planned ones for the reasons below.
   by 6,222 tracks with no gcell edge short of real tracks, and detailed
   routing closes (run record *Hash partition utilization*).
 - Spine and top die: the cut between the slice columns was planned for about
-  1,030 signals but carries 2,155 to 2,333, because the tracker takes inputs
-  from all four slices and spreads over both halves of the spine. At 56.16 um
-  the global route overflowed by 4,206 tracks, and at 78.3 um with a placement
-  density of 0.25 by 6 (run record *Top placement*, Spine height). The die
-  grew from 384.642 x 315.9 um (1.22:1) to 384.642 x 338.04 um, 1.14:1 against
-  the target of about 1.2:1.
+  1,030 signals but carried 2,155 to 2,333, because the tracker takes inputs
+  from all four slices and spread over both halves of a single spine. At
+  56.16 um the global route overflowed by 4,206 tracks, and at 78.3 um with a
+  placement density of 0.25 by 6 (run record *Top placement*, Spine height),
+  which left the die at 1.105:1. Release 1.1 gives the spine a second, vertical
+  arm between the slice columns, where the tracker's dispatch and decision
+  logic sits, and the die's width follows 1.2:1. About 2,000 nets still cross
+  each column edge, and a horizontal arm of 70.2 um carries them with 6 tracks
+  of overflow at placement (run record *Top outline of release 1.1*).
 - The hash strip keeps the height of two slices and the planned spine,
-  315.9 um, and stands centred on the west edge 22.14 um short of the die. The
+  315.9 um, and stands centred on the west edge 14.04 um short of the die. The
   open points of *Top floorplan* track it.
 
 Port budgets

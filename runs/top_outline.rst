@@ -133,6 +133,30 @@ slices' pin edge (y = 129.39 to 129.96 um): at slice 3's west corner, at
 slice 2's pin field (x = 114.6 um) and just east of slice 2's corner in the
 vertical arm. Detailed routing ends with none.
 
+ECO revision
+------------
+
+The spill counter ECO ran by its script on the new routed top
+(``make eco-layout``, 4.5 minutes with the ECO slice). The script added
+197 cells, removed 57 and resized 2 base cells, against 198, 58 and 3 on
+the release 1.0 base. On that base the script sized up an egress flop and
+the inverters ``_32251_`` and ``_45885_``, and ``_45885_`` still needed a
+buffer beside it for its load. On the new base it sizes up ``_31601_`` and
+``_45885_``, and ``_45885_`` then carries its load alone. Both are the
+script's slew and load repairs, so the count moves with the base's wiring.
+
+::
+
+   ECO: 2 base cells resized and 1 nets buffered for slew and load: _31601_ _45885_ eco_spill_net_187
+   ECO: 197 cells added, 57 removed, 191 nets to reroute
+
+The ECO top is proved equal to its patched RTL (``make
+eco-equiv-spill_counter``), every scan chain shifts (``make
+eco-scan-spill_counter``), and the revision's flat timing reads +20.5 ps of
+setup at SS and +2.5 ps of hold at FF (``make eco-flat-timing``), against
++7.8 and +9.1 ps in release 1.0. Its worst hold is at the ingress, as in
+the base.
+
 Not run
 -------
 
