@@ -7,19 +7,19 @@ chives_gbe,bench_lone_spill_latency_cycles,15
 chives_gbe,bench_new_group_rows_per_kcycle,980
 chives_gbe,bench_same_group_rows_per_kcycle,1000
 chives_gbe,bench_spread_rows_per_kcycle,999
-chives_gbe,cell_area_um2,5697.22
-chives_gbe,core_area_um2,126246
-chives_gbe,die_area_um2,126246
+chives_gbe,cell_area_um2,5617.97
+chives_gbe,core_area_um2,130615
+chives_gbe,die_area_um2,130615
 chives_gbe,excepted_endpoints,608
 chives_gbe,exceptions,16
-chives_gbe,hold_slack_ns,0.004389
+chives_gbe,hold_slack_ns,0.005948
 chives_gbe,max_delays_ns,15.937
 chives_gbe,period_ns,0.937
-chives_gbe,power_mw,181.781
-chives_gbe,setup_slack_ns,0.028839
+chives_gbe,power_mw,181.51
+chives_gbe,setup_slack_ns,0.020206
 chives_gbe,synth_cells,27478
 chives_gbe,timed_endpoints,33018
-chives_gbe,wire_length_um,814870
+chives_gbe,wire_length_um,803872
 chives_gbe-eco,bench_alias_spill_latency_cycles,20
 chives_gbe-eco,bench_arena_spills,0
 chives_gbe-eco,bench_clustered_rows_per_kcycle,760
@@ -29,19 +29,19 @@ chives_gbe-eco,bench_lone_spill_latency_cycles,15
 chives_gbe-eco,bench_new_group_rows_per_kcycle,980
 chives_gbe-eco,bench_same_group_rows_per_kcycle,1000
 chives_gbe-eco,bench_spread_rows_per_kcycle,999
-chives_gbe-eco,cell_area_um2,5724.09
-chives_gbe-eco,core_area_um2,126246
-chives_gbe-eco,die_area_um2,126246
+chives_gbe-eco,cell_area_um2,5644.81
+chives_gbe-eco,core_area_um2,130615
+chives_gbe-eco,die_area_um2,130615
 chives_gbe-eco,excepted_endpoints,672
 chives_gbe-eco,exceptions,16
-chives_gbe-eco,hold_slack_ns,0.003006
+chives_gbe-eco,hold_slack_ns,0.006718
 chives_gbe-eco,max_delays_ns,15.937
 chives_gbe-eco,period_ns,0.937
-chives_gbe-eco,power_mw,181.974
-chives_gbe-eco,setup_slack_ns,0.030456
+chives_gbe-eco,power_mw,181.704
+chives_gbe-eco,setup_slack_ns,0.020199
 chives_gbe-eco,synth_cells,28087
 chives_gbe-eco,timed_endpoints,33210
-chives_gbe-eco,wire_length_um,816962
+chives_gbe-eco,wire_length_um,807443
 gbe_hash,bench_alias_spill_latency_cycles,20
 gbe_hash,bench_clustered_rows_per_kcycle,760
 gbe_hash,bench_collide_cycles_per_row,14.9
