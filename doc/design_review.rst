@@ -61,7 +61,10 @@ in italics. Runs and checks marked planned do not exist yet.
        tracker and the west merge fenced into the spine's west half did not
        fit there, and with all nets routed again after the repairs the
        global route ends 3 tracks over on 3 edges, none short of tracks,
-       run record *Top congestion and outline*;
+       run record *Top congestion and outline*; with the tracker in the
+       crossing of a two-arm spine (release 1.1) about 2,000 nets cross
+       each column edge and a 70.2 um arm carries them with 4 tracks over
+       before detailed routing, run record *Top outline of release 1.1*;
        ``test=collide``, ``test=spill_storm_backpressure``
    * - R4
      - Without a barrier between streams, rows of the next stream are
