@@ -225,8 +225,8 @@ level               base                                  ECO
 =================== ===================================== =======================================
 ``chives_gbe``      ``SPILL_ARENA`` (0x0D) reads 0        ``SPILL_ARENA`` counts spill beats for a
                                                           full arena, 16 bits, wraps to 0, cleared
-                                                          by a core reset; 199 cells added, 3
-                                                          resized and 58 removed
+                                                          by a core reset; 197 cells added, 2
+                                                          resized and 57 removed
 ``gbe_slice``       SUM wraps on signed overflow          SUM saturates and sets the sticky flag in
                                                           bit 104 of the accumulator word; 194
                                                           cells added and 4 moved
@@ -244,13 +244,12 @@ top*.
 Known limits
 ------------
 
-Neither revision is signed off in full. ``make signoff`` from a clean
-checkout (run record *Release sign-off*) gives SIGNOFF PASS for the slice
-and the hash partition, and for the ECO slice, and SIGNOFF OPEN for the
-base top and SIGNOFF OPEN for the ECO top, where every check passes but the
-items that stand in ``signoff/pending``. The ECO top's verdict comes from
-its second run, started alone after the ECO slice's run had ended. The figures below come from that
-run and from the project's own checks in it.
+Neither revision is signed off in full. ``make signoff`` as one command
+from a clean checkout (run record *Release sign-off of 1.1*) gives SIGNOFF
+PASS for the slice, the hash partition and the ECO slice, and SIGNOFF OPEN
+for both tops, where every check passes but the items that stand in
+``signoff/pending``. The figures below come from that run and from the
+project's own checks in it.
 
 - The top's mutant score is 25 of 30 against 26 in both revisions. The
   hash partition's CRC sums by byte lane brought a mutant that inverts one
@@ -258,12 +257,13 @@ run and from the project's own checks in it.
   *Mutant scores of the testbench*). At a release, when only the engine's
   bench counts, the slice reads 24 of 30 and the ECO slice 25 of 30.
 - The ingress window meets timing at every port, flat and at the top, but
-  ``in_tvalid`` keeps only +8.2 ps of setup at SS and ``in_tdata`` +16.0 ps
-  of hold at FF in the flat engine (run record *Ingress window*); the ECO
-  revision's flat timing reads +7.8 ps of setup and +9.1 ps of hold over
-  the whole engine.
+  ``in_tdata`` keeps only +4.4 ps of hold at FF in the flat engine, with
+  +23.1 ps of setup at SS (run records *Top outline of release 1.1* and
+  *Ingress window*). The ECO revision's flat timing reads +20.5 ps of setup
+  and +2.5 ps of hold over the whole engine, its worst hold on the same
+  ports.
 - Every figure that rests on an SRAM's timing view is an estimate, since the
   views are typical only; the slice's repairs time its SRAM reads at 300 ps
   (run record *SRAM read budget*).
-- The top's ECO adds 199 cells against the limit of 200, so a later
-  change to the same top has no room.
+- The top's ECO adds 197 cells against the limit of 200, so a later
+  change to the same top has little room.

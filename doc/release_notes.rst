@@ -1,6 +1,72 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is a derivative of the top on the frozen netlist and the frozen
+partitions of release 1.0. The RTL, the partitions' layouts, the testbench
+and the ECO scripts are those of 1.0.
+
+- The top's spine has two arms, a horizontal arm between the slice rows and
+  a vertical arm between the slice columns, and the die is 395.874 x
+  329.94 um (1.200:1) in place of 373.464 x 338.04 um (1.105:1). The
+  document *Top floorplan* describes it and the run record *Top outline of
+  release 1.1* has the floorplans tried.
+- The hash partition's clock pin is aimed 14 ps behind its balanced
+  arrival and reached through one clock buffer (22 ps), which keeps the
+  ingress window open on the new clock tree.
+- The spill counter ECO was applied by its script to the new routed top.
+- The LEF and the three Liberty models of every level of both revisions
+  are committed in ``views/``, and each level's sign-off holds them to the
+  views that the flow builds.
+- ``make signoff`` starts a top's sign-off only once its partitions' runs
+  have ended, and compares each level's figures with ``runs/signoff.csv``.
+  ``make signoff-record`` writes them.
+
+Release 1.1 is commit ``07a4e06``, the checkout of its release sign-off.
+The commits after it change documents and records alone. Release 1.0 is
+commit ``391d0cd``, which differs from ``7e16149``, where its release notes
+were last changed, in run records alone. Its layouts are rebuilt by ``git
+checkout 391d0cd`` and ``make signoff`` in a clean checkout with an empty
+``build/``, with the ECO top's sign-off run again alone as the run record
+*Release sign-off* describes. Tags may not travel with the branch, so the
+commits are named here.
+
+Sign-off status
+~~~~~~~~~~~~~~~
+
+The block is not signed off. ``make signoff`` as one command from a clean
+checkout (run record *Release sign-off of 1.1*) gives:
+
+================ ================ ================
+level            base             ECO revision
+================ ================ ================
+``gbe_slice``    SIGNOFF PASS     SIGNOFF PASS
+``gbe_hash``     SIGNOFF PASS     as frozen
+``chives_gbe``   SIGNOFF OPEN     SIGNOFF OPEN
+================ ================ ================
+
+Worst slack at the top is +20.2 ps of setup at SS and +5.9 ps of hold at
+FF in the base, +20.2 ps and +6.7 ps in the ECO revision. The flat engine
+reads +20.6 ps and +4.4 ps in the base and +20.5 ps and +2.5 ps in the ECO
+revision. Both tops pass DRC, LVS, power and drop (1.65% and 1.66% of the
+supply against their 2.0% share), and every level's figures repeat those
+of ``runs/signoff.csv`` within 2%. Both tops read OPEN on the mutant score
+alone.
+
+Open items
+~~~~~~~~~~
+
+- The top's mutant score is 25 of 30 against 26 in both revisions, as in
+  release 1.0 (run record *Mutant scores of the testbench*).
+- The flat engine's ingress hold fell from +16.0 ps to +4.4 ps, while
+  setup there rose from +8.2 ps to +23.1 ps (run record *Top outline of
+  release 1.1*). The ingress window still misses our aim of 20 ps on both
+  sides (run record *Ingress window*).
+- The top's ECO adds 197 cells against the limit of 200.
+- SRAM timing and power rest on typical views only.
+
 Release 1.0
 -----------
 

@@ -95,4 +95,11 @@ chives_gbe hash pin balanced    flat, routed   +3.4    0       +8.5   4        0
 chives_gbe hash pin, x2 buffer  flat, routed   +8.2    0       +3.2   4        0     -       *Top outline of release 1.1*
 chives_gbe hash pin, x12 buffer flat, routed   +20.6   0       +4.4   4        0     -       *Top outline of release 1.1*
 chives_gbe ECO on two arms      flat, routed   +20.5   0       +2.5   -        0     -       *Top outline of release 1.1*
+gbe_slice  1.1 sign-off         GDS            +43.7   0       +8.7   -        0     14078   *Release sign-off of 1.1*
+gbe_hash   1.1 sign-off         GDS            +4.3    0       +11.2  -        0     3319    *Release sign-off of 1.1*
+chives_gbe 1.1 sign-off         GDS            +20.2   0       +5.9   4        0     -       *Release sign-off of 1.1*
+chives_gbe flat, 1.1            flat, routed   +20.6   0       +4.4   -        -     -       *Release sign-off of 1.1*
+gbe_slice  ECO 1.1 sign-off     GDS            +43.2   0       +8.7   -        0     14097   *Release sign-off of 1.1*
+chives_gbe ECO 1.1 sign-off     GDS            +20.2   0       +6.7   -        0     -       *Release sign-off of 1.1*
+chives_gbe flat, ECO 1.1        flat, routed   +20.5   0       +2.5   -        -     -       *Release sign-off of 1.1*
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
