@@ -27,46 +27,18 @@
     "sync": true
   },
   "bench": {
-    "top": "chives_gbe_tb",
+    "top": "gbe_slice_tb",
     "files": [
-      "rtl/common/gbe_sync.sv",
-      "rtl/hash/gbe_hash_skid.sv",
-      "rtl/hash/gbe_hash_select.sv",
-      "rtl/hash/gbe_hash_crc.sv",
-      "rtl/hash/gbe_hash_output.sv",
-      "rtl/hash/gbe_hash.sv",
-      "rtl/top/gbe_top_reset.sv",
-      "rtl/top/gbe_top_tracker.sv",
-      "rtl/top/gbe_top_merge_pair.sv",
-      "rtl/top/gbe_top_egress.sv",
-      "rtl/top/gbe_top_stream.sv",
-      "rtl/top/gbe_top_config.sv",
-      "rtl/top/gbe_top_status.sv",
-      "rtl/top/gbe_top_ring_node.sv",
-      "rtl/top/chives_gbe.sv",
-      "tb/chives_gbe_tb.sv"
+      "tb/gbe_slice_port_monitor.sv",
+      "tb/gbe_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=spread",
-      "+test=collide",
-      "+test=r10_clustered_48",
-      "+test=spill_storm_backpressure",
-      "+test=r9_alias",
-      "+test=r1_stale_directory",
-      "+test=r2_bounce_after_done",
-      "+test=r4_stream_barrier",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=r5_ring_during_core_reset",
-      "+test=ring_registers"
-    ],
-    "instance": "dut.u_slice0"
+      "+test=slice_ports"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,

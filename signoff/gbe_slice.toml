@@ -14,12 +14,44 @@ sdc = ["constraints/gbe_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/gbe_slice_shift.sdc"]
 
-# The slice's own bench drives its partition ports and checks their rules
-# there, which the engine's bench cannot do from outside the engine.
+# The engine's bench, with the four slices inside the engine, counts in a
+# plain run as a second bench of the slice; a release counts the slice's
+# own bench alone.
 [[extra_bench]]
-top = "gbe_slice_tb"
-files = ["tb/gbe_slice_port_monitor.sv", "tb/gbe_slice_tb.sv"]
-plusargs = ["+test=slice_ports"]
+top = "chives_gbe_tb"
+timescale = "1ns/1ps"
+files = [
+  "rtl/common/gbe_sync.sv",
+  "rtl/hash/gbe_hash_skid.sv",
+  "rtl/hash/gbe_hash_select.sv",
+  "rtl/hash/gbe_hash_crc.sv",
+  "rtl/hash/gbe_hash_output.sv",
+  "rtl/hash/gbe_hash.sv",
+  "rtl/top/gbe_top_reset.sv",
+  "rtl/top/gbe_top_tracker.sv",
+  "rtl/top/gbe_top_merge_pair.sv",
+  "rtl/top/gbe_top_egress.sv",
+  "rtl/top/gbe_top_stream.sv",
+  "rtl/top/gbe_top_config.sv",
+  "rtl/top/gbe_top_status.sv",
+  "rtl/top/gbe_top_ring_node.sv",
+  "rtl/top/chives_gbe.sv",
+  "tb/chives_gbe_tb.sv",
+]
+plusargs = [
+  "+test=spread",
+  "+test=collide",
+  "+test=r10_clustered_48",
+  "+test=spill_storm_backpressure",
+  "+test=r9_alias",
+  "+test=r1_stale_directory",
+  "+test=r2_bounce_after_done",
+  "+test=r4_stream_barrier",
+  "+test=core_reset",
+  "+test=ring_reset",
+  "+test=r5_ring_during_core_reset",
+  "+test=ring_registers",
+]
 
 [[macro]]
 name = "fakeram7_64x256"
