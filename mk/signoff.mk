@@ -66,10 +66,19 @@ own-checks: ## the project's own checks on the routed levels
 SIGNOFF_RECORD ?=
 signoff_record_option = $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 
+# The partitions are judged at the release bars, where only a level's design
+# bench counts and nothing may be open. The tops keep the plain run, since
+# their mutant score stands open in signoff/pending and an open item fails a
+# release. A run that writes the record is a plain run, as the sign-off
+# command takes --record or --release but not both. SIGNOFF_RELEASE_LEVELS=
+# (empty) gives plain runs at every level.
+SIGNOFF_RELEASE_LEVELS ?= gbe_slice gbe_hash gbe_slice_eco
+signoff_release_option = $(if $(filter 1,$(SIGNOFF_RECORD)),,$(if $(filter $(1),$(SIGNOFF_RELEASE_LEVELS)),--release))
+
 signoff-level-%:
 	@mkdir -p $(BUILD)/signoff
-	@echo "sign-off of $* started $$(date -u +%H:%M:%S)"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$* $(signoff_record_option) \
+	@echo "sign-off of $* started $$(date -u +%H:%M:%S)$(if $(call signoff_release_option,$*), at the release bars)"
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$* $(signoff_record_option) $(call signoff_release_option,$*) \
 	  > $(BUILD)/signoff/$*.log 2>&1; status=$$?; \
 	grep -E '^SIGNOFF ' $(BUILD)/signoff/$*.log || tail -5 $(BUILD)/signoff/$*.log; \
 	echo "sign-off of $* ended $$(date -u +%H:%M:%S), status $$status"; \
