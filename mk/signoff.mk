@@ -11,12 +11,13 @@
 # and passes.
 #
 # The runs overlap in three lanes so that the whole target ends within about
-# four hours on 15 cores. Each run keeps a fixed job count, so its results
-# repeat.
-#   lane one:   slice (4 jobs), then the base top (5)
+# three hours on 15 cores. Each run keeps a fixed job count, so its results
+# repeat. A top's DRC checks one window a job and is most of its run, so
+# the tops get seven jobs each once the partitions are done.
+#   lane one:   slice (4 jobs), then the base top (7)
 #   lane two:   hash partition (4), then the own checks
 #   lane three: ECO revision's layout and hand-off views, ECO slice (4),
-#               then the ECO top (5)
+#               then the ECO top (7)
 # A top starts only once the runs of its partitions have ended with PASS or
 # OPEN: the base top after the slice and the hash partition, the ECO top
 # after the ECO slice and the hash partition. A top's levels check reads
@@ -25,7 +26,7 @@
 # checks start once the ECO slice has ended, beside the two tops.
 SIGNOFF_PENDING ?= signoff/pending
 SIGNOFF_JOBS_PARTITION ?= 4
-SIGNOFF_JOBS_TOP ?= 5
+SIGNOFF_JOBS_TOP ?= 7
 SIGNOFF_LEVELS := gbe_slice gbe_hash chives_gbe
 SIGNOFF_ECO_LEVELS := gbe_slice_eco chives_gbe_eco
 SIGNOFF_OWN_CHECKS += check-scan check-xprop check-xprop-netlist check-reset-timing \
