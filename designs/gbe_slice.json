@@ -37,7 +37,16 @@
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=slice_ports"
+      "+test=mixed_keys",
+      "+test=full_bucket",
+      "+test=drain_walk",
+      "+test=full_arena",
+      "+test=held_results",
+      "+test=aliases",
+      "+test=replays",
+      "+test=back_to_back",
+      "+test=reset_in_traffic",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,6 +50,8 @@ bench: ## run every testbench run in the simulator, outside sign-off
 SLICE_BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gbe_slice.json"))["files"]))')
 SLICE_BENCH_TB  := tb/gbe_slice_port_monitor.sv tb/gbe_slice_tb.sv
 SLICE_BENCH_BIN := $(BENCH_DIR)/slice/gbe_slice_tb
+SLICE_BENCH_RUNS := mixed_keys full_bucket drain_walk full_arena held_results aliases replays \
+                    back_to_back reset_in_traffic workload
 
 $(SLICE_BENCH_BIN): $(SLICE_BENCH_RTL) $(SLICE_BENCH_TB) designs/gbe_slice.json
 	@mkdir -p $(BENCH_DIR)/slice
@@ -60,8 +62,13 @@ $(SLICE_BENCH_BIN): $(SLICE_BENCH_RTL) $(SLICE_BENCH_TB) designs/gbe_slice.json
 .PHONY: bench-slice
 bench-slice: ## run the slice's own bench at its partition ports
 	@$(MAKE) --no-print-directory $(SLICE_BENCH_BIN)
-	@timeout 120 $(SLICE_BENCH_BIN) +test=slice_ports +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/slice_ports.log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/slice_ports.log | tail -1); \
-	  printf '%-28s %s\n' slice_ports "$${verdict:-BENCH FAIL (no verdict)}"; \
-	  grep -m1 -E '^ERROR|%Error' $(BENCH_DIR)/slice_ports.log | sed 's/^/    first: /'; \
-	  test "$$verdict" = "BENCH PASS"
+	@status=0; for run in $(SLICE_BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  timeout 120 $(SLICE_BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/slice_$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/slice_$$run.log | tail -1); \
+	  printf '%-28s %-22s %6.2f s\n' $$run "$${verdict:-BENCH FAIL (no verdict)}" $$(echo "$$end - $$start" | bc); \
+	  grep -h '^FIGURE' $(BENCH_DIR)/slice_$$run.log | sed 's/^/    /'; \
+	  grep -m1 -E '^ERROR|%Error' $(BENCH_DIR)/slice_$$run.log | sed 's/^/    first: /'; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status
