@@ -24,5 +24,5 @@ $(LATENCY_DIR)/%.log: tb/chives_gbe_tb.sv tb/gbe_slice_port_monitor.sv tb/gbe_sl
   tb/gbe_latency_monitor.sv tb/gbe_latency_bind.sv $(CHECK_CELLS)
 	$(call poppy_run,chives_gbe_tb,$(CHECK_RTL) $(CHECK_SRAMS) $(CHECK_CELLS) $(filter %.sv,$^) +test=$* +period_ns=0.937 $(LATENCY_PLUSARGS))
 
-$(SLICE_CHECK_DIR)/slice_ports.log: tb/gbe_slice_tb.sv tb/gbe_slice_port_monitor.sv $(CHECK_CELLS)
-	$(call poppy_run,gbe_slice_tb,$(SLICE_CHECK_RTL) $(CHECK_SRAMS) $(CHECK_CELLS) $(filter %.sv,$^) +test=slice_ports +period_ns=0.937)
+$(SLICE_CHECK_DIR)/%.log: tb/gbe_slice_tb.sv tb/gbe_slice_port_monitor.sv $(CHECK_CELLS)
+	$(call poppy_run,gbe_slice_tb,$(SLICE_CHECK_RTL) $(CHECK_SRAMS) $(CHECK_CELLS) $(filter %.sv,$^) +test=$* +period_ns=0.937)
