@@ -106,10 +106,15 @@ check-latency-alias: $(CHECK_CELLS) ## the same with fingerprint aliases, in the
 SLICE_CHECK_DIR := $(CHECKS_DIR)/slice
 SLICE_CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gbe_slice.json"))["files"]))')
 
+# Two runs of the slice bench, the second through its resets
+SLICE_CHECK_RUNS := mixed_keys reset_in_traffic
+
 .PHONY: check-slice-bench
 check-slice-bench: $(CHECK_CELLS) ## the slice's own bench in the four-state simulator
-	@rm -f $(SLICE_CHECK_DIR)/slice_ports.log*
-	@$(MAKE) --no-print-directory $(SLICE_CHECK_DIR)/slice_ports.log
-	@grep -E '^BENCH|u_monitor' $(SLICE_CHECK_DIR)/slice_ports.log
-	@$(call check_status,$(SLICE_CHECK_DIR)/slice_ports.log) && grep -q '^BENCH PASS' $(SLICE_CHECK_DIR)/slice_ports.log \
-	  && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
+	@status=0; for run in $(SLICE_CHECK_RUNS); do \
+	  rm -f $(SLICE_CHECK_DIR)/$$run.log*; \
+	  $(MAKE) --no-print-directory $(SLICE_CHECK_DIR)/$$run.log; \
+	  grep -E '^BENCH|u_monitor' $(SLICE_CHECK_DIR)/$$run.log; \
+	  { $(call check_status,$(SLICE_CHECK_DIR)/$$run.log); } && grep -q '^BENCH PASS' $(SLICE_CHECK_DIR)/$$run.log || status=1; \
+	done; \
+	test $$status = 0 && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
