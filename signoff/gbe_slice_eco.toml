@@ -15,12 +15,43 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_accumulate.acc_sum_positive*", "u_accumulate.acc_sum_negative*", "u_accumulate.acc_sum_saturated*"]
 reason = "the sign copies and the saturation flag are the change's new flops; each joins the clock leaf of the nearest loop register, and the tree keeps its buffers"
 
-# The slice's own bench at its partition ports, as in the base's
-# configuration, taken from the patched copy.
+# The engine's bench from the patched copy, as in the base's
+# configuration; a release counts the slice's own bench alone.
 [[extra_bench]]
-top = "gbe_slice_tb"
-files = ["build/eco/saturating_sum/tree/tb/gbe_slice_port_monitor.sv", "build/eco/saturating_sum/tree/tb/gbe_slice_tb.sv"]
-plusargs = ["+test=slice_ports"]
+top = "chives_gbe_tb"
+timescale = "1ns/1ps"
+files = [
+  "build/eco/saturating_sum/tree/rtl/common/gbe_sync.sv",
+  "build/eco/saturating_sum/tree/rtl/hash/gbe_hash_skid.sv",
+  "build/eco/saturating_sum/tree/rtl/hash/gbe_hash_select.sv",
+  "build/eco/saturating_sum/tree/rtl/hash/gbe_hash_crc.sv",
+  "build/eco/saturating_sum/tree/rtl/hash/gbe_hash_output.sv",
+  "build/eco/saturating_sum/tree/rtl/hash/gbe_hash.sv",
+  "build/eco/saturating_sum/tree/rtl/top/gbe_top_reset.sv",
+  "build/eco/saturating_sum/tree/rtl/top/gbe_top_tracker.sv",
+  "build/eco/saturating_sum/tree/rtl/top/gbe_top_merge_pair.sv",
+  "build/eco/saturating_sum/tree/rtl/top/gbe_top_egress.sv",
+  "build/eco/saturating_sum/tree/rtl/top/gbe_top_stream.sv",
+  "build/eco/saturating_sum/tree/rtl/top/gbe_top_config.sv",
+  "build/eco/saturating_sum/tree/rtl/top/gbe_top_status.sv",
+  "build/eco/saturating_sum/tree/rtl/top/gbe_top_ring_node.sv",
+  "build/eco/saturating_sum/tree/rtl/top/chives_gbe.sv",
+  "build/eco/saturating_sum/tree/tb/chives_gbe_tb.sv",
+]
+plusargs = [
+  "+test=spread",
+  "+test=collide",
+  "+test=r10_clustered_48",
+  "+test=spill_storm_backpressure",
+  "+test=r9_alias",
+  "+test=r1_stale_directory",
+  "+test=r2_bounce_after_done",
+  "+test=r4_stream_barrier",
+  "+test=core_reset",
+  "+test=ring_reset",
+  "+test=r5_ring_during_core_reset",
+  "+test=ring_registers",
+]
 
 [[goal]]
 figure = "cells_added"
