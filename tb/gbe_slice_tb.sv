@@ -844,9 +844,9 @@ module gbe_slice_tb;
     ready_pct = 100;
   endtask
 
-  // The result port held low for long stretches with spills of both
-  // causes queued behind it, and rows of a bucket of four groups that must
-  // still be reported. Then random stalls.
+  // The result port held low while five spills fill the result buffer,
+  // and rows of a bucket of four groups that must still be reported, then
+  // more spills waiting behind the held port. Then random stalls.
   task automatic held_results();
     int full [$];
     int four [$];
@@ -862,7 +862,7 @@ module gbe_slice_tb;
     wait_idle();
     repeat (10) @(negedge clk);
     result_hold = 1'b1;
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < 5; i++)
       offer(new_key(16, 5, 16'($urandom())));
     repeat (30) @(negedge clk);
     for (int i = 0; i < 12; i++)
@@ -870,7 +870,11 @@ module gbe_slice_tb;
     other = new_key(48, 20, 16'($urandom()));
     offer(other);
     repeat (4) offer(other);
-    repeat (300) @(negedge clk);
+    repeat (100) @(negedge clk);
+    for (int i = 0; i < 4; i++)
+      offer(new_key(16, 5, 16'($urandom())));
+    offer(four[0]);
+    repeat (200) @(negedge clk);
     result_hold = 1'b0;
     wait_idle();
     stall_pct = 20;
