@@ -62,14 +62,9 @@ gbe_hash,setup_slack_ns,0.004278
 gbe_hash,synth_cells,14773
 gbe_hash,timed_endpoints,17550
 gbe_hash,wire_length_um,208141
-gbe_slice,bench_alias_spill_latency_cycles,20
-gbe_slice,bench_clustered_rows_per_kcycle,760
-gbe_slice,bench_collide_cycles_per_row,14.9
-gbe_slice,bench_cycles,11202
-gbe_slice,bench_lone_spill_latency_cycles,15
-gbe_slice,bench_new_group_rows_per_kcycle,980
-gbe_slice,bench_same_group_rows_per_kcycle,1000
-gbe_slice,bench_spread_rows_per_kcycle,999
+gbe_slice,bench_cycles,9240
+gbe_slice,bench_same_group_rows_per_kcycle,999
+gbe_slice,bench_slice_workload_rows_per_kcycle,252
 gbe_slice,cell_area_um2,6904.1
 gbe_slice,core_area_um2,19682.2
 gbe_slice,die_area_um2,20295.6
@@ -77,7 +72,7 @@ gbe_slice,excepted_endpoints,0
 gbe_slice,exceptions,2
 gbe_slice,hold_slack_ns,0.008717
 gbe_slice,period_ns,0.937
-gbe_slice,power_mw,36.4936
+gbe_slice,power_mw,36.8941
 gbe_slice,setup_slack_ns,0.043741
 gbe_slice,synth_cells,26922
 gbe_slice,timed_endpoints,47490
