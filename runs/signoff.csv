@@ -77,14 +77,9 @@ gbe_slice,setup_slack_ns,0.043741
 gbe_slice,synth_cells,26922
 gbe_slice,timed_endpoints,47490
 gbe_slice,wire_length_um,344577
-gbe_slice_eco,bench_alias_spill_latency_cycles,20
-gbe_slice_eco,bench_clustered_rows_per_kcycle,760
-gbe_slice_eco,bench_collide_cycles_per_row,14.9
-gbe_slice_eco,bench_cycles,11202
-gbe_slice_eco,bench_lone_spill_latency_cycles,15
-gbe_slice_eco,bench_new_group_rows_per_kcycle,980
-gbe_slice_eco,bench_same_group_rows_per_kcycle,1000
-gbe_slice_eco,bench_spread_rows_per_kcycle,999
+gbe_slice_eco,bench_cycles,9240
+gbe_slice_eco,bench_same_group_rows_per_kcycle,999
+gbe_slice_eco,bench_slice_workload_rows_per_kcycle,252
 gbe_slice_eco,cell_area_um2,6923.42
 gbe_slice_eco,core_area_um2,19682.2
 gbe_slice_eco,die_area_um2,20295.6
@@ -92,7 +87,7 @@ gbe_slice_eco,excepted_endpoints,0
 gbe_slice_eco,exceptions,2
 gbe_slice_eco,hold_slack_ns,0.008717
 gbe_slice_eco,period_ns,0.937
-gbe_slice_eco,power_mw,36.5343
+gbe_slice_eco,power_mw,36.943
 gbe_slice_eco,setup_slack_ns,0.043222
 gbe_slice_eco,synth_cells,27216
 gbe_slice_eco,timed_endpoints,47546
