@@ -166,13 +166,84 @@ show a fingerprint that matched no stored key.
 Slice bench
 -----------
 
-The slice's own bench (``tb/gbe_slice_tb.sv``) drives one slice at its
-partition ports by the top's protocol and predicts every result beat. Its
-one run, ``slice_ports``, passed under ``make bench-slice`` in 6,333 cycles
-with 246 results checked, and in the four-state simulator under ``make
-check-slice-bench`` in 6,358 cycles, where the random draws differ. The
-port monitor in it found no broken rule. Sign-off counts this bench for the
-slice's coverage and mutants only.
+The slice's own bench (``tb/gbe_slice_tb.sv``, with the port monitor
+``tb/gbe_slice_port_monitor.sv``) drives one slice at its partition ports
+as the top does: it offers rows only by the dispatch rule, parks and
+replays bounced rows in order within a bucket, and pulses ``drain_start``
+only when every row has been reported and every insertion has landed. Its
+model predicts each row's outcome at its report and every result beat
+(kind, key, length and payload); beats are matched in any order, as the
+interface allows. It is the slice's design bench under sign-off, with the
+engine's bench as its second bench.
+
+Its ten runs, under ``make bench-slice`` (Verilator) at ``d4fa480``, with
+the bench's own default seed:
+
+================== ======= ==================================================
+run                cycles  what it shows
+================== ======= ==================================================
+mixed_keys         4,271   keys of every length and the empty key with the
+                           result port ready 70% of the time; 1,017 rows, 17
+                           bounces
+full_bucket        1,625   a bucket filled to its last way, then spills for
+                           a full bucket; 28 bounces
+drain_walk         4,601   groups spread over all 64 buckets and eight ways,
+                           every one given back by the drain's walk
+full_arena         2,284   the 512 key units used up, then spills for a full
+                           arena
+held_results       3,040   five spills fill the result buffer while
+                           ``result_ready`` is held low, rows of a bucket of
+                           four groups that must still be reported within
+                           the interface's bound, then random stalls
+aliases            1,878   stored keys of one bucket with the same
+                           fingerprint and length, the wrong one compared
+                           first, and neither matching; 62 bounces
+replays            2,506   bounces and replays in order within a bucket, 362
+                           rows replayed in 124 runs
+back_to_back       4,643   one group on every cycle through the one-cycle
+                           accumulator loop (999 rows per 1,000 cycles), and
+                           groups that alternate
+reset_in_traffic   2,167   a reset in mid-traffic and during a drain, with a
+                           row in the first cycle that the slice opens
+workload           9,240   one slice's share of the engine's spread run
+                           (below): 2,000 rows at 252 rows per 1,000 cycles
+================== ======= ==================================================
+
+All ten passed and took 0.3 s together. The port monitor found no broken
+rule. Under sign-off (``design``, ``bench``, ``coverage`` and ``mutants``
+with a configuration that leaves out the second bench, as a release does)
+the bench alone reaches 99.6% of the slice's lines and 98.4% of its
+branches, and catches 26 of 30 mutants and 20 of 20 in control logic (run
+record *Mutant scores of the testbench*).
+
+Workload of one slice
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice's power is taken from its design bench's run named workload, so
+that run offers one slice what it receives in the engine's spread run. We
+counted the spread run's case files (``tests/cases``, 8,272 rows over 340
+keys, one row a cycle at the ingress) by the slice and bucket that each
+key's hash selects:
+
+- rows a cycle: 1,715 to 2,267 rows to each slice, a quarter of the rows
+  on average; rows of one slice follow each other in 25% of ingress cycles;
+- key mix: key lengths of 8, 12, 16, 20, 24, 32, 40 and 48 bytes in equal
+  shares, by rows and by groups;
+- hits and insertions: 73 to 91 groups a slice, about 64 of them in the
+  stream's first rows and about 21 among the 2,000 or so rows after them,
+  so about 1% of those rows insert and the rest hit; at most five ways of a
+  bucket and 168 of the 512 key units are taken, so no row spills;
+- ``result_ready`` is always high, since the egress is never held.
+
+The workload run inserts 64 working keys of those lengths, then offers
+2,000 rows at a random gap of geometric length with a mean of three cycles
+(one row in four cycles), each a new key with a probability of 1% and
+otherwise one of the working keys, with the result port always ready. It
+prints ``FIGURE slice_workload_rows_per_kcycle 252`` and fails if the rows
+take longer than their offered cycles and a small slack. The slice's power
+from this run is 36.89 mW against 36.49 mW from the engine's spread run,
+1.1% more (sign-off's ``power``, run with ``--record --only bench,power`` at
+``f2664c1`` on the routed slice of release 1.1).
 
 Not run
 -------
