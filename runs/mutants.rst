@@ -423,3 +423,52 @@ reach inside the engine.
 
 No test was added for them, and the score stays 25 of 30 in both
 revisions.
+
+The slice bench as the slice's design bench
+--------------------------------------------
+
+At a release the sign-off command counts only the design's own bench, and
+the engine's bench, with the slices inside the engine, had been the
+slice's. The slice's own bench at its partition ports is now the design
+bench of the slice and of the ECO slice, and the engine's bench is their
+second bench, which counts in a plain run only. The bench was rewritten
+from *Chives-GBE interface* (Slice partition ports) into ten runs named
+for what they do (run record *Testbench runs*, Slice bench).
+
+We judged the bench alone with a scratch configuration that is the slice's
+without its second bench, since ``--release`` runs every check and cannot
+be narrowed: ``signoff run CONFIG --only design,bench,coverage,mutants -j
+8``, on the bench of ``d4fa480`` and, for the ECO slice, on a copy of the
+sources with the saturating SUM's patches applied (``0e26555``).
+
+=============== ========= ============= ======
+level           draw      caught        bar
+=============== ========= ============= ======
+gbe_slice       all       26 of 30      26
+gbe_slice       control   20 of 20      14
+gbe_slice_eco   all       27 of 30      26
+gbe_slice_eco   control   20 of 20      14
+=============== ========= ============= ======
+
+::
+
+   PASS  mutants      2 of 2 items passed, 504 s
+           pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+
+Coverage by the bench alone is 99.6% of lines and 98.4% of branches.
+
+The first whole run of the new bench caught 25 of 30: survivor 24, the
+may-spill estimate that counts way 7 as taken, was left, since the held
+result port no longer had five spills in front of the rows of a bucket of
+four groups. ``held_results`` now fills the result buffer with five spills
+before it offers those rows, which must still be reported within the
+interface's bound of 40 cycles, and the port monitor catches 24 there.
+
+The survivors of the slice's draw are 8, 21, 26 and 29, as described under
+Remaining survivors above: no stimulus that keeps to the slice's port rules
+reaches them, and the new runs, which take a bucket to its last way and
+past it, drain every way of every bucket, and send the empty key back to
+back behind its own insertion and spill, showed no difference. The ECO
+slice keeps 8, 22 and 29, the base's 8, 21 and 26 under the draw's new
+numbers.
