@@ -13,7 +13,9 @@ Findings
 --------
 
 Runs named ``test=NAME`` are runs of the top-level testbench (plusarg
-``+test=NAME``, all run by ``make bench``). A run record is named by its title
+``+test=NAME``, all run by ``make bench``). Runs named ``slice test=NAME``
+are runs of the slice's own bench at its partition ports, the slice's
+design bench under sign-off (``make bench-slice``). A run record is named by its title
 in italics. Runs and checks marked planned do not exist yet.
 
 .. list-table::
@@ -35,7 +37,8 @@ in italics. Runs and checks marked planned do not exist yet.
        found no match is bounced when an insertion into its bucket was
        unlanded at any time from its read to its decision (specification,
        Hazards and replay, rule 3). Hits are final.
-     - ``make model`` (pipeline model); ``test=r1_stale_directory``
+     - ``make model`` (pipeline model); ``test=r1_stale_directory``;
+       ``slice test=replays``
    * - R2
      - A bounce that reaches the top after its pair's ``insert_done`` waits
        for another one that never comes. The row is never counted, the
@@ -130,7 +133,8 @@ in italics. Runs and checks marked planned do not exist yet.
      - No change to the pipeline. The interface names the alias as
        contention, with its bound of two more cycles at 32 bytes a cycle
        and three at 16.
-     - ``test=r9_alias``; ``make check-latency-alias``
+     - ``test=r9_alias``; ``make check-latency-alias``; ``slice
+       test=aliases``
    * - R10
      - Back-to-back rows of one group with keys over 32 bytes run at half a
        row a cycle (a third at 16 bytes a cycle), and at 16 bytes a cycle a
@@ -139,7 +143,8 @@ in italics. Runs and checks marked planned do not exist yet.
      - The last-group register resolves a repeated key without the arena.
        The input queue holds 8 rows. ``COMPARE_BYTES`` is chosen by cell
        count and the sustained-throughput run.
-     - ``test=r10_clustered_48``, ``test=spread``
+     - ``test=r10_clustered_48``, ``test=spread``; ``slice
+       test=back_to_back`` (one group a cycle, 999 rows per 1,000 cycles)
    * - R11
      - The ingress output budget was said to leave out the clock insertion
        delay of about 300 ps.
