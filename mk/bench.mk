@@ -72,3 +72,20 @@ bench-slice: ## run the slice's own bench at its partition ports
 	  grep -m1 -E '^ERROR|%Error' $(BENCH_DIR)/slice_$$run.log | sed 's/^/    first: /'; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
+
+# Rows offered in the second cycle after dispatch_ready, which the interface
+# allows and the top never does. The slice reports out of order there, so
+# this target fails; it stands in signoff/pending as a listed miss and is
+# not one of the sign-off runs.
+SLICE_SECOND_CYCLE_RUNS := mixed_keys held_results aliases
+
+.PHONY: bench-slice-second-cycle
+bench-slice-second-cycle: ## the slice bench offering rows in the second cycle after dispatch_ready (a listed miss)
+	@$(MAKE) --no-print-directory $(SLICE_BENCH_BIN)
+	@status=0; for run in $(SLICE_SECOND_CYCLE_RUNS); do \
+	  timeout 120 $(SLICE_BENCH_BIN) +test=$$run +second_cycle +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/slice_second_$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/slice_second_$$run.log | tail -1); \
+	  printf '%-28s %s\n' $$run "$${verdict:-BENCH FAIL (no verdict)}"; \
+	  grep -m1 -E '^ERROR|%Error' $(BENCH_DIR)/slice_second_$$run.log | sed 's/^/    first: /'; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status

@@ -406,8 +406,13 @@ module gbe_slice_tb;
   // Stimulus changes at the falling edge. A row is offered in the cycle
   // after one with dispatch_ready high, as the top's dispatch register
   // does. The slice loses rows when they come two cycles after the flag
-  // (runs record Testbench runs, Slice bench), so the bench never does so.
+  // (runs record Testbench runs, Slice bench), so the runs never do so;
+  // +second_cycle offers every row in the second cycle after the flag,
+  // which the interface allows, and stands as a listed miss.
   bit     ready_last = 1'b0;
+  bit     ready_second = 1'b0;
+  bit     second_cycle = 1'b0;
+  initial second_cycle = $test$plusargs("second_cycle");
   int     settled = 0;
   longint first_ready = -1;
   longint first_row = -1;
@@ -415,6 +420,7 @@ module gbe_slice_tb;
 
   always @(posedge clk) begin
     ready_last <= dispatch_ready && !rst_sync && settled >= 3;
+    ready_second <= ready_last && !rst_sync;
     if (rst_sync)
       settled <= 0;
     else if (settled < 3)
@@ -457,7 +463,7 @@ module gbe_slice_tb;
     dispatch_valid = 1'b0;
     dispatch_replay = 1'b0;
     if (!rst_sync && phase == OPEN) begin
-      ready_ok = ready_last;
+      ready_ok = second_cycle ? ready_second : ready_last;
 
       // REPLAYS
       first = 1'b0;
