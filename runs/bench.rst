@@ -166,84 +166,120 @@ show a fingerprint that matched no stored key.
 Slice bench
 -----------
 
-The slice's own bench (``tb/gbe_slice_tb.sv``, with the port monitor
-``tb/gbe_slice_port_monitor.sv``) drives one slice at its partition ports
-as the top does: it offers rows only by the dispatch rule, parks and
-replays bounced rows in order within a bucket, and pulses ``drain_start``
-only when every row has been reported and every insertion has landed. Its
-model predicts each row's outcome at its report and every result beat
-(kind, key, length and payload); beats are matched in any order, as the
-interface allows. It is the slice's design bench under sign-off, with the
-engine's bench as its second bench.
+The slice's own bench (``tb/gbe_slice_tb.sv``) is the slice's design bench
+under sign-off. It drives one slice at its partition ports as the top does:
+rows go out only in the cycle after one with ``dispatch_ready`` high, rows
+of a busy bucket or of a bucket with parked rows are parked, bounced rows
+are parked in arrival order and replayed in runs whose first row carries
+``dispatch_replay``, and ``drain_start`` goes out only once every row is
+reported and every insertion has landed. The model decides each row when
+the slice reports it done, since reports come in the slice's order of
+decisions, and checks ``insert_start`` against that decision. Every result
+beat (kind, key, length and payload) must match a predicted beat, in any
+order, and none may be missing at ``drain_done``. The port monitor runs in
+every run.
 
-Its ten runs, under ``make bench-slice`` (Verilator) at ``d4fa480``, with
-the bench's own default seed:
+We ran the ten runs with ``make bench-slice`` (the compile on eight threads,
+then each run alone at the 937 ps clock):
 
-================== ======= ==================================================
-run                cycles  what it shows
-================== ======= ==================================================
-mixed_keys         4,271   keys of every length and the empty key with the
-                           result port ready 70% of the time; 1,017 rows, 17
-                           bounces
-full_bucket        1,625   a bucket filled to its last way, then spills for
-                           a full bucket; 28 bounces
-drain_walk         4,601   groups spread over all 64 buckets and eight ways,
-                           every one given back by the drain's walk
-full_arena         2,284   the 512 key units used up, then spills for a full
-                           arena
-held_results       3,040   five spills fill the result buffer while
-                           ``result_ready`` is held low, rows of a bucket of
-                           four groups that must still be reported within
-                           the interface's bound, then random stalls
-aliases            1,878   stored keys of one bucket with the same
-                           fingerprint and length, the wrong one compared
-                           first, and neither matching; 62 bounces
-replays            2,506   bounces and replays in order within a bucket, 362
-                           rows replayed in 124 runs
-back_to_back       4,643   one group on every cycle through the one-cycle
-                           accumulator loop (999 rows per 1,000 cycles), and
-                           groups that alternate
-reset_in_traffic   2,167   a reset in mid-traffic and during a drain, with a
-                           row in the first cycle that the slice opens
-workload           9,240   one slice's share of the engine's spread run
-                           (below): 2,000 rows at 252 rows per 1,000 cycles
-================== ======= ==================================================
+==================== ========================================================== ======= ====== ======
+run                  covers                                                     rows    cycles time
+==================== ========================================================== ======= ====== ======
+``mixed_keys``       keys of every length class in twelve buckets, aliases, one 1,017   4,271  0.04 s
+                     set of bytes at two lengths, the empty key, random gaps,
+                     result port 70% ready, two streams
+``full_bucket``      way 7 taken in eight buckets, then bucket spills, new ways 332     1,625  0.02 s
+                     hit, new keys of one bucket back to back
+``drain_walk``       all 64 buckets by 8 ways with one-unit keys drawn at       1,112   4,601  0.05 s
+                     random, hits and bucket spills, the drain's walk
+``full_arena``       key storage to 510 units with 48-byte keys, arena spills   243     2,284  0.03 s
+                     of 3 and 2 units, the last units taken by a 16-byte and an
+                     empty key, random stalls of 20 to 150 cycles
+``held_results``     result port held while five spills fill the result buffer, 350     3,040  0.03 s
+                     rows of a bucket of four groups reported meanwhile, more
+                     spills behind the held port, then random stalls
+``aliases``          two stored keys of one fingerprint and length with the     318     1,878  0.02 s
+                     wrong one compared first, keys that match neither, keys of
+                     one set of bytes at two lengths, zero-byte keys of 0 to 9
+                     bytes in bucket 0
+``replays``          bursts of nine new keys in one bucket, rows of one key at  750     2,506  0.03 s
+                     gaps of 0 to 8 behind its own and another insertion, 362
+                     replays in 124 runs
+``back_to_back``     1,500 rows of one group every cycle, two groups            2,706   4,643  0.04 s
+                     alternating in one accumulator bank and across two banks,
+                     values near the top of the range, the earliest drain_start
+``reset_in_traffic`` reset with rows in flight and parked and the result port   262     2,167  0.03 s
+                     held, reset in a drain, reset during the clear after a
+                     reset, each followed by a row in the first open cycle
+``workload``         one slice's share of the engine's spread run               2,068   9,240  0.07 s
+==================== ========================================================== ======= ====== ======
 
-All ten passed and took 0.3 s together. The port monitor found no broken
-rule. Under sign-off (``design``, ``bench``, ``coverage`` and ``mutants``
-with a configuration that leaves out the second bench, as a release does)
-the bench alone reaches 99.6% of the slice's lines and 98.4% of its
-branches, and catches 26 of 30 mutants and 20 of 20 in control logic (run
-record *Mutant scores of the testbench*).
+Rows count every dispatch, replays included. The ten runs take 36,255
+cycles and 0.28 s of simulation under sign-off.
 
-Workload of one slice
-~~~~~~~~~~~~~~~~~~~~~
+Two runs judge a rate. In ``back_to_back`` the 1,500 rows of one group must
+cross at one a cycle within 1% (990 rows a kilocycle), and they take 999.
+In ``workload`` the rows must be taken within 20 cycles of the cycles in
+which they are offered.
 
-The slice's power is taken from its design bench's run named workload, so
-that run offers one slice what it receives in the engine's spread run. We
-counted the spread run's case files (``tests/cases``, 8,272 rows over 340
-keys, one row a cycle at the ingress) by the slice and bucket that each
-key's hash selects:
+The interface lets the top offer a row in either of the two cycles after a
+cycle with ``dispatch_ready`` high. We first let the bench use the second
+cycle at random, one row for each such cycle, and the slice lost rows:
+``report of entry 36, the oldest row is entry 43`` in ``aliases``, and in
+``mixed_keys`` reports of rows that had not been sent in that order. The
+top decides its dispatch on the flag of the same cycle
+(``gbe_top_tracker``), so a row always follows the flag by one cycle there,
+and the bench's runs now do the same. The interface's two cycles are wider
+than what the slice absorbs, and this stays open for the interface or the
+slice. It stands as a listed miss: ``make bench-slice-second-cycle`` runs
+``mixed_keys``, ``held_results`` and ``aliases`` with every row offered in
+the second cycle after the flag (``+second_cycle``), and fails, its row in
+``signoff/pending`` (``report of entry 56, the oldest row is entry 48`` in
+``mixed_keys`` and ``held_results``, ``report of entry 9, the oldest row is
+entry 29`` in ``aliases``, run by hand in Verilator after the release run).
+``reset_in_traffic`` fails there too, on the bench's own rule that the first
+row after a reset comes in the first open cycle, which a late offer breaks
+by construction, so it is left out of that target.
 
-- rows a cycle: 1,715 to 2,267 rows to each slice, a quarter of the rows
-  on average; rows of one slice follow each other in 25% of ingress cycles;
-- key mix: key lengths of 8, 12, 16, 20, 24, 32, 40 and 48 bytes in equal
-  shares, by rows and by groups;
-- hits and insertions: 73 to 91 groups a slice, about 64 of them in the
-  stream's first rows and about 21 among the 2,000 or so rows after them,
-  so about 1% of those rows insert and the rest hit; at most five ways of a
-  bucket and 168 of the 512 key units are taken, so no row spills;
-- ``result_ready`` is always high, since the egress is never held.
+Slice workload
+--------------
 
-The workload run inserts 64 working keys of those lengths, then offers
-2,000 rows at a random gap of geometric length with a mean of three cycles
-(one row in four cycles), each a new key with a probability of 1% and
-otherwise one of the working keys, with the result port always ready. It
-prints ``FIGURE slice_workload_rows_per_kcycle 252`` and fails if the rows
-take longer than their offered cycles and a small slack. The slice's power
-from this run is 36.89 mW against 36.49 mW from the engine's spread run,
-1.1% more (sign-off's ``power``, run with ``--record --only bench,power`` at
-``f2664c1`` on the routed slice of release 1.1).
+The slice's power figure comes from the ``workload`` run. It offers one
+slice what a slice receives in the engine's ``spread`` run, which we read
+from the key records of ``tests/cases/spread`` (slice, bucket, length):
+
+======================== ============================== ==============================
+figure                   engine's spread                slice workload
+======================== ============================== ==============================
+rows                     8,272, of which 8,000 in the   2,068, of which 2,000 in the
+                         window                         window
+rows reaching one slice  1,715 to 2,267 (25.0% on       every row
+                         average, 27.4% at most)
+offer                    a row a cycle into the engine  a row in a cycle with chance
+                         (999 a kilocycle measured)     1/4, gaps drawn geometrically
+rows of one slice in     24.7% of rows                  25% by the draw
+consecutive cycles
+working keys             256, inserted first            64, inserted first
+new keys in the window   1% of rows                     1% of rows
+groups a slice           73 to 91                       87
+insertions               4.1% of rows                   4.2% of rows
+key lengths              8, 12, 16, 20, 24, 32, 40 and  the same lengths, each equally
+                         48 bytes, each 11.7% to 13.5%  likely
+                         of rows
+key units a slice        143 to 168                     about 160
+spills                   none                           none
+result port              egress always ready            result_ready always high
+======================== ============================== ==============================
+
+The run prints ``FIGURE slice_workload_rows_per_kcycle 252``: 2,000 rows
+offered over 7,919 cycles were taken in 7,920. The engine's window of 8,000
+rows at 999 a kilocycle gives each slice about 250 a kilocycle.
+
+The slice's power from this run is 36.89 mW against 36.49 mW from the
+engine's spread run, 1.1% more (sign-off's ``power`` with ``--record --only
+bench,power`` at ``f2664c1`` on the routed slice of release 1.1, and the same
+in the release sign-off of 1.2); the ECO slice's is 36.94 mW against 36.53
+mW.
 
 Not run
 -------

@@ -424,51 +424,136 @@ reach inside the engine.
 No test was added for them, and the score stays 25 of 30 in both
 revisions.
 
-The slice bench as the slice's design bench
---------------------------------------------
+The slice bench as the slice's own bench
+----------------------------------------
 
-At a release the sign-off command counts only the design's own bench, and
-the engine's bench, with the slices inside the engine, had been the
-slice's. The slice's own bench at its partition ports is now the design
-bench of the slice and of the ECO slice, and the engine's bench is their
-second bench, which counts in a plain run only. The bench was rewritten
-from *Chives-GBE interface* (Slice partition ports) into ten runs named
-for what they do (run record *Testbench runs*, Slice bench).
+At a release sign-off counts only the design's own bench, and the slice
+bench is now the slice's design bench, with the engine's bench as its extra
+bench. By the old slice bench alone (one run, ``slice_ports``) the slice
+would have stood at 24 of 30 or less, since the engine's bench had caught
+most of its draw. We rewrote the slice bench from the interface as ten runs
+named for what they do (run record *Testbench runs*, Slice bench). It acts
+as the top, with bounces, parked rows and replay runs, and predicts every
+result beat.
 
-We judged the bench alone with a scratch configuration that is the slice's
-without its second bench, since ``--release`` runs every check and cannot
-be narrowed: ``signoff run CONFIG --only design,bench,coverage,mutants -j
-8``, on the bench of ``d4fa480`` and, for the ECO slice, on a copy of the
-sources with the saturating SUM's patches applied (``0e26555``).
-
-=============== ========= ============= ======
-level           draw      caught        bar
-=============== ========= ============= ======
-gbe_slice       all       26 of 30      26
-gbe_slice       control   20 of 20      14
-gbe_slice_eco   all       27 of 30      26
-gbe_slice_eco   control   20 of 20      14
-=============== ========= ============= ======
+We judged the slice bench alone with a scratch configuration, the slice's
+configuration without its ``[[extra_bench]]``, on the slice's existing draw
+(no seed, no kept modules):
 
 ::
 
-   PASS  mutants      2 of 2 items passed, 504 s
-           pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
-           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+   signoff run build/slice_alone.toml --only design,bench,coverage,mutants --out build/so_tb -j 8 -v
+   signoff run build/slice_alone.toml --only gatesim --out build/so_gs -j 8 -v
 
-Coverage by the bench alone is 99.6% of lines and 98.4% of branches.
+Each such run took about 8.5 minutes, of which the mutants took 435 to
+529 s.
 
-The first whole run of the new bench caught 25 of 30: survivor 24, the
-may-spill estimate that counts way 7 as taken, was left, since the held
-result port no longer had five spills in front of the rows of a bucket of
-four groups. ``held_results`` now fills the result buffer with five spills
-before it offers those rows, which must still be reported within the
-interface's bound of 40 cycles, and the port monitor catches 24 there.
+Before and after
+~~~~~~~~~~~~~~~~
 
-The survivors of the slice's draw are 8, 21, 26 and 29, as described under
-Remaining survivors above: no stimulus that keeps to the slice's port rules
-reaches them, and the new runs, which take a bucket to its last way and
-past it, drain every way of every bucket, and send the empty key back to
-back behind its own insertion and spill, showed no difference. The ECO
-slice keeps 8, 22 and 29, the base's 8, 21 and 26 under the draw's new
-numbers.
+================================= ================== =====================
+draw                              both benches       slice bench alone
+================================= ================== =====================
+all, caught                       26 of 30           26 of 30
+control, caught                   20 of 20           20 of 20
+lines covered                     99.6%              99.6%
+branches covered                  98.8%              98.4%
+================================= ================== =====================
+
+The first run of the new bench caught 25 of 30. Mutant 24 (way 7 counted as
+taken in the may-spill estimate) survived, because ``held_results`` sent
+nine spills into the held result port and the rows of the bucket of four
+groups then waited behind spills, where the monitor's bound does not apply.
+With five spills first, those rows head the queue and the monitor reports
+``entry 17 of bucket 13 (4 groups, 16 units) not reported after 40
+cycles``. The final run reads:
+
+::
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        13 of 13 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 8 (all): rtl/slice/gbe_slice.sv:443: ...
+           note: survivor 21 (all): rtl/slice/gbe_slice_decide.sv:154: ...
+           note: survivor 26 (all): rtl/slice/gbe_slice_decide.sv:277: ...
+           note: survivor 29 (all): rtl/slice/gbe_slice_compare.sv:304: ...
+   figures: ... rtl_simulation_s=0.275 lines_percent=99.625 branches_percent=98.361
+            mutants_percent=86.667 control_mutants_percent=100
+
+The gate simulation passed every run on the synthesized and the final
+netlist, from three random starts and from all ones (``PASS gatesim 20 of
+20 items passed, 393 s``), on the final bench. The survivors are the four
+described above under Remaining survivors (8, 21, 26 and 29). Every mutant
+that the two benches caught together, the slice bench now catches alone.
+
+The ECO slice
+~~~~~~~~~~~~~
+
+The ECO slice's design bench is the same bench with the saturating SUM's
+patch (``eco/saturating_sum``). We judged it alone in the same way, on a
+copy of the sources with the change's patches applied at ``0e26555``:
+27 of 30 and 20 of 20, with survivors 8, 22 and 29, the base's 8, 21 and 26
+under the draw's new numbers. The release sign-off of 1.2 read the same at
+the release bars for both.
+
+New checks seen failing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check of the new bench was seen to fail once. Most failed on sign-off's
+own mutants of the RTL, run by hand one at a time (``+signoff_mutant=N``
+on the mutants' build). The rest failed on a scratch copy of the bench with
+one line changed, not committed. The first error line of each is listed.
+
+============================== ============================================ ==================== =================================================
+check                          bad input                                    run                  first failure
+============================== ============================================ ==================== =================================================
+result of a key not expected   mutant 0, drain length bit 0 inverted        ``mixed_keys``       result kind 0 length 4 payload ... of a key with
+                                                                                                 no such result expected
+result payload                 mutant 0                                     ``drain_walk``       result kind 0 length 1 payload ...2de3, expected
+                                                                                                 kind 0 length 1 payload ...f4f9
+``insert_start`` without a new mutant 3, ``e2_len[0]`` stuck at 0           ``mixed_keys``       entry 14 (key 23, bucket 1): insert_start 1, the
+group                                                                                            row does not start a group
+``insert_start`` missing       mutant 15, ``arena_full`` stuck at 1         ``mixed_keys``       entry 0 (key 4, bucket 1): insert_start 0, the row
+                                                                                                 starts a group
+report of a row not in flight  mutant 94, ``issued_head`` inverted          ``mixed_keys``       report of entry 0, which is not in flight
+bounce without cause           mutant 95, ``out_stale`` always set          ``mixed_keys``       entry 0 of bucket 1 bounced, no insertion of its
+                                                                                                 bucket was unlanded
+done behind a bounce           bench records no ``dispatch_replay``         ``replays``          entry 1 of bucket 53 done behind a bounce of its
+                               for its replays                                                   bucket
+results missing at the end     mutant 14, result buffer ``count`` bit 1     ``full_arena``       2 results missing at drain_done
+                               stuck at 0
+one group at one row a cycle   mutant 101, ``e1_move`` stuck at 0           ``back_to_back``     one group back to back took 1499 rows in 2987
+                                                                                                 cycles
+workload taken as offered      mutant 25, way select inverted at insertion  ``workload``         2000 rows offered over 7919 cycles took 7986
+first row after a reset        bench offers one cycle after the first       ``reset_in_traffic`` first row after the reset in cycle 203,
+                               open cycle                                                        dispatch_ready rose in cycle 201
+clear before the first row     bench expects a clear of 100 cycles          ``reset_in_traffic`` drain_done 66 cycles after the reset
+watchdog                       mutant 28, accumulator ``idle`` stuck at 0   ``mixed_keys``       watchdog: run too long
+============================== ============================================ ==================== =================================================
+
+The bench's own check of ``dispatch_ready`` against the clear failed on
+the same copy two lines later (``dispatch_ready rose 67 cycles after the
+reset``). The monitor's rules were each seen failing as listed under Slice
+partition ports above. The runs reach the conditions of all of them: full
+buckets and all 512 key units (``full_arena``), held and stalled result ports, drains at the
+earliest cycle the rule allows, resets in traffic, in a drain and during
+the clear, and rows that cannot spill (the monitor counts 40 to 2,706 of
+them a run, the longest waiting 11 cycles). Across the 52 drawn mutants the
+monitor gave the first failure for ``dispatch_ready`` before
+``drain_done``, report order, held report fields, ``insert_done`` two
+cycles on, the bound on a row that cannot spill and a result of kind 3.
+
+Open
+~~~~
+
+- The interface lets the top offer a row in the second cycle after one with
+  ``dispatch_ready`` high, and the slice loses rows when it does (run
+  record *Testbench runs*, Slice bench). The bench offers rows one cycle
+  after the flag, as the top does. The interface or the slice must change
+  before the bench can use the second cycle.
+- The four survivors stay, for the reasons given above. No stimulus that
+  keeps to the port rules was found to reach them.
+- The bench's ``drain_walk`` draws its one-unit keys at random, so that
+  some draws repeat and not all 512 ways are filled; the release's run does
+  not check that they are.
