@@ -236,7 +236,9 @@ slice. It stands as a listed miss: ``make bench-slice-second-cycle`` runs
 the second cycle after the flag (``+second_cycle``), and fails, its row in
 ``signoff/pending`` (``report of entry 56, the oldest row is entry 48`` in
 ``mixed_keys`` and ``held_results``, ``report of entry 9, the oldest row is
-entry 29`` in ``aliases``, run by hand in Verilator after the release run).
+entry 29`` in ``aliases``, from the same bench built by hand in Verilator
+after the release run; the target's own build had not ended when this was
+written).
 ``reset_in_traffic`` fails there too, on the bench's own rule that the first
 row after a reset comes in the first open cycle, which a late offer breaks
 by construction, so it is left out of that target.
