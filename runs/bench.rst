@@ -236,9 +236,20 @@ slice. It stands as a listed miss: ``make bench-slice-second-cycle`` runs
 the second cycle after the flag (``+second_cycle``), and fails, its row in
 ``signoff/pending`` (``report of entry 56, the oldest row is entry 48`` in
 ``mixed_keys`` and ``held_results``, ``report of entry 9, the oldest row is
-entry 29`` in ``aliases``, from the same bench built by hand in Verilator
-after the release run; the target's own build had not ended when this was
-written).
+entry 29`` in ``aliases``). The target's own run at ``5c91521`` printed:
+
+::
+
+   mixed_keys                   BENCH FAIL (no verdict)
+       first: [546000] %Error: gbe_slice_port_monitor.sv:95: Assertion failed in gbe_slice_tb.u_monitor.fault: gbe_slice_tb.u_monitor.fault cycle 582: report of entry 56, the oldest row is entry 48
+   held_results                 BENCH FAIL (no verdict)
+       first: [511000] %Error: gbe_slice_port_monitor.sv:95: Assertion failed in gbe_slice_tb.u_monitor.fault: gbe_slice_tb.u_monitor.fault cycle 544: report of entry 56, the oldest row is entry 48
+   aliases                      BENCH FAIL (no verdict)
+       first: [349000] %Error: gbe_slice_port_monitor.sv:95: Assertion failed in gbe_slice_tb.u_monitor.fault: gbe_slice_tb.u_monitor.fault cycle 372: report of entry 9, the oldest row is entry 29
+   make: *** [mk/bench.mk:85: bench-slice-second-cycle] Error 1
+
+The port monitor's assertion ends each run before the bench prints its
+verdict, hence "no verdict".
 ``reset_in_traffic`` fails there too, on the bench's own rule that the first
 row after a reset comes in the first open cycle, which a late offer breaks
 by construction, so it is left out of that target.
