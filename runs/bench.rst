@@ -250,9 +250,19 @@ entry 29`` in ``aliases``). The target's own run at ``5c91521`` printed:
 
 The port monitor's assertion ends each run before the bench prints its
 verdict, hence "no verdict".
+
 ``reset_in_traffic`` fails there too, on the bench's own rule that the first
 row after a reset comes in the first open cycle, which a late offer breaks
 by construction, so it is left out of that target.
+
+``drain_walk`` draws its table keys at 1 to 16 bytes at random. Two draws
+of a short key in one bucket can repeat, and the repeat is then a hit, not
+a new group; the run does not check the number of groups and key units
+before the drain. It therefore does not show that the drain walks a table
+with all 512 ways and every key unit taken, which its row above intends.
+Keys of 4 to 16 bytes with a check before the drain would; that changes
+the run's draws and the slice's recorded bench figures, and was not made
+in release 1.2.
 
 Slice workload
 --------------
