@@ -245,22 +245,20 @@ Known limits
 ------------
 
 Neither revision is signed off in full. ``make signoff`` as one command
-from a clean checkout (run record *Release sign-off of 1.2*) gives SIGNOFF
-PASS at the release bars for the slice, the hash partition and the ECO
-slice, so each partition is signed off on its own design bench alone with
-nothing open. The tops' runs in it had passed every check that they had
-reached but the mutant score, which stands in ``signoff/pending``, when
-the run was stopped during their DRC. On the same layouts release 1.1's
-run read SIGNOFF OPEN for both tops on that item alone (run record
-*Release sign-off of 1.1*). The figures below come from those runs and
-from the project's own checks.
+from a clean checkout at ``f39a8fe`` (run record *Release sign-off of
+1.2*) gives SIGNOFF PASS at the release bars for the slice, the hash
+partition and the ECO slice, so each partition is signed off on its own
+design bench alone with nothing open. Both tops read SIGNOFF OPEN by a
+plain run, on the mutant score alone, which stands in
+``signoff/pending``. The figures below come from that run and from the
+project's own checks.
 
 - The top's mutant score is 25 of 30 against 26 in both revisions. The
   hash partition's CRC sums by byte lane brought a mutant that inverts one
   fingerprint bit of every key alike, which no port shows (run record
   *Mutant scores of the testbench*). The slice's own bench, its design
-  bench, catches 26 of 30 of the slice's draw and 27 of 30 of the ECO
-  slice's, one and two above the bar.
+  bench, catches 26 of 30 of the slice's draw, the least that the bar
+  allows, and 27 of 30 of the ECO slice's, one above it.
 - The ingress window meets timing at every port, flat and at the top, but
   ``in_tdata`` keeps only +4.4 ps of hold at FF in the flat engine, with
   +23.1 ps of setup at SS (run records *Top outline of release 1.1* and

@@ -24,32 +24,35 @@ changed.
   36.49 mW from the engine's spread run (ECO slice 36.94 mW against 36.53
   mW).
 
-Release 1.2 is commit ``7d95294``, the checkout of its release sign-off.
-The commits after it change documents and records, and add a listed miss
-of the slice bench (``make bench-slice-second-cycle``) that leaves the
-sign-off runs as they were. Release 1.1 is commit ``07a4e06`` and release
-1.0 commit ``391d0cd``.
+Release 1.2 is commit ``f39a8fe``, the checkout of its complete release
+sign-off. A first release sign-off at ``7d95294`` was stopped during the
+tops' DRC; the commits between the two change documents and records, and
+add a listed miss of the slice bench (``make bench-slice-second-cycle``)
+whose option the sign-off runs leave off. Release 1.1 is commit
+``07a4e06`` and release 1.0 commit ``391d0cd``.
 
 Sign-off status
 ~~~~~~~~~~~~~~~
 
-``make signoff`` as one command from a clean checkout (run record *Release
-sign-off of 1.2*) gave SIGNOFF PASS at the release bars for ``gbe_slice``,
-``gbe_hash`` and ``gbe_slice_eco``, with ``lock``, ``record`` and
-``rebuilt`` passing at each, and every own check passed. The two tops'
-runs had passed every check that they had reached but their open mutant
-score when the run was stopped during their DRC, so their verdicts and
-``make signoff``'s status were not seen. The layouts are those of release
-1.1, byte for byte, where both tops read SIGNOFF OPEN on the mutant score
-alone.
+``make signoff`` as one command from a clean checkout at ``f39a8fe``, with
+the specification's locked limits beside it (run record *Release sign-off
+of 1.2*), gave SIGNOFF PASS at the release bars for ``gbe_slice``,
+``gbe_hash`` and ``gbe_slice_eco``, and SIGNOFF OPEN for ``chives_gbe``
+and ``chives_gbe-eco`` on their mutant row alone, by a plain run. ``lock``,
+``record`` and ``rebuilt`` passed at every level, every own check passed,
+and ``make signoff`` ended with status 0. The tops' power is 183.1 mW and
+183.3 mW (1.1: 181.5 and 181.7 mW), the rise being the slices' own
+workload figure. The layouts are those of release 1.1.
 
 Open items
 ~~~~~~~~~~
 
-- The tops' sign-off of 1.2 did not end (DRC of 264 windows each).
 - The slice reports rows out of order when the top offers a row in the
   second cycle after ``dispatch_ready``, which the interface allows; the
   top never does so (``make bench-slice-second-cycle``, a listed miss).
+- The slice bench's ``drain_walk`` does not show the drain's walk over a
+  full table: its short keys can repeat, and it does not count the groups
+  before the drain.
 - The top's mutant score is 25 of 30 against 26 in both revisions.
 - The open items of release 1.1 below stand, apart from the slice's score
   at a release.

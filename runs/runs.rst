@@ -107,4 +107,6 @@ gbe_hash   1.2, release bars    GDS            +4.3    0       +11.2  -        0
 gbe_slice  ECO 1.2, bars        GDS            +43.2   0       +8.7   -        0     14097   *Release sign-off of 1.2*
 chives_gbe flat, 1.2            flat, routed   +20.6   0       +4.4   -        -     -       *Release sign-off of 1.2*
 chives_gbe flat, ECO 1.2        flat, routed   +20.5   0       +2.5   -        -     -       *Release sign-off of 1.2*
+chives_gbe 1.2 sign-off         GDS            +20.2   0       +5.9   5        0     -       *Release sign-off of 1.2*
+chives_gbe ECO 1.2 sign-off     GDS            +20.2   0       +6.7   -        0     -       *Release sign-off of 1.2*
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
