@@ -110,3 +110,8 @@ chives_gbe flat, ECO 1.2        flat, routed   +20.5   0       +2.5   -        -
 chives_gbe 1.2 sign-off         GDS            +20.2   0       +5.9   5        0     -       *Release sign-off of 1.2*
 chives_gbe ECO 1.2 sign-off     GDS            +20.2   0       +6.7   -        0     -       *Release sign-off of 1.2*
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
+
+The top's overflow of 4 in the row of the 1.1 sign-off was not read again
+from that run's log. The 1.2 sign-off built the same layout and its global
+route's log gives 5 tracks over on 5 edges, so the 4 is taken to be a
+misreading; the row stands as it was written.
