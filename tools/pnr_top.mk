@@ -16,8 +16,15 @@ TOP_PNR_SDC ?= $(ROOT)/constraints/chives_gbe_func.sdc
 # The top is laid out against a copy of the partitions' routed views, taken
 # by make views-chives_gbe, so that a partition run in progress cannot change
 # them between the top's stages. The copy is refreshed only on request.
+# The abstract and timing views are those of each partition's routed base,
+# which the top's frozen layout was made against. A partition whose
+# delivered layout is a late change on that base, with the same abstract,
+# gives its GDS from TOP_GDS_LEVEL, and its delivered views to the top's
+# hand-off views from TOP_HANDOFF_SLICE_VIEWS.
 TOP_VIEWS_DIR := $(ROOT)/$(BUILD)/chives_gbe/views
 TOP_PNR_VIEWS = $(wildcard $(TOP_VIEWS_DIR)/*/*.lef $(TOP_VIEWS_DIR)/*/*.lib $(TOP_VIEWS_DIR)/*/*.gds)
+TOP_GDS_gbe_hash  ?=
+TOP_GDS_gbe_slice ?=
 
 .PHONY: views-chives_gbe
 views-chives_gbe: ## top: copy the partitions' routed LEF, Liberty and GDS for the top's layout
@@ -27,7 +34,9 @@ views-chives_gbe: ## top: copy the partitions' routed LEF, Liberty and GDS for t
 	  for file in $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
 	    cp $$source/$$file $(TOP_VIEWS_DIR)/$$level/$$file || exit 1; \
 	  done; \
-	  gds=$$source/6_final.gds; test -f $$gds || gds=$(ROOT)/$(BUILD)/$$level/final/$$level.gds; \
+	  gds=$$( [ $$level = gbe_slice ] && echo "$(TOP_GDS_gbe_slice)" || echo "$(TOP_GDS_gbe_hash)" ); \
+	  test -n "$$gds" || gds=$$source/6_final.gds; test -f $$gds || gds=$(ROOT)/$(BUILD)/$$level/final/$$level.gds; \
+	  echo "$$level: views from $$source, GDS $$gds"; \
 	  cp $$gds $(TOP_VIEWS_DIR)/$$level/$$level.gds || exit 1; \
 	done
 	@ls -l $(TOP_VIEWS_DIR)/*/*
@@ -153,7 +162,8 @@ HANDOFF_REVISION ?= base
 HANDOFF_DIR      := $(ROOT)/$(BUILD)/handoff
 top_handoff_variant = $(if $(filter eco,$(HANDOFF_REVISION)),$(ECO_TOP_VARIANT),base)
 top_handoff_views   = $(if $(filter eco,$(HANDOFF_REVISION)),$(ECO_VIEWS_DIR),$(TOP_VIEWS_DIR))
-TOP_HANDOFF_MAKE    = $(TOP_PNR_MAKE) FLOW_VARIANT=$(top_handoff_variant) TOP_VIEWS_DIR=$(top_handoff_views)
+top_handoff_slice   = $(if $(filter eco,$(HANDOFF_REVISION)),,$(if $(TOP_HANDOFF_SLICE_VIEWS),SLICE_VIEWS=$(TOP_HANDOFF_SLICE_VIEWS)))
+TOP_HANDOFF_MAKE    = $(TOP_PNR_MAKE) FLOW_VARIANT=$(top_handoff_variant) TOP_VIEWS_DIR=$(top_handoff_views) $(top_handoff_slice)
 TOP_HANDOFF_RESULTS = $(TOP_PNR_WORK)/results/asap7/chives_gbe/$(top_handoff_variant)
 TOP_HANDOFF_OBJECTS = $(TOP_PNR_WORK)/objects/asap7/chives_gbe/$(top_handoff_variant)
 TOP_HANDOFF_DIR     = $(HANDOFF_DIR)/$(HANDOFF_REVISION)/chives_gbe
