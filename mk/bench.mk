@@ -73,14 +73,19 @@ bench-slice: ## run the slice's own bench at its partition ports
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
 
-# Rows offered in the second cycle after dispatch_ready, which the interface
-# allows and the top never does. The slice reports out of order there, so
-# this target fails; it stands in signoff/pending as a listed miss and is
-# not one of the sign-off runs.
+# Rows offered in the second cycle after dispatch_ready alone, which the
+# interface allows and the top never does. make bench-slice-second-cycle
+# runs them on the slice with the dispatch credit, in its copy, and make
+# slice-second-cycle-runs on the sources of this checkout, where the frozen
+# slice reports out of order.
 SLICE_SECOND_CYCLE_RUNS := mixed_keys held_results aliases
 
-.PHONY: bench-slice-second-cycle
-bench-slice-second-cycle: ## the slice bench offering rows in the second cycle after dispatch_ready (a listed miss)
+.PHONY: bench-slice-second-cycle slice-second-cycle-runs
+bench-slice-second-cycle: ## the slice bench with every row in the second cycle after dispatch_ready, on the slice with the dispatch credit
+	@test -f $(call eco_tree,dispatch_credit)/design.json || $(MAKE) --no-print-directory eco-dispatch_credit
+	$(call eco_make,dispatch_credit) slice-second-cycle-runs THREADS=$(ECO_JOBS)
+
+slice-second-cycle-runs: ## the second-cycle runs on this checkout's slice and bench
 	@$(MAKE) --no-print-directory $(SLICE_BENCH_BIN)
 	@status=0; for run in $(SLICE_SECOND_CYCLE_RUNS); do \
 	  timeout 120 $(SLICE_BENCH_BIN) +test=$$run +second_cycle +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/slice_second_$$run.log 2>&1; \

@@ -22,9 +22,10 @@ check_status = test -f $(1).status && test "$$(cat $(1).status)" = 0 || \
     grep -m5 -i 'error' $(1) 2>/dev/null; false; }
 
 # SCAN SHIFT
-# The routed netlists are read from CHECK_SOURCE, by default this build.
+# The routed netlists are read from CHECK_SOURCE, by default this build. The
+# base revision's slice is the routed base with the dispatch credit.
 SCAN_LEVELS := gbe_slice gbe_hash chives_gbe
-SCAN_NETLISTS_gbe_slice ?= $(CHECK_SOURCE)/gbe_slice/final/gbe_slice.v
+SCAN_NETLISTS_gbe_slice ?= $(CHECK_SOURCE)/eco/dispatch_credit/gbe_slice/gbe_slice.v
 SCAN_NETLISTS_gbe_hash ?= $(CHECK_SOURCE)/gbe_hash/final/gbe_hash.v
 SCAN_NETLISTS_chives_gbe ?= $(CHECK_SOURCE)/chives_gbe/flow/results/asap7/chives_gbe/base/6_final.v \
   $(SCAN_NETLISTS_gbe_slice) $(SCAN_NETLISTS_gbe_hash)

@@ -1,7 +1,9 @@
 # CONTINUOUS INTEGRATION
 # make test runs the landing checks, up to three at a time, and ends with a
 # line 'N passed, N failed'. A check that can't run, because one that it
-# needs failed, counts as failed.
+# needs failed, counts as failed. The copy with the dispatch credit, whose
+# sources the sign-off configurations of the slice and the top read, is made
+# first, once.
 
 CI_DIR := $(BUILD)/ci
 CI_RESULTS := $(CI_DIR)/results
@@ -15,6 +17,8 @@ CI_CHECKS := bench xprop latency early-chives_gbe \
 test: ## the landing checks, as CI runs them
 	@rm -rf $(CI_RESULTS)
 	@mkdir -p $(CI_RESULTS)
+	@$(MAKE) --no-print-directory eco-dispatch_credit > $(CI_DIR)/eco.log 2>&1 \
+	  || { tail -15 $(CI_DIR)/eco.log; echo "the copy with the dispatch credit could not be made"; exit 1; }
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(addprefix $(CI_RESULTS)/,$(CI_CHECKS))
 	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \

@@ -11,15 +11,22 @@ ECO_JOBS  ?= 4
 
 eco_tree = $(abspath $(ECO_DIR)/$(1)/tree)
 
-# The ECO revision's copy holds both changes, each change's patches applied
-# in turn. A patch of the second change may then apply at an offset, since
-# the first has added lines to a file that both touch, but never with fuzz.
-eco_sets_revision := saturating_sum spill_counter
+# The dispatch credit is part of the base revision's slice since release
+# 1.3, so every later change's copy holds it first. The ECO revision's copy
+# holds all three changes, each change's patches applied in turn. A patch of
+# a later change may then apply at an offset, since an earlier one has added
+# lines to a file that both touch, but never with fuzz.
+eco_sets_saturating_sum := dispatch_credit saturating_sum
+eco_sets_spill_counter  := dispatch_credit spill_counter
+eco_sets_revision       := dispatch_credit saturating_sum spill_counter
 eco_patches = $(foreach set,$(or $(eco_sets_$(1)),$(1)),$(sort $(wildcard eco/$(set)/*.patch)))
-eco_slips_revision := fuzz|Reversed|ignored
+eco_slips_saturating_sum := fuzz|Reversed|ignored
+eco_slips_spill_counter  := fuzz|Reversed|ignored
+eco_slips_revision       := fuzz|Reversed|ignored
 eco_slips = $(or $(eco_slips_$(1)),offset|fuzz|Reversed|ignored)
 
 # Levels that each change touches, for its synthesis
+eco_levels_dispatch_credit := gbe_slice
 eco_levels_saturating_sum := gbe_slice
 eco_levels_spill_counter  := chives_gbe
 eco_levels_revision       := gbe_slice chives_gbe
@@ -105,21 +112,32 @@ eco-trial-saturating_sum: ## time the saturating SUM edited into the frozen slic
 #   gbe_slice.lef, gbe_slice_slow.lib, gbe_slice_typical.lib,
 #   gbe_slice_fast.lib, gbe_slice.gds, gbe_slice.v, gbe_slice.spef,
 #   gbe_slice.def, gbe_slice.sdc
-eco_slice_names := saturating_sum
+eco_slice_names := dispatch_credit saturating_sum
+eco_anchor_dispatch_credit := u_queue.ready_before$$_DFF_P_
 eco_anchor_saturating_sum := u_accumulate.acc_sum[63]$$_DFF_P_
+
+# The dispatch credit is taken into the routed base that make rebuilds, and
+# the saturating SUM into the slice with the dispatch credit.
+eco_start_saturating_sum := dispatch_credit
 
 eco_variant = eco_$(1)
 eco_results = $(ROOT)/$(BUILD)/gbe_slice/flow/results/asap7/gbe_slice/$(call eco_variant,$(1))
 eco_views = $(ROOT)/$(ECO_DIR)/$(1)/gbe_slice
+eco_start_variant = $(if $(eco_start_$(1)),$(call eco_variant,$(eco_start_$(1))),base)
+eco_start_netlist = $(if $(eco_start_$(1)),$(call eco_results,$(eco_start_$(1)))/6_final.v,$(BUILD)/gbe_slice/final/gbe_slice.v)
 
 .PHONY: $(addprefix eco-layout-,$(eco_slice_names))
 $(addprefix eco-layout-,$(eco_slice_names)): eco-layout-%: eco-synth-% ## the routed ECO revision of the slice and its views
 	$(MAKE) --no-print-directory final-gbe_slice NUM_CORES=$(ECO_JOBS) SYNTH_THREADS=$(ECO_JOBS)
+	$(if $(eco_start_$*),test -f $(call eco_results,$(eco_start_$*))/6_final.odb \
+	  || $(MAKE) --no-print-directory eco-layout-$(eco_start_$*))
+	rm -rf $(ECO_DIR)/$*/reports
 	mkdir -p $(call eco_results,$*) $(ECO_DIR)/$*/reports
-	python3 scripts/eco_netlist.py --base $(BUILD)/gbe_slice/final/gbe_slice.v \
+	python3 scripts/eco_netlist.py --base $(call eco_start_netlist,$*) \
 	  --new $(call eco_tree,$*)/build/gbe_slice/synth/gbe_slice.v \
 	  --anchor '$(eco_anchor_$*)' --out $(ECO_DIR)/$*/gbe_slice_input.v
 	$(MAKE) --no-print-directory pnr-run-gbe_slice RUN_TCL=eco/$*/eco.tcl NUM_CORES=$(ECO_JOBS) \
+	  FLOW_VARIANT=$(call eco_start_variant,$*) \
 	  ECO_RESULTS=$(call eco_results,$*) ECO_REPORTS=$(ROOT)/$(ECO_DIR)/$*/reports \
 	  ECO_NETLIST=$(ROOT)/$(ECO_DIR)/$*/gbe_slice_input.v ECO_NETLIST_TCL=$(PNR_ECO_NETLIST)
 	$(MAKE) --no-print-directory pnr-step-gbe_slice STEP=6_report FLOW_VARIANT=$(call eco_variant,$*) NUM_CORES=$(ECO_JOBS)
@@ -135,6 +153,47 @@ $(addprefix eco-layout-,$(eco_slice_names)): eco-layout-%: eco-synth-% ## the ro
 	done
 	python3 scripts/eco_design.py --copy $(ECO_DIR)/$*/tree --design designs/gbe_slice.json \
 	  --out $(ECO_DIR)/$*/gbe_slice.json
+
+# BASE REVISION'S SLICE
+# The base revision's slice is the routed base with the dispatch credit. Its
+# abstract is the base's, so the top's frozen layout stays as it was made
+# against the base's views and takes this slice's GDS, and the top's
+# hand-off views are timed with this slice's. The copy with the change runs
+# the engine's bench, the slice's bench and the RTL checks. These targets
+# use the copy as it stands and never make it again, since the base's
+# sign-off runs read their sources from it.
+TOP_GDS_gbe_slice = $(call eco_results,dispatch_credit)/6_final.gds
+TOP_HANDOFF_SLICE_VIEWS = $(call eco_views,dispatch_credit)
+
+eco_copy_made = @test -f $(call eco_tree,$(1))/design.json || { echo "no copy: make eco-$(1)"; exit 1; }
+
+.PHONY: eco-bench-slice-dispatch_credit eco-rtl-checks-dispatch_credit
+eco-bench-slice-dispatch_credit: ## the slice's bench, in the simulator and in four states, on the slice with the dispatch credit
+	$(call eco_copy_made,dispatch_credit)
+	$(call eco_make,dispatch_credit) bench-slice THREADS=$(ECO_JOBS)
+	$(call eco_make,dispatch_credit) check-slice-bench
+
+eco-rtl-checks-dispatch_credit: ## four-state run, reset timing and latency checks of the engine with the dispatch credit
+	$(call eco_copy_made,dispatch_credit)
+	$(call eco_make,dispatch_credit) check-xprop check-reset-timing check-latency check-latency-alias
+
+eco-engine-bench-dispatch_credit: ## the engine's bench on the RTL with the dispatch credit
+	$(call eco_copy_made,dispatch_credit)
+	$(call eco_make,dispatch_credit) bench THREADS=$(ECO_JOBS)
+
+# The ready path and the dispatch inputs timed on the routed base and on the
+# slice with the dispatch credit, for the change's run record, in
+# build/eco/dispatch_credit/reports/ready_VARIANT.rpt
+.PHONY: eco-ready-timing
+eco-ready-timing: ## timing at the slice's ready path and dispatch inputs, before and after the dispatch credit
+	for variant in base eco_dispatch_credit; do \
+	  $(MAKE) --no-print-directory pnr-run-gbe_slice RUN_TCL=eco/dispatch_credit/ready_timing.tcl FLOW_VARIANT=$$variant \
+	    NUM_CORES=$(ECO_JOBS) READY_REPORT=$(ROOT)/$(ECO_DIR)/dispatch_credit/reports/ready_$$variant.rpt || exit 1; \
+	done
+
+BASE_ECO_CHECKS := eco-equiv-dispatch_credit eco-scan-dispatch_credit eco-floorplan-dispatch_credit \
+  eco-engine-bench-dispatch_credit eco-bench-slice-dispatch_credit eco-rtl-checks-dispatch_credit \
+  bench-slice-second-cycle
 
 # The routed ECO netlist against the patched RTL, and a shift through its
 # chains, both run in the patched copy.

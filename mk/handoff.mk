@@ -1,21 +1,23 @@
 # HAND-OFF
 # make handoff gathers the views of the base revision in
-# build/handoff/base/LEVEL, and make handoff-eco those of the ECO revision
+# build/handoff/base/LEVEL, the slice with the dispatch credit from that
+# change's hand-off folder, and make handoff-eco those of the ECO revision
 # in build/handoff/eco/LEVEL: the top with the spill counter, the slice with
 # the saturating SUM from its own change's hand-off folder, and the hash
 # partition as frozen.
+BASE_SLICE_HANDOFF ?= $(call eco_handoff,dispatch_credit)
 ECO_SLICE_HANDOFF ?= $(call eco_handoff,saturating_sum)
 HANDOFF_FILES_gbe_slice = gbe_slice.gds gbe_slice.def gbe_slice.v gbe_slice.lef \
   $(foreach corner,slow typical fast,gbe_slice_$(corner).lib gbe_slice_$(corner).spef) \
   gbe_slice_func.sdc gbe_slice_shift.sdc
 
-.PHONY: handoff handoff-eco handoff-eco-revision
+.PHONY: handoff handoff-eco handoff-eco-revision handoff-slice-base
 # The layout is built only where the routed top is missing. A second make
 # layout merges the partitions' GDS again with a new date in its header,
 # which the top's flow takes for a change of its views.
 handoff: ## hand-off views of every level, base revision
 	@test -f $(TOP_PNR_RESULTS)/6_final.odb || $(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory handoff-gbe_slice
+	$(MAKE) --no-print-directory handoff-slice-base
 	$(MAKE) --no-print-directory handoff-gbe_hash
 	$(MAKE) --no-print-directory handoff-chives_gbe HANDOFF_REVISION=base
 	$(MAKE) --no-print-directory handoff-notes-base
@@ -38,6 +40,15 @@ handoff-eco-revision: ## hand-off views of the ECO revision once make eco-layout
 	done
 	$(MAKE) --no-print-directory handoff-notes-eco
 	ls -l $(BUILD)/handoff/eco/*
+
+# The base revision's slice is the routed base with the dispatch credit.
+handoff-slice-base: ## hand-off views of the base revision's slice, the routed base with the dispatch credit
+	$(MAKE) --no-print-directory eco-handoff-dispatch_credit
+	rm -rf $(BUILD)/handoff/base/gbe_slice
+	mkdir -p $(BUILD)/handoff/base/gbe_slice
+	for file in $(HANDOFF_FILES_gbe_slice); do \
+	  cp $(BASE_SLICE_HANDOFF)/$$file $(BUILD)/handoff/base/gbe_slice/ || exit 1; \
+	done
 
 # COMMITTED VIEWS
 # The LEF and the Liberty of each corner of every level are committed in

@@ -1,11 +1,13 @@
 # LAYOUT TARGETS
 # Utilization, Vt mix and channels of each routed level, from its final DEF.
 # The final results are read under CHECK_SOURCE, as for the other own checks,
-# or from the folder that LAYOUT_RESULTS_LEVEL names.
+# or from the folder that LAYOUT_RESULTS_LEVEL names. The base revision's
+# slice is the layout variant with the dispatch credit.
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_SOURCE ?= $(BUILD)
 LAYOUT_LEVELS := gbe_slice gbe_hash chives_gbe
+LAYOUT_RESULTS_gbe_slice ?= $(abspath $(CHECK_SOURCE))/gbe_slice/flow/results/asap7/gbe_slice/eco_dispatch_credit
 $(foreach level,$(LAYOUT_LEVELS),\
   $(eval LAYOUT_RESULTS_$(level) ?= $(abspath $(CHECK_SOURCE))/$(level)/flow/results/asap7/$(level)/base))
 

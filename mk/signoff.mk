@@ -10,6 +10,9 @@
 # fails, and a level whose failures all stand in signoff/pending ends open
 # and passes.
 #
+# The base revision's slice is the routed base with the dispatch credit, a
+# late change made in the layout step, whose own checks join the base's.
+#
 # The runs overlap in three lanes so that the whole target ends within about
 # three hours on 15 cores. Each run keeps a fixed job count, so its results
 # repeat. A top's DRC checks one window a job and is most of its run, so
@@ -31,12 +34,14 @@ SIGNOFF_LEVELS := gbe_slice gbe_hash chives_gbe
 SIGNOFF_ECO_LEVELS := gbe_slice_eco chives_gbe_eco
 SIGNOFF_OWN_CHECKS += check-scan check-xprop check-xprop-netlist check-reset-timing \
   check-latency check-latency-alias \
-  check-floorplan-gbe_slice check-floorplan-gbe_hash check-floorplan-chives_gbe
+  check-floorplan-gbe_slice check-floorplan-gbe_hash check-floorplan-chives_gbe \
+  $(BASE_ECO_CHECKS)
 
 .PHONY: layout signoff signoff-record own-checks signoff-level-%
 layout: ## every level from its netlist to GDS, and the hand-off views
 	$(MAKE) --no-print-directory final-gbe_slice
-	$(MAKE) --no-print-directory handoff-gbe_slice
+	$(MAKE) --no-print-directory eco-layout-dispatch_credit
+	$(MAKE) --no-print-directory handoff-slice-base
 	$(MAKE) --no-print-directory final-gbe_hash
 	$(MAKE) --no-print-directory handoff-gbe_hash
 	$(MAKE) --no-print-directory views-chives_gbe

@@ -1,5 +1,5 @@
 include = ["signoff/chives_gbe.limits.toml", "signoff/chives_gbe_$partitions.toml"]
-design = "design.json"
+design = "build/eco/dispatch_credit/design.json"
 
 # The partitions enter as their layout views, or by name alone for an early
 # run before those views exist (-D partitions=rtl).

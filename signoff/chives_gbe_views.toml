@@ -6,6 +6,6 @@ lib = { slow = "build/gbe_hash/flow/results/asap7/gbe_hash/base/gbe_hash_slow.li
 
 [[macro]]
 name = "gbe_slice"
-lef = "build/gbe_slice/flow/results/asap7/gbe_slice/base/gbe_slice.lef"
-gds = "build/gbe_slice/flow/results/asap7/gbe_slice/base/6_final.gds"
-lib = { slow = "build/gbe_slice/flow/results/asap7/gbe_slice/base/gbe_slice_slow.lib", typical = "build/gbe_slice/flow/results/asap7/gbe_slice/base/gbe_slice_typical.lib", fast = "build/gbe_slice/flow/results/asap7/gbe_slice/base/gbe_slice_fast.lib" }
+lef = "build/eco/dispatch_credit/gbe_slice/gbe_slice.lef"
+gds = "build/eco/dispatch_credit/gbe_slice/gbe_slice.gds"
+lib = { slow = "build/eco/dispatch_credit/gbe_slice/gbe_slice_slow.lib", typical = "build/eco/dispatch_credit/gbe_slice/gbe_slice_typical.lib", fast = "build/eco/dispatch_credit/gbe_slice/gbe_slice_fast.lib" }

@@ -1,10 +1,27 @@
 include = "signoff/gbe_slice.limits.toml"
-design = "designs/gbe_slice.json"
+design = "build/eco/dispatch_credit/gbe_slice.json"
 
+# The base revision's slice is the dispatch credit as an ECO on the routed
+# base that make rebuilds: the netlist synthesized from the patched copy, and
+# the routed slice with the change.
 [files]
-synth = "build/gbe_slice/synth/gbe_slice.v"
-def = "build/gbe_slice/flow/results/asap7/gbe_slice/base/6_final.def"
-gds = "build/gbe_slice/flow/results/asap7/gbe_slice/base/6_final.gds"
+synth = "build/eco/dispatch_credit/tree/build/gbe_slice/synth/gbe_slice.v"
+def = "build/eco/dispatch_credit/gbe_slice/gbe_slice.def"
+gds = "build/eco/dispatch_credit/gbe_slice/gbe_slice.gds"
+
+[frozen]
+start = "build/gbe_slice/final/gbe_slice.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_queue.ready_older*", "u_queue.left_before*"]
+reason = "the two grant registers are the change's new flops; each joins the clock leaf of the nearest ready register, and the tree keeps its buffers"
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 200
 
 [[mode]]
 name = "func"
@@ -14,29 +31,29 @@ sdc = ["constraints/gbe_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/gbe_slice_shift.sdc"]
 
-# The engine's bench, with the four slices inside the engine, counts in a
-# plain run as a second bench of the slice; a release counts the slice's
-# own bench alone.
+# The engine's bench from the patched copy, with the four slices inside the
+# engine, counts in a plain run as a second bench of the slice; a release
+# counts the slice's own bench alone.
 [[extra_bench]]
 top = "chives_gbe_tb"
 timescale = "1ns/1ps"
 files = [
-  "rtl/common/gbe_sync.sv",
-  "rtl/hash/gbe_hash_skid.sv",
-  "rtl/hash/gbe_hash_select.sv",
-  "rtl/hash/gbe_hash_crc.sv",
-  "rtl/hash/gbe_hash_output.sv",
-  "rtl/hash/gbe_hash.sv",
-  "rtl/top/gbe_top_reset.sv",
-  "rtl/top/gbe_top_tracker.sv",
-  "rtl/top/gbe_top_merge_pair.sv",
-  "rtl/top/gbe_top_egress.sv",
-  "rtl/top/gbe_top_stream.sv",
-  "rtl/top/gbe_top_config.sv",
-  "rtl/top/gbe_top_status.sv",
-  "rtl/top/gbe_top_ring_node.sv",
-  "rtl/top/chives_gbe.sv",
-  "tb/chives_gbe_tb.sv",
+  "build/eco/dispatch_credit/tree/rtl/common/gbe_sync.sv",
+  "build/eco/dispatch_credit/tree/rtl/hash/gbe_hash_skid.sv",
+  "build/eco/dispatch_credit/tree/rtl/hash/gbe_hash_select.sv",
+  "build/eco/dispatch_credit/tree/rtl/hash/gbe_hash_crc.sv",
+  "build/eco/dispatch_credit/tree/rtl/hash/gbe_hash_output.sv",
+  "build/eco/dispatch_credit/tree/rtl/hash/gbe_hash.sv",
+  "build/eco/dispatch_credit/tree/rtl/top/gbe_top_reset.sv",
+  "build/eco/dispatch_credit/tree/rtl/top/gbe_top_tracker.sv",
+  "build/eco/dispatch_credit/tree/rtl/top/gbe_top_merge_pair.sv",
+  "build/eco/dispatch_credit/tree/rtl/top/gbe_top_egress.sv",
+  "build/eco/dispatch_credit/tree/rtl/top/gbe_top_stream.sv",
+  "build/eco/dispatch_credit/tree/rtl/top/gbe_top_config.sv",
+  "build/eco/dispatch_credit/tree/rtl/top/gbe_top_status.sv",
+  "build/eco/dispatch_credit/tree/rtl/top/gbe_top_ring_node.sv",
+  "build/eco/dispatch_credit/tree/rtl/top/chives_gbe.sv",
+  "build/eco/dispatch_credit/tree/tb/chives_gbe_tb.sv",
 ]
 plusargs = [
   "+test=spread",

@@ -2,15 +2,16 @@ include = "signoff/gbe_slice.limits.toml"
 name = "gbe_slice_eco"
 design = "build/eco/saturating_sum/gbe_slice.json"
 
-# The saturating SUM as an ECO on the routed base: the netlist synthesized
-# from the patched copy, and the routed ECO revision.
+# The saturating SUM as an ECO on the base revision's routed slice, the one
+# with the dispatch credit: the netlist synthesized from the patched copy,
+# and the routed ECO revision.
 [files]
 synth = "build/eco/saturating_sum/tree/build/gbe_slice/synth/gbe_slice.v"
 def = "build/eco/saturating_sum/gbe_slice/gbe_slice.def"
 gds = "build/eco/saturating_sum/gbe_slice/gbe_slice.gds"
 
 [frozen]
-start = "build/gbe_slice/final/gbe_slice.def"
+start = "build/eco/dispatch_credit/gbe_slice/gbe_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_accumulate.acc_sum_positive*", "u_accumulate.acc_sum_negative*", "u_accumulate.acc_sum_saturated*"]
 reason = "the sign copies and the saturation flag are the change's new flops; each joins the clock leaf of the nearest loop register, and the tree keeps its buffers"
