@@ -1,0 +1,182 @@
+--- a/tb/gbe_slice_tb.sv
++++ b/tb/gbe_slice_tb.sv
+@@ -403,21 +403,29 @@
+   endfunction
+ 
+   // DRIVER
+-  // Stimulus changes at the falling edge. A row is offered in the cycle
+-  // after one with dispatch_ready high, as the top's dispatch register
+-  // does. The slice loses rows when they come two cycles after the flag
+-  // (runs record Testbench runs, Slice bench), so the runs never do so;
+-  // +second_cycle offers every row in the second cycle after the flag,
+-  // which the interface allows, and stands as a listed miss.
++  // Stimulus changes at the falling edge. A cycle with dispatch_ready high
++  // grants one row, which goes out in the first or the second cycle after
++  // it, and at most one row crosses a cycle. Each row draws its cycle at
++  // random, the second with a chance of late_pct percent, while the top's
++  // dispatch register always takes the first. +second_cycle sends every
++  // row in the second cycle.
+   bit     ready_last = 1'b0;
+   bit     ready_second = 1'b0;
++  bit     took_first = 1'b0;         // the last row took its grant in the first cycle
+   bit     second_cycle = 1'b0;
+-  initial second_cycle = $test$plusargs("second_cycle");
++  bit     late = 1'b0;               // the next row goes in the second cycle
++  int     late_pct = 50;
++  int     second_rows = 0;
+   int     settled = 0;
+   longint first_ready = -1;
+   longint first_row = -1;
+   longint reset_fell = -1;
+ 
++  initial begin
++    second_cycle = $test$plusargs("second_cycle");
++    late = second_cycle;
++  end
++
+   always @(posedge clk) begin
+     ready_last <= dispatch_ready && !rst_sync && settled >= 3;
+     ready_second <= ready_last && !rst_sync;
+@@ -448,6 +456,10 @@
+     dispatched++;
+     if (first_ready >= 0 && first_row < 0)
+       first_row = cycle;
++    took_first = !late;
++    if (late)
++      second_rows++;
++    late = second_cycle || (late_pct > 0 && $urandom_range(99) < late_pct);
+   endtask
+ 
+   function automatic bit run_continues(int b);
+@@ -460,11 +472,14 @@
+     int start;
+     int b;
+     int e;
++
++    // GRANTS
++    ready_ok = late ? ready_second && !took_first : ready_last;
++    took_first = 1'b0;
++
+     dispatch_valid = 1'b0;
+     dispatch_replay = 1'b0;
+     if (!rst_sync && phase == OPEN) begin
+-      ready_ok = second_cycle ? ready_second : ready_last;
+-
+       // REPLAYS
+       first = 1'b0;
+       if (run_bucket >= 0 && !run_continues(run_bucket))
+@@ -721,6 +736,7 @@
+     clear_tables();
+     clear_groups();
+     expected.delete();
++    late = second_cycle;
+     rst_sync = 1'b0;
+     reset_fell = cycle;
+     first_ready = -1;
+@@ -728,12 +744,13 @@
+   endtask
+ 
+   // After a reset the first row must cross in the first cycle that the
+-  // slice takes one, once its directory is cleared.
++  // slice takes one, once its directory is cleared. The reset leaves that
++  // row in the first cycle after the flag, or the second with +second_cycle.
+   task automatic check_first_row();
+     wait_open();
+     @(negedge clk);
+     @(negedge clk);
+-    if (first_ready < 0 || first_row != first_ready + 1)
++    if (first_ready < 0 || first_row != first_ready + (second_cycle ? 2 : 1))
+       fail($sformatf("first row after the reset in cycle %0d, dispatch_ready rose in cycle %0d", first_row, first_ready));
+     else if (first_ready - reset_fell < CLEAR_CYCLES)
+       fail($sformatf("dispatch_ready rose %0d cycles after the reset", first_ready - reset_fell));
+@@ -985,7 +1002,9 @@
+ 
+   // Rows of one group every cycle through the one-cycle accumulator loop,
+   // which must take one a cycle, then groups alternating within one
+-  // accumulator bank and across the two banks of a pair of ways.
++  // accumulator bank and across the two banks of a pair of ways. Rows take
++  // the first cycle after the flag here, as the top sends them, because a
++  // second-cycle row behind a first-cycle one leaves a cycle empty.
+   task automatic back_to_back();
+     int one;
+     int same_bank [2];
+@@ -995,6 +1014,8 @@
+     int rows;
+     int rate;
+     logic [63:0] value;
++    late_pct = 0;
++    late = second_cycle;
+     one = new_key(48, 7, 16'($urandom()));
+     offer(one);
+     wait_idle();
+@@ -1031,6 +1052,7 @@
+     for (int i = 0; i < 400; i++)
+       offer(i % 3 == 0 ? one : (i % 3 == 1 ? same_bank[i % 2] : across[i % 2]));
+     drain(0);
++    late_pct = 50;
+   endtask
+ 
+   // A reset while rows are in flight and parked and the result port is
+@@ -1079,7 +1101,8 @@
+   // One slice's share of the engine's spread run: a row offered in a
+   // quarter of the cycles at random, 64 working keys of 8 to 48 bytes
+   // inserted first, then rows drawn from them with 1% new keys, and the
+-  // result port always ready.
++  // result port always ready. Rows take the first cycle after the flag, as
++  // the top sends them, so that the activity for power is the engine's.
+   task automatic workload();
+     int lengths [8] = '{8, 12, 16, 20, 24, 32, 40, 48};
+     int working [$];
+@@ -1088,6 +1111,8 @@
+     int gap;
+     int rate;
+     longint window_first;
++    late_pct = 0;
++    late = second_cycle;
+     for (int i = 0; i < 64; i++) begin
+       working.push_back(random_key(lengths[$urandom_range(7)]));
+       offer(working[i], $urandom_range(6));
+@@ -1146,7 +1171,8 @@
+       default: fail($sformatf("unknown test %s", test));
+     endcase
+     repeat (20) @(negedge clk);
+-    $display("%0d rows dispatched, %0d replays in %0d runs, %0d bounces", dispatched, replays, replay_runs, bounces);
++    $display("%0d rows dispatched, %0d in the second cycle, %0d replays in %0d runs, %0d bounces", dispatched, second_rows,
++             replays, replay_runs, bounces);
+     $display("outcomes: %0d hits, %0d insertions, %0d bucket spills, %0d arena spills",
+              outcomes[HIT], outcomes[INSERT], outcomes[SPILL_BUCKET], outcomes[SPILL_ARENA]);
+     $display("%0d results checked", results_taken);
+--- a/tb/gbe_slice_port_monitor.sv
++++ b/tb/gbe_slice_port_monitor.sv
+@@ -64,6 +64,8 @@
+   longint     reset_ended = -1;
+   int         drained_groups = 0;
+   longint     ready_seen = -1000;       // last cycle with dispatch_ready high
++  bit         grant_one = 1'b0;         // dispatch_ready one cycle ago, no row on it yet
++  bit         grant_two = 1'b0;         // dispatch_ready two cycles ago, no row on it yet
+   bit         head_safe = 1'b0;
+   longint     head_since = 0;
+   bit         head_late = 1'b0;
+@@ -165,6 +167,8 @@
+       if (dispatch_valid) begin
+         if (cycle - ready_seen > DISPATCH_LAG)
+           fault($sformatf("row offered %0d cycles after dispatch_ready fell", cycle - ready_seen));
++        else if (!grant_one && !grant_two)
++          fault("row offered on a dispatch_ready cycle that an earlier row took");
+         if (draining || drain_start)
+           fault("row offered during a drain");
+       end
+@@ -294,6 +298,13 @@
+       end
+     end
+ 
++    // GRANTS
++    // A row takes the oldest open grant. That leaves the most grants for
++    // the rows to come, so a row finds none only if the rows together have
++    // used some grant twice.
++    grant_two = grant_one && !(dispatch_valid && !grant_two) && !rst_sync;
++    grant_one = dispatch_ready && !rst_sync;
++
+     if (dispatch_ready)
+       ready_seen = cycle;
+     was_insert_start2 = was_insert_start && !rst_sync;
