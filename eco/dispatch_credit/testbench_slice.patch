@@ -65,15 +65,61 @@
        // REPLAYS
        first = 1'b0;
        if (run_bucket >= 0 && !run_continues(run_bucket))
-@@ -721,6 +736,7 @@
+@@ -534,6 +549,19 @@
+   end
+ 
+   // REPORTS
++  int  insertions = 0;                  // insert_start since the last clear
++  int  insertion_units = 0;
++  int  bucket_insertions [BUCKETS];
++
++  function automatic void clear_insertions();
++    insertions = 0;
++    insertion_units = 0;
++    foreach (bucket_insertions[b])
++      bucket_insertions[b] = 0;
++  endfunction
++
++  initial clear_insertions();
++
+   task automatic take_reports();
+     int e;
+     int k;
+@@ -572,10 +600,14 @@
+           entry_used[e] = 1'b0;
+           entries_used--;
+         end
+-        if (insert_start)
++        if (insert_start) begin
++          insertions++;
++          bucket_insertions[b]++;
++          insertion_units += units_of(key_len[k]);
+           for (int i = 0; i < ENTRIES; i++)
+             if (entry_flight[i] && key_bucket[entry_key[i]] == b)
+               entry_saw_insert[i] = 1'b1;
++        end
+       end
+     end
+     if (insert_done && busy[insert_done_bucket]) begin
+@@ -676,6 +708,7 @@
+         fail($sformatf("drain_done %0d cycles after the reset", cycle - reset_fell));
+       expected.delete();
+       clear_groups();
++      clear_insertions();
+       phase = OPEN;
+     end
+   endtask
+@@ -720,7 +753,9 @@
+     offers.delete();
      clear_tables();
      clear_groups();
++    clear_insertions();
      expected.delete();
 +    late = second_cycle;
      rst_sync = 1'b0;
      reset_fell = cycle;
      first_ready = -1;
-@@ -728,12 +744,13 @@
+@@ -728,12 +763,13 @@
    endtask
  
    // After a reset the first row must cross in the first cycle that the
@@ -89,7 +135,72 @@
        fail($sformatf("first row after the reset in cycle %0d, dispatch_ready rose in cycle %0d", first_row, first_ready));
      else if (first_ready - reset_fell < CLEAR_CYCLES)
        fail($sformatf("dispatch_ready rose %0d cycles after the reset", first_ready - reset_fell));
-@@ -985,7 +1002,9 @@
+@@ -789,18 +825,53 @@
+     drain();
+   endtask
+ 
++  // A key of 4 to 16 bytes in the bucket, drawn again while it repeats a
++  // key already known, so that it starts a group of its own
++  function automatic int table_key(int bucket);
++    int known;
++    int k;
++    for (int attempt = 0; attempt < 16; attempt++) begin
++      known = keys;
++      k = new_key($urandom_range(16, 4), bucket, 16'($urandom()));
++      if (keys > known)
++        return k;
++    end
++    fail($sformatf("no new key found for bucket %0d", bucket));
++    return k;
++  endfunction
++
++  // Every way of every bucket and every key unit taken, counted from
++  // insert_start at the ports
++  function automatic void check_full_table(string point);
++    int short_buckets;
++    short_buckets = 0;
++    foreach (bucket_insertions[b])
++      if (bucket_insertions[b] != WAYS)
++        short_buckets++;
++    $display("%s: %0d groups in %0d key units, %0d buckets not full", point, insertions, insertion_units, short_buckets);
++    if (insertions != BUCKETS * WAYS || insertion_units != UNITS || short_buckets != 0)
++      fail($sformatf("%s: %0d groups in %0d key units with %0d buckets not full, the table takes %0d in %0d",
++                     point, insertions, insertion_units, short_buckets, BUCKETS * WAYS, UNITS));
++    if (group_keys.size() != insertions || units_used != insertion_units)
++      fail($sformatf("%s: the model holds %0d groups in %0d key units", point, group_keys.size(), units_used));
++  endfunction
++
+   // Every way of every bucket, 512 groups of one key unit that also fill
+   // the key storage to its last unit, then the drain's walk over all of
+-  // them. Hits and spills of both causes run at random before it.
++  // them. The three zero-byte keys of 4 to 6 bytes share bucket 0 and its
++  // fingerprint. Hits and bucket spills run at random before the drain.
+   task automatic drain_walk();
+     int table_keys [BUCKETS][WAYS];
+     int extra [$];
+     ready_pct = 80;
+     for (int w = 0; w < WAYS; w++)
+       for (int b = 0; b < BUCKETS; b++) begin
+-        table_keys[b][w] = b == 0 && w < 3 ? zero_key(w) : new_key($urandom_range(16, 1), b, 16'($urandom()));
++        table_keys[b][w] = b == 0 && w < 3 ? zero_key(w + 4) : table_key(b);
+         offer(table_keys[b][w]);
+       end
++    wait_idle();
++    check_full_table("table filled");
++
+     for (int i = 0; i < 16; i++)
+       extra.push_back(random_key($urandom_range(48)));
+     for (int i = 0; i < 600; i++) begin
+@@ -809,6 +880,8 @@
+       else
+         offer(table_keys[$urandom_range(BUCKETS - 1)][$urandom_range(WAYS - 1)]);
+     end
++    wait_idle();
++    check_full_table("before the drain");
+     drain();
+     ready_pct = 100;
+   endtask
+@@ -985,7 +1058,9 @@
  
    // Rows of one group every cycle through the one-cycle accumulator loop,
    // which must take one a cycle, then groups alternating within one
@@ -100,7 +211,7 @@
    task automatic back_to_back();
      int one;
      int same_bank [2];
-@@ -995,6 +1014,8 @@
+@@ -995,6 +1070,8 @@
      int rows;
      int rate;
      logic [63:0] value;
@@ -109,7 +220,7 @@
      one = new_key(48, 7, 16'($urandom()));
      offer(one);
      wait_idle();
-@@ -1031,6 +1052,7 @@
+@@ -1031,6 +1108,7 @@
      for (int i = 0; i < 400; i++)
        offer(i % 3 == 0 ? one : (i % 3 == 1 ? same_bank[i % 2] : across[i % 2]));
      drain(0);
@@ -117,7 +228,7 @@
    endtask
  
    // A reset while rows are in flight and parked and the result port is
-@@ -1079,7 +1101,8 @@
+@@ -1079,7 +1157,8 @@
    // One slice's share of the engine's spread run: a row offered in a
    // quarter of the cycles at random, 64 working keys of 8 to 48 bytes
    // inserted first, then rows drawn from them with 1% new keys, and the
@@ -127,7 +238,7 @@
    task automatic workload();
      int lengths [8] = '{8, 12, 16, 20, 24, 32, 40, 48};
      int working [$];
-@@ -1088,6 +1111,8 @@
+@@ -1088,6 +1167,8 @@
      int gap;
      int rate;
      longint window_first;
@@ -136,7 +247,7 @@
      for (int i = 0; i < 64; i++) begin
        working.push_back(random_key(lengths[$urandom_range(7)]));
        offer(working[i], $urandom_range(6));
-@@ -1146,7 +1171,8 @@
+@@ -1146,7 +1227,8 @@
        default: fail($sformatf("unknown test %s", test));
      endcase
      repeat (20) @(negedge clk);
