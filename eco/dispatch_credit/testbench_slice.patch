@@ -1,6 +1,6 @@
 --- a/tb/gbe_slice_tb.sv
 +++ b/tb/gbe_slice_tb.sv
-@@ -403,21 +403,29 @@
+@@ -403,21 +403,31 @@
    endfunction
  
    // DRIVER
@@ -12,17 +12,19 @@
 -  // which the interface allows, and stands as a listed miss.
 +  // Stimulus changes at the falling edge. A cycle with dispatch_ready high
 +  // grants one row, which goes out in the first or the second cycle after
-+  // it, and at most one row crosses a cycle. Each row draws its cycle at
-+  // random, the second with a chance of late_pct percent, while the top's
-+  // dispatch register always takes the first. +second_cycle sends every
-+  // row in the second cycle.
++  // it, and at most one row crosses a cycle. Each row draws whether it
++  // changes from the cycle of the row before, with a chance of 1/8, so
++  // rows come in stretches of either cycle about a queue deep, while the
++  // top's dispatch register always takes the first. Two grants stay open
++  // behind a row on the port only within a stretch of second-cycle rows.
++  // +second_cycle sends every row in the second cycle.
    bit     ready_last = 1'b0;
    bit     ready_second = 1'b0;
 +  bit     took_first = 1'b0;         // the last row took its grant in the first cycle
    bit     second_cycle = 1'b0;
 -  initial second_cycle = $test$plusargs("second_cycle");
 +  bit     late = 1'b0;               // the next row goes in the second cycle
-+  int     late_pct = 50;
++  bit     draw_cycles = 1'b1;        // rows draw their cycle
 +  int     second_rows = 0;
    int     settled = 0;
    longint first_ready = -1;
@@ -37,18 +39,19 @@
    always @(posedge clk) begin
      ready_last <= dispatch_ready && !rst_sync && settled >= 3;
      ready_second <= ready_last && !rst_sync;
-@@ -448,6 +456,10 @@
+@@ -448,6 +458,11 @@
      dispatched++;
      if (first_ready >= 0 && first_row < 0)
        first_row = cycle;
 +    took_first = !late;
 +    if (late)
 +      second_rows++;
-+    late = second_cycle || (late_pct > 0 && $urandom_range(99) < late_pct);
++    if (draw_cycles && !second_cycle && $urandom_range(7) == 0)
++      late = !late;
    endtask
  
    function automatic bit run_continues(int b);
-@@ -460,11 +472,14 @@
+@@ -460,11 +475,14 @@
      int start;
      int b;
      int e;
@@ -65,7 +68,7 @@
        // REPLAYS
        first = 1'b0;
        if (run_bucket >= 0 && !run_continues(run_bucket))
-@@ -534,6 +549,19 @@
+@@ -534,6 +552,19 @@
    end
  
    // REPORTS
@@ -85,7 +88,7 @@
    task automatic take_reports();
      int e;
      int k;
-@@ -572,10 +600,14 @@
+@@ -572,10 +603,14 @@
            entry_used[e] = 1'b0;
            entries_used--;
          end
@@ -101,7 +104,7 @@
        end
      end
      if (insert_done && busy[insert_done_bucket]) begin
-@@ -676,6 +708,7 @@
+@@ -676,6 +711,7 @@
          fail($sformatf("drain_done %0d cycles after the reset", cycle - reset_fell));
        expected.delete();
        clear_groups();
@@ -109,7 +112,7 @@
        phase = OPEN;
      end
    endtask
-@@ -720,7 +753,9 @@
+@@ -720,7 +756,9 @@
      offers.delete();
      clear_tables();
      clear_groups();
@@ -119,7 +122,7 @@
      rst_sync = 1'b0;
      reset_fell = cycle;
      first_ready = -1;
-@@ -728,12 +763,13 @@
+@@ -728,12 +766,13 @@
    endtask
  
    // After a reset the first row must cross in the first cycle that the
@@ -135,7 +138,7 @@
        fail($sformatf("first row after the reset in cycle %0d, dispatch_ready rose in cycle %0d", first_row, first_ready));
      else if (first_ready - reset_fell < CLEAR_CYCLES)
        fail($sformatf("dispatch_ready rose %0d cycles after the reset", first_ready - reset_fell));
-@@ -789,18 +825,53 @@
+@@ -789,18 +828,53 @@
      drain();
    endtask
  
@@ -191,7 +194,7 @@
      for (int i = 0; i < 16; i++)
        extra.push_back(random_key($urandom_range(48)));
      for (int i = 0; i < 600; i++) begin
-@@ -809,6 +880,8 @@
+@@ -809,6 +883,8 @@
        else
          offer(table_keys[$urandom_range(BUCKETS - 1)][$urandom_range(WAYS - 1)]);
      end
@@ -200,7 +203,7 @@
      drain();
      ready_pct = 100;
    endtask
-@@ -985,7 +1058,9 @@
+@@ -985,7 +1061,9 @@
  
    // Rows of one group every cycle through the one-cycle accumulator loop,
    // which must take one a cycle, then groups alternating within one
@@ -211,24 +214,24 @@
    task automatic back_to_back();
      int one;
      int same_bank [2];
-@@ -995,6 +1070,8 @@
+@@ -995,6 +1073,8 @@
      int rows;
      int rate;
      logic [63:0] value;
-+    late_pct = 0;
++    draw_cycles = 1'b0;
 +    late = second_cycle;
      one = new_key(48, 7, 16'($urandom()));
      offer(one);
      wait_idle();
-@@ -1031,6 +1108,7 @@
+@@ -1031,6 +1111,7 @@
      for (int i = 0; i < 400; i++)
        offer(i % 3 == 0 ? one : (i % 3 == 1 ? same_bank[i % 2] : across[i % 2]));
      drain(0);
-+    late_pct = 50;
++    draw_cycles = 1'b1;
    endtask
  
    // A reset while rows are in flight and parked and the result port is
-@@ -1079,7 +1157,8 @@
+@@ -1079,7 +1160,8 @@
    // One slice's share of the engine's spread run: a row offered in a
    // quarter of the cycles at random, 64 working keys of 8 to 48 bytes
    // inserted first, then rows drawn from them with 1% new keys, and the
@@ -238,16 +241,16 @@
    task automatic workload();
      int lengths [8] = '{8, 12, 16, 20, 24, 32, 40, 48};
      int working [$];
-@@ -1088,6 +1167,8 @@
+@@ -1088,6 +1170,8 @@
      int gap;
      int rate;
      longint window_first;
-+    late_pct = 0;
++    draw_cycles = 1'b0;
 +    late = second_cycle;
      for (int i = 0; i < 64; i++) begin
        working.push_back(random_key(lengths[$urandom_range(7)]));
        offer(working[i], $urandom_range(6));
-@@ -1146,7 +1227,8 @@
+@@ -1146,7 +1230,8 @@
        default: fail($sformatf("unknown test %s", test));
      endcase
      repeat (20) @(negedge clk);
