@@ -53,9 +53,13 @@ SLICE_BENCH_BIN := $(BENCH_DIR)/slice/gbe_slice_tb
 SLICE_BENCH_RUNS := mixed_keys full_bucket drain_walk full_arena held_results aliases replays \
                     back_to_back reset_in_traffic workload
 
+# The bench's main block, with its tasks inlined and every loop unrolled at
+# each call, compiles as one function of some 440,000 lines in about 20
+# minutes. Loops are unrolled to four passes at most, which compiles in
+# under a minute and gives the same cycles in every run.
 $(SLICE_BENCH_BIN): $(SLICE_BENCH_RTL) $(SLICE_BENCH_TB) designs/gbe_slice.json
 	@mkdir -p $(BENCH_DIR)/slice
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module gbe_slice_tb \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module gbe_slice_tb --unroll-count 4 \
 	  -j $(THREADS) --Mdir $(BENCH_DIR)/slice -o gbe_slice_tb $(SLICE_BENCH_RTL) $(BENCH_CELLS) $(SLICE_BENCH_TB) \
 	  > $(BENCH_DIR)/slice_build.log 2>&1 || { tail -30 $(BENCH_DIR)/slice_build.log; exit 1; }
 
