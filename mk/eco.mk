@@ -60,10 +60,13 @@ $(addprefix eco-,$(ECO_NAMES)): eco-%: ## copy the sources and apply the patches
 	cd $(call eco_tree,$*) && python3 model/gbe_ref.py
 	$(if $(eco_cases_$*),cd $(call eco_tree,$*) && python3 tests/gen_cases.py $(eco_cases_$*))
 	python3 -c "$$eco_design_json" $(ECO_DIR)/$*/tree $(ECO_DIR)/$*/design.json
+	python3 scripts/eco_design.py --copy $(ECO_DIR)/$*/tree --design designs/gbe_slice.json \
+	  --out $(ECO_DIR)/$*/gbe_slice.json
 
 # The sign-off configuration of a change reads its design from
 # build/eco/NAME/design.json, the copy's own with every path leading into
-# the copy, since sign-off reads paths from the project's root.
+# the copy, since sign-off reads paths from the project's root, and a
+# slice's from build/eco/NAME/gbe_slice.json, written the same way.
 define eco_design_json
 import json, sys
 tree, target = sys.argv[1], sys.argv[2]
