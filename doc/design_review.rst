@@ -220,6 +220,23 @@ in italics. Runs and checks marked planned do not exist yet.
      - Rule 8 also waits until no pair is busy.
      - ``make model`` (message model); ``test=r4_stream_barrier``, its
        one-row streams (monitor planned)
+   * - D1
+     - The top offers every row in the second cycle after a cycle with
+       ``dispatch_ready`` high, which the interface allows. The slice's
+       credit counted the queue, the input register and the grants of the
+       last two cycles, but not the row on the port for the grant of two
+       cycles before. Nine rows could then be committed to eight queue
+       entries, and the ninth overwrote the oldest (slice
+       ``test=mixed_keys``: the report of entry 56 while entry 48 was the
+       oldest row). Found after release 1.2 by the slice bench. The tracker
+       offers in the first cycle, so the engine as built never met it.
+     - high
+     - The dispatch credit counts every grant whose row can still come
+       (*Chives-GBE specification*, Input queue credit), taken into both
+       revisions as a late change (run record *Dispatch credit*).
+     - ``make bench-slice-second-cycle`` (slice ``test=mixed_keys``,
+       ``test=held_results`` and ``test=aliases`` with every row in the
+       second cycle); every other slice run draws the cycle of each offer
 
 Bench scenarios from the hazard models
 --------------------------------------

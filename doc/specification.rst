@@ -383,6 +383,38 @@ placement*, netlist of 27,711 cells), and routed on 26,930 cells it has
 lower placement density around the adder was also planned, and the flow
 does not set one.
 
+Input queue credit
+~~~~~~~~~~~~~~~~~~
+
+A slice takes every row that the top offers, so ``dispatch_ready`` must fall
+before the 8-row input queue can overflow. A cycle with ``dispatch_ready``
+high grants one row, which the top may put on the port in either of the next
+two cycles (*Chives-GBE interface*, Dispatch). The row reaches the input
+register one cycle after the port and a queue entry one cycle after that.
+The flag is registered, so the decision taken in cycle c holds in cycle c+1.
+In cycle c the slice raises the flag only if this sum is at most 8:
+
+- the rows in the queue and the row in the input register;
+- the grant of cycle c-2, if its row has not yet come, since that row can
+  still be on the port in cycle c;
+- the grants of cycles c-1 and c, whose rows can still come;
+- one for the grant being decided.
+
+Where two grants are open, the slice cannot tell which of them a row on the
+port used. It takes the row to use the older one, which leaves the most rows
+still to come. Whether the grant of cycle c-2 is still open is found in
+cycle c from the input register, which shows the row of cycle c-1, so no
+port drives the flag's logic and the flag stays a path from flip-flops.
+Release 1.2 left out the open grant of cycle c-2. With every row in the
+second cycle it committed nine rows to eight entries, and the ninth
+overwrote the oldest (run record *Dispatch credit*).
+
+When every row comes in the first cycle, as the tracker offers them, each
+grant is used before it is two cycles old and the sum is that of release
+1.2, so rows of one group still enter at one a cycle. A grant that the top
+leaves unused is counted for one cycle more than in release 1.2, because
+the slice cannot tell it from a grant whose row comes in the second cycle.
+
 Partitions and their ports
 --------------------------
 
