@@ -179,8 +179,9 @@ beat (kind, key, length and payload) must match a predicted beat, in any
 order, and none may be missing at ``drain_done``. The port monitor runs in
 every run.
 
-We ran the ten runs with ``make bench-slice`` (the compile on eight threads,
-then each run alone at the 937 ps clock):
+In release 1.2 we ran the ten runs with ``make bench-slice`` (the compile on
+eight threads, then each run alone at the 937 ps clock). Release 1.3's bench
+and figures follow under Dispatch credit.
 
 ==================== ========================================================== ======= ====== ======
 run                  covers                                                     rows    cycles time
@@ -223,46 +224,122 @@ In ``workload`` the rows must be taken within 20 cycles of the cycles in
 which they are offered.
 
 The interface lets the top offer a row in either of the two cycles after a
-cycle with ``dispatch_ready`` high. We first let the bench use the second
-cycle at random, one row for each such cycle, and the slice lost rows:
-``report of entry 36, the oldest row is entry 43`` in ``aliases``, and in
-``mixed_keys`` reports of rows that had not been sent in that order. The
-top decides its dispatch on the flag of the same cycle
-(``gbe_top_tracker``), so a row always follows the flag by one cycle there,
-and the bench's runs now do the same. The interface's two cycles are wider
-than what the slice absorbs, and this stays open for the interface or the
-slice. It stands as a listed miss: ``make bench-slice-second-cycle`` runs
-``mixed_keys``, ``held_results`` and ``aliases`` with every row offered in
-the second cycle after the flag (``+second_cycle``), and fails, its row in
-``signoff/pending`` (``report of entry 56, the oldest row is entry 48`` in
-``mixed_keys`` and ``held_results``, ``report of entry 9, the oldest row is
-entry 29`` in ``aliases``). The target's own run at ``5c91521`` printed:
+cycle with ``dispatch_ready`` high. In release 1.2 the bench offered in the
+first cycle alone, as the tracker does, because the slice lost rows in the
+second: ``make slice-second-cycle-runs`` (then named
+``bench-slice-second-cycle``) failed in its three runs at ``5c91521``, with
+``report of entry 56, the oldest row is entry 48`` in ``mixed_keys`` and
+``held_results`` and ``report of entry 9, the oldest row is entry 29`` in
+``aliases``. ``drain_walk`` also drew its table keys at 1 to 16 bytes, so a
+short key could repeat in a bucket, and it did not count groups before the
+drain. Release 1.3 closes both with the dispatch credit below.
 
-::
+Dispatch credit
+~~~~~~~~~~~~~~~
 
-   mixed_keys                   BENCH FAIL (no verdict)
-       first: [546000] %Error: gbe_slice_port_monitor.sv:95: Assertion failed in gbe_slice_tb.u_monitor.fault: gbe_slice_tb.u_monitor.fault cycle 582: report of entry 56, the oldest row is entry 48
-   held_results                 BENCH FAIL (no verdict)
-       first: [511000] %Error: gbe_slice_port_monitor.sv:95: Assertion failed in gbe_slice_tb.u_monitor.fault: gbe_slice_tb.u_monitor.fault cycle 544: report of entry 56, the oldest row is entry 48
-   aliases                      BENCH FAIL (no verdict)
-       first: [349000] %Error: gbe_slice_port_monitor.sv:95: Assertion failed in gbe_slice_tb.u_monitor.fault: gbe_slice_tb.u_monitor.fault cycle 372: report of entry 9, the oldest row is entry 29
-   make: *** [mk/bench.mk:85: bench-slice-second-cycle] Error 1
+Release 1.3 fixes the slice's credit as a late change (run record *Dispatch
+credit*). The bench change is ``eco/dispatch_credit/testbench_slice.patch``,
+which ``make eco-dispatch_credit`` applies to the copy after the RTL patch,
+so the slice's design bench under sign-off is the patched one:
 
-The port monitor's assertion ends each run before the bench prints its
-verdict, hence "no verdict".
+- Each row goes in the first or the second cycle after a grant. A grant
+  carries at most one row and at most one row crosses a cycle, so a row for
+  the second cycle waits for a grant whose first cycle carried none.
+- A row changes from the cycle of the row before with a chance of 1/8, so
+  rows come in stretches of either cycle about a queue deep. An even draw
+  for every row was tried first. Two grants stay open behind a row on the
+  port only within a stretch of second-cycle rows, and over seeds 1 to 30
+  of the eight drawing runs the release 1.2 RTL failed at 91 seeds with
+  stretches against 77 with the even draw.
+- ``+second_cycle`` sends every row in the second cycle, with the draws of
+  release 1.2.
+- ``back_to_back`` and ``workload`` keep first-cycle offers and draw
+  nothing, so their rows and figures are those of release 1.2. A
+  second-cycle row behind a first-cycle one leaves a cycle empty, so
+  ``back_to_back`` would measure the bench, and ``workload`` stands for the
+  tracker's traffic and gives the slice's power.
+- The first row after a reset goes in the first open cycle, which
+  ``reset_in_traffic`` checks.
+- The port monitor gives each row the oldest grant still open and faults a
+  row that finds none (``row offered on a dispatch_ready cycle that an
+  earlier row took``). It had checked only that a row came within two
+  cycles of the flag, which a grant used twice also meets.
+- ``drain_walk`` fills its table with keys of 4 to 16 bytes, each drawn
+  again until it is new, and the zero-byte keys of 4, 5 and 6 bytes in
+  bucket 0. The bench counts ``insert_start`` by bucket with each row's key
+  units and checks 512 groups in 512 units, every bucket full, once the
+  table is filled and again before the drain. The release 1.2 draw made 511
+  groups.
 
-``reset_in_traffic`` fails there too, on the bench's own rule that the first
-row after a reset comes in the first open cycle, which a late offer breaks
-by construction, so it is left out of that target.
+Each new check was seen to fail on a scratch bench: with the release 1.2
+key draw ``drain_walk`` stops at ``table filled: 510 groups in 510 key units
+with 2 buckets not full, the table takes 512 in 512``, and with a driver
+that does not mark a grant used in its first cycle every run but
+``back_to_back`` and ``workload`` stops at the monitor's new fault.
 
-``drain_walk`` draws its table keys at 1 to 16 bytes at random. Two draws
-of a short key in one bucket can repeat, and the repeat is then a hit, not
-a new group; the run does not check the number of groups and key units
-before the drain. It therefore does not show that the drain walks a table
-with all 512 ways and every key unit taken, which its row above intends.
-Keys of 4 to 16 bytes with a check before the drain would; that changes
-the run's draws and the slice's recorded bench figures, and was not made
-in release 1.2.
+The patched bench, built as ``make bench-slice`` builds it, ran on the
+release 1.2 RTL (``rtl/`` of the checkout) and, as ``make
+eco-bench-slice-dispatch_credit`` and ``make bench-slice-second-cycle``, on
+the patched RTL at ``aec9f8c``:
+
+==================== ================================================== ======== ======= ============
+run                  release 1.2 RTL, first error                       patched  cycles  second-cycle
+                                                                        RTL              rows (first
+                                                                                         RTL)
+==================== ================================================== ======== ======= ============
+``mixed_keys``       fail, cycle 1322: entry 16 (key 30, bucket 4):     pass     4,218   527 of 1,011
+                     insert_start 1, the row does not start a group
+``full_bucket``      pass                                               pass     1,648   170 of 331
+``drain_walk``       pass                                               pass     4,639   536 of 1,112
+``full_arena``       pass                                               pass     2,369   113 of 242
+``held_results``     fail, cycle 712: report of entry 51, the oldest    pass     3,188   215 of 350
+                     row is entry 43
+``aliases``          fail, cycle 534: report of entry 19, the oldest    pass     1,891   137 of 319
+                     row is entry 32
+``replays``          pass                                               pass     2,499   353 of 741
+``back_to_back``     pass                                               pass     4,643   none
+``reset_in_traffic`` pass                                               pass     2,106   145 of 255
+``workload``         pass                                               pass     9,240   none
+==================== ================================================== ======== ======= ============
+
+The last column was counted on a first form of the RTL patch, which took
+the port into the sum, and was not counted again. Seven runs of the random
+draw pass on the release 1.2 RTL: the fault needs a second-cycle row while
+the queue is nearly full, and these runs keep the queue short, because their
+keys are short or their result port is seldom held. That each of them fails
+on the release 1.2 RTL is therefore not shown. ``back_to_back`` keeps 999
+rows a kilocycle and ``workload`` 252.
+
+The three second-cycle runs fail on the release 1.2 RTL as before and pass
+on the patched RTL (``make bench-slice-second-cycle`` at ``aec9f8c``)::
+
+   mixed_keys                   BENCH PASS
+   held_results                 BENCH PASS
+   aliases                      BENCH PASS
+
+The ECO revision's copy, with the saturating SUM's bench patch applied after
+this one, passes the ten runs and the three second-cycle runs on its RTL.
+
+Without its one new term the patched sum is the release 1.2 sum, so the
+release 1.2 RTL is the mutant of that term, and it fails ``mixed_keys``,
+``held_results`` and ``aliases`` at the default draw. A scratch copy whose
+``grant_left`` leaves out ``left_before`` (``ready_older && !in_valid``), so
+that a row which took the older grant also closes the younger one, passes
+all ten runs at the default draw and fails all three second-cycle runs on
+the port monitor's order check. Sign-off's bench runs the ten
+runs at the default draw alone, so it would not catch that regression, and
+only the own check ``bench-slice-second-cycle`` in ``make signoff`` does.
+Adding the second-cycle runs to the sign-off bench's list, which takes at
+most twelve, would close this, and was not done in release 1.3. On the first
+form of the patch, a copy without its held grant passed the ten runs and
+failed two of the second-cycle runs.
+
+The ten runs took 0.02 to 0.11 s each in the simulator. With loops unrolled
+in full, the bench's main block compiled as one function of some 440,000
+lines in 1,334 s on eight threads. ``make bench-slice`` now unrolls four
+passes at most, which compiles in under a minute, and the release 1.2 bench
+built that way gives the recorded cycles of all ten runs on the release 1.2
+RTL.
 
 Slice workload
 --------------
