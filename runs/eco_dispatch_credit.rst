@@ -124,3 +124,79 @@ whole slice, setup / hold                            +39.8 /   +39.8 /
 The ready flop loses 51 ps of its 263 ps to the wider sum. No path from a
 dispatch port changed. The slice's worst hold is now the scan link into the
 new ``ready_older`` flop, 8.3 ps here and 7.5 ps at sign-off.
+
+The saturating SUM on the fixed base
+------------------------------------
+
+The ECO revision's slice is the fixed base with the saturating SUM, its
+script run again unchanged (``make eco-layout-saturating_sum``, which now
+starts from ``eco_dispatch_credit``). Its count is against the fixed base:
+
+=============================== ================= =================
+figure                          release 1.2 base  fixed base
+=============================== ================= =================
+cells added, resized            194, 64           193, 64
+cells moved, removed            4, 26             5, 28
+scan chains (flops)             2,806 to 2,807    2,807 each
+router violations               0                 0
+=============================== ================= =================
+
+The counts are the script's own report (``eco_routed.rpt``).
+
+Tops
+----
+
+The slice's pins did not move: its LEF is the same line for line. A first
+build of the base top took the fixed slice's Liberty into the top's layout
+views and ran the top's flow again. That layout differed from release 1.2's
+from global placement on (53,540 placed cells other than fill against
+52,569), because the top's placement and repair are timing driven and the
+slice's Liberty differs in small figures (some output arcs, the slew
+templates, the area). We therefore keep the top's frozen layout as it was
+made, against the routed base slice's abstract and Liberty, and take the
+fixed slice only where it is delivered: its GDS in the top's merge, its
+views in the top's hand-off timing views and sign-off, and its netlist and
+parasitics in the flat timing. With that, both tops' DEFs equal release
+1.2's byte for byte:
+
+::
+
+   6a4f3de2c9a85cedacdaedb1047f3ba948228108d83bab472a8af39cb2d28050  chives_gbe/.../base/6_final.def
+   50c36400e998b3f97918224da0b31406b3063b51c4e65021ea633f3372f960f6  chives_gbe/.../spill_counter/6_final.def
+
+The spill counter script ran again on the ECO top unchanged, against the
+ECO slice's views.
+
+Engine and flat timing
+----------------------
+
+The engine's bench on the patched RTL (``make
+eco-engine-bench-dispatch_credit``) passes its twelve runs. Two figures
+moved against release 1.2 (``make bench`` on the frozen RTL, same draw):
+
+================================= =========== ============
+figure                            release 1.2 release 1.3
+================================= =========== ============
+spread, rows a kilocycle          999         997
+collide, cycles a row             14.9        14.9
+clustered 48-byte, rows a kcycle  760         754
+same group, new group             1000, 980   1000, 980
+================================= =========== ============
+
+The new term of the sum is nonzero only while a grant of two cycles before
+is still open, and with the tracker's first-cycle offers that is a grant the
+tracker left unused, for instance because its row went to another slice.
+Such a grant is now held for one cycle more, so a nearly full queue lowers
+``dispatch_ready`` one cycle sooner. Spread stays above its 995 and collide
+below its 16.
+
+The flat timing of the base revision (``make flat-timing``) passes with
+setup +20.6 ps at SS and hold +2.8 ps at FF, against +20.6 and +4.4 ps with
+the release 1.2 slice (the same target with the base slice's results, run
+beside it). The worst hold path is the same, ``in_tdata[510]`` into the
+hash partition, with the same data path and capture clock (305.5 ps). Only
+its reference moved: the input delay counts from the clock's mean arrival
+that the top's SDC measures, 241.3 ps against 242.9 ps. We did not find
+which arrivals moved that mean; the printed means of each level's flops are
+equal to 0.1 ps. The ECO revision's flat timing reads +20.5 and +2.8 ps
+(release 1.2: +20.5 and +2.5 ps).

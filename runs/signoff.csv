@@ -65,30 +65,30 @@ gbe_hash,wire_length_um,208141
 gbe_slice,bench_cycles,9240
 gbe_slice,bench_same_group_rows_per_kcycle,999
 gbe_slice,bench_slice_workload_rows_per_kcycle,252
-gbe_slice,cell_area_um2,6904.1
+gbe_slice,cell_area_um2,6905.47
 gbe_slice,core_area_um2,19682.2
 gbe_slice,die_area_um2,20295.6
 gbe_slice,excepted_endpoints,0
 gbe_slice,exceptions,2
-gbe_slice,hold_slack_ns,0.008717
+gbe_slice,hold_slack_ns,0.007533
 gbe_slice,period_ns,0.937
-gbe_slice,power_mw,36.8941
+gbe_slice,power_mw,36.8974
 gbe_slice,setup_slack_ns,0.043741
-gbe_slice,synth_cells,26922
-gbe_slice,timed_endpoints,47490
-gbe_slice,wire_length_um,344577
+gbe_slice,synth_cells,27003
+gbe_slice,timed_endpoints,47498
+gbe_slice,wire_length_um,344622
 gbe_slice_eco,bench_cycles,9240
 gbe_slice_eco,bench_same_group_rows_per_kcycle,999
 gbe_slice_eco,bench_slice_workload_rows_per_kcycle,252
-gbe_slice_eco,cell_area_um2,6923.42
+gbe_slice_eco,cell_area_um2,6924.23
 gbe_slice_eco,core_area_um2,19682.2
 gbe_slice_eco,die_area_um2,20295.6
 gbe_slice_eco,excepted_endpoints,0
 gbe_slice_eco,exceptions,2
-gbe_slice_eco,hold_slack_ns,0.008717
+gbe_slice_eco,hold_slack_ns,0.007534
 gbe_slice_eco,period_ns,0.937
-gbe_slice_eco,power_mw,36.943
-gbe_slice_eco,setup_slack_ns,0.043222
-gbe_slice_eco,synth_cells,27216
-gbe_slice_eco,timed_endpoints,47546
-gbe_slice_eco,wire_length_um,349133
+gbe_slice_eco,power_mw,36.9445
+gbe_slice_eco,setup_slack_ns,0.044398
+gbe_slice_eco,synth_cells,27219
+gbe_slice_eco,timed_endpoints,47554
+gbe_slice_eco,wire_length_um,349003
