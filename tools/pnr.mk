@@ -83,14 +83,17 @@ $(addprefix route-,$(PNR_LEVELS)): route-%: ## a partition through detailed rout
 	$(call pnr_make,$*) route
 
 # The sign-off configuration reads the final DEF and GDS from
-# build/LEVEL/final.
+# build/LEVEL/final. A file is copied only when it differs, since a late
+# change's layout target makes this one again while a sign-off run may be
+# reading the copy.
 $(addprefix final-,$(PNR_LEVELS)): final-%: ## a routed partition's final database, DEF, netlist and GDS
 	$(call pnr_inputs,$*)
 	$(call pnr_make,$*) finish
 	mkdir -p $(ROOT)/build/$*/final
-	cp $(call pnr_results,$*)/6_final.def $(ROOT)/build/$*/final/$*.def
-	cp $(call pnr_results,$*)/6_final.gds $(ROOT)/build/$*/final/$*.gds
-	cp $(call pnr_results,$*)/6_final.v $(ROOT)/build/$*/final/$*.v
+	for kind in def gds v; do \
+	  cmp -s $(call pnr_results,$*)/6_final.$$kind $(ROOT)/build/$*/final/$*.$$kind \
+	    || cp $(call pnr_results,$*)/6_final.$$kind $(ROOT)/build/$*/final/$*.$$kind || exit 1; \
+	done
 
 # Reruns one stage of the flow on the saved result of the stage before it,
 # for example make pnr-step-gbe_slice STEP=3_3_place_gp.
