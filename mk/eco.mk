@@ -194,6 +194,30 @@ eco-ready-timing: ## timing at the slice's ready path and dispatch inputs, befor
 	    NUM_CORES=$(ECO_JOBS) READY_REPORT=$(ROOT)/$(ECO_DIR)/dispatch_credit/reports/ready_$$variant.rpt || exit 1; \
 	done
 
+# A picture of the change: the routed slice's cells around the ready
+# registers, 12 um a side, in grey, with the change's new cells over them in
+# red (runs/dispatch_credit_cells.png)
+ECO_PICTURE_DIR = $(ECO_DIR)/dispatch_credit/picture
+ECO_PICTURE_AREA := 71 68 83 80
+
+.PHONY: eco-picture-dispatch_credit
+eco-picture-dispatch_credit: ## picture of the dispatch credit's new cells in the routed slice
+	@test -f $(call eco_results,dispatch_credit)/6_final.def || { echo "no routed change: make eco-layout-dispatch_credit"; exit 1; }
+	mkdir -p $(ECO_PICTURE_DIR)
+	python3 eco/dispatch_credit/new_cells_def.py --base $(call pnr_results,gbe_slice)/6_final.def \
+	  --changed $(call eco_results,dispatch_credit)/6_final.def --out $(ECO_PICTURE_DIR)/new_cells.def
+	for def in slice new_cells; do \
+	  source=$$( [ $$def = slice ] && echo $(call eco_results,dispatch_credit)/6_final.def || echo $(ECO_PICTURE_DIR)/new_cells.def ); \
+	  PICTURE_DEF=$$source PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_RESOLUTION=0.03 \
+	    PICTURE_PNG=$(ECO_PICTURE_DIR)/$$def.png QT_QPA_PLATFORM=offscreen \
+	    openroad -threads 2 -exit eco/dispatch_credit/picture.tcl > $(ECO_PICTURE_DIR)/$$def.log 2>&1 || exit 1; \
+	done
+	convert $(ECO_PICTURE_DIR)/new_cells.png -colorspace gray -threshold 5% $(ECO_PICTURE_DIR)/mask.png
+	convert $(ECO_PICTURE_DIR)/slice.png -colorspace gray -level 0%,160% -colorspace sRGB \
+	  \( -size $$(identify -format %wx%h $(ECO_PICTURE_DIR)/slice.png) xc:'#e0201a' \) \
+	  $(ECO_PICTURE_DIR)/mask.png -composite PNG24:$(ECO_PICTURE_DIR)/dispatch_credit_cells.png
+	@echo $(ECO_PICTURE_DIR)/dispatch_credit_cells.png
+
 BASE_ECO_CHECKS := eco-equiv-dispatch_credit eco-scan-dispatch_credit eco-floorplan-dispatch_credit \
   eco-engine-bench-dispatch_credit eco-bench-slice-dispatch_credit eco-rtl-checks-dispatch_credit \
   bench-slice-second-cycle

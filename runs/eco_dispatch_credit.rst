@@ -98,6 +98,22 @@ The worst path is the base's own, the input clock gate's enable, on
 placement estimates. The router ended with 0 violations. The whole ECO runs
 in about 90 seconds on four threads.
 
+Eight of the new cells lie within 3 um of the ready registers: the two
+flops, four gates of the sum and two inverters of the repair. The other
+three are buffers that design repair put about 40 um away, at (33 to 37,
+31 to 42) um, in front of the input register's flops ``in_key[102]``,
+``[105]`` and ``[108]``, whose nets the change does not touch. The script's
+design repair runs over the whole slice with every base cell held, so it
+can buffer any net that misses a limit on placement estimates. We did not
+look further into why these three did. The picture shows the routed slice's cells in a
+12 um square at (71, 68) to (83, 80) um, with the eight in red (``make
+eco-picture-dispatch_credit``, which draws it with OpenROAD from the DEF
+files and lays the new cells over the slice with ImageMagick; committed as
+``runs/dispatch_credit_cells.png``):
+
+.. image:: dispatch_credit_cells.png
+   :width: 300
+
 Timing at the ready path and the dispatch inputs
 ------------------------------------------------
 
