@@ -11,7 +11,9 @@
 # and passes.
 #
 # The base revision's slice is the routed base with the dispatch credit, a
-# late change made in the layout step, whose own checks join the base's.
+# late change made in the layout step, whose own checks join the base's. The
+# routed base's own abstract and timing views are still written, since the
+# top's frozen layout is made against them.
 #
 # The runs overlap in three lanes so that the whole target ends within about
 # three hours on 15 cores. Each run keeps a fixed job count, so its results
@@ -40,6 +42,7 @@ SIGNOFF_OWN_CHECKS += check-scan check-xprop check-xprop-netlist check-reset-tim
 .PHONY: layout signoff signoff-record own-checks signoff-level-%
 layout: ## every level from its netlist to GDS, and the hand-off views
 	$(MAKE) --no-print-directory final-gbe_slice
+	$(MAKE) --no-print-directory abstract-gbe_slice
 	$(MAKE) --no-print-directory eco-layout-dispatch_credit
 	$(MAKE) --no-print-directory handoff-slice-base
 	$(MAKE) --no-print-directory final-gbe_hash
