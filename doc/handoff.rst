@@ -7,10 +7,19 @@ the hash partition ``gbe_hash`` and four instances of the group slice
 that the chip team can time the block flat. We deliver two revisions of
 every level:
 
-- base, the frozen design, whose counters of arena spills read 0;
-- ECO, the same layout with the two late changes: the slice with the
-  saturating SUM, the hash partition as frozen, and the top with the arena
-  spill counter on the register ring.
+- base, the frozen design with the dispatch credit in the slice, whose
+  counters of arena spills read 0;
+- ECO, the same layout with the two late changes of the ECO revision: the
+  slice with the dispatch credit and the saturating SUM, the hash partition
+  as frozen, and the top with the arena spill counter on the register ring.
+
+The dispatch credit fixes the slice's ready flag for rows offered in the
+second cycle after ``dispatch_ready``, which *Chives-GBE interface*
+(Dispatch) allows. It is a late change on the routed slice in both
+revisions, with 11 cells added and none moved (run record *Dispatch
+credit*). The slice's pins and abstract are unchanged, and both tops keep
+the layout of release 1.1, made against the routed base slice's abstract
+and Liberty, with the fixed slice in their GDS and timing views.
 
 ``make handoff`` builds the base set from the committed sources in
 ``build/handoff/base/LEVEL/``, and ``make handoff-eco`` the ECO set in
@@ -227,9 +236,10 @@ level               base                                  ECO
                                                           full arena, 16 bits, wraps to 0, cleared
                                                           by a core reset; 197 cells added, 2
                                                           resized and 57 removed
-``gbe_slice``       SUM wraps on signed overflow          SUM saturates and sets the sticky flag in
-                                                          bit 104 of the accumulator word; 194
-                                                          cells added and 4 moved
+``gbe_slice``       SUM wraps on signed overflow; the     SUM saturates and sets the sticky flag in
+                    dispatch credit, 11 cells added and   bit 104 of the accumulator word; 193
+                    none moved on the routed base         cells added and 5 moved on the base
+                                                          revision's slice
 ``gbe_hash``        frozen                                the same files
 =================== ===================================== =======================================
 
@@ -245,8 +255,8 @@ Known limits
 ------------
 
 Neither revision is signed off in full. ``make signoff`` as one command
-from a clean checkout at ``f39a8fe`` (run record *Release sign-off of
-1.2*) gives SIGNOFF PASS at the release bars for the slice, the hash
+from a clean checkout at ``a69349c`` (run record *Release sign-off of
+1.3*) gives SIGNOFF PASS at the release bars for the slice, the hash
 partition and the ECO slice, so each partition is signed off on its own
 design bench alone with nothing open. Both tops read SIGNOFF OPEN by a
 plain run, on the mutant score alone, which stands in
@@ -260,11 +270,16 @@ project's own checks.
   bench, catches 26 of 30 of the slice's draw, the least that the bar
   allows, and 27 of 30 of the ECO slice's, one above it.
 - The ingress window meets timing at every port, flat and at the top, but
-  ``in_tdata`` keeps only +4.4 ps of hold at FF in the flat engine, with
-  +23.1 ps of setup at SS (run records *Top outline of release 1.1* and
-  *Ingress window*). The ECO revision's flat timing reads +20.5 ps of setup
-  and +2.5 ps of hold over the whole engine, its worst hold on the same
-  ports.
+  ``in_tdata`` keeps only +2.8 ps of hold at FF in the flat engine (+4.4 ps
+  in release 1.2), with +23.1 ps of setup at SS (run records *Top outline
+  of release 1.1*, *Ingress window* and *Dispatch credit*). The ECO
+  revision's flat timing reads +20.5 ps of setup and +2.8 ps of hold over
+  the whole engine, its worst hold on the same ports.
+- The release sign-off's slice draw left one mutant of the dispatch credit
+  (23) uncaught by the slice's ten sign-off runs. Two second-cycle runs
+  that catch it joined those runs after the release sign-off and were
+  judged by a partial run only (run record *Mutant scores of the
+  testbench*, Release 1.3).
 - Every figure that rests on an SRAM's timing view is an estimate, since the
   views are typical only; the slice's repairs time its SRAM reads at 300 ps
   (run record *SRAM read budget*).

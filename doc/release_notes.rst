@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 fixes the slice's ready flag for rows offered in the second
+cycle after ``dispatch_ready``, which *Chives-GBE interface* (Dispatch)
+allows and the top's tracker never does. The frozen RTL and scripts stay as
+they are, and the fix is a late change in both revisions (run record
+*Dispatch credit*):
+
+- ``eco/dispatch_credit/rtl.patch`` counts every grant whose row can still
+  come, the open grant of two cycles before among them, found from the
+  input register (*Chives-GBE specification*, Input queue credit). Two flops
+  are new.
+- ``eco/dispatch_credit/eco.tcl`` takes it into the routed base slice: 11
+  cells added and none moved, the floorplan, pins, macros, grid and clock
+  tree kept (``[frozen]`` in ``signoff/gbe_slice.toml``). The base
+  revision's slice is this layout.
+- The ECO slice is that slice with the saturating SUM, its script run again
+  (193 cells added and 5 moved against the fixed slice). Both tops keep the
+  layout of release 1.1, their DEFs byte for byte, with the fixed slices in
+  their GDS, hand-off views and sign-off.
+- The slice bench, patched in ``eco/dispatch_credit``, offers each row in
+  the first or the second cycle at random, its port monitor gives each row
+  the oldest open grant, and ``drain_walk`` fills every way of the table
+  with keys of 4 to 16 bytes and counts the groups before the drain. ``make
+  bench-slice-second-cycle`` runs three runs with every row in the second
+  cycle and passes.
+- The engine's spread run gives 997 rows a kilocycle (999 in release 1.2)
+  and its clustered run 754 (760), since an unused grant is now held one
+  cycle longer. Collide stays at 14.9 cycles a row.
+- The slice bench compiles in under a minute (``--unroll-count 4``).
+
+Release 1.3 is commit ``a69349c``, the checkout of its release sign-off.
+Release 1.2 is commit ``f39a8fe``, release 1.1 commit ``07a4e06`` and
+release 1.0 commit ``391d0cd``.
+
+Sign-off status
+~~~~~~~~~~~~~~~
+
+``make signoff`` as one command from a clean checkout at ``a69349c``, with
+the specification's locked limits beside it (run record *Release sign-off
+of 1.3*), gave SIGNOFF PASS at the release bars for ``gbe_slice``,
+``gbe_hash`` and ``gbe_slice_eco``, and SIGNOFF OPEN for ``chives_gbe`` and
+``chives_gbe-eco`` on their mutant row alone, by a plain run. ``lock``,
+``record`` and ``rebuilt`` passed at every level, every own check passed,
+``bench-slice-second-cycle`` among them, and ``make signoff`` ended with
+status 0.
+
+Open items
+~~~~~~~~~~
+
+- The top's mutant score is 25 of 30 against 26 in both revisions.
+- The release sign-off's slice draw left mutant 23 on the new credit
+  uncaught by the ten sign-off runs. A commit after ``a69349c`` adds two
+  second-cycle runs to the slice's sign-off runs, which catch it in a
+  partial run (27 of 30); gate simulation of them and a whole sign-off are
+  not yet run (run record *Mutant scores of the testbench*, Release 1.3).
+- The flat engine's ingress hold is +2.8 ps at FF (+4.4 ps in release 1.2),
+  its reference having moved 1.6 ps.
+- The open items of release 1.2 below stand, apart from the second-cycle
+  fault and the ``drain_walk`` weakness, which this release closes.
+
 Release 1.2
 -----------
 

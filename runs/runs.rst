@@ -109,9 +109,29 @@ chives_gbe flat, 1.2            flat, routed   +20.6   0       +4.4   -        -
 chives_gbe flat, ECO 1.2        flat, routed   +20.5   0       +2.5   -        -     -       *Release sign-off of 1.2*
 chives_gbe 1.2 sign-off         GDS            +20.2   0       +5.9   5        0     -       *Release sign-off of 1.2*
 chives_gbe ECO 1.2 sign-off     GDS            +20.2   0       +6.7   -        0     -       *Release sign-off of 1.2*
+gbe_slice  credit from the port ECO, repaired   -75.3   -       +8.6   -        -     -       *Dispatch credit*
+gbe_slice  dispatch credit      GDS            +43.7   0       +7.5   5        0     14079   *Dispatch credit*
+gbe_slice  SUM on fixed base    GDS            +44.4   0       +7.5   -        0     14098   *Dispatch credit*
+chives_gbe fixed slice's views  routed         -       -       -      -        -     -       *Dispatch credit*
+chives_gbe flat, 1.3            flat, routed   +20.6   0       +2.8   -        -     -       *Dispatch credit*
+chives_gbe flat, ECO 1.3        flat, routed   +20.5   0       +2.8   -        -     -       *Dispatch credit*
+gbe_slice  1.3, release bars    GDS            +43.7   0       +7.5   5        0     14079   *Release sign-off of 1.3*
+gbe_hash   1.3, release bars    GDS            +4.3    0       +11.2  -        0     3319    *Release sign-off of 1.3*
+gbe_slice  ECO 1.3, bars        GDS            +44.4   0       +7.5   -        0     14098   *Release sign-off of 1.3*
+chives_gbe 1.3 sign-off         GDS            +20.2   0       +5.9   5        0     -       *Release sign-off of 1.3*
+chives_gbe ECO 1.3 sign-off     GDS            +20.2   0       +6.7   -        0     -       *Release sign-off of 1.3*
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
 
 The top's overflow of 4 in the row of the 1.1 sign-off was not read again
 from that run's log. The 1.2 sign-off built the same layout and its global
 route's log gives 5 tracks over on 5 edges, so the 4 is taken to be a
 misreading; the row stands as it was written.
+
+The row of the first form of the dispatch credit gives the script's report
+after repair, on placement estimates. The row of the top with the fixed
+slice's views is the top's flow run again with the fixed slice's Liberty:
+its layout differed from release 1.2's (53,540 placed cells other than fill
+against 52,569), and it was not timed or kept. The slice rows of the
+dispatch credit and of the SUM on the fixed base are the plain sign-off
+runs that wrote ``runs/signoff.csv``; the slice's overflow is that of the
+change's incremental global route.
