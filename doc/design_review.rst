@@ -236,7 +236,9 @@ in italics. Runs and checks marked planned do not exist yet.
        revisions as a late change (run record *Dispatch credit*).
      - ``make bench-slice-second-cycle`` (slice ``test=mixed_keys``,
        ``test=held_results`` and ``test=aliases`` with every row in the
-       second cycle); every other slice run draws the cycle of each offer
+       second cycle), the last two also among the slice's sign-off runs;
+       the other slice runs but ``back_to_back`` and ``workload`` draw the
+       cycle of each offer
 
 Bench scenarios from the hazard models
 --------------------------------------

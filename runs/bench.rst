@@ -329,8 +329,11 @@ all ten runs at the default draw and fails all three second-cycle runs on
 the port monitor's order check. Sign-off's bench runs the ten
 runs at the default draw alone, so it would not catch that regression, and
 only the own check ``bench-slice-second-cycle`` in ``make signoff`` does.
-Adding the second-cycle runs to the sign-off bench's list, which takes at
-most twelve, would close this, and was not done in release 1.3. On the first
+The release sign-off of 1.3 then drew the same regression as its mutant 23,
+which survived the ten runs. A later patch,
+``eco/dispatch_credit/design_bench.patch``, adds ``held_results
++second_cycle`` and ``aliases +second_cycle`` to the sign-off runs, which
+catch it (run record *Mutant scores of the testbench*, Release 1.3). On the first
 form of the patch, a copy without its held grant passed the ten runs and
 failed two of the second-cycle runs.
 

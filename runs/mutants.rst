@@ -557,3 +557,40 @@ Open
 - The bench's ``drain_walk`` draws its one-unit keys at random, so that
   some draws repeat and not all 512 ways are filled; the release's run does
   not check that they are.
+
+Release 1.3: the draw of the patched slice
+------------------------------------------
+
+With the dispatch credit the slice's RTL is the patched copy's, so sign-off
+draws its mutants from that RTL. In the release sign-off of 1.3 (run record
+*Release sign-off of 1.3*) the slice bench alone caught 26 of 30 and 20 of
+20 at the release bars, the ECO slice's 27 of 30 and 20 of 20. Three
+mutants fall on the new credit: 12 (``left_before`` inverted, caught by
+``mixed_keys``), 96 (the ready condition inverted, caught by
+``full_bucket``) and 23, which survived:
+
+::
+
+   note: survivor 23 (all): .../rtl/slice/gbe_slice_queue.sv:217: rst inverted as the condition of
+         'if (rst) begin', in the logic of u_queue.left_before
+
+It holds ``left_before`` at 0 outside reset, so a row that took the older
+of two open grants also closes the younger one. That is the hand mutant of
+run record *Testbench runs* (Dispatch credit), which passes the ten runs and
+fails the three second-cycle runs. The other survivors are three of release
+1.2's under the draw's new numbers (8, 22 and 28 for its 8, 21 and 26).
+Release 1.2's survivor 29 (``gbe_slice_compare.sv:304``) is not in this
+draw. The ECO slice keeps 8, 23 and 24, its 24 being the one on the credit.
+
+The better test for it is already in the bench: the second-cycle runs.
+``eco/dispatch_credit/design_bench.patch``, made after the release sign-off,
+adds ``held_results +second_cycle`` and ``aliases +second_cycle`` to the
+slice's sign-off runs, which now number twelve. On the same draw, with a
+scratch configuration of the slice without its extra bench (``signoff run
+build/slice_alone.toml --only design,bench,coverage,mutants -j 4``, in the
+working build), the slice bench alone then catches 27 of 30 and 20 of 20;
+``aliases +second_cycle`` catches mutant 23, and the survivors are 8, 22
+and 28. Lines and branches stay at 99.6% and 98.4%, and the twelve runs
+take 0.30 s of RTL simulation. Not run with the twelve runs: gate
+simulation, the ECO slice's draw, and a whole sign-off; the next ``make
+signoff`` judges them.
