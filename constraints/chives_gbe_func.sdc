@@ -82,9 +82,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
 # Every path between clk and ring_clk ends either at the first stage of a
-# synchronizer (snapshot and configuration toggles) or at a register that
-# loads only after such a synchronizer has switched (snapshot copy,
-# configuration capture). One core period bounds the skew among these bits,
+# synchronizer (snapshot and configuration toggles, and the ring reset into
+# the core domain) or at a register that loads only after such a
+# synchronizer has switched (snapshot copy, configuration capture). One core period bounds the skew among these bits,
 # well inside the two synchronizer cycles before they are taken. Hold is not
 # checked because the launching edge has no fixed phase to the capturing one.
 set_max_delay 937 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -89,8 +89,8 @@ reason = "asynchronous reset pins, each into its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.request", "u_config.acknowledge", "u_status.request_toggle", "u_status.acknowledge_toggle"]
-reason = "configuration request and acknowledge, and the status snapshot toggles"
+from = ["u_config.request", "u_config.acknowledge", "u_status.request_toggle", "u_status.acknowledge_toggle", "u_reset.ring_reset"]
+reason = "configuration request and acknowledge, the status snapshot toggles, and the ring reset into the core domain, where it resets the core side of both handshakes"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,7 +99,7 @@ reason = "configuration copy and status snapshot, held while their toggle passes
 
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.result_payload[105]", "u_slice*.result_payload[106]", "u_slice*.result_payload[107]", "u_slice*.result_payload[108]", "u_slice*.result_payload[109]", "u_slice*.result_payload[11*]", "u_slice*.result_payload[12*]"]
+from = ["u_slice*.result_payload[105]", "u_slice*.result_payload[106]", "u_slice*.result_payload[107]", "u_slice*.result_payload[108]", "u_slice*.result_payload[109]", "u_slice*.result_payload[110]", "u_slice*.result_payload[111]", "u_slice*.result_payload[112]", "u_slice*.result_payload[113]", "u_slice*.result_payload[114]", "u_slice*.result_payload[115]", "u_slice*.result_payload[116]", "u_slice*.result_payload[117]", "u_slice*.result_payload[118]", "u_slice*.result_payload[119]", "u_slice*.result_payload[120]", "u_slice*.result_payload[121]", "u_slice*.result_payload[122]", "u_slice*.result_payload[123]", "u_slice*.result_payload[124]", "u_slice*.result_payload[125]", "u_slice*.result_payload[126]", "u_slice*.result_payload[127]"]
 reason = "spare accumulator bits 127:105 are tied to 0 inside the slice, so its timing view gives them no clock"
 
 [[inserted]]

@@ -1,6 +1,6 @@
 --- a/rtl/top/chives_gbe.sv
 +++ b/rtl/top/chives_gbe.sv
-@@ -427,6 +427,7 @@
+@@ -430,6 +430,7 @@
    logic [31:0] ring_rows;
    logic [15:0] ring_groups;
    logic [15:0] ring_spill_bucket;
@@ -8,7 +8,7 @@
    logic [15:0] ring_streams;
  
    gbe_top_status u_status (
-@@ -445,6 +446,7 @@
+@@ -449,6 +450,7 @@
      .ring_rows         (ring_rows),
      .ring_groups       (ring_groups),
      .ring_spill_bucket (ring_spill_bucket),
@@ -16,7 +16,7 @@
      .ring_streams      (ring_streams)
    );
  
-@@ -465,6 +467,7 @@
+@@ -469,6 +471,7 @@
      .rows           (ring_rows),
      .groups         (ring_groups),
      .spill_bucket   (ring_spill_bucket),
@@ -52,7 +52,7 @@
      endcase
 --- a/rtl/top/gbe_top_status.sv
 +++ b/rtl/top/gbe_top_status.sv
-@@ -16,16 +16,19 @@
+@@ -17,16 +17,19 @@
    output logic [31:0] ring_rows,
    output logic [15:0] ring_groups,
    output logic [15:0] ring_spill_bucket,
@@ -72,7 +72,7 @@
    logic [15:0] streams;
  
    always_ff @(posedge clk) begin
-@@ -33,6 +36,7 @@
+@@ -34,6 +37,7 @@
        rows         <= '0;
        groups       <= '0;
        spill_bucket <= '0;
@@ -80,7 +80,7 @@
        streams      <= '0;
      end else begin
        if (row_taken)
-@@ -41,6 +45,8 @@
+@@ -42,6 +46,8 @@
          groups <= groups + 16'd1;
        if (sent && sent_kind == KIND_BUCKET)
          spill_bucket <= spill_bucket + 16'd1;
@@ -89,7 +89,7 @@
        if (sent && sent_last)
          streams <= streams + 16'd1;
      end
-@@ -54,7 +60,7 @@
+@@ -58,7 +64,7 @@
    logic        acknowledge_core;
    logic        hold_load;
    logic        hold_clock;
@@ -98,7 +98,7 @@
    logic        acknowledge_toggle;
  
    gbe_sync u_sync_acknowledge (
-@@ -74,7 +80,7 @@
+@@ -78,7 +84,7 @@
    );
  
    always_ff @(posedge hold_clock) begin
@@ -107,7 +107,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -88,7 +94,7 @@
+@@ -92,7 +98,7 @@
    logic        request_ring;
    logic        copy_load;
    logic        copy_clock;
@@ -116,7 +116,7 @@
  
    gbe_sync u_sync_request (
      .clk (ring_clk),
-@@ -120,6 +126,6 @@
+@@ -124,6 +130,6 @@
        acknowledge_toggle <= request_ring;
    end
  

@@ -37,6 +37,7 @@ module chives_gbe (
   logic [3:0] slice_reset;
   logic       core_reset;
   logic       ring_reset;
+  logic       ring_reset_core;
 
   gbe_top_reset u_reset (
     .clk         (clk),
@@ -46,7 +47,8 @@ module chives_gbe (
     .hash_reset  (hash_reset),
     .slice_reset (slice_reset),
     .core_reset  (core_reset),
-    .ring_reset  (ring_reset)
+    .ring_reset  (ring_reset),
+    .ring_reset_core (ring_reset_core)
   );
 
   // HASH PARTITION
@@ -412,6 +414,7 @@ module chives_gbe (
     .ring_config    (ring_config),
     .clk            (clk),
     .core_reset     (core_reset),
+    .ring_reset_core (ring_reset_core),
     .scan_en        (scan_en),
     .fetch          (config_fetch),
     .taken          (cfg_load),
@@ -441,6 +444,7 @@ module chives_gbe (
     .draining          (draining),
     .ring_clk          (ring_clk),
     .ring_reset        (ring_reset),
+    .ring_reset_core   (ring_reset_core),
     .ring_status       (ring_status),
     .ring_rows         (ring_rows),
     .ring_groups       (ring_groups),

@@ -6,6 +6,7 @@ module gbe_top_config (
 
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        ring_reset_core, // ring_reset in the core domain
   input  logic        scan_en,
   input  logic        fetch,           // level: take the configuration
   output logic        taken,           // pulse: cfg_* updated this cycle
@@ -54,13 +55,18 @@ module gbe_top_config (
   end
 
   // CORE SIDE
+  // The request and the acknowledge synchronizer are reset with the ring
+  // side, by the ring reset, and not by the core reset, so that a core reset
+  // never makes the core take the acknowledge of a request that it has
+  // forgotten. A handshake open at a core reset completes; its taken pulse
+  // is held back, and the next fetch starts a new one.
   logic acknowledge_core;
   logic capture;
   logic capture_clock;
 
   gbe_sync u_sync_acknowledge (
     .clk (clk),
-    .rst (core_reset),
+    .rst (ring_reset_core),
     .d   (acknowledge),
     .q   (acknowledge_core)
   );
@@ -68,16 +74,19 @@ module gbe_top_config (
   assign capture = request && acknowledge_core;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (ring_reset_core)
       request <= 1'b0;
-      taken   <= 1'b0;
-    end else begin
-      if (fetch && !taken && !acknowledge_core)
-        request <= 1'b1;
-      else if (capture)
-        request <= 1'b0;
+    else if (fetch && !taken && !acknowledge_core)
+      request <= 1'b1;
+    else if (capture)
+      request <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || ring_reset_core)
+      taken <= 1'b0;
+    else
       taken <= capture;
-    end
   end
 
   gbe_icg u_icg_capture (

@@ -7,7 +7,8 @@ module gbe_top_reset (
   output logic       hash_reset,
   output logic [3:0] slice_reset,
   output logic       core_reset,
-  output logic       ring_reset
+  output logic       ring_reset,
+  output logic       ring_reset_core   // ring_reset in the core domain
 );
 
   // CORE DOMAIN
@@ -46,5 +47,17 @@ module gbe_top_reset (
   always_ff @(posedge ring_clk) begin
     ring_reset <= !ring_released;
   end
+
+  // RING RESET IN THE CORE DOMAIN
+  // The core side of each ring handshake (status snapshot, configuration)
+  // is reset with the ring side, not by the core reset. This copy of
+  // ring_reset, two to three core cycles behind it, asserts after the ring
+  // side has entered its reset and releases after the ring side has left it.
+  gbe_sync u_sync_ring_reset (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (ring_reset),
+    .q   (ring_reset_core)
+  );
 
 endmodule

@@ -12,6 +12,7 @@ module gbe_top_status (
 
   input  logic        ring_clk,
   input  logic        ring_reset,
+  input  logic        ring_reset_core,   // ring_reset in the core domain
   output logic [1:0]  ring_status,
   output logic [31:0] ring_rows,
   output logic [15:0] ring_groups,
@@ -48,8 +49,11 @@ module gbe_top_status (
 
   // HOLDING REGISTER
   // The holding register is not reset, so that a copy taken while the core
-  // is in reset still shows the last snapshot. The toggle is reset and
-  // stays put during the reset.
+  // is in reset still shows the last snapshot. Both sides of the handshake
+  // are reset by the ring reset alone; the core reset only pauses the core
+  // side, so that after a core reset of any length both sides still agree
+  // on the open request and hold is reloaded only once the ring side has
+  // copied it.
   logic        request_toggle;
   logic        acknowledge_core;
   logic        hold_load;
@@ -59,12 +63,12 @@ module gbe_top_status (
 
   gbe_sync u_sync_acknowledge (
     .clk (clk),
-    .rst (core_reset),
+    .rst (ring_reset_core),
     .d   (acknowledge_toggle),
     .q   (acknowledge_core)
   );
 
-  assign hold_load = !core_reset && acknowledge_core == request_toggle;
+  assign hold_load = !core_reset && !ring_reset_core && acknowledge_core == request_toggle;
 
   gbe_icg u_icg_hold (
     .clk     (clk),
@@ -78,7 +82,7 @@ module gbe_top_status (
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset)
+    if (ring_reset_core)
       request_toggle <= 1'b0;
     else if (hold_load)
       request_toggle <= !request_toggle;
