@@ -136,7 +136,7 @@ load_ff = 5.0
 
 [[allow]]
 what = "constant_output"
-names = ["result_payload[105]", "result_payload[106]", "result_payload[107]", "result_payload[108]", "result_payload[109]", "result_payload[11*]", "result_payload[12*]"]
+names = ["result_payload[105]", "result_payload[106]", "result_payload[107]", "result_payload[108]", "result_payload[109]", "result_payload[110]", "result_payload[111]", "result_payload[112]", "result_payload[113]", "result_payload[114]", "result_payload[115]", "result_payload[116]", "result_payload[117]", "result_payload[118]", "result_payload[119]", "result_payload[120]", "result_payload[121]", "result_payload[122]", "result_payload[123]", "result_payload[124]", "result_payload[125]", "result_payload[126]", "result_payload[127]"]
 reason = "spare accumulator bits 127:105 read 0 in this revision"
 
 [[inserted]]
