@@ -33,11 +33,16 @@ that pin and the budgets hold as written. The two clocks are asynchronous to
 each other, and every crossing inside the block goes through a two-flop
 synchronizer.
 
-``rst_n`` and ``ring_rst_n`` may be asserted and released at any time,
-independently. Each is synchronized inside the block, so the clock of its
-domain must run for a few cycles after release before the block responds. A
-core reset leaves the ring and its configuration alone, and a ring reset
-leaves a stream in progress alone.
+``rst_n`` and ``ring_rst_n`` are asynchronous and low active. Each enters a
+two-flop synchronizer on its data input, without an asynchronous clear, so
+the clock of its domain must run while the pin is low and for a few cycles
+after release before the block responds. ``rst_n`` must stay low for at
+least five ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk``
+cycles, or the pulse may be missed whole or act after its release.
+
+Both may be asserted and released at any time, independently. A core reset
+leaves the ring and its configuration alone, and a ring reset leaves a stream
+in progress alone.
 
 Ports and edges
 ---------------
@@ -64,7 +69,8 @@ Register ring
 
 The engines' nodes are chained ``ring_out_*`` to ``ring_in_*``. A ring master
 addresses an engine by its hop count, so the four engines need no strap pins
-and are identical. Each node adds at least two ``ring_clk`` cycles to a frame.
+and are identical. Each node adds exactly two ``ring_clk`` cycles to a frame
+while ``ring_out_ready`` is high.
 
 Power
 -----

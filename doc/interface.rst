@@ -14,9 +14,9 @@ Ports of ``chives_gbe``
 port                dir   width     use
 =================== ===== ========= ===============================================
 ``clk``             in    1         core clock, 1.067 GHz
-``rst_n``           in    1         core reset, asynchronous assertion, low active
+``rst_n``           in    1         core reset, asynchronous, low active
 ``ring_clk``        in    1         register ring clock, 200 MHz, asynchronous
-``ring_rst_n``      in    1         ring reset, asynchronous assertion, low active
+``ring_rst_n``      in    1         ring reset, asynchronous, low active
 ``in_tdata``        in    512       ingress row, one row a beat
 ``in_tvalid``       in    1         ingress valid
 ``in_tready``       out   1         ingress ready
@@ -135,10 +135,24 @@ A stream is the rows from the first beat accepted after the engine opens
 to the beat with ``in_tlast``. After that beat ``in_tready`` stays low until
 the engine has resolved every row of the stream, drained every slice, cleared
 every directory and taken the configuration for the next stream. Rows of two
-streams therefore never meet in one group, and the configuration registers
-written during a stream apply from the next one on. Every row of a stream,
-the first included, is keyed and hashed with the configuration taken before
-that stream opened.
+streams therefore never meet in one group.
+
+With the egress ready, the next stream opens about 620 cycles after the
+stream's last row is taken, plus four cycles for each group of the slice that
+holds the most. Most of this is the drain, which walks all 512 group slots of
+each slice and then clears its 64 directory words.
+
+The next stream can open while up to two beats of the previous stream, its
+beat with ``out_tlast`` among them, still wait in the egress register. They
+leave before any beat of the next stream.
+
+Every row of a stream, the first included, is keyed and hashed with the
+configuration taken before that stream opened. Configuration registers
+written while a stream's rows are taken apply from the next stream on. A
+write that lands after a stream's last row is taken and before the next
+stream opens applies to the next stream or to the one after. Each stream
+takes all the configuration registers as they stood at one ``ring_clk``
+edge.
 
 Ordering and contention
 -----------------------
@@ -169,10 +183,15 @@ Timing at the ports
   bucket share the row's fingerprint and length and either the wrong one is
   compared first or neither matches. It adds two cycles at 32 key bytes
   compared per cycle and three at 16.
-- When rows spread over the slices the engine takes one row a cycle. New keys
-  that collide in one bucket take at most 16 cycles a row.
-- With 64 rows in flight or parked, or when the egress is held, ``in_tready``
-  falls until room returns.
+- When the hash spreads rows over the slices, at any key length, the engine
+  takes one row a cycle. New keys that collide in one bucket take at most 16
+  cycles a row.
+- Rows with 48-byte keys that the hash spreads over the slices are taken at
+  about NNN rows a kilocycle in this release (run ``spread_48`` of the
+  engine's testbench), under the bar of 995. This is a listed miss.
+- With 64 rows in flight or parked, ``in_tready`` falls until room returns. A
+  held egress holds back only the rows that may spill, so it stops the
+  ingress once they fill the engine.
 
 Register ring
 -------------
@@ -197,7 +216,8 @@ register's value. A node that receives an unserved header with a nonzero hop
 count forwards it with the count less one. A served frame is forwarded
 unchanged. A data word that does not follow a header, and a header that is
 not followed by a data word, are dropped, so a frame cut by a reset is lost
-as a whole. Each node adds two ``ring_clk`` cycles or more of latency.
+as a whole. Each node adds exactly two ``ring_clk`` cycles to a frame while
+``ring_out_ready`` is high.
 
 ======= ================ ====== ========= =====================================
 address name             access reset     contents
@@ -210,8 +230,8 @@ address name             access reset     contents
 0x04    ``KEY_MAP1``     r/w    0x7654    ``KEY_MAP[4+i]`` in bits 4i+3:4i
 0x05    ``KEY_MAP2``     r/w    0xBA98    ``KEY_MAP[8+i]`` in bits 4i+3:4i
 0x08    ``STATUS``       read   0x0000    0 stream open, 1 draining
-0x09    ``ROWS_LO``      read   0x0000    rows accepted, bits 15:0
-0x0A    ``ROWS_HI``      read   0x0000    rows accepted, bits 31:16
+0x09    ``ROWS_LO``      read   0x0000    rows taken into the top, bits 15:0
+0x0A    ``ROWS_HI``      read   0x0000    rows taken into the top, bits 31:16
 0x0B    ``GROUPS``       read   0x0000    group beats sent
 0x0C    ``SPILL_BUCKET`` read   0x0000    spill beats for a full bucket
 0x0D    ``SPILL_ARENA``  read   0x0000    reserved for the count of spills
@@ -220,24 +240,28 @@ address name             access reset     contents
 ======= ================ ====== ========= =====================================
 
 ``STATUS`` bit 0 is set from the opening of a stream until its last row has
-reached the top, and bit 1 from then until the stream's last beat is handed to
-the egress. ``ROWS`` counts rows taken from the ingress. ``GROUPS``,
-``SPILL_BUCKET`` and ``STREAMS`` count beats that have left the egress (a
-stream when its beat with ``out_tlast`` leaves).
+reached the top, and bit 1 from then until the beat with ``out_tlast`` enters
+the egress register, where it can still wait for ``out_tready``. ``ROWS``
+counts rows that have passed the hash partition into the top. Rows taken from
+the ingress and still in the hash partition, up to seven, are not yet
+counted. ``GROUPS``, ``SPILL_BUCKET`` and ``STREAMS`` count beats that have
+left the egress (a stream when its beat with ``out_tlast`` leaves).
 
 Other addresses read 0, and writes to them or to read-only registers are
 ignored. Register bits not listed read 0. The counters wrap and are cleared by
-a core reset. A ring reset clears the ring side's copy until the next
-snapshot arrives. The read-only registers are a snapshot of the core, copied
-continuously across the clock crossing, so a read returns values at most a
-few hundred core cycles old. All of them come from one core cycle, but two
-reads may see two snapshots.
+a core reset. The read-only registers are a snapshot of the core, copied
+continuously across the clock crossing, so a read returns values at most 50
+core cycles old at the rated clocks. After a ring reset a read returns 0
+until the next snapshot arrives. All of them come from one core cycle, but
+two reads may see two snapshots. Ring reads and writes are served while
+``clk`` is stopped, reads returning the last snapshot.
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and are
-synchronized inside the engine. Each can be asserted alone.
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each enters a
+two-flop synchronizer on its data input, without an asynchronous clear. Each
+can be asserted alone.
 
 - Core reset: every row in flight or parked is dropped, ``in_tready`` and
   ``out_tvalid`` are low, and each slice clears its directory (64 cycles)
@@ -255,6 +279,11 @@ falls. From then ``in_tready`` is low until the engine opens, and
 ``ring_in_ready`` is low until the node can take a word. ``out_tvalid`` and
 ``ring_out_valid`` fall at the same point. An access offered in the first
 cycle after either opens is taken.
+
+Each reset pin must stay low for at least that time, five cycles of its own
+clock for ``rst_n`` and four for ``ring_rst_n``. A shorter pulse may be missed
+whole, or act only after the pin has risen, so that transfers taken after the
+release are lost.
 
 Scan
 ----

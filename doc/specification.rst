@@ -9,10 +9,14 @@ group. Such a group delivers 68.3 GB/s, and at one 64-byte row a cycle that
 sets the core clock at 1.067 GHz (937 ps). The engine is built on ASAP7 and
 signed off at SS (0.63 V, 100 C) for setup and at FF for hold.
 
-The engine takes one row a cycle while rows spread over its four slices. New
-keys that collide in one bucket take up to 16 cycles a row. Everything that
-can be seen at the ports and registers is specified in *Chives-GBE
-interface*, and this document does not repeat it.
+When the hash spreads rows over its four slices, at any key length, the
+engine takes one row a cycle. Rows with 48-byte keys that the hash spreads
+over the slices are the exception in this release, at about NNN rows a
+kilocycle (run ``spread_48`` of the engine's testbench) under the bar of
+995, a listed miss explained under Key compare width. New keys that collide
+in one bucket take up to 16 cycles a row. Everything that can be seen at the
+ports and registers is specified in *Chives-GBE interface*, and this
+document does not repeat it.
 
 Levels
 ------
@@ -137,7 +141,8 @@ Configuration crosses to the core through a request and acknowledge handshake
 and is taken only between streams. Status crosses the other way as a snapshot
 that the core loads into a holding register and announces by a toggle through
 a two-flop synchronizer. The ring side serves reads from its own copy, so a
-read never waits for the core.
+read never waits for the core, and ring reads and writes are served while
+``clk`` is stopped, reads returning the last snapshot.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each passes a
 two-flop synchronizer (``gbe_sync``) and is then distributed through
@@ -257,9 +262,15 @@ At 16 a 48-byte key needs three arena reads instead of two. That costs one
 edge of latency (edge 15, against 14 at 32) and one edge more on an alias.
 Rows of one group back to back are not slowed, because they resolve on the
 last-group register without an arena read. The 8-row input queue absorbs the
-arena load of longer keys. The testbench's spread run measures the sustained
-throughput at this setting, and its clustered run the throughput of rows with
-48-byte keys. Run record *Testbench runs* gives their figures.
+arena load of mixed key lengths, but not that of a run of 48-byte hits. Such a
+hit holds its slice's arena port for three reads, so a slice serves one such
+row every three cycles. Runs of rows to one slice then fill its input queue,
+and the replays of the rows parked meanwhile take ingress cycles. Rows of
+48-byte keys spread over the slices therefore take about NNN rows a kilocycle
+(run ``spread_48`` of the engine's testbench), under the bar of 995, which is
+a listed miss of this release. The testbench's spread run measures the
+sustained throughput at this setting, and its clustered run the throughput
+of rows with 48-byte keys. Run record *Testbench runs* gives their figures.
 
 Sizes and margins
 -----------------
@@ -550,8 +561,12 @@ bucket pair (a pair), and resolve the rows of a pair in ingress order.
    ``drain_start`` to all slices. Each emits one result for each group it
    holds, then writes zero to all 64 directory words, clears its valid bits,
    fill pointer and last-group register, and pulses ``drain_done``. When all
-   four have done so and the merge is empty, the top takes the configuration
-   from the ring node and pulses ``cfg_load``.
+   four have done so and the merge is empty, the top hands the held last
+   group beat, with ``out_tlast``, to the egress, then takes the
+   configuration from the ring node and pulses ``cfg_load``. The next stream
+   can therefore open while up to two beats of the previous stream, its beat
+   with ``out_tlast`` among them, still wait in the egress register and its
+   skid. They leave before any beat of the next stream.
 
 The fingerprint compare uses the valid bits read with the directory word. The
 valid bits in flip-flops serve allocation only. Because the drain writes zero
