@@ -192,7 +192,8 @@ The clock crossings are bounded the same way, not by clock groups. Every path
 between ``clk`` and ``ring_clk`` is one of these:
 
 - a toggle or level into a synchronizer's first stage (configuration request
-  and acknowledge, status request and acknowledge toggles),
+  and acknowledge, status request and acknowledge toggles, and the ring reset
+  into the core domain, which resets the core side of both handshakes),
 - data held still while its toggle passes a synchronizer (the configuration
   copy taken into the core's ``cfg_*`` registers, the status snapshot copied
   into the ring node).

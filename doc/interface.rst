@@ -252,25 +252,30 @@ ignored. Register bits not listed read 0. The counters wrap and are cleared by
 a core reset. The read-only registers are a snapshot of the core, copied
 continuously across the clock crossing, so a read returns values at most 50
 core cycles old at the rated clocks. After a ring reset a read returns 0
-until the next snapshot arrives. All of them come from one core cycle, but
-two reads may see two snapshots. Ring reads and writes are served while
-``clk`` is stopped, reads returning the last snapshot.
+until the next snapshot arrives. During and after a core reset a read returns
+the last snapshot until the counters' next snapshot, which shows them
+cleared. All values of a read come from one core cycle, after a core reset of
+any length too, but two reads may see two snapshots. Ring reads and writes
+are served while ``clk`` is stopped, reads returning the last snapshot.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each enters a
-two-flop synchronizer on its data input, without an asynchronous clear. Each
-can be asserted alone.
+two-flop synchronizer on its data input, without an asynchronous clear.
+After power-up each can be asserted alone.
 
 - Core reset: every row in flight or parked is dropped, ``in_tready`` and
   ``out_tvalid`` are low, and each slice clears its directory (64 cycles)
   after the reset ends. The engine then takes the configuration and opens a
-  new stream. The ring node keeps its registers, and ring reads return the
-  last snapshot until a new one arrives.
+  new stream. The ring node keeps its registers. The core side of the
+  configuration and status handshakes only pauses, so ring reads go on
+  returning the last snapshot, as given under Register ring.
 - Ring reset: the configuration registers return to their reset values,
   ``ring_in_ready`` and ``ring_out_valid`` are low, and a frame in progress is
-  lost. The core keeps the configuration it took for the current stream.
+  lost. Both sides of the configuration and status handshakes are reset, the
+  core side by a copy of the ring reset synchronized to ``clk``. The core
+  keeps the configuration it took for the current stream.
 
 No port accepts a transfer while the logic behind it is in reset. A reset
 takes effect inside the engine after its synchronizer, at most five ``clk`` cycles
@@ -283,7 +288,10 @@ cycle after either opens is taken.
 Each reset pin must stay low for at least that time, five cycles of its own
 clock for ``rst_n`` and four for ``ring_rst_n``. A shorter pulse may be missed
 whole, or act only after the pin has risen, so that transfers taken after the
-release are lost.
+release are lost. At power-up both pins must be low, and ``rst_n`` must stay
+low until at least four ``ring_clk`` cycles after ``ring_rst_n`` falls, so
+that the ring reset has reset the core side of both handshakes before the
+core leaves its reset.
 
 Scan
 ----

@@ -28,4 +28,4 @@
 +reset clears them. The read-only registers are a snapshot of the core, copied
  continuously across the clock crossing, so a read returns values at most 50
  core cycles old at the rated clocks. After a ring reset a read returns 0
- until the next snapshot arrives. All of them come from one core cycle, but
+ until the next snapshot arrives. During and after a core reset a read returns
