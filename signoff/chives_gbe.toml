@@ -66,7 +66,7 @@ reason = "asynchronous reset pins, each into its own two-flop synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.request", "u_config.acknowledge", "u_status.request_toggle", "u_status.acknowledge_toggle", "u_reset.ring_reset"]
-reason = "configuration request and acknowledge, the status snapshot toggles, and the ring reset into the core domain, where it resets the core side of both handshakes"
+reason = "configuration request and acknowledge, the status snapshot toggles, and the ring reset into the core domain, where it resets the core side of the status snapshot handshake"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,6 +1,6 @@
 --- a/rtl/top/chives_gbe.sv
 +++ b/rtl/top/chives_gbe.sv
-@@ -430,6 +430,7 @@
+@@ -429,6 +429,7 @@
    logic [31:0] ring_rows;
    logic [15:0] ring_groups;
    logic [15:0] ring_spill_bucket;
@@ -8,7 +8,7 @@
    logic [15:0] ring_streams;
  
    gbe_top_status u_status (
-@@ -449,6 +450,7 @@
+@@ -448,6 +449,7 @@
      .ring_rows         (ring_rows),
      .ring_groups       (ring_groups),
      .ring_spill_bucket (ring_spill_bucket),
@@ -16,7 +16,7 @@
      .ring_streams      (ring_streams)
    );
  
-@@ -469,6 +471,7 @@
+@@ -468,6 +470,7 @@
      .rows           (ring_rows),
      .groups         (ring_groups),
      .spill_bucket   (ring_spill_bucket),

@@ -414,7 +414,6 @@ module chives_gbe (
     .ring_config    (ring_config),
     .clk            (clk),
     .core_reset     (core_reset),
-    .ring_reset_core (ring_reset_core),
     .scan_en        (scan_en),
     .fetch          (config_fetch),
     .taken          (cfg_load),

@@ -6,7 +6,6 @@ module gbe_top_config (
 
   input  logic        clk,
   input  logic        core_reset,
-  input  logic        ring_reset_core, // ring_reset in the core domain
   input  logic        scan_en,
   input  logic        fetch,           // level: take the configuration
   output logic        taken,           // pulse: cfg_* updated this cycle
@@ -55,18 +54,18 @@ module gbe_top_config (
   end
 
   // CORE SIDE
-  // The request and the acknowledge synchronizer are reset with the ring
-  // side, by the ring reset, and not by the core reset, so that a core reset
-  // never makes the core take the acknowledge of a request that it has
-  // forgotten. A handshake open at a core reset completes; its taken pulse
-  // is held back, and the next fetch starts a new one.
+  // The acknowledge synchronizer is not reset, so that across a core reset
+  // of any length the core still knows whether the ring side holds an
+  // acknowledge, and raises a new request only once the ring side has
+  // dropped it. A core reset clears the request and the taken pulse, which
+  // the ring side follows like any fall of the request.
   logic acknowledge_core;
   logic capture;
   logic capture_clock;
 
   gbe_sync u_sync_acknowledge (
     .clk (clk),
-    .rst (ring_reset_core),
+    .rst (1'b0),
     .d   (acknowledge),
     .q   (acknowledge_core)
   );
@@ -74,19 +73,16 @@ module gbe_top_config (
   assign capture = request && acknowledge_core;
 
   always_ff @(posedge clk) begin
-    if (ring_reset_core)
+    if (core_reset) begin
       request <= 1'b0;
-    else if (fetch && !taken && !acknowledge_core)
-      request <= 1'b1;
-    else if (capture)
-      request <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset || ring_reset_core)
-      taken <= 1'b0;
-    else
+      taken   <= 1'b0;
+    end else begin
+      if (fetch && !taken && !acknowledge_core)
+        request <= 1'b1;
+      else if (capture)
+        request <= 1'b0;
       taken <= capture;
+    end
   end
 
   gbe_icg u_icg_capture (

@@ -49,8 +49,8 @@ module gbe_top_reset (
   end
 
   // RING RESET IN THE CORE DOMAIN
-  // The core side of each ring handshake (status snapshot, configuration)
-  // is reset with the ring side, not by the core reset. This copy of
+  // The core side of the status snapshot's handshake is reset with the ring
+  // side, not by the core reset. This copy of
   // ring_reset, two to three core cycles behind it, asserts after the ring
   // side has entered its reset and releases after the ring side has left it.
   gbe_sync u_sync_ring_reset (
