@@ -193,7 +193,7 @@ between ``clk`` and ``ring_clk`` is one of these:
 
 - a toggle or level into a synchronizer's first stage (configuration request
   and acknowledge, status request and acknowledge toggles, and the ring reset
-  into the core domain, which resets the core side of both handshakes),
+  into the core domain, which resets the core side of the status handshake),
 - data held still while its toggle passes a synchronizer (the configuration
   copy taken into the core's ``cfg_*`` registers, the status snapshot copied
   into the ring node).

@@ -40,13 +40,11 @@ after release before the block responds. ``rst_n`` must stay low for at
 least five ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk``
 cycles, or the pulse may be missed whole or act after its release.
 
-At power-up both pins must be low, and ``rst_n`` must stay low until at least
-four ``ring_clk`` cycles after ``ring_rst_n`` falls. After that each can be
-asserted and released at any time, independently. A core reset leaves the
-ring and its configuration alone, and a ring reset leaves a stream in
-progress alone. The ring reset resets both sides of the configuration and
-status handshakes, and a core reset only pauses their core side, so ring
-reads go on returning the last status snapshot through a core reset.
+Both may be asserted and released at any time, independently. A core reset
+leaves the ring and its configuration alone, and a ring reset leaves a stream
+in progress alone. Ring reads go on returning the last status snapshot
+through a core reset of any length, and every read returns values of one
+core cycle.
 
 Ports and edges
 ---------------

@@ -263,19 +263,21 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each enters a
 two-flop synchronizer on its data input, without an asynchronous clear.
-After power-up each can be asserted alone.
+Each can be asserted alone.
 
 - Core reset: every row in flight or parked is dropped, ``in_tready`` and
   ``out_tvalid`` are low, and each slice clears its directory (64 cycles)
   after the reset ends. The engine then takes the configuration and opens a
-  new stream. The ring node keeps its registers. The core side of the
-  configuration and status handshakes only pauses, so ring reads go on
-  returning the last snapshot, as given under Register ring.
+  new stream. The ring node keeps its registers. The status snapshot's
+  handshake only pauses on the core side, so ring reads go on returning the
+  last snapshot, as given under Register ring. A configuration handshake
+  open at the reset is abandoned, and the next one starts once the ring
+  side has dropped its acknowledge.
 - Ring reset: the configuration registers return to their reset values,
   ``ring_in_ready`` and ``ring_out_valid`` are low, and a frame in progress is
-  lost. Both sides of the configuration and status handshakes are reset, the
-  core side by a copy of the ring reset synchronized to ``clk``. The core
-  keeps the configuration it took for the current stream.
+  lost. Both sides of the status snapshot's handshake are reset, the core side
+  by a copy of the ring reset synchronized to ``clk``. The core keeps the
+  configuration it took for the current stream.
 
 No port accepts a transfer while the logic behind it is in reset. A reset
 takes effect inside the engine after its synchronizer, at most five ``clk`` cycles
@@ -288,10 +290,7 @@ cycle after either opens is taken.
 Each reset pin must stay low for at least that time, five cycles of its own
 clock for ``rst_n`` and four for ``ring_rst_n``. A shorter pulse may be missed
 whole, or act only after the pin has risen, so that transfers taken after the
-release are lost. At power-up both pins must be low, and ``rst_n`` must stay
-low until at least four ``ring_clk`` cycles after ``ring_rst_n`` falls, so
-that the ring reset has reset the core side of both handshakes before the
-core leaves its reset.
+release are lost.
 
 Scan
 ----

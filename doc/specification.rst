@@ -144,14 +144,17 @@ a two-flop synchronizer. The ring side serves reads from its own copy, so a
 read never waits for the core, and ring reads and writes are served while
 ``clk`` is stopped, reads returning the last snapshot.
 
-Both sides of each handshake are reset by the ring reset, which reaches the
-core side through a two-flop synchronizer of its own (``gbe_top_reset``). A
-core reset only pauses the core side. The holding register is not loaded
-during it, and a configuration handshake open at a core reset completes
-without its ``cfg_load`` pulse. Both sides therefore keep the same open
-request across a core reset of any length, and every read returns values of
-one core cycle. During and after a core reset the ring side keeps the last
-snapshot until the counters' next snapshot, which shows them cleared.
+Both sides of the status handshake are reset by the ring reset, which
+reaches the core side through a two-flop synchronizer of its own
+(``gbe_top_reset``). A core reset only pauses the core side: the holding
+register is not loaded during it, so both sides keep the same open request
+across a core reset of any length, and every read returns values of one core
+cycle. During and after a core reset the ring side keeps the last snapshot
+until the counters' next snapshot, which shows them cleared. The
+configuration handshake is four-phase: a core reset clears its request,
+which the ring side follows like any fall of the request, while its
+acknowledge synchronizer has no reset, so that the core raises a new request
+only once it reads the ring side's acknowledge low.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each passes a
 two-flop synchronizer (``gbe_sync``) and is then distributed through
