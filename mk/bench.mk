@@ -2,17 +2,21 @@
 BENCH_DIR  := $(BUILD)/bench
 BENCH_RUNS := spread collide r10_clustered_48 spill_storm_backpressure r9_alias \
               r1_stale_directory r2_bounce_after_done r4_stream_barrier core_reset \
+              status_reset \
               ring_reset r5_ring_during_core_reset ring_registers
 BENCH_PERIOD := 0.937
 BENCH_JSON  = python3 -c 'import json,sys; d=json.load(open("design.json")); print(" ".join(eval(sys.argv[1])))'
 BENCH_RTL   = $(shell $(BENCH_JSON) 'd["files"]')
-BENCH_TB    = $(shell $(BENCH_JSON) 'd["bench"]["files"]') $(BENCH_PORT_MONITOR)
+BENCH_TB    = $(shell $(BENCH_JSON) 'd["bench"]["files"]') $(BENCH_PORT_MONITOR) $(BENCH_STATUS_MONITOR)
 BENCH_BIN  := $(BENCH_DIR)/obj/chives_gbe_tb
 
 # The slice port monitor is bound inside the engine, which the sign-off bench
 # may not do, so only these runs carry it. The slice's own bench checks the
-# same rules at its ports under sign-off.
+# same rules at its ports under sign-off. The handshake monitor of the status
+# snapshot and the configuration is bound the same way, and status_reset is
+# therefore a run of make bench alone.
 BENCH_PORT_MONITOR := tb/gbe_slice_port_monitor.sv tb/gbe_slice_port_bind.sv
+BENCH_STATUS_MONITOR := tb/gbe_status_monitor.sv tb/gbe_status_bind.sv
 
 # SRAM models stand outside design.json's files. The clock gate wrapper
 # instantiates a kit cell, so its model is read from the kit.
@@ -41,7 +45,8 @@ bench: ## run every testbench run in the simulator, outside sign-off
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
 	  printf '%-28s %-22s %6.1f s\n' $$run "$${verdict:-BENCH FAIL (no verdict)}" $$(echo "$$end - $$start" | bc); \
-	  grep -h '^FIGURE' $(BENCH_DIR)/$$run.log | grep -v 'FIGURE cycles\|spill_latency' | sed 's/^/    /'; \
+	  grep -h '^FIGURE' $(BENCH_DIR)/$$run.log | grep -v 'FIGURE cycles\|spill_latency\|FIGURE status_cop\|FIGURE config_capture' \
+	    | sed 's/^/    /'; \
 	  grep -m1 '^ERROR' $(BENCH_DIR)/$$run.log | sed 's/^/    first: /'; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status

@@ -103,6 +103,36 @@ check-latency: $(CHECK_CELLS) ## cycles from ingress beat to accumulator write i
 check-latency-alias: $(CHECK_CELLS) ## the same with fingerprint aliases, in the alias run
 	$(call latency_check,r9_alias)
 
+# STATUS SNAPSHOT THROUGH SHORT CORE RESETS
+# The handshake monitor is bound into the engine beside the status_reset
+# run, one run for each seed, with the sources of make bench built apart in
+# this check's folder. The monitor fails a run on any breach, and the check
+# also fails unless it saw status copies and configuration captures.
+STATUS_RESET_DIR := $(CHECKS_DIR)/status_reset
+STATUS_RESET_BIN := $(STATUS_RESET_DIR)/obj/chives_gbe_tb
+STATUS_RESET_SEEDS ?= 1 2 3 4 5
+
+$(STATUS_RESET_BIN): $(BENCH_RTL) $(BENCH_TB) design.json
+	@mkdir -p $(STATUS_RESET_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module chives_gbe_tb \
+	  -j $(THREADS) --Mdir $(STATUS_RESET_DIR)/obj -o chives_gbe_tb $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) \
+	  > $(STATUS_RESET_DIR)/build.log 2>&1 || { tail -30 $(STATUS_RESET_DIR)/build.log; exit 1; }
+
+.PHONY: check-status-reset
+check-status-reset: ## snapshot and configuration handshakes through short core resets, the status_reset run with its monitor
+	@$(MAKE) --no-print-directory $(STATUS_RESET_BIN)
+	@status=0; for seed in $(STATUS_RESET_SEEDS); do \
+	  log=$(STATUS_RESET_DIR)/seed_$$seed.log; \
+	  timeout 120 $(STATUS_RESET_BIN) +test=status_reset +seed=$$seed +period_ns=0.937 > $$log 2>&1; \
+	  echo $$? > $$log.status; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "seed $$seed: $${verdict:-BENCH FAIL (no verdict)}"; \
+	  grep -E '^FIGURE (status|config)|^HANDSHAKE' $$log | sed 's/^/    /'; \
+	  grep -m3 -E '^ERROR|%Error' $$log | sed 's/^/    /'; \
+	  { $(call check_status,$$log); } && grep -q '^BENCH PASS' $$log && grep -q '^HANDSHAKE PASS' $$log || status=1; \
+	done; \
+	test $$status = 0 && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
+
 # SLICE BENCH IN FOUR STATES
 SLICE_CHECK_DIR := $(CHECKS_DIR)/slice
 SLICE_CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gbe_slice.json"))["files"]))')

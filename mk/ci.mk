@@ -53,12 +53,13 @@ $(eval $(call ci_check,bench,,\
   signoff run signoff/chives_gbe.toml --only $(CI_BENCH_GROUPS) --out $(CI_DIR)/bench))
 
 # The four-state run of the RTL with the reset timing, the latency monitor
-# on the spread and alias runs, and the slice's own bench take seconds each.
+# on the spread and alias runs, and the slice's own bench take seconds each,
+# the handshake monitor through short core resets about a minute.
 $(eval $(call ci_check,xprop,,\
   $(CI_MAKE) check-xprop check-reset-timing))
 
 $(eval $(call ci_check,latency,,\
-  $(CI_MAKE) check-latency check-latency-alias check-slice-bench))
+  $(CI_MAKE) check-latency check-latency-alias check-slice-bench check-status-reset))
 
 $(eval $(call ci_check,early-chives_gbe,,\
   $(CI_MAKE) synth-chives_gbe && \

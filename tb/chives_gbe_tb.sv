@@ -6,8 +6,8 @@ module chives_gbe_tb;
   localparam int MAX_KEYS = 4096;
   localparam int MAX_STREAMS = 64;
   localparam int MAX_TAGS = 4096;
-  localparam int HISTORY = 1024;
-  localparam int HISTORY_STEP = 4;
+  localparam int HISTORY = 4096;
+  localparam int HISTORY_STEP = 1;           // every cycle, so the count before a core reset is kept
   localparam longint SNAPSHOT_AGE = 500;     // core cycles a status read may lag
   localparam int CLEAR_CYCLES = 64;          // directory clear after a core reset
   localparam int MAX_ERRORS = 20;
@@ -20,6 +20,8 @@ module chives_gbe_tb;
   localparam longint STALL_CYCLES = 30000;
   localparam int RING_TIMEOUT = 4000;        // ring cycles from queueing a frame to its return
   localparam longint MIN_ROWS_PER_KCYCLE = 990;
+  localparam int STATUS_RESETS = 300;        // short core resets of status_reset
+  localparam int STATUS_RESET_LONGEST = 15;  // clk edges
   localparam int MAX_COLLIDE_CYCLES = 16;    // a row, new keys of one bucket
 
   // REGISTER MAP
@@ -65,7 +67,20 @@ module chives_gbe_tb;
   end
 
   always #(period_ns / 2.0) clk = ~clk;
-  always #2.5 ring_clk = ~ring_clk;
+
+  // The ring clock is started by the main sequence, at a phase that a run
+  // may draw from its seed.
+  real ring_phase_ns = 0.0;
+
+  task automatic start_ring_clock();
+    fork
+      begin
+        if (ring_phase_ns > 0.0)
+          #(ring_phase_ns);
+        forever #2.5 ring_clk = ~ring_clk;
+      end
+    join_none
+  endtask
 
   // DUT
   logic [511:0] in_tdata = '0;
@@ -199,6 +214,133 @@ module chives_gbe_tb;
   endfunction
   function automatic int stream_hold_after_last(int s);
     return int'(streams_mem[s][191:176]);
+  endfunction
+
+  // GENERATED CASES
+  // status_reset draws its keys and rows from the seed, so that every seed
+  // gives a new case. A key's slice and bucket come from the CRC-32C of the
+  // masked key, computed here as the hash partition does.
+  localparam logic [31:0] CRC32C_POLY = 32'h1EDC6F41;
+  localparam int STATUS_RESET_KEYS = 64;
+  localparam int STATUS_RESET_ROWS = 2000;
+
+  function automatic logic [31:0] crc32c(logic [383:0] message);
+    logic [31:0] crc;
+    logic feedback;
+    crc = '0;
+    for (int i = 383; i >= 0; i--) begin
+      feedback = crc[31] ^ message[i];
+      crc = crc << 1;
+      if (feedback)
+        crc = crc ^ CRC32C_POLY;
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [511:0] random_beat();
+    logic [511:0] beat;
+    for (int w = 0; w < 16; w++)
+      beat[32*w +: 32] = $urandom;
+    return beat;
+  endfunction
+
+  // Key k of a stream whose keys start at first, drawn again until it is new
+  function automatic void put_key(int k, int first, int length);
+    logic [511:0] beat;
+    logic [383:0] key;
+    logic [31:0] crc;
+    bit fresh;
+    fresh = 1'b0;
+    while (!fresh) begin
+      beat = random_beat();
+      key = beat[383:0];
+      for (int b = length; b < 48; b++)
+        key[8*b +: 8] = 8'h00;
+      fresh = 1'b1;
+      for (int j = first; j < k; j++)
+        if (keys_mem[j][383:0] == key)
+          fresh = 1'b0;
+    end
+    crc = crc32c(key);
+    keys_mem[k] = '0;
+    keys_mem[k][383:0] = key;
+    keys_mem[k][389:384] = 6'(length);
+    keys_mem[k][391:390] = crc[1:0];
+    keys_mem[k][397:392] = crc[7:2];
+    keys_mem[k][403:398] = 6'(length == 0 ? 1 : (length + 15) / 16);
+  endfunction
+
+  // Every key makes a group, unless its bucket or its slice's key storage
+  // overflows. Either outcome is then accepted for the keys there.
+  function automatic void set_expectations(int first, int count);
+    int pair_keys [4][64];
+    int units [4];
+    int slice_number;
+    int bucket;
+    for (int i = 0; i < 4; i++) begin
+      units[i] = 0;
+      for (int b = 0; b < 64; b++)
+        pair_keys[i][b] = 0;
+    end
+    for (int k = first; k < first + count; k++) begin
+      slice_number = key_slice(k);
+      bucket = key_bucket(k);
+      pair_keys[slice_number][bucket] += 1;
+      units[slice_number] += key_units(k);
+    end
+    for (int k = first; k < first + count; k++)
+      keys_mem[k][407:404] = (pair_keys[key_slice(k)][key_bucket(k)] <= 8 && units[key_slice(k)] <= 512)
+                             ? 4'd0 : 4'd15;
+  endfunction
+
+  // A row of key k under the default key map and value lane, with the
+  // length in byte 56 for byte mode
+  function automatic void put_row(int i, int k, logic [63:0] value, bit length_byte, int flags, bit last);
+    logic [511:0] beat;
+    logic [383:0] key;
+    beat = random_beat();
+    key = key_bytes(k);
+    for (int b = 0; b < key_len(k); b++)
+      beat[8*b +: 8] = key[8*b +: 8];
+    beat[447:384] = value;
+    if (length_byte)
+      beat[455:448] = 8'(key_len(k));
+    rows_mem[i] = '0;
+    rows_mem[i][511:0] = beat;
+    rows_mem[i][575:512] = value;
+    rows_mem[i][591:576] = 16'(k);
+    rows_mem[i][600] = last;
+    rows_mem[i][608:601] = 8'(flags);
+  endfunction
+
+  function automatic void put_stream(int s, logic [15:0] key_len_register, int first_row, int rows,
+                                     int first_key, int keys);
+    streams_mem[s] = '0;
+    streams_mem[s][15:0] = key_len_register;
+    streams_mem[s][31:16] = 16'h0006;
+    streams_mem[s][47:32] = 16'h3210;
+    streams_mem[s][63:48] = 16'h7654;
+    streams_mem[s][79:64] = 16'hBA98;
+    streams_mem[s][95:80] = 16'(first_row);
+    streams_mem[s][111:96] = 16'(rows);
+    streams_mem[s][127:112] = 16'(first_key);
+    streams_mem[s][143:128] = 16'(keys);
+    streams_mem[s + 1] = '0;
+  endfunction
+
+  // One stream of 8-byte keys in fixed mode, which the short core resets
+  // start again and again before it runs to its end. Values stay small, so
+  // that no sum comes near the 64-bit limits.
+  function automatic void make_status_reset();
+    int k;
+    put_stream(0, 16'h3808, 0, STATUS_RESET_ROWS, 0, STATUS_RESET_KEYS);
+    for (k = 0; k < stream_keys(0); k++)
+      put_key(k, 0, 8);
+    set_expectations(0, stream_keys(0));
+    for (int i = 0; i < stream_rows(0); i++) begin
+      k = i < stream_keys(0) ? i : $urandom_range(stream_keys(0) - 1);
+      put_row(i, k, 64'(longint'($urandom_range(2097152)) - 64'd1048576), 1'b0, 0, i == stream_rows(0) - 1);
+    end
   endfunction
 
   // ERRORS
@@ -711,6 +853,22 @@ module chives_gbe_tb;
     end
   endfunction
 
+  // A core reset loses every row of the open stream, which then starts
+  // again from its first row.
+  function automatic void restart_stream(int s);
+    for (int k = stream_first_key(s); k < stream_first_key(s) + stream_keys(s); k++) begin
+      exp_count[k] = 0;
+      exp_sum[k] = '0;
+      group_seen[k] = 0;
+      group_sum[k] = '0;
+      group_count[k] = '0;
+      spill_bucket[k] = 0;
+      spill_arena[k] = 0;
+    end
+    spill_avail.delete();
+    stream_accepted[s] = 0;
+  endfunction
+
   function automatic bit may_offer(int i);
     if (!driver_on || i >= n_rows)
       return 1'b0;
@@ -1005,6 +1163,41 @@ module chives_gbe_tb;
     core_reset_end = cycle;
   endtask
 
+  // Short core resets in mid-traffic, each from a random point between two
+  // clk edges over 5 to 15 rising edges, with the ring clock free-running.
+  // Five is the shortest pulse that the reset pin takes. Stream 0 starts
+  // again after each reset.
+  int status_resets_done = 0;
+  longint status_traffic_rows = 0;
+  longint status_traffic_cycles = 0;
+
+  task automatic short_core_resets();
+    int edges;
+    int inside_ps;
+    inside_ps = int'(period_ns * 1000.0) - 40;
+    for (int r = 0; r < STATUS_RESETS; r++) begin
+      repeat ($urandom_range(500, 40)) @(posedge clk);
+      #(real'($urandom_range(inside_ps, 10)) / 1000.0);
+      if (rows_open_since >= 0) begin
+        status_traffic_rows += rows_total;
+        status_traffic_cycles += cycle - rows_open_since;
+      end
+      edges = $urandom_range(STATUS_RESET_LONGEST, CORE_RESET_GRACE);
+      rst_n = 1'b0;
+      core_reset_start = cycle;
+      abort_to = 0;
+      abort_check = 0;
+      restart_stream(0);
+      repeat (edges) @(posedge clk);
+      #(real'($urandom_range(inside_ps, 10)) / 1000.0);
+      rst_n = 1'b1;
+      core_reset_end = cycle;
+      status_resets_done++;
+    end
+    $display("%0d core resets of %0d to %0d cycles, ring clock phase %0d ps", status_resets_done,
+             CORE_RESET_GRACE, STATUS_RESET_LONGEST, longint'(ring_phase_ns * 1000.0));
+  endtask
+
   task automatic ring_reset_mid_frame();
     int tag;
     // Send a header alone, then cut the frame with the reset.
@@ -1148,6 +1341,13 @@ module chives_gbe_tb;
     end else if (test == "spread" || test == "r10_clustered_48") begin
       fail("throughput window not measured");
     end
+    if (test == "status_reset") begin
+      $display("FIGURE status_reset_core_resets %0d", status_resets_done);
+      if (status_traffic_cycles > 0)
+        $display("FIGURE status_reset_rows_per_kcycle %0d", status_traffic_rows * 1000 / status_traffic_cycles);
+      if (status_resets_done != STATUS_RESETS)
+        fail($sformatf("%0d of %0d core resets made", status_resets_done, STATUS_RESETS));
+    end
     if (cluster_rows > 1)
       $display("FIGURE clustered_rows_per_kcycle %0d",
                longint'(cluster_rows) * 1000 / (cluster_last - cluster_first + 1));
@@ -1203,6 +1403,8 @@ module chives_gbe_tb;
       abort_stream(s);
       return;
     end
+    if (test == "status_reset" && s == 0)
+      short_core_resets();
     if (test == "ring_reset" && s == 0) begin
       while (!(stream_accepted[0] >= 300))
         @(posedge clk);
@@ -1215,6 +1417,7 @@ module chives_gbe_tb;
 
   initial begin
     int s;
+    int seed;
     logic [15:0] value;
     int tag;
 
@@ -1279,22 +1482,34 @@ module chives_gbe_tb;
         ring_ready_pct = 50;
         ring_gap_pct = 30;
       end
+      "status_reset": begin
+        ring_poll = 1'b1;
+      end
       default: begin
         $display("unknown test %s", test);
         errors++;
         finish_run();
       end
     endcase
-    void'($urandom(test.len() * 7919 + 17));
+    seed = test.len() * 7919 + 17;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (test == "status_reset")
+      ring_phase_ns = real'($urandom_range(4999)) / 1000.0;
+    start_ring_clock();
 
-    $readmemh({"tests/cases/", test, ".rows.hex"}, rows_mem);
-    $readmemh({"tests/cases/", test, ".keys.hex"}, keys_mem);
-    $readmemh({"tests/cases/", test, ".streams.hex"}, streams_mem);
+    if (test == "status_reset") begin
+      make_status_reset();
+    end else begin
+      $readmemh({"tests/cases/", test, ".rows.hex"}, rows_mem);
+      $readmemh({"tests/cases/", test, ".keys.hex"}, keys_mem);
+      $readmemh({"tests/cases/", test, ".streams.hex"}, streams_mem);
+    end
     n_streams = 0;
     while (n_streams < MAX_STREAMS && stream_rows(n_streams) != 0)
       n_streams++;
     n_rows = stream_first_row(n_streams - 1) + stream_rows(n_streams - 1);
-    $display("test %s: %0d streams, %0d rows, clk period %0.3f ns", test, n_streams, n_rows, period_ns);
+    $display("test %s: %0d streams, %0d rows, clk period %0.3f ns, seed %0d", test, n_streams, n_rows, period_ns, seed);
     open_check(0);
 
     // Both resets from power-on. A read waits through the ring reset.

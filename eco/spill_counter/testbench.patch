@@ -9,7 +9,7 @@
    localparam int MAX_KEYS = 4096;
    localparam int MAX_STREAMS = 64;
    localparam int MAX_TAGS = 4096;
-@@ -180,10 +180,10 @@
+@@ -195,10 +195,10 @@
      return streams_mem[s][16*r +: 16];
    endfunction
    function automatic int stream_first_row(int s);
@@ -22,7 +22,7 @@
    endfunction
    function automatic int stream_first_key(int s);
      return int'(streams_mem[s][127:112]);
-@@ -230,11 +230,13 @@
+@@ -372,11 +372,13 @@
    longint rows_total = 0;
    longint groups_total = 0;
    longint spill_bucket_total = 0;
@@ -36,7 +36,7 @@
    longint hist_streams [HISTORY];
    int hist_next = 0;
    longint core_reset_start = -1000000;
-@@ -247,6 +249,7 @@
+@@ -389,6 +391,7 @@
        hist_rows[hist_next] <= rows_total;
        hist_groups[hist_next] <= groups_total;
        hist_spills[hist_next] <= spill_bucket_total;
@@ -44,7 +44,7 @@
        hist_streams[hist_next] <= streams_total;
        hist_next <= (hist_next + 1) % HISTORY;
      end
-@@ -258,6 +261,7 @@
+@@ -400,6 +403,7 @@
        REG_ROWS_HI: return (rows_total >> 16) & 64'hFFFF;
        REG_GROUPS: return groups_total & 64'hFFFF;
        REG_SPILL_BUCKET: return spill_bucket_total & 64'hFFFF;
@@ -52,7 +52,7 @@
        REG_STREAMS: return streams_total & 64'hFFFF;
        default: return 0;
      endcase
-@@ -269,6 +273,7 @@
+@@ -411,6 +415,7 @@
        REG_ROWS_HI: return (hist_rows[i] >> 16) & 64'hFFFF;
        REG_GROUPS: return hist_groups[i] & 64'hFFFF;
        REG_SPILL_BUCKET: return hist_spills[i] & 64'hFFFF;
@@ -60,7 +60,7 @@
        REG_STREAMS: return hist_streams[i] & 64'hFFFF;
        default: return 0;
      endcase
-@@ -427,8 +432,6 @@
+@@ -569,8 +574,6 @@
          entry.exact = 1'b1;
        end else if (!(address >= REG_STATUS && address <= REG_STREAMS)) begin
          entry.exact = 1'b1;
@@ -69,7 +69,7 @@
        end
      end
      ring_pending.push_back(entry);
-@@ -526,7 +529,10 @@
+@@ -668,7 +671,10 @@
      end
      check_counter(address, value, ring_sent[entry.tag]);
      slot = int'(address[3:0]);
@@ -81,7 +81,7 @@
          && core_reset_end + SNAPSHOT_AGE < last_read_sent[slot]
          && ring_reset_end + SNAPSHOT_AGE < last_read_sent[slot])
        fail($sformatf("register 0x%02h went back from %0d to %0d without a core reset",
-@@ -920,6 +926,7 @@
+@@ -1078,6 +1084,7 @@
              spill_bucket_total++;
            end else begin
              spill_arena[k]++;
@@ -89,7 +89,7 @@
            end
          end
        end
-@@ -943,6 +950,7 @@
+@@ -1101,6 +1108,7 @@
      if (abort_check >= 0 && !rst_n) begin
        groups_total = 0;
        spill_bucket_total = 0;
@@ -97,7 +97,7 @@
        streams_total = 0;
        check_stream = abort_check;
        open_check(abort_check);
-@@ -1119,12 +1127,14 @@
+@@ -1312,12 +1320,14 @@
      if (value != 16'(spill_bucket_total))
        fail($sformatf("SPILL_BUCKET %0d, expected %0d", value, spill_bucket_total));
      ring_read(REG_SPILL_ARENA, value);
@@ -114,7 +114,7 @@
      $display("STATUS reads checked: %0d with rows entering, %0d in a held drain",
               status_open_reads, status_drain_reads);
    endtask
-@@ -1187,9 +1197,26 @@
+@@ -1387,9 +1397,26 @@
        end
      end
      $display("longest spill latency %0d cycles", spill_latency_max);
@@ -141,16 +141,16 @@
    // Abort a stream partway with a core reset.
    task automatic abort_stream(int s);
      while (!(stream_accepted[s] >= stream_abort_after(s)))
-@@ -1203,6 +1230,8 @@
-       abort_stream(s);
-       return;
+@@ -1405,6 +1432,8 @@
      end
+     if (test == "status_reset" && s == 0)
+       short_core_resets();
 +    if (test == "wrap_arena_spills" && s == 1)
 +      arena_limit_read();
      if (test == "ring_reset" && s == 0) begin
        while (!(stream_accepted[0] >= 300))
          @(posedge clk);
-@@ -1227,6 +1256,7 @@
+@@ -1430,6 +1459,7 @@
        hist_rows[i] = 0;
        hist_groups[i] = 0;
        hist_spills[i] = 0;
@@ -158,7 +158,7 @@
        hist_streams[i] = 0;
      end
      for (int i = 0; i < 16; i++) begin
-@@ -1274,6 +1304,9 @@
+@@ -1477,6 +1507,9 @@
          ring_poll = 1'b1;
          drain_hold_stream = 1;
        end
@@ -253,10 +253,10 @@
  
 --- a/mk/bench.mk
 +++ b/mk/bench.mk
-@@ -2,7 +2,7 @@
- BENCH_DIR  := $(BUILD)/bench
+@@ -3,7 +3,7 @@
  BENCH_RUNS := spread collide r10_clustered_48 spill_storm_backpressure r9_alias \
                r1_stale_directory r2_bounce_after_done r4_stream_barrier core_reset \
+               status_reset \
 -              ring_reset r5_ring_during_core_reset ring_registers
 +              ring_reset r5_ring_during_core_reset ring_registers wrap_arena_spills
  BENCH_PERIOD := 0.937
