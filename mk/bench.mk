@@ -2,7 +2,7 @@
 BENCH_DIR  := $(BUILD)/bench
 BENCH_RUNS := spread collide r10_clustered_48 spill_storm_backpressure r9_alias \
               r1_stale_directory r2_bounce_after_done r4_stream_barrier core_reset \
-              status_reset \
+              status_reset spread_48 \
               ring_reset r5_ring_during_core_reset ring_registers
 BENCH_PERIOD := 0.937
 BENCH_JSON  = python3 -c 'import json,sys; d=json.load(open("design.json")); print(" ".join(eval(sys.argv[1])))'
@@ -50,6 +50,24 @@ bench: ## run every testbench run in the simulator, outside sign-off
 	  grep -m1 '^ERROR' $(BENCH_DIR)/$$run.log | sed 's/^/    first: /'; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
+
+# Rows with 48-byte keys spread over the slices, a run for each seed, each
+# held to 995 rows a kilocycle. It misses that bar in this release.
+SPREAD_48_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: check-spread-48
+check-spread-48: ## rows a kilocycle of 48-byte keys spread over the slices, one spread_48 run a seed, against 995
+	@mkdir -p $(BENCH_DIR)
+	@$(MAKE) --no-print-directory $(BENCH_BIN)
+	@status=0; for seed in $(SPREAD_48_SEEDS); do \
+	  log=$(BENCH_DIR)/spread_48_seed_$$seed.log; \
+	  timeout 120 $(BENCH_BIN) +test=spread_48 +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  printf 'seed %-4s %-22s %s\n' $$seed "$${verdict:-BENCH FAIL (no verdict)}" "$$(grep -h '^FIGURE spread48' $$log)"; \
+	  grep -m1 -E '^ERROR|%Error' $$log | sed 's/^/    first: /'; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; \
+	test $$status = 0 && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
 
 # SLICE BENCH
 SLICE_BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gbe_slice.json"))["files"]))')

@@ -20,6 +20,7 @@ module chives_gbe_tb;
   localparam longint STALL_CYCLES = 30000;
   localparam int RING_TIMEOUT = 4000;        // ring cycles from queueing a frame to its return
   localparam longint MIN_ROWS_PER_KCYCLE = 990;
+  localparam longint MIN_SPREAD_48_ROWS_PER_KCYCLE = 995;
   localparam int STATUS_RESETS = 300;        // short core resets of status_reset
   localparam int STATUS_RESET_LONGEST = 15;  // clk edges
   localparam int MAX_COLLIDE_CYCLES = 16;    // a row, new keys of one bucket
@@ -217,10 +218,14 @@ module chives_gbe_tb;
   endfunction
 
   // GENERATED CASES
-  // status_reset draws its keys and rows from the seed, so that every seed
-  // gives a new case. A key's slice and bucket come from the CRC-32C of the
-  // masked key, computed here as the hash partition does.
+  // spread_48 and status_reset draw their keys and rows from the seed, so
+  // that every seed gives a new case. A key's slice and bucket come from the
+  // CRC-32C of the masked key, computed here as the hash partition does.
   localparam logic [31:0] CRC32C_POLY = 32'h1EDC6F41;
+  localparam int SPREAD_48_KEYS = 256;
+  localparam int SPREAD_48_HITS = 9000;
+  localparam int SPREAD_48_SKIP = 500;       // hits before the window
+  localparam int SPREAD_48_WINDOW = 8000;
   localparam int STATUS_RESET_KEYS = 64;
   localparam int STATUS_RESET_ROWS = 2000;
 
@@ -242,6 +247,13 @@ module chives_gbe_tb;
     for (int w = 0; w < 16; w++)
       beat[32*w +: 32] = $urandom;
     return beat;
+  endfunction
+
+  function automatic logic [63:0] random_value();
+    logic [63:0] value;
+    value[63:32] = $urandom;
+    value[31:0] = $urandom;
+    return value;
   endfunction
 
   // Key k of a stream whose keys start at first, drawn again until it is new
@@ -326,6 +338,22 @@ module chives_gbe_tb;
     streams_mem[s][127:112] = 16'(first_key);
     streams_mem[s][143:128] = 16'(keys);
     streams_mem[s + 1] = '0;
+  endfunction
+
+  // Byte mode with the length byte at 56: every key inserted once, then
+  // hits on keys drawn at random
+  function automatic void make_spread_48();
+    int hit;
+    put_stream(0, 16'h3880, 0, SPREAD_48_KEYS + SPREAD_48_HITS, 0, SPREAD_48_KEYS);
+    for (int k = 0; k < stream_keys(0); k++)
+      put_key(k, 0, 48);
+    set_expectations(0, stream_keys(0));
+    for (int k = 0; k < stream_keys(0); k++)
+      put_row(k, k, random_value(), 1'b1, 0, 1'b0);
+    for (hit = 0; hit < stream_rows(0) - stream_keys(0); hit++)
+      put_row(stream_keys(0) + hit, $urandom_range(stream_keys(0) - 1), random_value(), 1'b1,
+              (hit >= SPREAD_48_SKIP && hit < SPREAD_48_SKIP + SPREAD_48_WINDOW) ? FLAG_WINDOW : 0,
+              hit == SPREAD_48_HITS - 1);
   endfunction
 
   // One stream of 8-byte keys in fixed mode, which the short core resets
@@ -1334,11 +1362,13 @@ module chives_gbe_tb;
       rate = longint'(window_rows) * 1000 / total;
       if (test == "spread")
         $display("FIGURE spread_rows_per_kcycle %0d", rate);
+      else if (test == "spread_48")
+        $display("FIGURE spread48_rows_per_kcycle %0d", rate);
       else
         $display("FIGURE same_group_rows_per_kcycle %0d", rate);
-      if (rate < MIN_ROWS_PER_KCYCLE)
+      if (rate < (test == "spread_48" ? MIN_SPREAD_48_ROWS_PER_KCYCLE : MIN_ROWS_PER_KCYCLE))
         fail($sformatf("%0d rows in %0d cycles, below one row a cycle", window_rows, total));
-    end else if (test == "spread" || test == "r10_clustered_48") begin
+    end else if (test == "spread" || test == "r10_clustered_48" || test == "spread_48") begin
       fail("throughput window not measured");
     end
     if (test == "status_reset") begin
@@ -1452,7 +1482,8 @@ module chives_gbe_tb;
       finish_run();
     end
     case (test)
-      "spread", "collide", "r10_clustered_48", "r9_alias", "r1_stale_directory", "r4_stream_barrier": ;
+      "spread", "collide", "r10_clustered_48", "r9_alias", "r1_stale_directory", "r4_stream_barrier",
+      "spread_48": ;
       "spill_storm_backpressure": begin
         out_ready_pct = 40;
         out_hold_pct = 8;
@@ -1498,7 +1529,9 @@ module chives_gbe_tb;
       ring_phase_ns = real'($urandom_range(4999)) / 1000.0;
     start_ring_clock();
 
-    if (test == "status_reset") begin
+    if (test == "spread_48") begin
+      make_spread_48();
+    end else if (test == "status_reset") begin
       make_status_reset();
     end else begin
       $readmemh({"tests/cases/", test, ".rows.hex"}, rows_mem);
