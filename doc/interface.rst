@@ -184,11 +184,11 @@ Timing at the ports
   compared first or neither matches. It adds two cycles at 32 key bytes
   compared per cycle and three at 16.
 - When the hash spreads rows over the slices, at any key length, the engine
-  takes one row a cycle. New keys that collide in one bucket take at most 16
-  cycles a row.
-- Rows with 48-byte keys that the hash spreads over the slices are taken at
-  about NNN rows a kilocycle in this release (run ``spread_48`` of the
-  engine's testbench), under the bar of 995. This is a listed miss.
+  is to take one row a cycle. It does so for keys of mixed lengths (997 rows
+  a kilocycle in the testbench's spread run), but a stream of hits on
+  48-byte keys is taken at 976 to 984 rows a kilocycle over eight seeds (run
+  ``spread_48`` of the engine's testbench), under the bar of 995: a listed
+  miss. New keys that collide in one bucket take at most 16 cycles a row.
 - With 64 rows in flight or parked, ``in_tready`` falls until room returns. A
   held egress holds back only the rows that may spill, so it stops the
   ingress once they fill the engine.

@@ -10,10 +10,10 @@ sets the core clock at 1.067 GHz (937 ps). The engine is built on ASAP7 and
 signed off at SS (0.63 V, 100 C) for setup and at FF for hold.
 
 When the hash spreads rows over its four slices, at any key length, the
-engine takes one row a cycle. Rows with 48-byte keys that the hash spreads
-over the slices are the exception in this release, at about NNN rows a
-kilocycle (run ``spread_48`` of the engine's testbench) under the bar of
-995, a listed miss explained under Key compare width. New keys that collide
+engine is to take one row a cycle. A stream of hits on 48-byte keys that the
+hash spreads over the slices misses this, at 976 to 984 rows a kilocycle
+(run ``spread_48`` of the engine's testbench) under the bar of 995, a listed
+miss explained under Key compare width. New keys that collide
 in one bucket take up to 16 cycles a row. Everything that can be seen at the
 ports and registers is specified in *Chives-GBE interface*, and this
 document does not repeat it.
@@ -278,7 +278,7 @@ arena load of mixed key lengths, but not that of a run of 48-byte hits. Such a
 hit holds its slice's arena port for three reads, so a slice serves one such
 row every three cycles. Runs of rows to one slice then fill its input queue,
 and the replays of the rows parked meanwhile take ingress cycles. Rows of
-48-byte keys spread over the slices therefore take about NNN rows a kilocycle
+48-byte keys spread over the slices therefore take 976 to 984 rows a kilocycle
 (run ``spread_48`` of the engine's testbench), under the bar of 995, which is
 a listed miss of this release. The testbench's spread run measures the
 sustained throughput at this setting, and its clustered run the throughput

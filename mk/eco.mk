@@ -184,6 +184,21 @@ eco-engine-bench-dispatch_credit: ## the engine's bench on the RTL with the disp
 	$(call eco_copy_made,dispatch_credit)
 	$(call eco_make,dispatch_credit) bench THREADS=$(ECO_JOBS)
 
+# 48-byte keys spread over the slices, on the sources of both revisions: the
+# copy with the dispatch credit (the base revision's slice) and the copy with
+# every change (the ECO revision). It fails against 995 rows a kilocycle and
+# stands as a listed miss in signoff/pending.
+.PHONY: eco-spread-48
+eco-spread-48: ## check-spread-48 on the base revision's sources (dispatch credit) and the ECO revision's
+	$(call eco_copy_made,dispatch_credit)
+	$(call eco_copy_made,revision)
+	@status=0; \
+	echo "base revision (copy with the dispatch credit)"; \
+	$(call eco_make,dispatch_credit) check-spread-48 THREADS=$(ECO_JOBS) || status=1; \
+	echo "ECO revision (copy with every change)"; \
+	$(call eco_make,revision) check-spread-48 THREADS=$(ECO_JOBS) || status=1; \
+	exit $$status
+
 # The ready path and the dispatch inputs timed on the routed base and on the
 # slice with the dispatch credit, for the change's run record, in
 # build/eco/dispatch_credit/reports/ready_VARIANT.rpt
