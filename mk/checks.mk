@@ -108,9 +108,17 @@ check-latency-alias: $(CHECK_CELLS) ## the same with fingerprint aliases, in the
 # run, one run for each seed, with the sources of make bench built apart in
 # this check's folder. The monitor fails a run on any breach, and the check
 # also fails unless it saw status copies and configuration captures.
+# The engine takes core resets of five cycles and more. The unit bench of
+# gbe_top_status then runs the same seeds with the monitor's snapshot part
+# and 1,000 core resets of 1 to 15 cycles, and fails on any breach or with
+# fewer than 1,000 copies checked.
 STATUS_RESET_DIR := $(CHECKS_DIR)/status_reset
 STATUS_RESET_BIN := $(STATUS_RESET_DIR)/obj/chives_gbe_tb
 STATUS_RESET_SEEDS ?= 1 2 3 4 5
+STATUS_UNIT_DIR := $(CHECKS_DIR)/status_unit
+STATUS_UNIT_BIN := $(STATUS_UNIT_DIR)/obj/gbe_top_status_tb
+STATUS_UNIT_RTL := rtl/common/gbe_icg.sv rtl/common/gbe_sync.sv rtl/top/gbe_top_reset.sv rtl/top/gbe_top_status.sv
+STATUS_UNIT_TB := tb/gbe_status_monitor.sv tb/gbe_top_status_tb.sv
 
 $(STATUS_RESET_BIN): $(BENCH_RTL) $(BENCH_TB) design.json
 	@mkdir -p $(STATUS_RESET_DIR)
@@ -118,9 +126,15 @@ $(STATUS_RESET_BIN): $(BENCH_RTL) $(BENCH_TB) design.json
 	  -j $(THREADS) --Mdir $(STATUS_RESET_DIR)/obj -o chives_gbe_tb $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) \
 	  > $(STATUS_RESET_DIR)/build.log 2>&1 || { tail -30 $(STATUS_RESET_DIR)/build.log; exit 1; }
 
+$(STATUS_UNIT_BIN): $(STATUS_UNIT_RTL) $(STATUS_UNIT_TB)
+	@mkdir -p $(STATUS_UNIT_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module gbe_top_status_tb +define+STATUS_UNIT_BENCH \
+	  -j $(THREADS) --Mdir $(STATUS_UNIT_DIR)/obj -o gbe_top_status_tb $(STATUS_UNIT_RTL) $(BENCH_CELLS) $(STATUS_UNIT_TB) \
+	  > $(STATUS_UNIT_DIR)/build.log 2>&1 || { tail -30 $(STATUS_UNIT_DIR)/build.log; exit 1; }
+
 .PHONY: check-status-reset
-check-status-reset: ## snapshot and configuration handshakes through short core resets, the status_reset run with its monitor
-	@$(MAKE) --no-print-directory $(STATUS_RESET_BIN)
+check-status-reset: ## snapshot and configuration handshakes through short core resets, the status_reset run and the snapshot's unit bench
+	@$(MAKE) --no-print-directory $(STATUS_RESET_BIN) $(STATUS_UNIT_BIN)
 	@status=0; for seed in $(STATUS_RESET_SEEDS); do \
 	  log=$(STATUS_RESET_DIR)/seed_$$seed.log; \
 	  timeout 120 $(STATUS_RESET_BIN) +test=status_reset +seed=$$seed +period_ns=0.937 > $$log 2>&1; \
@@ -130,6 +144,17 @@ check-status-reset: ## snapshot and configuration handshakes through short core 
 	  grep -E '^FIGURE (status|config)|^HANDSHAKE' $$log | sed 's/^/    /'; \
 	  grep -m3 -E '^ERROR|%Error' $$log | sed 's/^/    /'; \
 	  { $(call check_status,$$log); } && grep -q '^BENCH PASS' $$log && grep -q '^HANDSHAKE PASS' $$log || status=1; \
+	done; \
+	for seed in $(STATUS_RESET_SEEDS); do \
+	  log=$(STATUS_UNIT_DIR)/seed_$$seed.log; \
+	  timeout 120 $(STATUS_UNIT_BIN) +seed=$$seed > $$log 2>&1; \
+	  echo $$? > $$log.status; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "gbe_top_status seed $$seed: $${verdict:-BENCH FAIL (no verdict)}"; \
+	  grep -E '^FIGURE (status_cop|handshake_breaches |port_reads)' $$log | sed 's/^/    /'; \
+	  grep -E '^FIGURE core_resets_of' $$log | grep -v ', 0 followed' | sed 's/^/    /'; \
+	  grep -m3 -E '^ERROR|%Error' $$log | sed 's/^/    /'; \
+	  { $(call check_status,$$log); } && grep -q '^BENCH PASS' $$log || status=1; \
 	done; \
 	test $$status = 0 && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
 

@@ -30,9 +30,17 @@ module gbe_status_monitor (
   realtime least_copy_age = -1.0;
   realtime least_capture_age = -1.0;
 
+  // Built with STATUS_UNIT_BENCH, the monitor checks the status snapshot
+  // alone, prints its first breaches and leaves the count and the figures to
+  // the unit bench of gbe_top_status, which has no chives_gbe_tb to report to.
   function automatic void fault(string message);
     errors++;
+`ifdef STATUS_UNIT_BENCH
+    if (errors <= 20)
+      $display("ERROR handshake monitor: %s", message);
+`else
     chives_gbe_tb.fail({"handshake monitor: ", message});
+`endif
   endfunction
 
   function automatic longint in_ps(realtime value);
@@ -122,6 +130,7 @@ module gbe_status_monitor (
     end
   end
 
+`ifndef STATUS_UNIT_BENCH
   // CONFIGURATION COPY
   int      acknowledge_gen = 0;
   realtime acknowledged_at [DEPTH];
@@ -192,5 +201,6 @@ module gbe_status_monitor (
       $display("HANDSHAKE FAIL: %0d breaches, %0d status copies and %0d configuration captures checked",
                errors, copies, captures);
   end
+`endif
 
 endmodule
