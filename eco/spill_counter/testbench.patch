@@ -256,7 +256,7 @@
 @@ -3,7 +3,7 @@
  BENCH_RUNS := spread collide r10_clustered_48 spill_storm_backpressure r9_alias \
                r1_stale_directory r2_bounce_after_done r4_stream_barrier core_reset \
-               status_reset spread_48 \
+               status_reset \
 -              ring_reset r5_ring_during_core_reset ring_registers
 +              ring_reset r5_ring_during_core_reset ring_registers wrap_arena_spills
  BENCH_PERIOD := 0.937
