@@ -384,10 +384,99 @@ bench,power`` at ``f2664c1`` on the routed slice of release 1.1, and the same
 in the release sign-off of 1.2); the ECO slice's is 36.94 mW against 36.53
 mW.
 
+Status snapshot after short core resets
+---------------------------------------
+
+The status snapshot's handshake (*Chives-GBE specification*, Clocks, modes
+and resets) must copy only a holding register that has been still for at
+least two ``ring_clk`` cycles, after a core reset of any length. Two benches
+check it, both run by ``make check-status-reset`` on seeds 1 to 5, with a
+monitor (``tb/gbe_status_monitor.sv``) bound to ``u_status`` that follows
+both synchronizers edge by edge: every load of ``copy`` must take a
+``hold`` not loaded since the request toggle that the copy answers, at
+least two ring periods old. In the engine it also checks that every
+capture of the configuration takes a ``copy`` not loaded since the
+acknowledge that the core saw.
+
+- The engine's run ``status_reset`` (``tb/chives_gbe_tb.sv``): one stream of
+  64 keys of 8 bytes with a row offered every cycle, and 300 core resets of
+  5 to 15 ``clk`` cycles from a random point between clock edges, 40 to 500
+  cycles apart, ``ring_rst_n`` high, the ring clock's phase drawn from the
+  seed. The engine is specified for resets of five cycles or more; with
+  1-cycle resets the tracker's own assertion stops the run (a report for
+  an entry not in flight), which is listed under Not run.
+- The unit bench ``tb/gbe_top_status_tb.sv``: ``gbe_top_reset`` and
+  ``gbe_top_status`` alone, ``row_taken`` high every cycle, 1,000 core
+  resets of 1 to 15 cycles (uniform) from between clock edges, 20 to 200
+  cycles apart. At every ring cycle the ring outputs must equal the
+  counters of one core cycle, located by ``ROWS``.
+
+Results, Verilator, seeds 1 to 5:
+
+============================== ====================== =====================
+figure                         before the change      after the change
+                               (900bdea)              (547e716)
+============================== ====================== =====================
+engine: verdict                FAIL on every seed     PASS on every seed
+engine: status copies checked  stopped at 20 breaches 5,213 to 5,519
+engine: least copy age         2 ps                   10,006 ps
+engine: captures checked       -                      267 to 278 (least age
+                                                      1,880 ps)
+unit: verdict                  FAIL on every seed     PASS on every seed
+unit: copies checked           9,046 to 9,872         7,152 to 7,335
+unit: least copy age           0 to 11 ps             10,001 ps
+unit: breaches                 3,095 to 4,035 a seed  0
+============================== ====================== =====================
+
+Before the change, resets of every length from 1 to 15 cycles were
+followed by a breach in the unit bench (75 to 255 of about 330 resets of
+each length over the five seeds, fewest for the longest resets). The
+runs before the change were made in scratch copies of 900bdea with the new
+bench files added; the unit bench's instance there lost its
+``ring_reset_core`` connection by hand. The configuration check was seen to
+fail once on a bad input, a scratch copy whose ``capture`` ignored the
+acknowledge ("configuration captured ... with no acknowledge through the
+synchronizer"). The unit bench's port check passes on 900bdea too, since a
+copy in a simulation without delays always takes a whole ``hold``; only the
+monitor's timing rule shows the fault.
+
+48-byte keys spread over the slices
+-----------------------------------
+
+The run ``spread_48`` sets byte mode with the length byte at 56
+(``KEY_LEN`` = 0x3880) and sends one stream that inserts 256 random
+48-byte keys and then 9,000 rows, each a hit on one of them drawn at
+random, with ``in_tvalid`` high in every cycle and the egress always
+ready. Rows taken from the ingress over the 8,000 rows after the first 500
+hits give ``spread48_rows_per_kcycle``; the run fails below 995, the
+specification's bar for spread rows, and checks every group at the drain.
+``make eco-spread-48`` runs it on seeds 1 to 8 in the copy with the
+dispatch credit (the base revision) and in the ECO revision's copy.
+
+====================================== ========================================
+sources                                rows a kilocycle, seeds 1 to 8
+====================================== ========================================
+frozen slice (this checkout's RTL)     989, 988, 985, 988, 991, 991, 991, 991
+base revision (dispatch credit)        979, 979, 976, 977, 982, 983, 984, 984
+ECO revision                           979, 979, 976, 977, 982, 983, 984, 984
+====================================== ========================================
+
+Every run fails against 995, a listed miss in ``signoff/pending``. Each
+figure comes from one 8,000-row window. At ``COMPARE_BYTES`` = 16 a hit of
+a 48-byte key holds its slice's arena port for three reads, so a slice
+serves one such row every three cycles; a run of rows to one slice fills
+its 8-row input queue, and each row that the top parks meanwhile takes an
+ingress cycle to replay (*Chives-GBE specification*, Key compare width and
+Hazards and replay). The engine's ``spread`` run mixes keys of 8 to 48
+bytes and does not show it.
+
 Not run
 -------
 
-These runs are on the RTL only, in a two-state simulator. The
+These runs are on the RTL only, in a two-state simulator. Core resets
+shorter than five cycles were run only in the status snapshot's unit
+bench; in the engine a 1-cycle reset stops the run on the tracker's own
+assertion, which the interface's five-cycle least low time excludes. The
 gate-level runs, coverage and mutants are sign-off's and were not run here.
 The testbench checks the ports and the counters. The monitor of the order
 of resolution within a pair, which several review scenarios call for, is
