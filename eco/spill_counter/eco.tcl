@@ -380,6 +380,29 @@ proc fits_in_place {inst master_name} {
   return 1
 }
 
+# Centre of a net's loads, in database units, or {} for a net without any
+proc load_centre {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Longest stretch of an edited net's wire, in um, that a buffer added for
+# slew may leave between the driver and the loads' centre.
+set repeat_span 100.0
+
 set resized_base {}
 set buffered {}
 set settled {}
@@ -428,15 +451,55 @@ proc repair_loaded_nets {} {
         set changed 1
       } elseif {$net_name ni $::buffered && $net_name ni $::settled} {
         lassign [$driver getLocation] x y
-        set buffer [insert_buffer -net [get_nets $net_name] -buffer_cell BUFx4_ASAP7_75t_R \
-          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-          -buffer_name eco_spill_drive -net_name eco_spill_drive]
-        set inst [$::block findInst [get_full_name $buffer]]
-        lappend ::added $inst
+        set units [$::block getDbUnitsPerMicron]
+        set centre [load_centre $net]
+        set distance 0.0
+        if {$centre ne {}} {
+          lassign $centre load_x load_y
+          set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($units)}]
+        }
+        if {$distance <= $::repeat_span} {
+          set buffer [insert_buffer -net [get_nets $net_name] -buffer_cell BUFx4_ASAP7_75t_R \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name eco_spill_drive -net_name eco_spill_drive]
+          set inst [$::block findInst [get_full_name $buffer]]
+          lappend ::added $inst
+          puts "ECO: $net_name at [format %.2f $ratio] of its margin, [$driver getName] ($master) has no larger size, [$inst getName] added beside it"
+        } else {
+          # The loads stand far from the driver, so the wire and not the
+          # drive sets their slew: the buffer goes to the loads' centre, and
+          # one repeater for each further span of the way stands on the
+          # straight line from the driver, so that no stretch of the wire is
+          # longer than the span.
+          # A buffer inserted on a net keeps the net on its output, with
+          # the loads, and takes a new net from the driver to its input. Each
+          # repeater goes on that new net, the one nearest the loads first.
+          set buffer [insert_buffer -net [get_nets $net_name] -buffer_cell BUFx4_ASAP7_75t_R \
+            -location [list [expr {$load_x / double($units)}] [expr {$load_y / double($units)}]] \
+            -buffer_name eco_spill_drive -net_name eco_spill_drive]
+          set inst [$::block findInst [get_full_name $buffer]]
+          lappend ::added $inst
+          set feed [[$inst findITerm A] getNet]
+          lappend ::buffered [$feed getName]
+          set repeaters [expr {int(ceil($distance / $::repeat_span)) - 1}]
+          set names {}
+          for {set step $repeaters} {$step >= 1} {incr step -1} {
+            set share [expr {double($step) / ($repeaters + 1)}]
+            set repeater [insert_buffer -net [get_nets [$feed getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+              -location [list [expr {($x + $share * ($load_x - $x)) / double($units)}] \
+                              [expr {($y + $share * ($load_y - $y)) / double($units)}]] \
+              -buffer_name eco_spill_repeat -net_name eco_spill_repeat]
+            set repeat_inst [$::block findInst [get_full_name $repeater]]
+            lappend ::added $repeat_inst
+            lappend names [$repeat_inst getName]
+            set feed [[$repeat_inst findITerm A] getNet]
+            lappend ::buffered [$feed getName]
+          }
+          puts "ECO: $net_name at [format %.2f $ratio] of its margin, its loads [format %.1f $distance] um from [$driver getName] ($master), [$inst getName] added at their centre and [llength $names] repeaters on the way: $names"
+        }
         lappend ::touched $net
         lappend ::buffered $net_name
         dict unset ::last_ratio $net_name
-        puts "ECO: $net_name at [format %.2f $ratio] of its margin, [$driver getName] ($master) has no larger size, [$inst getName] added beside it"
         set changed 1
       } elseif {$net_name ni $::settled} {
         lappend ::settled $net_name
