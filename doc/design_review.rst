@@ -239,6 +239,24 @@ in italics. Runs and checks marked planned do not exist yet.
        second cycle), the last two also among the slice's sign-off runs;
        the other slice runs but ``back_to_back`` and ``workload`` draw the
        cycle of each offer
+   * - D2
+     - A core reset shorter than the status snapshot's round trip cleared
+       the core side of its handshake but not the ring side. The core then
+       reloaded ``hold`` at once while the ring side, answering the request
+       from before the reset, copied it within a core period of the
+       change, so that one read could mix two snapshots. The configuration
+       handshake's acknowledge synchronizer forgot an acknowledge in the
+       same way. Found after release 1.3 by a simulation of
+       ``gbe_top_status`` alone; the engine's runs held resets for 20
+       cycles, past the window.
+     - high
+     - The status handshake is reset by the ring reset brought into the
+       core domain, and a core reset only pauses its core side; the
+       configuration's acknowledge synchronizer has no reset (*Chives-GBE
+       specification*, Clocks, modes and resets; run record *Status
+       snapshot after a short core reset*).
+     - ``make check-status-reset`` (engine ``test=status_reset`` and the
+       status snapshot's unit bench, with the handshakes' monitor)
 
 Bench scenarios from the hazard models
 --------------------------------------
