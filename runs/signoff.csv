@@ -1,47 +1,47 @@
 name,figure,value
 chives_gbe,bench_alias_spill_latency_cycles,20
-chives_gbe,bench_clustered_rows_per_kcycle,760
+chives_gbe,bench_clustered_rows_per_kcycle,754
 chives_gbe,bench_collide_cycles_per_row,14.9
-chives_gbe,bench_cycles,11202
+chives_gbe,bench_cycles,11218
 chives_gbe,bench_lone_spill_latency_cycles,15
 chives_gbe,bench_new_group_rows_per_kcycle,980
 chives_gbe,bench_same_group_rows_per_kcycle,1000
-chives_gbe,bench_spread_rows_per_kcycle,999
-chives_gbe,cell_area_um2,5617.97
+chives_gbe,bench_spread_rows_per_kcycle,997
+chives_gbe,cell_area_um2,5782.17
 chives_gbe,core_area_um2,130615
 chives_gbe,die_area_um2,130615
-chives_gbe,excepted_endpoints,608
+chives_gbe,excepted_endpoints,612
 chives_gbe,exceptions,16
-chives_gbe,hold_slack_ns,0.005948
+chives_gbe,hold_slack_ns,0.007303
 chives_gbe,max_delays_ns,15.937
 chives_gbe,period_ns,0.937
-chives_gbe,power_mw,181.51
-chives_gbe,setup_slack_ns,0.020206
-chives_gbe,synth_cells,27478
-chives_gbe,timed_endpoints,33018
-chives_gbe,wire_length_um,803872
+chives_gbe,power_mw,183.869
+chives_gbe,setup_slack_ns,0.015399
+chives_gbe,synth_cells,27567
+chives_gbe,timed_endpoints,33026
+chives_gbe,wire_length_um,828072
 chives_gbe-eco,bench_alias_spill_latency_cycles,20
 chives_gbe-eco,bench_arena_spills,0
-chives_gbe-eco,bench_clustered_rows_per_kcycle,760
+chives_gbe-eco,bench_clustered_rows_per_kcycle,754
 chives_gbe-eco,bench_collide_cycles_per_row,14.9
-chives_gbe-eco,bench_cycles,11202
+chives_gbe-eco,bench_cycles,11218
 chives_gbe-eco,bench_lone_spill_latency_cycles,15
 chives_gbe-eco,bench_new_group_rows_per_kcycle,980
 chives_gbe-eco,bench_same_group_rows_per_kcycle,1000
-chives_gbe-eco,bench_spread_rows_per_kcycle,999
-chives_gbe-eco,cell_area_um2,5644.81
+chives_gbe-eco,bench_spread_rows_per_kcycle,997
+chives_gbe-eco,cell_area_um2,5808.73
 chives_gbe-eco,core_area_um2,130615
 chives_gbe-eco,die_area_um2,130615
-chives_gbe-eco,excepted_endpoints,672
+chives_gbe-eco,excepted_endpoints,676
 chives_gbe-eco,exceptions,16
-chives_gbe-eco,hold_slack_ns,0.006718
+chives_gbe-eco,hold_slack_ns,0.007243
 chives_gbe-eco,max_delays_ns,15.937
 chives_gbe-eco,period_ns,0.937
-chives_gbe-eco,power_mw,181.704
-chives_gbe-eco,setup_slack_ns,0.020199
-chives_gbe-eco,synth_cells,28087
-chives_gbe-eco,timed_endpoints,33210
-chives_gbe-eco,wire_length_um,807443
+chives_gbe-eco,power_mw,184.09
+chives_gbe-eco,setup_slack_ns,0.015354
+chives_gbe-eco,synth_cells,27802
+chives_gbe-eco,timed_endpoints,33218
+chives_gbe-eco,wire_length_um,832770
 gbe_hash,bench_alias_spill_latency_cycles,20
 gbe_hash,bench_clustered_rows_per_kcycle,760
 gbe_hash,bench_collide_cycles_per_row,14.9
