@@ -17,9 +17,10 @@ The dispatch credit fixes the slice's ready flag for rows offered in the
 second cycle after ``dispatch_ready``, which *Chives-GBE interface*
 (Dispatch) allows. It is a late change on the routed slice in both
 revisions, with 11 cells added and none moved (run record *Dispatch
-credit*). The slice's pins and abstract are unchanged, and both tops keep
-the layout of release 1.1, made against the routed base slice's abstract
-and Liberty, with the fixed slice in their GDS and timing views.
+credit*). The slice's pins and abstract are unchanged. Both tops were laid
+out again for the status snapshot's handshake (run record *Status snapshot
+after a short core reset*), against the routed base slice's abstract and
+Liberty, with the fixed slice in their GDS and timing views.
 
 ``make handoff`` builds the base set from the committed sources in
 ``build/handoff/base/LEVEL/``, and ``make handoff-eco`` the ECO set in
@@ -234,8 +235,8 @@ level               base                                  ECO
 =================== ===================================== =======================================
 ``chives_gbe``      ``SPILL_ARENA`` (0x0D) reads 0        ``SPILL_ARENA`` counts spill beats for a
                                                           full arena, 16 bits, wraps to 0, cleared
-                                                          by a core reset; 197 cells added, 2
-                                                          resized and 57 removed
+                                                          by a core reset; 199 cells added, 2
+                                                          resized and 64 removed
 ``gbe_slice``       SUM wraps on signed overflow; the     SUM saturates and sets the sticky flag in
                     dispatch credit, 11 cells added and   bit 104 of the accumulator word; 193
                     none moved on the routed base         cells added and 5 moved on the base
@@ -245,43 +246,40 @@ level               base                                  ECO
 
 The ECO top adds 16 flops to scan chain 20 for the counter, 16 to chain 20
 for the counter's bits of the status snapshot, and 16 to chain 23 for their
-ring-side copy. Chain 20 grows from 2,058 to 2,090 flops and chain 23 from
+ring-side copy. Chain 20 grows from 2,059 to 2,091 flops and chain 23 from
 272 to 288 (``make check-scan-chives_gbe`` and ``make
-eco-scan-spill_counter``). The
-ECO top's figures are in the run record *Spill counter ECO on the routed
-top*.
+eco-scan-spill_counter``). The ECO top's figures are in the run records
+*Spill counter ECO on the routed top* and, for the top laid out again,
+*Status snapshot after a short core reset*.
 
 Known limits
 ------------
 
 Neither revision is signed off in full. ``make signoff`` as one command
-from a clean checkout at ``a69349c`` (run record *Release sign-off of
-1.3*) gives SIGNOFF PASS at the release bars for the slice, the hash
-partition and the ECO slice, so each partition is signed off on its own
-design bench alone with nothing open. Both tops read SIGNOFF OPEN by a
-plain run, on the mutant score alone, which stands in
-``signoff/pending``. The figures below come from that run and from the
-project's own checks.
+from a clean checkout at ``8075bcb`` (run record *Status snapshot after a
+short core reset*, Sign-off from a clean checkout) gives SIGNOFF PASS at
+the release bars for the slice, the hash partition and the ECO slice, so
+each partition is signed off on its own design bench alone with nothing
+open, and SIGNOFF OPEN for both tops by a plain run, on the mutant score
+alone, which stands in ``signoff/pending``. The figures below come from
+that run and from the project's own checks in it.
 
 - The top's mutant score is 25 of 30 against 26 in both revisions. The
   hash partition's CRC sums by byte lane brought a mutant that inverts one
   fingerprint bit of every key alike, which no port shows (run record
   *Mutant scores of the testbench*). The slice's own bench, its design
-  bench, catches 26 of 30 of the slice's draw, the least that the bar
-  allows, and 27 of 30 of the ECO slice's, one above it.
+  bench, catches 27 of 30 of the slice's draw and 28 of 30 of the ECO
+  slice's.
 - The ingress window meets timing at every port, flat and at the top, but
-  ``in_tdata`` keeps only +2.8 ps of hold at FF in the flat engine (+4.4 ps
-  in release 1.2), with +23.1 ps of setup at SS (run records *Top outline
-  of release 1.1*, *Ingress window* and *Dispatch credit*). The ECO
-  revision's flat timing reads +20.5 ps of setup and +2.8 ps of hold over
-  the whole engine, its worst hold on the same ports.
-- The release sign-off's slice draw left one mutant of the dispatch credit
-  (23) uncaught by the slice's ten sign-off runs. Two second-cycle runs
-  that catch it joined those runs after the release sign-off and were
-  judged by a partial run only (run record *Mutant scores of the
-  testbench*, Release 1.3).
+  ``in_tdata`` keeps only +3.7 ps of hold at FF in the flat engine, and
+  +3.1 ps in the ECO revision's (run records *Top outline of release 1.1*,
+  *Ingress window* and *Status snapshot after a short core reset*). The
+  flat engine's worst setup is +14.1 ps in both revisions.
+- A stream of hits on 48-byte keys spread over the slices is taken at 976
+  to 984 rows a kilocycle, under the specification's 995 (*Chives-GBE
+  interface*, Timing at the ports).
 - Every figure that rests on an SRAM's timing view is an estimate, since the
   views are typical only; the slice's repairs time its SRAM reads at 300 ps
   (run record *SRAM read budget*).
-- The top's ECO adds 197 cells against the limit of 200, so a later
-  change to the same top has little room.
+- The top's ECO adds 199 cells against the limit of 200, so a later
+  change to the same top has one cell of room.

@@ -1,6 +1,44 @@
 Release notes
 =============
 
+After release 1.3
+-----------------
+
+These changes follow release 1.3 and are not released. They change the
+top's RTL in both revisions; the partitions' RTL and layouts stay as they
+are.
+
+- The status snapshot's handshake is reset with the ring side, by the ring
+  reset brought into the core domain through a two-flop synchronizer, and a
+  core reset only pauses its core side. A core reset shorter than the
+  handshake's round trip had let the ring side copy the holding register
+  within a core period of its reload, so that one read could mix two
+  snapshots (run record *Status snapshot after a short core reset*).
+- The configuration handshake's acknowledge synchronizer has no reset, so
+  that a core reset no longer makes the core forget an acknowledge that
+  the ring side holds.
+- Both tops were laid out again by their flow from the new netlist. The
+  spill counter's script puts the buffer of a far net at its loads with
+  repeaters on the way, and adds 199 cells on the new base top.
+- The engine's bench gains the run ``status_reset`` with a monitor of both
+  handshakes, and a unit bench of the status snapshot runs core resets of
+  1 to 15 cycles (``make check-status-reset``). The run ``spread_48``
+  measures 48-byte keys spread over the slices: 976 to 984 rows a
+  kilocycle, a listed miss against 995 (``make eco-spread-48``).
+- The waivers of the spare accumulator bits name bits 105 to 127 one by
+  one, so that they no longer cover payload bits 11 and 12.
+- *Chives-GBE interface*, the integration notes and the specification say
+  what ``ROWS`` counts, each reset's least low time, the time to the next
+  stream, the end of ``STATUS`` bit 1, the age of a snapshot, a node's
+  latency, a held egress, a stopped core clock and a configuration written
+  between streams.
+
+``make signoff`` as one command from a clean checkout at ``8075bcb`` (run
+record *Status snapshot after a short core reset*, Sign-off from a clean
+checkout) gives SIGNOFF PASS at the release bars for ``gbe_slice``,
+``gbe_hash`` and ``gbe_slice_eco``, and SIGNOFF OPEN for ``chives_gbe``
+and ``chives_gbe-eco`` on their mutant row alone, and ends with status 0.
+
 Release 1.3
 -----------
 

@@ -594,3 +594,13 @@ and 28. Lines and branches stay at 99.6% and 98.4%, and the twelve runs
 take 0.30 s of RTL simulation. Not run with the twelve runs: gate
 simulation, the ECO slice's draw, and a whole sign-off; the next ``make
 signoff`` judges them.
+
+``make signoff`` from a clean checkout at ``8075bcb`` (run record *Status
+snapshot after a short core reset*, Sign-off from a clean checkout) ran
+them with the twelve runs at the release bars: the slice caught 27 of 30
+and 20 of 20 (survivors 8, 22 and 28), its gate simulation passed 24 of
+24, and the ECO slice caught 28 of 30 and 20 of 20 (survivors 8 and 23,
+its 23 being the directory-word bit that is the slice's 22), its gate
+simulation also 24 of 24. The slice's
+22 (``u_decide.e1_dir[224]`` stuck at 1) and 28 (``u_decide.e2_follow_pred``
+stuck at 0) were not analysed, and no test was added for them.

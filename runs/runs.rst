@@ -120,6 +120,23 @@ gbe_hash   1.3, release bars    GDS            +4.3    0       +11.2  -        0
 gbe_slice  ECO 1.3, bars        GDS            +44.4   0       +7.5   -        0     14098   *Release sign-off of 1.3*
 chives_gbe 1.3 sign-off         GDS            +20.2   0       +5.9   5        0     -       *Release sign-off of 1.3*
 chives_gbe ECO 1.3 sign-off     GDS            +20.2   0       +6.7   -        0     -       *Release sign-off of 1.3*
+chives_gbe handshake reset      GDS            +15.4   0       +7.3   4        -     -       *Status snapshot after a short core reset*
+chives_gbe flat, handshake      flat, routed   +14.1   0       +3.7   -        -     -       *Status snapshot after a short core reset*
+chives_gbe ECO, buffer at drive ECO, routed    +15.4   0       +8.0   -        -     -       *Status snapshot after a short core reset*
+chives_gbe ECO, repeaters       ECO, routed    +15.4   0       +7.2   -        -     -       *Status snapshot after a short core reset*
+chives_gbe flat, ECO handshake  flat, routed   +14.1   0       +3.1   -        -     -       *Status snapshot after a short core reset*
+gbe_slice  handshake, bars      GDS            +43.7   0       +7.5   5        0     14079   *Status snapshot after a short core reset*
+gbe_hash   handshake, bars      GDS            +4.3    0       +11.2  -        0     3319    *Status snapshot after a short core reset*
+gbe_slice  ECO handshake, bars  GDS            +44.4   0       +7.5   -        0     14098   *Status snapshot after a short core reset*
+chives_gbe handshake sign-off   GDS            +15.4   0       +7.3   4        0     -       *Status snapshot after a short core reset*
+chives_gbe ECO new top sign-off GDS            +15.4   0       +7.2   -        0     -       *Status snapshot after a short core reset*
+gbe_slice  make signoff 8075bcb GDS            +43.7   0       +7.5   5        0     14079   *Status snapshot after a short core reset*
+gbe_hash   make signoff 8075bcb GDS            +4.3    0       +11.2  -        0     3319    *Status snapshot after a short core reset*
+gbe_slice  ECO, signoff 8075bcb GDS            +44.4   0       +7.5   -        0     14098   *Status snapshot after a short core reset*
+chives_gbe make signoff 8075bcb GDS            +15.4   0       +7.3   4        0     -       *Status snapshot after a short core reset*
+chives_gbe ECO, signoff 8075bcb GDS            +15.4   0       +7.2   -        0     -       *Status snapshot after a short core reset*
+chives_gbe flat, 8075bcb        flat, routed   +14.1   0       +3.7   -        -     -       *Status snapshot after a short core reset*
+chives_gbe flat, ECO 8075bcb    flat, routed   +14.1   0       +3.1   -        -     -       *Status snapshot after a short core reset*
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
 
 The top's overflow of 4 in the row of the 1.1 sign-off was not read again
