@@ -51,24 +51,29 @@ bench: ## run every testbench run in the simulator, outside sign-off
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
 
-# Rows with 48-byte keys spread over the slices, a run for each seed, each
-# held to 995 rows a kilocycle. It misses that bar, so it stands outside make
-# bench, and make eco-spread-48 runs it on both revisions' sources.
-SPREAD_48_SEEDS ?= 1 2 3 4 5 6 7 8
+# Rows spread over the slices by their hash, over many key sets: each run
+# of SPREAD_RUNS for seeds 1 to SPREAD_KEY_SETS, a new key set each seed,
+# every key set held to 995 rows a kilocycle. Keys of at most 16 bytes take
+# one arena read a hit and meet it (SPREAD_FULL_RATE_RUNS); mixes with longer
+# keys miss it at some or all key sets (SPREAD_LONG_KEY_RUNS), a listed miss.
+# make eco-spread-full-rate and eco-spread-long-keys run them on both
+# revisions' sources.
+SPREAD_FULL_RATE_RUNS := spread_16 spread_8_16
+SPREAD_LONG_KEY_RUNS  := spread_48 spread_8_48 spread_mix8 spread_32 spread_8_32
+SPREAD_RUNS     ?= $(SPREAD_FULL_RATE_RUNS)
+SPREAD_KEY_SETS ?= 1024
+SPREAD_DIR      := $(BENCH_DIR)/spread
 
-.PHONY: check-spread-48
-check-spread-48: ## rows a kilocycle of 48-byte keys spread over the slices, one spread_48 run a seed, against 995
-	@mkdir -p $(BENCH_DIR)
+.PHONY: check-spread-keys
+check-spread-keys: ## rows a kilocycle of the SPREAD_RUNS over SPREAD_KEY_SETS key sets each, against 995
+	@mkdir -p $(SPREAD_DIR)
 	@$(MAKE) --no-print-directory $(BENCH_BIN)
-	@status=0; for seed in $(SPREAD_48_SEEDS); do \
-	  log=$(BENCH_DIR)/spread_48_seed_$$seed.log; \
-	  timeout 120 $(BENCH_BIN) +test=spread_48 +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	  printf 'seed %-4s %-22s %s\n' $$seed "$${verdict:-BENCH FAIL (no verdict)}" "$$(grep -h '^FIGURE spread48' $$log)"; \
-	  grep -m1 -E '^ERROR|%Error' $$log | sed 's/^/    first: /'; \
-	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
-	done; \
-	test $$status = 0 && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
+	@for run in $(SPREAD_RUNS); do rm -f $(SPREAD_DIR)/$${run}_seed_*.log; done
+	@for run in $(SPREAD_RUNS); do for seed in $$(seq 1 $(SPREAD_KEY_SETS)); do echo $$run $$seed; done; done | \
+	  xargs -P $(THREADS) -n 2 sh -c 'timeout 120 $(abspath $(BENCH_BIN)) +test=$$0 +seed=$$1 \
+	    +period_ns=$(BENCH_PERIOD) > $(SPREAD_DIR)/$$0_seed_$$1.log 2>&1; exit 0'
+	@python3 scripts/spread_rates.py --logs $(SPREAD_DIR) --runs $(SPREAD_RUNS) \
+	  --key-sets $(SPREAD_KEY_SETS) --bar 995 && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
 
 # SLICE BENCH
 SLICE_BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gbe_slice.json"))["files"]))')

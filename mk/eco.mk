@@ -184,20 +184,30 @@ eco-engine-bench-dispatch_credit: ## the engine's bench on the RTL with the disp
 	$(call eco_copy_made,dispatch_credit)
 	$(call eco_make,dispatch_credit) bench THREADS=$(ECO_JOBS)
 
-# 48-byte keys spread over the slices, on the sources of both revisions: the
-# copy with the dispatch credit (the base revision's slice) and the copy with
-# every change (the ECO revision). It fails against 995 rows a kilocycle and
-# stands as a listed miss in signoff/pending.
-.PHONY: eco-spread-48
-eco-spread-48: ## check-spread-48 on the base revision's sources (dispatch credit) and the ECO revision's
-	$(call eco_copy_made,dispatch_credit)
-	$(call eco_copy_made,revision)
-	@status=0; \
-	echo "base revision (copy with the dispatch credit)"; \
-	$(call eco_make,dispatch_credit) check-spread-48 THREADS=$(ECO_JOBS) || status=1; \
-	echo "ECO revision (copy with every change)"; \
-	$(call eco_make,revision) check-spread-48 THREADS=$(ECO_JOBS) || status=1; \
-	exit $$status
+# Rows spread over the slices, on the sources of both revisions: the copy
+# with the dispatch credit (the base revision's slice) and the copy with
+# every change (the ECO revision). Keys of at most 16 bytes meet 995 rows a
+# kilocycle at every key set; mixes with longer keys miss it, a listed miss
+# in signoff/pending.
+.PHONY: eco-spread-full-rate eco-spread-long-keys
+eco-spread-full-rate: ## check-spread-keys of keys up to 16 bytes on both revisions' sources
+	$(call eco_spread,$(SPREAD_FULL_RATE_RUNS))
+
+eco-spread-long-keys: ## check-spread-keys of mixes with keys over 16 bytes on both revisions' sources
+	$(call eco_spread,$(SPREAD_LONG_KEY_RUNS))
+
+# $(1) runs
+define eco_spread
+$(call eco_copy_made,dispatch_credit)
+$(call eco_copy_made,revision)
+@status=0; \
+echo "base revision (copy with the dispatch credit)"; \
+$(call eco_make,dispatch_credit) check-spread-keys SPREAD_RUNS="$(1)" THREADS=$(ECO_SPREAD_JOBS) || status=1; \
+echo "ECO revision (copy with every change)"; \
+$(call eco_make,revision) check-spread-keys SPREAD_RUNS="$(1)" THREADS=$(ECO_SPREAD_JOBS) || status=1; \
+exit $$status
+endef
+ECO_SPREAD_JOBS ?= 8
 
 # The ready path and the dispatch inputs timed on the routed base and on the
 # slice with the dispatch credit, for the change's run record, in

@@ -35,7 +35,7 @@ SIGNOFF_JOBS_TOP ?= 7
 SIGNOFF_LEVELS := gbe_slice gbe_hash chives_gbe
 SIGNOFF_ECO_LEVELS := gbe_slice_eco chives_gbe_eco
 SIGNOFF_OWN_CHECKS += check-scan check-xprop check-xprop-netlist check-reset-timing \
-  check-latency check-latency-alias check-status-reset eco-spread-48 \
+  check-latency check-latency-alias check-status-reset eco-spread-full-rate eco-spread-long-keys \
   check-floorplan-gbe_slice check-floorplan-gbe_hash check-floorplan-chives_gbe \
   $(BASE_ECO_CHECKS)
 

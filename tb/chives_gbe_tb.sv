@@ -20,7 +20,7 @@ module chives_gbe_tb;
   localparam longint STALL_CYCLES = 30000;
   localparam int RING_TIMEOUT = 4000;        // ring cycles from queueing a frame to its return
   localparam longint MIN_ROWS_PER_KCYCLE = 990;
-  localparam longint MIN_SPREAD_48_ROWS_PER_KCYCLE = 995;
+  localparam longint MIN_SPREAD_KEYS_ROWS_PER_KCYCLE = 995;  // the generated spread runs
   localparam int STATUS_RESETS = 300;        // short core resets of status_reset
   localparam int STATUS_RESET_LONGEST = 15;  // clk edges
   localparam int MAX_COLLIDE_CYCLES = 16;    // a row, new keys of one bucket
@@ -218,14 +218,16 @@ module chives_gbe_tb;
   endfunction
 
   // GENERATED CASES
-  // spread_48 and status_reset draw their keys and rows from the seed, so
-  // that every seed gives a new case. A key's slice and bucket come from the
-  // CRC-32C of the masked key, computed here as the hash partition does.
+  // The generated spread runs and status_reset draw their keys and rows
+  // from the seed, so that every seed gives a new key set. A key's slice and
+  // bucket come from the CRC-32C of the masked key, computed here as the
+  // hash partition does.
   localparam logic [31:0] CRC32C_POLY = 32'h1EDC6F41;
-  localparam int SPREAD_48_KEYS = 256;
-  localparam int SPREAD_48_HITS = 9000;
-  localparam int SPREAD_48_SKIP = 500;       // hits before the window
-  localparam int SPREAD_48_WINDOW = 8000;
+  localparam int SPREAD_KEYS = 256;
+  localparam int SPREAD_IDLE = 100;          // idle cycles between the keys and the hits
+  localparam int SPREAD_HITS = 9000;
+  localparam int SPREAD_SKIP = 500;          // hits before the window
+  localparam int SPREAD_WINDOW = 8000;
   localparam int STATUS_RESET_KEYS = 64;
   localparam int STATUS_RESET_ROWS = 2000;
 
@@ -340,20 +342,69 @@ module chives_gbe_tb;
     streams_mem[s + 1] = '0;
   endfunction
 
-  // Byte mode with the length byte at 56: every key inserted once, then
-  // hits on keys drawn at random
-  function automatic void make_spread_48();
+  // The generated spread runs differ in their keys' lengths alone:
+  //   spread_48     every key 48 bytes
+  //   spread_8_48   each key's length drawn uniformly from 8 to 48 bytes
+  //   spread_mix8   each key's length drawn from the eight lengths of the
+  //                 spread run (8, 12, 16, 20, 24, 32, 40 and 48 bytes)
+  //   spread_32     every key 32 bytes
+  //   spread_8_32   each key's length drawn uniformly from 8 to 32 bytes
+  //   spread_16     every key 16 bytes
+  //   spread_8_16   each key's length drawn uniformly from 8 to 16 bytes
+  function automatic bit is_spread_keys_run(string name);
+    return name == "spread_48" || name == "spread_8_48" || name == "spread_mix8" ||
+           name == "spread_32" || name == "spread_8_32" || name == "spread_16" ||
+           name == "spread_8_16";
+  endfunction
+
+  function automatic int spread_key_length();
+    int mix8 [8] = '{8, 12, 16, 20, 24, 32, 40, 48};
+    case (test)
+      "spread_48":   return 48;
+      "spread_8_48": return $urandom_range(48, 8);
+      "spread_mix8": return mix8[$urandom_range(7)];
+      "spread_32":   return 32;
+      "spread_8_32": return $urandom_range(32, 8);
+      "spread_16":   return 16;
+      default:       return $urandom_range(16, 8);
+    endcase
+  endfunction
+
+  // Byte mode with the length byte at 56, the other registers at their
+  // reset values: every key sent once, so that each makes a group, then
+  // SPREAD_IDLE idle cycles and hits on keys drawn uniformly at random.
+  // in_tvalid is high in every cycle of the hits and out_tready throughout;
+  // the rate is taken over SPREAD_WINDOW hits from hit SPREAD_SKIP on.
+  // The figure spread_busiest_slice_reads_per_krow is the arena reads that
+  // the window's hits ask of the busiest slice, per thousand rows: one read
+  // a 16-byte unit of key. Above 1,000 that slice alone keeps the engine
+  // under one row a cycle.
+  function automatic void make_spread_keys();
     int hit;
-    put_stream(0, 16'h3880, 0, SPREAD_48_KEYS + SPREAD_48_HITS, 0, SPREAD_48_KEYS);
+    int k;
+    int reads [4];
+    int busiest;
+    reads = '{0, 0, 0, 0};
+    put_stream(0, 16'h3880, 0, SPREAD_KEYS + SPREAD_HITS, 0, SPREAD_KEYS);
     for (int k = 0; k < stream_keys(0); k++)
-      put_key(k, 0, 48);
+      put_key(k, 0, spread_key_length());
     set_expectations(0, stream_keys(0));
     for (int k = 0; k < stream_keys(0); k++)
       put_row(k, k, random_value(), 1'b1, 0, 1'b0);
-    for (hit = 0; hit < stream_rows(0) - stream_keys(0); hit++)
-      put_row(stream_keys(0) + hit, $urandom_range(stream_keys(0) - 1), random_value(), 1'b1,
-              (hit >= SPREAD_48_SKIP && hit < SPREAD_48_SKIP + SPREAD_48_WINDOW) ? FLAG_WINDOW : 0,
-              hit == SPREAD_48_HITS - 1);
+    for (hit = 0; hit < stream_rows(0) - stream_keys(0); hit++) begin
+      k = $urandom_range(stream_keys(0) - 1);
+      put_row(stream_keys(0) + hit, k, random_value(), 1'b1,
+              (hit >= SPREAD_SKIP && hit < SPREAD_SKIP + SPREAD_WINDOW) ? FLAG_WINDOW : 0,
+              hit == SPREAD_HITS - 1);
+      if (hit >= SPREAD_SKIP && hit < SPREAD_SKIP + SPREAD_WINDOW)
+        reads[key_slice(k)] += key_units(k);
+    end
+    rows_mem[stream_keys(0)][599:592] = 8'(SPREAD_IDLE);
+    busiest = 0;
+    foreach (reads[i])
+      if (reads[i] > busiest)
+        busiest = reads[i];
+    $display("FIGURE spread_busiest_slice_reads_per_krow %0d", busiest * 1000 / SPREAD_WINDOW);
   endfunction
 
   // One stream of 8-byte keys in fixed mode, which the short core resets
@@ -1362,13 +1413,13 @@ module chives_gbe_tb;
       rate = longint'(window_rows) * 1000 / total;
       if (test == "spread")
         $display("FIGURE spread_rows_per_kcycle %0d", rate);
-      else if (test == "spread_48")
-        $display("FIGURE spread48_rows_per_kcycle %0d", rate);
+      else if (is_spread_keys_run(test))
+        $display("FIGURE %s_rows_per_kcycle %0d", test, rate);
       else
         $display("FIGURE same_group_rows_per_kcycle %0d", rate);
-      if (rate < (test == "spread_48" ? MIN_SPREAD_48_ROWS_PER_KCYCLE : MIN_ROWS_PER_KCYCLE))
+      if (rate < (is_spread_keys_run(test) ? MIN_SPREAD_KEYS_ROWS_PER_KCYCLE : MIN_ROWS_PER_KCYCLE))
         fail($sformatf("%0d rows in %0d cycles, below one row a cycle", window_rows, total));
-    end else if (test == "spread" || test == "r10_clustered_48" || test == "spread_48") begin
+    end else if (test == "spread" || test == "r10_clustered_48" || is_spread_keys_run(test)) begin
       fail("throughput window not measured");
     end
     if (test == "status_reset") begin
@@ -1483,7 +1534,8 @@ module chives_gbe_tb;
     end
     case (test)
       "spread", "collide", "r10_clustered_48", "r9_alias", "r1_stale_directory", "r4_stream_barrier",
-      "spread_48": ;
+      "spread_48", "spread_8_48", "spread_mix8", "spread_32", "spread_8_32", "spread_16",
+      "spread_8_16": ;
       "spill_storm_backpressure": begin
         out_ready_pct = 40;
         out_hold_pct = 8;
@@ -1529,8 +1581,8 @@ module chives_gbe_tb;
       ring_phase_ns = real'($urandom_range(4999)) / 1000.0;
     start_ring_clock();
 
-    if (test == "spread_48") begin
-      make_spread_48();
+    if (is_spread_keys_run(test)) begin
+      make_spread_keys();
     end else if (test == "status_reset") begin
       make_status_reset();
     end else begin

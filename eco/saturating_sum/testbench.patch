@@ -1,6 +1,6 @@
 --- a/tb/chives_gbe_tb.sv
 +++ b/tb/chives_gbe_tb.sv
-@@ -816,12 +816,25 @@
+@@ -867,12 +867,25 @@
    // PER KEY STATE
    int exp_count [MAX_KEYS];
    logic [63:0] exp_sum [MAX_KEYS];
@@ -26,7 +26,7 @@
    function automatic string spill_name(int k, logic [63:0] value);
      return $sformatf("%0d:%016h", k, value);
    endfunction
-@@ -831,7 +844,7 @@
+@@ -882,7 +895,7 @@
      string name;
      k = row_key(i);
      exp_count[k]++;
@@ -35,7 +35,7 @@
      accept_cycle[i] = cycle;
      name = spill_name(k, row_value(i));
      if (spill_avail.exists(name))
-@@ -1018,6 +1031,9 @@
+@@ -1069,6 +1082,9 @@
          if (group_count[k] != 40'(exp_count[k]) || group_sum[k] != exp_sum[k])
            fail($sformatf("stream %0d key %0d: SUM %016h COUNT %0d, expected %016h COUNT %0d",
                           s, k, group_sum[k], group_count[k], exp_sum[k], exp_count[k]));
@@ -45,7 +45,7 @@
          if (key_expect(k) != 15 && key_expect(k) != 0)
            fail($sformatf("stream %0d key %0d: a group where the rows of its bucket in order spill", s, k));
          continue;
-@@ -1062,8 +1078,8 @@
+@@ -1113,8 +1129,8 @@
          fail($sformatf("egress key length %0d", length));
        else if (length < 48 && (key >> (8 * length)) != '0)
          fail($sformatf("egress key of length %0d has bytes set past its length", length));
@@ -56,7 +56,7 @@
        if (kind != 0 && payload[127:64] != '0)
          fail("spill payload bits 127:64 not zero");
        if (kind != 0 && last)
-@@ -1085,6 +1101,7 @@
+@@ -1136,6 +1152,7 @@
            group_seen[k]++;
            group_sum[k] = payload[63:0];
            group_count[k] = payload[103:64];
@@ -64,7 +64,7 @@
            groups_total++;
          end else begin
            name = spill_name(k, payload[63:0]);
-@@ -1469,8 +1486,10 @@
+@@ -1520,8 +1537,10 @@
      for (int k = 0; k < MAX_KEYS; k++) begin
        exp_count[k] = 0;
        exp_sum[k] = '0;

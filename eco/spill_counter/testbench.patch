@@ -22,7 +22,7 @@
    endfunction
    function automatic int stream_first_key(int s);
      return int'(streams_mem[s][127:112]);
-@@ -400,11 +400,13 @@
+@@ -451,11 +451,13 @@
    longint rows_total = 0;
    longint groups_total = 0;
    longint spill_bucket_total = 0;
@@ -36,7 +36,7 @@
    longint hist_streams [HISTORY];
    int hist_next = 0;
    longint core_reset_start = -1000000;
-@@ -417,6 +419,7 @@
+@@ -468,6 +470,7 @@
        hist_rows[hist_next] <= rows_total;
        hist_groups[hist_next] <= groups_total;
        hist_spills[hist_next] <= spill_bucket_total;
@@ -44,7 +44,7 @@
        hist_streams[hist_next] <= streams_total;
        hist_next <= (hist_next + 1) % HISTORY;
      end
-@@ -428,6 +431,7 @@
+@@ -479,6 +482,7 @@
        REG_ROWS_HI: return (rows_total >> 16) & 64'hFFFF;
        REG_GROUPS: return groups_total & 64'hFFFF;
        REG_SPILL_BUCKET: return spill_bucket_total & 64'hFFFF;
@@ -52,7 +52,7 @@
        REG_STREAMS: return streams_total & 64'hFFFF;
        default: return 0;
      endcase
-@@ -439,6 +443,7 @@
+@@ -490,6 +494,7 @@
        REG_ROWS_HI: return (hist_rows[i] >> 16) & 64'hFFFF;
        REG_GROUPS: return hist_groups[i] & 64'hFFFF;
        REG_SPILL_BUCKET: return hist_spills[i] & 64'hFFFF;
@@ -60,7 +60,7 @@
        REG_STREAMS: return hist_streams[i] & 64'hFFFF;
        default: return 0;
      endcase
-@@ -597,8 +602,6 @@
+@@ -648,8 +653,6 @@
          entry.exact = 1'b1;
        end else if (!(address >= REG_STATUS && address <= REG_STREAMS)) begin
          entry.exact = 1'b1;
@@ -69,7 +69,7 @@
        end
      end
      ring_pending.push_back(entry);
-@@ -696,7 +699,10 @@
+@@ -747,7 +750,10 @@
      end
      check_counter(address, value, ring_sent[entry.tag]);
      slot = int'(address[3:0]);
@@ -81,7 +81,7 @@
          && core_reset_end + SNAPSHOT_AGE < last_read_sent[slot]
          && ring_reset_end + SNAPSHOT_AGE < last_read_sent[slot])
        fail($sformatf("register 0x%02h went back from %0d to %0d without a core reset",
-@@ -1106,6 +1112,7 @@
+@@ -1157,6 +1163,7 @@
              spill_bucket_total++;
            end else begin
              spill_arena[k]++;
@@ -89,7 +89,7 @@
            end
          end
        end
-@@ -1129,6 +1136,7 @@
+@@ -1180,6 +1187,7 @@
      if (abort_check >= 0 && !rst_n) begin
        groups_total = 0;
        spill_bucket_total = 0;
@@ -97,7 +97,7 @@
        streams_total = 0;
        check_stream = abort_check;
        open_check(abort_check);
-@@ -1340,12 +1348,14 @@
+@@ -1391,12 +1399,14 @@
      if (value != 16'(spill_bucket_total))
        fail($sformatf("SPILL_BUCKET %0d, expected %0d", value, spill_bucket_total));
      ring_read(REG_SPILL_ARENA, value);
@@ -114,7 +114,7 @@
      $display("STATUS reads checked: %0d with rows entering, %0d in a held drain",
               status_open_reads, status_drain_reads);
    endtask
-@@ -1417,9 +1427,26 @@
+@@ -1468,9 +1478,26 @@
        end
      end
      $display("longest spill latency %0d cycles", spill_latency_max);
@@ -141,7 +141,7 @@
    // Abort a stream partway with a core reset.
    task automatic abort_stream(int s);
      while (!(stream_accepted[s] >= stream_abort_after(s)))
-@@ -1435,6 +1462,8 @@
+@@ -1486,6 +1513,8 @@
      end
      if (test == "status_reset" && s == 0)
        short_core_resets();
@@ -150,7 +150,7 @@
      if (test == "ring_reset" && s == 0) begin
        while (!(stream_accepted[0] >= 300))
          @(posedge clk);
-@@ -1460,6 +1489,7 @@
+@@ -1511,6 +1540,7 @@
        hist_rows[i] = 0;
        hist_groups[i] = 0;
        hist_spills[i] = 0;
@@ -158,7 +158,7 @@
        hist_streams[i] = 0;
      end
      for (int i = 0; i < 16; i++) begin
-@@ -1508,6 +1538,9 @@
+@@ -1560,6 +1590,9 @@
          ring_poll = 1'b1;
          drain_hold_stream = 1;
        end
