@@ -275,9 +275,15 @@ that run and from the project's own checks in it.
   +3.1 ps in the ECO revision's (run records *Top outline of release 1.1*,
   *Ingress window* and *Status snapshot after a short core reset*). The
   flat engine's worst setup is +14.1 ps in both revisions.
-- A stream of hits on 48-byte keys spread over the slices is taken at 976
-  to 984 rows a kilocycle, under the specification's 995 (*Chives-GBE
-  interface*, Timing at the ports).
+- Rows spread over the slices are taken at one row a cycle only for keys
+  of at most 16 bytes (999 to 1,000 rows a kilocycle over 1,024 key sets).
+  Each of the five mixes of longer keys that the testbench runs falls
+  under the specification's 995 at some or all key sets: over 1,024 key
+  sets, 908 to 991 for keys of 48
+  bytes, 935 to 994 for 32 bytes, 965 to 999 for lengths drawn uniformly
+  from 8 to 48 bytes, 958 to 1,000 from 8 to 32 and 988 to 1,000 for the
+  eight lengths of the testbench's spread run (*Chives-GBE interface*,
+  Timing at the ports).
 - Every figure that rests on an SRAM's timing view is an estimate, since the
   views are typical only; the slice's repairs time its SRAM reads at 300 ps
   (run record *SRAM read budget*).

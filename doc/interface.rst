@@ -184,11 +184,22 @@ Timing at the ports
   compared first or neither matches. It adds two cycles at 32 key bytes
   compared per cycle and three at 16.
 - When the hash spreads rows over the slices, at any key length, the engine
-  is to take one row a cycle. It does so for keys of mixed lengths (997 rows
-  a kilocycle in the testbench's spread run), but a stream of hits on
-  48-byte keys is taken at 976 to 984 rows a kilocycle over eight seeds (run
-  ``spread_48`` of the engine's testbench), under the bar of 995: a listed
-  miss. New keys that collide in one bucket take at most 16 cycles a row.
+  is to take one row a cycle (the bar of 995 rows a kilocycle). It does so
+  for keys of at most 16 bytes: 999 to 1,000 rows a kilocycle over 1,024
+  key sets, each 256 random keys with 9,000 hits, of 16-byte keys and of
+  lengths drawn uniformly from 8 to 16 bytes (runs ``spread_16`` and
+  ``spread_8_16`` of the engine's testbench). With longer keys the rate
+  depends on the key set, and each of the five mixes of longer keys that
+  the testbench runs falls under 995 at some or all key sets, a listed
+  miss, the same in both revisions. Over the same 1,024 key sets, keys of
+  48 bytes give
+  908 to 991 (``spread_48``) and keys of 32 bytes 935 to 994
+  (``spread_32``), every key set under 995; lengths drawn uniformly from 8
+  to 48 bytes give 965 to 999 (``spread_8_48``, 635 key sets under 995),
+  from 8 to 32 bytes 958 to 1,000 (``spread_8_32``, 40 under), and from
+  the eight lengths of the testbench's spread run (8 to 48 bytes) 988 to
+  1,000 (``spread_mix8``, 59 under). New keys that collide in one bucket
+  take at most 16 cycles a row.
 - With 64 rows in flight or parked, ``in_tready`` falls until room returns. A
   held egress holds back only the rows that may spill, so it stops the
   ingress once they fill the engine.

@@ -22,9 +22,14 @@ are.
   repeaters on the way, and adds 199 cells on the new base top.
 - The engine's bench gains the run ``status_reset`` with a monitor of both
   handshakes, and a unit bench of the status snapshot runs core resets of
-  1 to 15 cycles (``make check-status-reset``). The run ``spread_48``
-  measures 48-byte keys spread over the slices: 976 to 984 rows a
-  kilocycle, a listed miss against 995 (``make eco-spread-48``).
+  1 to 15 cycles (``make check-status-reset``).
+- The engine's bench gains seven generated spread runs of 256 random keys,
+  which differ in the keys' lengths, and ``make check-spread-keys`` runs
+  each on 1,024 key sets. Keys of at most 16 bytes take 999 to 1,000 rows a
+  kilocycle (``make eco-spread-full-rate``). The five mixes with longer
+  keys fall under 995 at some or all key sets, down to 908 for 48-byte keys, a listed
+  miss in both revisions (``make eco-spread-long-keys``; *Chives-GBE
+  interface*, Timing at the ports).
 - The waivers of the spare accumulator bits name bits 105 to 127 one by
   one, so that they no longer cover payload bits 11 and 12.
 - *Chives-GBE interface*, the integration notes and the specification say

@@ -10,11 +10,12 @@ sets the core clock at 1.067 GHz (937 ps). The engine is built on ASAP7 and
 signed off at SS (0.63 V, 100 C) for setup and at FF for hold.
 
 When the hash spreads rows over its four slices, at any key length, the
-engine is to take one row a cycle. A stream of hits on 48-byte keys that the
-hash spreads over the slices misses this, at 976 to 984 rows a kilocycle
-(run ``spread_48`` of the engine's testbench) under the bar of 995, a listed
-miss explained under Key compare width. New keys that collide
-in one bucket take up to 16 cycles a row. Everything that can be seen at the
+engine is to take one row a cycle. It does so for keys of at most 16 bytes.
+Each of the five mixes of longer keys that the testbench runs falls under
+the bar of 995 rows a kilocycle at some or all of 1,024 key sets, down to
+908 for keys of 48 bytes and 935 for keys of 32 bytes: a listed miss,
+explained under Key compare width. New keys that collide in one bucket take up to 16
+cycles a row. Everything that can be seen at the
 ports and registers is specified in *Chives-GBE interface*, and this
 document does not repeat it.
 
@@ -273,16 +274,24 @@ engine 36% over the estimate, so 16 is the setting nearest it.
 At 16 a 48-byte key needs three arena reads instead of two. That costs one
 edge of latency (edge 15, against 14 at 32) and one edge more on an alias.
 Rows of one group back to back are not slowed, because they resolve on the
-last-group register without an arena read. The 8-row input queue absorbs the
-arena load of mixed key lengths, but not that of a run of 48-byte hits. Such a
-hit holds its slice's arena port for three reads, so a slice serves one such
-row every three cycles. Runs of rows to one slice then fill its input queue,
-and the replays of the rows parked meanwhile take ingress cycles. Rows of
-48-byte keys spread over the slices therefore take 976 to 984 rows a kilocycle
-(run ``spread_48`` of the engine's testbench), under the bar of 995, which is
-a listed miss of this release. The testbench's spread run measures the
-sustained throughput at this setting, and its clustered run the throughput
-of rows with 48-byte keys. Run record *Testbench runs* gives their figures.
+last-group register without an arena read. A hit of a key of at most 16
+bytes takes one arena read, one of 17 to 32 bytes two, and one of 33 to 48
+bytes three, which hold the slice's arena port. The 8-row input queue
+absorbs the load of one read a hit: keys of at most 16 bytes spread over
+the slices take 999 to 1,000 rows a kilocycle over 1,024 key sets of 256
+keys each (runs ``spread_16`` and ``spread_8_16`` of the engine's
+testbench). It does not absorb the load of longer keys at every key set. A
+key set and its hits fall unevenly over the four slices, a run of rows to
+the busiest slice fills its input queue, and the replays of the rows parked
+meanwhile take ingress cycles. Over the same 1,024 key sets, keys of 48
+bytes take 908 to 991 rows a kilocycle and keys of 32 bytes 935 to 994,
+every key set under the bar of 995; lengths drawn uniformly from 8 to 48
+bytes take 965 to 999 (635 key sets under 995), from 8 to 32 bytes 958 to
+1,000 (40 under), and from the eight lengths of the testbench's spread run
+988 to 1,000 (59 under). This is a listed miss of this release, the same
+in both revisions. The testbench's spread run, one key set of those eight
+lengths, gives sign-off's figure, and its clustered run the throughput of
+rows with 48-byte keys. Run record *Testbench runs* gives their figures.
 
 Sizes and margins
 -----------------

@@ -440,35 +440,84 @@ synchronizer"). The unit bench's port check passes on 900bdea too, since a
 copy in a simulation without delays always takes a whole ``hold``; only the
 monitor's timing rule shows the fault.
 
-48-byte keys spread over the slices
------------------------------------
+Rows spread over the slices
+---------------------------
 
-The run ``spread_48`` sets byte mode with the length byte at 56
-(``KEY_LEN`` = 0x3880) and sends one stream that inserts 256 random
-48-byte keys and then 9,000 rows, each a hit on one of them drawn at
-random, with ``in_tvalid`` high in every cycle and the egress always
-ready. Rows taken from the ingress over the 8,000 rows after the first 500
-hits give ``spread48_rows_per_kcycle``; the run fails below 995, the
-specification's bar for spread rows, and checks every group at the drain.
-``make eco-spread-48`` runs it on seeds 1 to 8 in the copy with the
-dispatch credit (the base revision) and in the ECO revision's copy.
+The generated spread runs set byte mode with the length byte at 56
+(``KEY_LEN`` = 0x3880), the other registers at their reset values, and
+send one stream: 256 distinct random keys, each once, so that each makes a
+group; 100 idle cycles; then 9,000 rows, each a hit on one of the 256 keys
+drawn uniformly at random, with a random value, ``in_tvalid`` high in
+every cycle and the egress always ready. Rows taken from the ingress over
+the 8,000 hits after the first 500 give ``RUN_rows_per_kcycle``; the run
+fails below 995, the specification's bar for spread rows, and checks
+every group at the drain. The runs differ in their keys' lengths alone:
 
-====================================== ========================================
-sources                                rows a kilocycle, seeds 1 to 8
-====================================== ========================================
-frozen slice (this checkout's RTL)     989, 988, 985, 988, 991, 991, 991, 991
-base revision (dispatch credit)        979, 979, 976, 977, 982, 983, 984, 984
-ECO revision                           979, 979, 976, 977, 982, 983, 984, 984
-====================================== ========================================
+=============== ============================================================
+run             key lengths
+=============== ============================================================
+``spread_48``   every key 48 bytes
+``spread_32``   every key 32 bytes
+``spread_8_48`` each key's length drawn uniformly from 8 to 48 bytes
+``spread_mix8`` each drawn from the eight lengths of the ``spread`` run
+                (8, 12, 16, 20, 24, 32, 40 and 48 bytes)
+``spread_8_32`` each drawn uniformly from 8 to 32 bytes
+``spread_16``   every key 16 bytes
+``spread_8_16`` each drawn uniformly from 8 to 16 bytes
+=============== ============================================================
 
-Every run fails against 995, a listed miss in ``signoff/pending``. Each
-figure comes from one 8,000-row window. At ``COMPARE_BYTES`` = 16 a hit of
-a 48-byte key holds its slice's arena port for three reads, so a slice
-serves one such row every three cycles; a run of rows to one slice fills
-its 8-row input queue, and each row that the top parks meanwhile takes an
-ingress cycle to replay (*Chives-GBE specification*, Key compare width and
-Hazards and replay). The engine's ``spread`` run mixes keys of 8 to 48
-bytes and does not show it.
+Each seed draws a new key set and new hits. ``make check-spread-keys``
+runs each run of ``SPREAD_RUNS`` on seeds 1 to 1,024
+(``SPREAD_KEY_SETS``), and ``scripts/spread_rates.py`` reads the logs. It
+gives each run's least rate with its seed, the median, the most and the
+key sets under 995, and it fails when a key set falls under 995 or when a
+log lacks its verdict or figures or holds any other error. Each run also
+gives ``spread_busiest_slice_reads_per_krow``: the arena reads that the
+window's hits ask of the busiest slice per thousand rows, one read a
+16-byte unit of key. ``make eco-spread-full-rate`` runs the two runs of
+keys up to 16 bytes and ``make eco-spread-long-keys`` the other five, each
+in the copy with the dispatch credit (the base revision) and in the ECO
+revision's copy, on eight jobs. We ran both on the testbench, make files
+and script of commit 0bfdebd; they took 3.5 and 8.1 minutes on 15 cores.
+Both revisions gave the same rate and load at every seed of every run:
+
+=============== ======= ======= ====== ===== ========= ====================
+run             key     least   median most  under 995 busiest slice at the
+                sets                                   least, reads a
+                                                       kilorow
+=============== ======= ======= ====== ===== ========= ====================
+``spread_48``   1,024   908     980    991   1,024     1,077 (seed 233)
+``spread_32``   1,024   935     984    994   1,024     689 (seed 700)
+``spread_8_48`` 1,024   965     994    999   635       797 (seed 930)
+``spread_8_32`` 1,024   958     998    1,000 40        671 (seed 943)
+``spread_mix8`` 1,024   988     997    1,000 59        673 (seed 451)
+``spread_16``   1,024   999     1,000  1,000 0         268 (seed 353)
+``spread_8_16`` 1,024   999     1,000  1,000 0         277 (seed 237)
+=============== ======= ======= ====== ===== ========= ====================
+
+Only keys of at most 16 bytes, which take one arena read a hit, meet 995
+at every key set. Every mix with longer keys falls under it at some key
+sets, and the least falls as key sets are added: in the same logs, seeds
+1 to 32 of ``spread_48`` give 959 to 990 and of ``spread_8_48`` 984 to 997
+(18 under 995), and seeds 1 to 256 give 908 and 967 at the least. The figures of 1,024 key
+sets are therefore the least seen, not a bound. At ``COMPARE_BYTES`` = 16 a
+hit of a key of 17 to 32 bytes holds its slice's arena port for two reads
+and one of 33 to 48 bytes for three. The key set and its hits fall
+unevenly over the four slices; a run of rows to the busiest slice fills
+its 8-row input queue, whose credit also counts the grants still open
+(*Chives-GBE specification*, Input queue credit), and each row that the
+top parks meanwhile takes an ingress cycle to replay (the same document,
+Hazards and replay). Where the busiest slice's reads pass 1,000 a
+kilorow, as at seed 233 of ``spread_48``, that slice alone holds the
+engine under one row a cycle. The sign-off bench's ``spread`` run, one
+key set of the eight lengths with 1% new keys among its hits, gives 997.
+
+The check was seen to fail on bad input, in a scratch folder of three
+``spread_16`` logs that pass as they are: with one log's rate figure
+removed, with an other error added to one log, with one log missing, and
+with the bar set at 1,001, it printed the fault and ``SPREAD FAIL`` and
+ended with status 1 each time. Run without the script in the copies (it
+was not yet in their file list), the check ended with ``CHECK FAIL``.
 
 Not run
 -------

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -244,8 +244,7 @@
+@@ -245,8 +245,7 @@
  0x0A    ``ROWS_HI``      read   0x0000    rows taken into the top, bits 31:16
  0x0B    ``GROUPS``       read   0x0000    group beats sent
  0x0C    ``SPILL_BUCKET`` read   0x0000    spill beats for a full bucket
@@ -10,7 +10,7 @@
  0x0E    ``STREAMS``      read   0x0000    streams completed
  ======= ================ ====== ========= =====================================
  
-@@ -254,12 +253,14 @@
+@@ -255,12 +254,14 @@
  the egress register, where it can still wait for ``out_tready``. ``ROWS``
  counts rows that have passed the hash partition into the top. Rows taken from
  the ingress and still in the hash partition, up to seven, are not yet
