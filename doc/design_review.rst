@@ -144,7 +144,10 @@ in italics. Runs and checks marked planned do not exist yet.
        The input queue holds 8 rows. ``COMPARE_BYTES`` is chosen by cell
        count and the sustained-throughput run.
      - ``test=r10_clustered_48``, ``test=spread``; ``slice
-       test=back_to_back`` (one group a cycle, 999 rows per 1,000 cycles)
+       test=back_to_back`` (one group a cycle, 999 rows per 1,000 cycles);
+       ``make eco-spread-full-rate`` (keys up to 16 bytes, 999 to 1,000)
+       and ``make eco-spread-long-keys`` (longer keys, under 995 at some or
+       all key sets: a listed miss)
    * - R11
      - The ingress output budget was said to leave out the clock insertion
        delay of about 300 ps.

@@ -292,6 +292,9 @@ bytes take 965 to 999 (635 key sets under 995), from 8 to 32 bytes 958 to
 in both revisions. The testbench's spread run, one key set of those eight
 lengths, gives sign-off's figure, and its clustered run the throughput of
 rows with 48-byte keys. Run record *Testbench runs* gives their figures.
+At ``COMPARE_BYTES`` = 32 a hit of a 48-byte key would take two reads, as
+one of a 32-byte key does at 16, and 32-byte keys at 16 fall under 995 at
+every key set run; that setting was not simulated.
 
 Sizes and margins
 -----------------

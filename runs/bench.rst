@@ -141,9 +141,10 @@ run                           figure                         value
 ``r10_clustered_48``          new_group_rows_per_kcycle      980
 ============================= ============================== =======
 
-- Spread: 8,000 rows over the working set of 256 keys, with 1% new keys,
-  take one row a cycle, as the specification requires when rows spread
-  over the slices.
+- Spread: 8,000 rows over this run's working set of 256 keys, with 1% new
+  keys, take one row a cycle within the bar of 995. Other key sets of the
+  same eight lengths fall under it at times (section Rows spread over the
+  slices).
 - Collide: six bursts of nine new keys in one bucket are timed from the
   first row's ingress to the spill of the ninth, which finds the bucket
   full. Less the latency of a lone spill (15.0 cycles), a burst costs 14.9
