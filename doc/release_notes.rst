@@ -38,9 +38,9 @@ are.
   latency, a held egress, a stopped core clock and a configuration written
   between streams.
 
-``make signoff`` as one command from a clean checkout at ``8075bcb`` (run
-record *Status snapshot after a short core reset*, Sign-off from a clean
-checkout) gives SIGNOFF PASS at the release bars for ``gbe_slice``,
+``make signoff`` as one command from a clean checkout at ``1a4a412`` (run
+record *Spread rows over many key sets*, Sign-off from a clean checkout)
+gives SIGNOFF PASS at the release bars for ``gbe_slice``,
 ``gbe_hash`` and ``gbe_slice_eco``, and SIGNOFF OPEN for ``chives_gbe``
 and ``chives_gbe-eco`` on their mutant row alone, and ends with status 0.
 

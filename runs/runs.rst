@@ -137,6 +137,13 @@ chives_gbe make signoff 8075bcb GDS            +15.4   0       +7.3   4        0
 chives_gbe ECO, signoff 8075bcb GDS            +15.4   0       +7.2   -        0     -       *Status snapshot after a short core reset*
 chives_gbe flat, 8075bcb        flat, routed   +14.1   0       +3.7   -        -     -       *Status snapshot after a short core reset*
 chives_gbe flat, ECO 8075bcb    flat, routed   +14.1   0       +3.1   -        -     -       *Status snapshot after a short core reset*
+gbe_slice  make signoff 1a4a412 GDS            +43.7   0       +7.5   5        0     14079   *Spread rows over many key sets*
+gbe_hash   make signoff 1a4a412 GDS            +4.3    0       +11.2  -        0     3319    *Spread rows over many key sets*
+gbe_slice  ECO, signoff 1a4a412 GDS            +44.4   0       +7.5   -        0     14098   *Spread rows over many key sets*
+chives_gbe make signoff 1a4a412 GDS            +15.4   0       +7.3   4        0     -       *Spread rows over many key sets*
+chives_gbe ECO, signoff 1a4a412 GDS            +15.4   0       +7.2   -        0     -       *Spread rows over many key sets*
+chives_gbe flat, 1a4a412        flat, routed   +14.1   0       +3.7   -        -     -       *Spread rows over many key sets*
+chives_gbe flat, ECO 1a4a412    flat, routed   +14.1   0       +3.1   -        -     -       *Spread rows over many key sets*
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
 
 The top's overflow of 4 in the row of the 1.1 sign-off was not read again
