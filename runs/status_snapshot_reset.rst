@@ -230,8 +230,8 @@ level            verdict                           setup   hold   mutants
 ================ ================================= ======= ====== ===========
 
 Each level's count is one less than in the runs above because the clone
-had no copy of the locked limits beside it, and ``lock`` read "N/A ...
-there is no ../shared/lock, so nothing was compared" at every level. The
+had no copy of the locked limits beside it, and ``lock`` read N/A at
+every level, its message saying that nothing was compared. The
 same check was then run alone in the working checkout, where the locked
 limits stand beside it (``signoff run signoff/LEVEL.toml --only lock``, one
 run a level with its own output folder): ``PASS lock`` at all five levels.
