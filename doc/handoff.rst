@@ -279,8 +279,8 @@ that run and from the project's own checks in it.
   of at most 16 bytes (999 to 1,000 rows a kilocycle over 1,024 key sets).
   Each of the five mixes of longer keys that the testbench runs falls
   under the specification's 995 at some or all key sets: over 1,024 key
-  sets, 908 to 991 for keys of 48
-  bytes, 935 to 994 for 32 bytes, 965 to 999 for lengths drawn uniformly
+  sets (each lower figure the least seen, not a bound), 908 to 991 for
+  keys of 48 bytes, 935 to 994 for 32 bytes, 965 to 999 for lengths drawn uniformly
   from 8 to 48 bytes, 958 to 1,000 from 8 to 32 and 988 to 1,000 for the
   eight lengths of the testbench's spread run (*Chives-GBE interface*,
   Timing at the ports).

@@ -191,10 +191,10 @@ Timing at the ports
   ``spread_8_16`` of the engine's testbench). With longer keys the rate
   depends on the key set, and each of the five mixes of longer keys that
   the testbench runs falls under 995 at some or all key sets, a listed
-  miss, the same in both revisions. Over the same 1,024 key sets, keys of
-  48 bytes give
-  908 to 991 (``spread_48``) and keys of 32 bytes 935 to 994
-  (``spread_32``), every key set under 995; lengths drawn uniformly from 8
+  miss, the same in both revisions. Over the same 1,024 key sets (each
+  lower figure the least seen, not a bound), keys of 48 bytes give 908 to
+  991 (``spread_48``) and keys of 32 bytes 935 to 994
+  (``spread_32``), all 1,024 under 995; lengths drawn uniformly from 8
   to 48 bytes give 965 to 999 (``spread_8_48``, 635 key sets under 995),
   from 8 to 32 bytes 958 to 1,000 (``spread_8_32``, 40 under), and from
   the eight lengths of the testbench's spread run (8 to 48 bytes) 988 to

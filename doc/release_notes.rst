@@ -27,7 +27,8 @@ are.
   which differ in the keys' lengths, and ``make check-spread-keys`` runs
   each on 1,024 key sets. Keys of at most 16 bytes take 999 to 1,000 rows a
   kilocycle (``make eco-spread-full-rate``). The five mixes with longer
-  keys fall under 995 at some or all key sets, down to 908 for 48-byte keys, a listed
+  keys fall under 995 at some or all key sets, to 908 for 48-byte keys
+  over 1,024 key sets (the least seen, not a bound), a listed
   miss in both revisions (``make eco-spread-long-keys``; *Chives-GBE
   interface*, Timing at the ports).
 - The waivers of the spare accumulator bits name bits 105 to 127 one by

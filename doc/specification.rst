@@ -12,9 +12,9 @@ signed off at SS (0.63 V, 100 C) for setup and at FF for hold.
 When the hash spreads rows over its four slices, at any key length, the
 engine is to take one row a cycle. It does so for keys of at most 16 bytes.
 Each of the five mixes of longer keys that the testbench runs falls under
-the bar of 995 rows a kilocycle at some or all of 1,024 key sets, down to
-908 for keys of 48 bytes and 935 for keys of 32 bytes: a listed miss,
-explained under Key compare width. New keys that collide in one bucket take up to 16
+the bar of 995 rows a kilocycle at some or all of 1,024 key sets, to 908
+for keys of 48 bytes and 935 for keys of 32 bytes (each lower figure the
+least seen, not a bound): a listed miss, explained under Key compare width. New keys that collide in one bucket take up to 16
 cycles a row. Everything that can be seen at the
 ports and registers is specified in *Chives-GBE interface*, and this
 document does not repeat it.
@@ -283,9 +283,9 @@ keys each (runs ``spread_16`` and ``spread_8_16`` of the engine's
 testbench). It does not absorb the load of longer keys at every key set. A
 key set and its hits fall unevenly over the four slices, a run of rows to
 the busiest slice fills its input queue, and the replays of the rows parked
-meanwhile take ingress cycles. Over the same 1,024 key sets, keys of 48
-bytes take 908 to 991 rows a kilocycle and keys of 32 bytes 935 to 994,
-every key set under the bar of 995; lengths drawn uniformly from 8 to 48
+meanwhile take ingress cycles. Over the same 1,024 key sets (each lower
+figure the least seen, not a bound), keys of 48 bytes take 908 to 991 rows a kilocycle and keys of 32 bytes 935
+to 994, all 1,024 under the bar of 995; lengths drawn uniformly from 8 to 48
 bytes take 965 to 999 (635 key sets under 995), from 8 to 32 bytes 958 to
 1,000 (40 under), and from the eight lengths of the testbench's spread run
 988 to 1,000 (59 under). This is a listed miss of this release, the same
@@ -294,7 +294,7 @@ lengths, gives sign-off's figure, and its clustered run the throughput of
 rows with 48-byte keys. Run record *Testbench runs* gives their figures.
 At ``COMPARE_BYTES`` = 32 a hit of a 48-byte key would take two reads, as
 one of a 32-byte key does at 16, and 32-byte keys at 16 fall under 995 at
-every key set run; that setting was not simulated.
+all 1,024 key sets run; that setting was not simulated.
 
 Sizes and margins
 -----------------
