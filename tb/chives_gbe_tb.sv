@@ -1335,6 +1335,18 @@ module chives_gbe_tb;
       ring_write(8'(a), 16'h5A5A ^ 16'(a));
       ring_read(8'(a), value);
     end
+    // A write changes its own register alone: every configuration
+    // register set to all ones, one written to zero, all read back; then
+    // the same with the others at zero and the one written to all ones.
+    for (int ones = 1; ones >= 0; ones--) begin
+      for (int a = 1; a <= 5; a++) begin
+        for (int b = 1; b <= 5; b++)
+          ring_write(8'(b), ones ? 16'hFFFF : 16'h0000);
+        ring_write(8'(a), ones ? 16'h0000 : 16'hFFFF);
+        for (int b = 0; b <= 5; b++)
+          ring_read(8'(b), value);
+      end
+    end
     ring_write(8'h47, 16'h1234);
     ring_read(8'h47, value);
     ring_write(8'hFF, 16'hFFFF);

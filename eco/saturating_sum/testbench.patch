@@ -64,7 +64,7 @@
            groups_total++;
          end else begin
            name = spill_name(k, payload[63:0]);
-@@ -1520,8 +1537,10 @@
+@@ -1532,8 +1549,10 @@
      for (int k = 0; k < MAX_KEYS; k++) begin
        exp_count[k] = 0;
        exp_sum[k] = '0;

@@ -97,7 +97,7 @@
        streams_total = 0;
        check_stream = abort_check;
        open_check(abort_check);
-@@ -1391,12 +1399,14 @@
+@@ -1403,12 +1411,14 @@
      if (value != 16'(spill_bucket_total))
        fail($sformatf("SPILL_BUCKET %0d, expected %0d", value, spill_bucket_total));
      ring_read(REG_SPILL_ARENA, value);
@@ -114,7 +114,7 @@
      $display("STATUS reads checked: %0d with rows entering, %0d in a held drain",
               status_open_reads, status_drain_reads);
    endtask
-@@ -1468,9 +1478,26 @@
+@@ -1480,9 +1490,26 @@
        end
      end
      $display("longest spill latency %0d cycles", spill_latency_max);
@@ -141,7 +141,7 @@
    // Abort a stream partway with a core reset.
    task automatic abort_stream(int s);
      while (!(stream_accepted[s] >= stream_abort_after(s)))
-@@ -1486,6 +1513,8 @@
+@@ -1498,6 +1525,8 @@
      end
      if (test == "status_reset" && s == 0)
        short_core_resets();
@@ -150,7 +150,7 @@
      if (test == "ring_reset" && s == 0) begin
        while (!(stream_accepted[0] >= 300))
          @(posedge clk);
-@@ -1511,6 +1540,7 @@
+@@ -1523,6 +1552,7 @@
        hist_rows[i] = 0;
        hist_groups[i] = 0;
        hist_spills[i] = 0;
@@ -158,7 +158,7 @@
        hist_streams[i] = 0;
      end
      for (int i = 0; i < 16; i++) begin
-@@ -1560,6 +1590,9 @@
+@@ -1572,6 +1602,9 @@
          ring_poll = 1'b1;
          drain_hold_stream = 1;
        end
