@@ -116,8 +116,10 @@ named below are those of *Chives-GBE design review*.
      - 0.5 s
      - pass
    * - ``ring_registers``
-     - every register written and read, frames for other nodes, broken
-       frames, key lengths of 0 to 48 bytes
+     - every register written and read, each configuration write changing
+       its own register alone (added after this run, see Configuration
+       writes), frames for other nodes, broken frames, key lengths of 0 to
+       48 bytes
      - 721
      - 14,949
      - 0.3 s
@@ -519,6 +521,29 @@ removed, with an other error added to one log, with one log missing, and
 with the bar set at 1,001, it printed the fault and ``SPREAD FAIL`` and
 ended with status 1 each time. Run without the script in the copies (it
 was not yet in their file list), the check ended with ``CHECK FAIL``.
+
+Configuration writes
+--------------------
+
+A configuration write must change its own register alone.
+``ring_registers`` sets the five configuration registers to all ones,
+writes one of them to zero and reads back all six registers of the
+configuration block (ID included), for each of the five in turn, and then
+does the same with the others at zero and the one written to all ones.
+Every read is checked for its exact value (*Chives-GBE interface*,
+Register ring). A write whose bits also reach another register, such as
+a write to KEY_MAP0 that reaches bit 16 of the key map (bit 0 of KEY_MAP1,
+which the reset value leaves clear), fails at the next read of that
+register: written zeros show against the ones of the first pass, written
+ones against the zeros of the second.
+
+``make bench THREADS=4`` at ``0ac1424`` passed all thirteen runs;
+``ring_registers`` took 19,635 core cycles with the same 721 rows. The
+check was seen to fail on bad input: in a scratch copy of the sources at
+``0ac1424`` with line 106 of ``rtl/top/gbe_top_ring_node.sv``
+changed to ``key_map[16:0] <= ring_in_data;``, the run failed with
+``register 0x04 reads 0xfffe, expected 0xffff`` at cycle 6,463, its first
+read of KEY_MAP1 after a write of zero to KEY_MAP0.
 
 Not run
 -------
