@@ -256,8 +256,8 @@ Known limits
 ------------
 
 Neither revision is signed off in full. ``make signoff`` as one command
-from a clean checkout at ``1a4a412`` (run record *Spread rows over many
-key sets*, Sign-off from a clean checkout) gives SIGNOFF PASS at
+from a clean checkout at ``0ac1424`` (run record *Testbench runs*,
+Sign-off with the configuration writes) gives SIGNOFF PASS at
 the release bars for the slice, the hash partition and the ECO slice, so
 each partition is signed off on its own design bench alone with nothing
 open, and SIGNOFF OPEN for both tops by a plain run, on the mutant score

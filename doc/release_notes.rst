@@ -31,6 +31,10 @@ are.
   over 1,024 key sets (the least seen, not a bound), a listed
   miss in both revisions (``make eco-spread-long-keys``; *Chives-GBE
   interface*, Timing at the ports).
+- The bench's ``ring_registers`` run checks that each configuration write
+  changes its own register alone: it sets the five configuration
+  registers to all ones or all zeros, writes one to the other value and
+  reads all six back.
 - The waivers of the spare accumulator bits name bits 105 to 127 one by
   one, so that they no longer cover payload bits 11 and 12.
 - *Chives-GBE interface*, the integration notes and the specification say
@@ -39,8 +43,8 @@ are.
   latency, a held egress, a stopped core clock and a configuration written
   between streams.
 
-``make signoff`` as one command from a clean checkout at ``1a4a412`` (run
-record *Spread rows over many key sets*, Sign-off from a clean checkout)
+``make signoff`` as one command from a clean checkout at ``0ac1424`` (run
+record *Testbench runs*, Sign-off with the configuration writes)
 gives SIGNOFF PASS at the release bars for ``gbe_slice``,
 ``gbe_hash`` and ``gbe_slice_eco``, and SIGNOFF OPEN for ``chives_gbe``
 and ``chives_gbe-eco`` on their mutant row alone, and ends with status 0.

@@ -545,6 +545,62 @@ changed to ``key_map[16:0] <= ring_in_data;``, the run failed with
 ``register 0x04 reads 0xfffe, expected 0xffff`` at cycle 6,463, its first
 read of KEY_MAP1 after a write of zero to KEY_MAP0.
 
+Sign-off with the configuration writes
+--------------------------------------
+
+The new check is part of ``ring_registers``, which sign-off's bench runs
+at both tops and at the hash partition, so the stages that read the bench
+were due again. ``make signoff`` ran as one command in a fresh clone at
+``0ac1424`` with its build folder empty, from 03:54 to 05:29 UTC on 15
+cores, and ended with status 0 (its output kept in the machine's cache,
+not committed). The clone stood beside the locked limits, so ``lock``
+compared and passed at every level.
+
+================ ================================= ======= ====== ===========
+level            verdict                           setup   hold   mutants
+================ ================================= ======= ====== ===========
+``gbe_slice``    SIGNOFF PASS, release bars, 31    +43.7   +7.5   27/30 20/20
+``gbe_hash``     SIGNOFF PASS, release bars, 29    +4.3    +11.2  28/30 19/20
+``gbe_slice``    SIGNOFF PASS, release bars, 31    +44.4   +7.5   28/30 20/20
+(ECO)
+``chives_gbe``   SIGNOFF OPEN, 30 passed           +15.4   +7.3   25/30 17/20
+``chives_gbe``   SIGNOFF OPEN, 31 passed           +15.4   +7.2   25/30 17/20
+(ECO)
+================ ================================= ======= ====== ===========
+
+The figures of the table equal those of the run at ``1a4a412`` (run
+record *Spread rows over many key sets*), and so do the survivors: slice
+8, 22 and 28; hash partition 7, 25 and 92 (control); ECO slice 8 and 23;
+both tops 2, 6, 9, 17 and 22, with control survivors 92, 97 and 101. The
+new reads catch no mutant of this draw that the bench missed before. Power
+read 183.87 and 184.09 mW at the two tops and the base top's drop 1.67% on
+VDD, as before; the base top's global route ended with 4 tracks of
+overflow on 4 edges. DRC ran on 264 of the tops' 1,320 windows.
+
+Excerpt of the base top's report (``build/signoff/chives_gbe.log``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  coverage     3 of 3 items passed, 483 s
+   PASS  bench        16 of 16 items passed, 564 s
+   PASS  gatesim      24 of 24 items passed, 742 s
+   OPEN  mutants      1 of 2 items passed, 2164 s
+   PASS  drc          3 of 3 items passed, 2967 s
+           note: the deck ran on 264 of the die's 1320 windows; --seed draws others
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN chives_gbe (not signed off): 30 passed; open: mutants; not applicable: frozen, antenna, faults
+
+Own checks in the same run: 30 lines "own check passed" and one "own
+check open: eco-spread-long-keys (listed in signoff/pending)". Flat timing
+read setup +14.1 ps and hold +3.7 ps (ECO revision +14.1 and +3.1 ps). The
+six final DEF files equal those of the runs at ``1a4a412`` and ``8075bcb``
+byte for byte (base top ``98a0a54a...``, ECO top ``4606a391...``,
+SHA-256), so ``runs/top_routed_handshake.png`` and
+``runs/eco_top_routed_handshake.png`` show these layouts too.
+
+CI's landing checks (``.ci/run`` with an empty home folder, on a fresh
+clone at ``2f62dcc``, the code of ``0ac1424``) passed 12 of 12 in 6 min,
+after the sign-off run.
+
 Not run
 -------
 

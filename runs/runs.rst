@@ -144,6 +144,13 @@ chives_gbe make signoff 1a4a412 GDS            +15.4   0       +7.3   4        0
 chives_gbe ECO, signoff 1a4a412 GDS            +15.4   0       +7.2   -        0     -       *Spread rows over many key sets*
 chives_gbe flat, 1a4a412        flat, routed   +14.1   0       +3.7   -        -     -       *Spread rows over many key sets*
 chives_gbe flat, ECO 1a4a412    flat, routed   +14.1   0       +3.1   -        -     -       *Spread rows over many key sets*
+gbe_slice  make signoff 0ac1424 GDS            +43.7   0       +7.5   5        0     14079   *Testbench runs*
+gbe_hash   make signoff 0ac1424 GDS            +4.3    0       +11.2  -        0     3319    *Testbench runs*
+gbe_slice  ECO, signoff 0ac1424 GDS            +44.4   0       +7.5   -        0     14098   *Testbench runs*
+chives_gbe make signoff 0ac1424 GDS            +15.4   0       +7.3   4        0     -       *Testbench runs*
+chives_gbe ECO, signoff 0ac1424 GDS            +15.4   0       +7.2   -        0     -       *Testbench runs*
+chives_gbe flat, 0ac1424        flat, routed   +14.1   0       +3.7   -        -     -       *Testbench runs*
+chives_gbe flat, ECO 0ac1424    flat, routed   +14.1   0       +3.1   -        -     -       *Testbench runs*
 ========== ==================== ============== ======= ======= ====== ======== ===== ======= ==============================
 
 The top's overflow of 4 in the row of the 1.1 sign-off was not read again
